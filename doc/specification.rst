@@ -1,0 +1,741 @@
+===========================
+Dunegrass-DGR specification
+===========================
+
+The Dunegrass-DGR slice degrids visibilities for a radio-imaging accelerator.
+It holds a tile of 16 x 16 cells for sixteen frequency channels in eight cube
+banks, and a separable convolution kernel of 128 phases in a ninth SRAM. You
+send it requests, each naming a start point and a per-channel step in the uv
+plane for up to sixteen channels. The block forms a point for every channel,
+groups channels that share a kernel phase pair, and convolves the 8 x 8
+neighbourhood of each point with the kernel. ``LANES`` multiply-accumulate
+lanes (8 in this plan, 4 to 8 allowed) work on one group at a time, one tap per
+cycle, so a pass of 64 cycles gives up to ``LANES`` complex results.
+
+The block runs at 937.5 ps (1.0667 GHz) and is hardened in ASAP7 as one flat
+macro, ``dgr``, with nine ``fakeram_256x64`` SRAMs. Its ports, word formats and
+transfer rules are given in *Dunegrass-DGR interface*. This document fixes the
+function bit for bit, the pass control, the resets, and the physical plan with
+its budgets.
+
+Units
+=====
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Unit
+     - Job
+   * - request queue
+     - Holds 4 requests behind the registered request port.
+   * - point generator
+     - Expands one request at a time, one channel a cycle, into the window.
+   * - window and scheduler
+     - Keeps 16 pending channels in age order, forms the next group and starts
+       passes.
+   * - kernel unit
+     - Owns the kernel SRAM, fills the shadow kernel register with four reads,
+       and serves register-port accesses between these fetches.
+   * - weight unit
+     - Forms one tap weight a cycle from the active kernel register and
+       broadcasts it to every lane.
+   * - bank units (8)
+     - Write the load stream into the cube banks, address them from each
+       channel's origin and the tap counter, mask taps outside the tile, and
+       register the channel's 32-bit half of the read word.
+   * - crossbar
+     - Gives each lane the bank of its channel, registered at the lane.
+   * - lanes (``LANES``)
+     - Multiply cell by weight, round, and accumulate with saturation.
+   * - result unit
+     - Holds each lane's sums, drains them through a 16-entry FIFO to the
+       result port, and reports room for the next pass.
+   * - register unit
+     - Runs on ``cfg_clk`` and holds identification, status, error flags, the
+       kernel address and the kernel staging registers.
+
+Arithmetic
+==========
+
+Every value is two's complement. ``sext28`` and ``sext32`` sign-extend to 28 and
+32 bits. ``sat16`` and ``sat32`` clip to [-2^15, 2^15 - 1] and
+[-2^31, 2^31 - 1]. Rounding is round half to even after an arithmetic shift,
+written ``rne(x, s)``::
+
+   y    = x >>> s
+   r    = x mod 2^s
+   half = 2^(s-1)
+   if r > half, or r == half and y is odd, then y = y + 1
+
+The request fields ``u0``, ``v0``, ``du`` and ``dv`` are 24 bits with 12
+fraction bits, in cell units. Their positions in the request word and the cell
+format in the bank words are given in *Dunegrass-DGR interface*, sections
+Request word and Load beat.
+
+Channels and points
+-------------------
+
+For i = 0, 1, ..., count - 1, the request gives channel c = first + i, as long
+as c is at most 15. The point of channel c is computed in 28 bits with 12
+fraction bits (Q16.12)::
+
+   u = sext28(u0) + i * sext28(du)
+   v = sext28(v0) + i * sext28(dv)
+
+Because every 24-bit field is at most 2^23 in magnitude, u0 + 15 du is at most
+2^27 in magnitude and the sum never wraps. A 24-bit sum would wrap a far
+channel back into the tile.
+
+Phases and support
+------------------
+
+The kernel phases are the top seven fraction bits, truncated: pu = u[11:5] and
+pv = v[11:5], each 0 to 127. The support origin is the integer part minus
+three, ox = u[27:12] - 3 and oy = v[27:12] - 3 (signed, so the integer part is
+the floor of the point). Tap (j, k), with j and k from 0 to 7, reads the cell at
+x = ox + j, y = oy + k of the channel's tile. A tap whose x or y lies outside 0
+to 15 reads zero, and its bank's chip enable stays low.
+
+The point generator clamps each origin to [-8, 16] and passes it on as a 6-bit
+signed value. Clamping keeps every tap's decision, because an origin of -8 or
+less puts all eight taps below 0 and one of 16 or more puts them all above 15.
+A point far outside the tile therefore gives a zero result.
+
+Kernel layout
+-------------
+
+The kernel SRAM holds 128 phases of eight signed Q1.15 taps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Kernel word
+     - Contents
+   * - 2p
+     - taps 0 to 3 of phase p
+   * - 2p + 1
+     - taps 4 to 7 of phase p
+   * - tap t within its word
+     - bits [16(t mod 4) + 15 : 16(t mod 4)]
+
+A pass uses wu[0..7], the taps of phase pu, and wv[0..7], the taps of phase
+pv. Both come from the same table.
+
+Weights
+-------
+
+Taps are numbered t = 8k + j (t = 0 to 63, j the fast index) and are issued in
+that order. The weight of tap t is::
+
+   w = sat16(rne(wu[j] * wv[k], 15))
+
+The product is 32 bits. Only (-32768) * (-32768) rounds to 32768, which
+saturates to 32767.
+
+Lanes
+-----
+
+Each lane multiplies the cell of its channel by the weight and rounds the
+32-bit product to 24 bits (Q2.22)::
+
+   pr = rne(cell_re * w, 8)
+   pi = rne(cell_im * w, 8)
+
+At tap 0 the accumulators are loaded with acc_re = sext32(pr) and
+acc_im = sext32(pi). At taps 1 to 63 they become acc_re = sat32(acc_re +
+sext32(pr)) and acc_im = sat32(acc_im + sext32(pi)). Because saturation acts at
+every add, the sum depends on the order of the taps, and the accumulate must
+finish in one cycle. The result is acc_re and acc_im after tap 63, in Q10.22.
+
+Accumulator headroom
+--------------------
+
+The largest product magnitude is 2^15 x 2^15 = 2^30, so the magnitude of pr
+and pi is at most 2^22 at every tap, and that of each accumulator at most
+64 x 2^22 = 2^28, a factor of 8 below 2^31.
+Saturation can therefore never act, whatever the tile and kernel hold. It is
+built as specified, and its branch is excluded from coverage for this reason.
+
+Pass control
+============
+
+Requests and the window
+-----------------------
+
+Requests enter a 4-entry queue behind the registered request port. The point
+generator takes one request at a time and writes one channel a cycle into the
+window, a list of up to 16 pending channels in age order. An entry holds the
+channel number, its phase pair, its clamped origins, its request tag, and
+whether its request is still being expanded.
+
+Groups
+------
+
+The next group takes the phase pair of the oldest channel in the window and up
+to ``LANES`` - 1 more channels of that pair, oldest first, with at most one
+channel per bank (channel mod 8), because a bank serves one lane per tap. Lanes
+are assigned in age order, so lane 0 gets the oldest channel and the valid
+lanes are contiguous from lane 0.
+
+The next group's phase pair is fixed while the current pass runs, and the
+kernel unit reads its kernel into the shadow kernel register during that pass
+with four SRAM reads. The fetch is skipped when the shadow already holds that
+pair and no kernel write has come since. Channels of the same pair can still
+join the group until it starts.
+
+Pass start rule
+---------------
+
+A pass starts only when all of the following hold:
+
+(a) its kernel is ready in the shadow register, which becomes the active
+    register at the start;
+(b) the previous pass has issued its last tap;
+(c) no tile load is pending or in progress;
+(d) the result FIFO alone (16 entries) can hold every earlier result not yet
+    delivered, counting those in the FIFO, in holding registers and in passes
+    still being computed.
+
+Once started, a pass never stalls. Condition (d) makes sure that every holding
+register of the previous pass has drained before the new pass ends, so none is
+overwritten. A weaker condition that counts holding registers and FIFO
+together fails when passes of one channel each put every result into lane 0
+(see *Dunegrass-DGR design review*, case S1).
+
+Results
+-------
+
+Tap 0 loads the accumulators instead of adding, so passes run back to back.
+In the cycle after a lane's last accumulate, its sums are copied into the
+lane's own holding register. The result unit drains the holding registers one
+a cycle, lowest lane first and oldest pass first, into the 16-entry FIFO, which
+feeds the output register. ``res_ready`` drives the output register's load
+enable directly, without a flop. Results therefore leave in pass order and, within a pass,
+in lane order.
+
+Gap between passes
+------------------
+
+Whenever a channel is pending in the window in the cycle of a pass's last tap,
+condition (d) holds and no load is pending, the next pass issues its first tap
+at most 10 cycles after that last tap. An assertion in the RTL checks this, and
+the testbench checks it in every run.
+
+Partial groups
+--------------
+
+A group of fewer than ``LANES`` channels does not start while the point
+generator is still expanding the request that holds its oldest channel,
+because more channels of its pair may still come. Its kernel fetch goes ahead.
+The wait ends where starting later would break the gap. If a pass has issued
+its last tap and the group is waiting, it starts in time for its first tap to
+come within 10 cycles of that last tap.
+
+A 16-channel request whose channels share one phase pair takes exactly two
+passes at ``LANES`` = 8.
+
+Throughput
+----------
+
+The peak is one result per 64 / ``LANES`` cycles, which is one per 8 cycles or
+133 million results per second at ``LANES`` = 8. On 16-channel requests of one
+phase pair each, with a new pair every request, each request takes two passes,
+and with every gap at its limit of 10 cycles the block still reaches
+64 / (64 + 10) = 86 % of peak. The point generator needs 16 cycles for such a
+request against 128 cycles of passes, and the result port one cycle per result
+against eight, so neither limits the rate.
+
+The workload test prints ``FIGURE sustained_pct N`` with
+N = 100 x results x 64 / (``LANES`` x cycles), counting the cycles from the
+first request accepted after a tile load to the last result. The
+specification's limit is 75.
+
+Tile loads
+==========
+
+A load writes all eight cube banks in 512 beats of 256 bits. It waits until
+every accepted request has been fully computed and no pass is reading the
+banks, so compute stalls only for the load. Every request is computed on the
+last tile loaded before it was accepted. The bank contents before the first
+load are undefined. The beat order and the rules at the load port are given in
+*Dunegrass-DGR interface*, section Load port.
+
+Kernel access
+=============
+
+The register unit reaches the kernel SRAM through a four-phase level handshake
+across the two clocks.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 18 50
+
+   * - Signal
+     - Owner
+     - Use
+   * - ``kernel_request``
+     - register unit
+     - raised for one access, crosses through ``dgr_sync``
+   * - ``kernel_write``, ``kernel_address[7:0]``, ``kernel_write_data[63:0]``
+     - register unit
+     - held stable from the raise of the request until the acknowledge is
+       seen low, so they cross as qualified data
+   * - ``kernel_acknowledge``
+     - core
+     - crosses back through ``dgr_sync``
+   * - ``kernel_read_data[63:0]``
+     - core
+     - held stable while the acknowledge is up, and has no reset
+
+The core performs the access between kernel fetches when its synchronised
+request is 1 and its acknowledge is 0, and then raises the acknowledge. It
+lowers the acknowledge when the synchronised request is 0. The register unit
+completes the access (``reg_ack``, read data captured, ``KADDR`` incremented)
+only when it sees the synchronised acknowledge while its request is up. It
+then lowers the request, and raises the next one only after it has seen the
+acknowledge low.
+
+A kernel write invalidates any cached phase pair, so the next group fetches
+its kernel again. A write never lands between the four reads of one fetch, so
+every pass uses a kernel read at one time.
+
+Register map
+============
+
+The register unit runs on ``cfg_clk``. Its six registers are listed below, and
+their addresses, bit fields and access rules are given in *Dunegrass-DGR
+interface*, section Register map.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Register
+     - Purpose
+   * - ``ID``
+     - constant identification
+   * - ``STATUS``
+     - core idle, load in progress, tile loaded, core in reset, ``LANES``
+   * - ``ERROR``
+     - sticky channel range error
+   * - ``KADDR``
+     - kernel word address, incremented after each ``KDATA_HI`` access
+   * - ``KDATA_LO``
+     - low half of a kernel word, whose read reads the SRAM
+   * - ``KDATA_HI``
+     - high half of a kernel word, whose write writes the SRAM
+
+``STATUS`` and ``ERROR`` bits come from the core through ``dgr_sync``. They
+change slowly against ``cfg_clk``, so a read may see a change a few cycles
+late.
+
+Errors and limits
+=================
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Case
+     - Behaviour
+   * - first + count > 16 (count 17 to 31 included)
+     - Channels up to 15 are computed and ``ERROR[0]`` is set. It stays set
+       until a core reset.
+   * - count = 0
+     - The request is accepted and gives no result.
+   * - point far outside the tile
+     - Every tap reads zero and the result is zero.
+   * - weight (-32768) x (-32768)
+     - saturates to 32767
+   * - accumulator overflow
+     - cannot occur (see Accumulator headroom)
+   * - request before the first tile load
+     - computed on undefined bank contents
+   * - reserved request bits [127:117]
+     - ignored
+   * - unused register address
+     - reads 0, write ignored, acknowledged
+
+Clocks and crossings
+====================
+
+``clk`` (937.5 ps) drives everything but the register unit, which runs on
+``cfg_clk`` (4.0 ns, asynchronous to ``clk``). The only crossings are listed
+below. Each one is constrained with ``set_max_delay -ignore_clock_latency`` of
+one ``clk`` period and ``set_false_path -hold``, because the synchronisers and
+the held data make them independent of the clock relation.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 25 35
+
+   * - Crossing
+     - Direction
+     - Method
+   * - ``kernel_request``
+     - cfg_clk to clk
+     - ``dgr_sync``
+   * - ``kernel_acknowledge``
+     - clk to cfg_clk
+     - ``dgr_sync``
+   * - kernel address, write flag, write data
+     - cfg_clk to clk
+     - held stable, qualified by the request
+   * - kernel read data
+     - clk to cfg_clk
+     - held stable, qualified by the acknowledge
+   * - ``STATUS`` and ``ERROR`` bits
+     - clk to cfg_clk
+     - ``dgr_sync``, quasi-static
+   * - ``rst_n``, ``cfg_rst_n``
+     - pin to both domains
+     - ``dgr_sync`` in each domain
+
+Resets
+======
+
+Each reset pin is synchronised into both domains by ``dgr_sync`` (two plain
+flops taking the raw pin level). Every internal reset is an active-high
+synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Pin
+     - Copy in ``clk``
+     - Copy in ``cfg_clk``
+   * - ``rst_n``
+     - ``core_reset``
+     - ``core_reset_cfg`` (register unit)
+   * - ``cfg_rst_n``
+     - ``cfg_reset_core`` (kernel unit)
+     - ``cfg_reset``
+
+Every clock gate's enable is ORed with its domain's reset, so the reset
+reaches registers behind closed gates. The one exception is
+``kernel_read_data``, which has no reset and whose gate enable is not ORed
+with the reset. It keeps its value through a core reset, because a read's
+acknowledge may still be crossing when the reset comes.
+
+Core reset alone
+----------------
+
+``rst_n`` clears the request queue, the point generator, the window, the pass
+control, the lanes, the holding registers, the result FIFO and output
+register, the load beat counter, the error flag and the status. The kernel SRAM
+and the cube banks keep their contents. A tile interrupted mid-load is
+incomplete, and the next beat is beat 0.
+
+A kernel access that is pending or in progress waits. The register unit
+withdraws its request while ``core_reset_cfg`` is asserted and raises it again
+once the core is out of reset and the synchronised acknowledge is 0. An
+interrupted write is then performed again with the same word, and
+``reg_ack`` comes only when the SRAM access is done.
+
+Register reset alone
+--------------------
+
+``cfg_rst_n`` clears the register unit (``KADDR``, the staging registers and
+the handshake). The core drops a pending kernel access on ``cfg_reset_core``
+and clears its acknowledge. Request, result and load traffic goes on
+undisturbed.
+
+While a domain is in reset, no port of that domain takes a transfer. The
+visible behaviour is given in *Dunegrass-DGR interface*, section Resets.
+
+Minimum reset length
+--------------------
+
+Each of ``rst_n`` and ``cfg_rst_n`` must be held low for at least 20 ns, with
+both clocks running. The length comes from the longer chain, which runs in
+``cfg_clk``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - Step
+     - cfg_clk periods
+   * - pin sampled by the first synchroniser stage
+     - 1
+   * - two synchroniser stages
+     - 2
+   * - forced gate enable and synchronous reset
+     - 1
+   * - withdrawal of a kernel request seen by the core before the core leaves
+       reset
+     - 1
+   * - total (5 x 4.0 ns)
+     - 5
+
+The same chain takes four ``clk`` cycles (3.75 ns) in the core.
+
+Test
+====
+
+The block has full scan with the ASAP7 scan flops, which have a QN output only.
+``SCAN_CHAINS`` = 8. Chains 0 to 6 hold ``clk`` flops and chain 7 holds the
+``cfg_clk`` flops, so no chain needs a lockup latch. The chains are stitched by
+placement after the first global placement. No chain ends on the first stage of
+a synchroniser. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
+``scan_en`` drives the test enable of every clock gate.
+
+In the ``shift`` mode every clock runs at 10 ns and ``scan_en`` is held at 1 by
+case analysis. In ``func`` it is held at 0.
+
+Sizes and margins
+=================
+
+Area and outline
+----------------
+
+The core is a rectangle of 1.3 : 1, wider than tall, sized so that the standard
+cells after scan insertion and the nine macros fill 56 % of it. The macros
+take 9 x 16.72 x 42.0 = 6,320 um2. With a first estimate of 6,000 to
+9,000 um2 of cells, the core is (cells + 6,320) / 0.56, which is 22,000 to
+27,400 um2, or about 169 x 130 um to 189 x 145 um. The outline is fixed at the
+first synthesis and frozen at RTL freeze. The specification allows at most
+100,000 cells, twice the planned 50,000 placed cells, and ``LANES`` is set at
+the first synthesis to meet the plan.
+
+.. list-table:: Sizes fixed at the first synthesis
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Figure
+     - Value
+   * - ``LANES``
+     - to be fixed at the first synthesis
+   * - standard cells after scan insertion
+     - to be fixed at the first synthesis
+   * - flip-flops (scan cells)
+     - to be fixed at the first synthesis
+   * - standard-cell area (um2)
+     - to be fixed at the first synthesis
+   * - core area (um2)
+     - to be fixed at the first synthesis
+   * - core width x height (um)
+     - to be fixed at the first synthesis
+   * - die width x height (um)
+     - to be fixed at the first synthesis
+   * - placed cells
+     - to be fixed at the first placement
+
+Port budgets
+------------
+
+The port delays are those of the specification's limits. Inputs are driven by
+a ``BUFx2_ASAP7_75t_L`` and outputs carry 5 fF. The time left inside the block
+is the period less the port delay, and the setup uncertainty of 28 ps comes
+off that.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 14 14 18 24
+
+   * - Ports
+     - Period (ps)
+     - Port delay (ps)
+     - Left in block (ps)
+     - Left after uncertainty (ps)
+   * - ``req_valid``, ``req_data`` in, ``req_ready`` out
+     - 937.5
+     - 375
+     - 562.5
+     - 534.5
+   * - ``res_valid``, ``res_data`` out
+     - 937.5
+     - 470
+     - 467.5
+     - 439.5
+   * - ``res_ready`` in
+     - 937.5
+     - 470
+     - 467.5
+     - 439.5
+   * - ``ld_valid``, ``ld_data`` in, ``ld_ready`` out
+     - 937.5
+     - 420
+     - 517.5
+     - 489.5
+   * - ``reg_*``
+     - 4000
+     - 2000
+     - 2000
+     - 1972
+   * - ``scan_in``, ``scan_out`` (shift)
+     - 10000
+     - 2000
+     - 8000
+     - 7972
+
+Every output comes straight from a flop and every input but ``res_ready`` goes
+straight into one, so each budget holds one wire and its buffers. The
+``res_ready`` path is the tight one. After the flop's setup it leaves about
+400 ps for the wire from the north edge, the output register's load enable and
+the FIFO pop, so that logic is kept to a few gates. The ``ld_`` registers sit
+about 20 um in from the west edge, in the first bank channel.
+
+SRAM timing
+-----------
+
+The SRAM has a typical view only, so its figures are derated by 10 % and every
+timing figure that rests on it is an estimate.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - Typical (ps)
+     - Derated (ps)
+     - Left in the cycle (ps)
+   * - clock to read data
+     - 218
+     - 240
+     - 669.5
+   * - setup of address, enable and data
+     - 50
+     - 55
+     - 854.5
+   * - hold
+     - 50
+     - 55
+     -
+
+After the read data (937.5 - 240 - 28 = 669.5 ps) there is room for the wire
+into the bank unit and at most a 2:1 select before the read register. Ahead of
+the macro (937.5 - 55 - 28 = 854.5 ps) there is room for the address and chip
+enable logic from the origin and the tap counter.
+
+Logic depth
+-----------
+
+Each register-to-register stage holds about 600 ps of logic at SS, which is 20
+to 25 gate levels in LVT. The multipliers are pipelined, with partial products
+and compression in one stage and the final addition in the next, and the
+rounding goes with the accumulate input. The accumulate (32-bit add and
+saturation) is one cycle and is the critical loop, so its inputs come straight
+from registers. There are 2 x ``LANES`` such loops (16 at ``LANES`` = 8), and
+the run records give the worst path of every lane with its slack and Vt mix.
+
+Static IR drop
+--------------
+
+The specification allows a static drop of 3 % of 0.63 V, which is 18.9 mV, on
+each rail (VDD and VSS). Each SRAM is taken at 3 mW, which is 4.8 mA at
+0.63 V. The nine SRAMs draw 27 mW (42.9 mA), of which 38.1 mA is in the bank
+array in the west half, fed through the M5 straps to the macros' M4 supply
+pins. The standard cells are taken at the power of the sustained workload run.
+
+Vt mix
+------
+
+LVT cells are used without limit. SLVT cells may make up at most 35 % of the
+cells and are meant for the accumulate loops and the ``res_ready`` path. The
+clock gates are the LVT ``ICGx1_ASAP7_75t_L``.
+
+Floorplan
+=========
+
+::
+
+              north: req_* (west half)              res_* (east half)
+        +------------------------------------------------------------------+
+        |  request queue, point generator, window         result unit     |
+  west  |  +----+    +----+ +----+    +----+                       +----+  |
+  ld_*  |  | B0 | ch | B1 | | B2 | ch | B3 |  crossbar   lanes      |    |  |
+  on M6 |  +----+    +----+ +----+    +----+              weight    | K  |  |
+        |  +----+    +----+ +----+    +----+              kernel    |    |  |
+        |  | B4 | ch | B5 | | B6 | ch | B7 |  crossbar   lanes      +----+  |
+        |  +----+    +----+ +----+    +----+                              |
+        |  register unit, synchronisers, clock entry                      |
+        +------------------------------------------------------------------+
+              south: reg_*, clk, cfg_clk, rst_n, cfg_rst_n, scan_*
+
+The eight cube banks stand as two rows of four in the west of the core. Each
+pair faces a shared vertical channel (``ch``) of about 12 um, which holds the
+bank units of both. The array takes 4 x 16.72 + 2 x 12 = 91 um of the width
+and 2 x 42.0 = 84 um of the height, so the crossbar and the lanes stand in the
+strip east of it, with the weight unit beside them to keep the weight broadcast
+short. The kernel SRAM (``K``) stands at the east core edge with the kernel
+register and the weight unit against its pin edge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Macro
+     - Orientation
+     - Pin edge faces
+   * - B0, B2, B4, B6
+     - mirrored about the y axis
+     - east, into the channel
+   * - B1, B3, B5, B7
+     - own orientation
+     - west, into the channel
+   * - K
+     - own orientation
+     - west, towards the weight unit
+
+Every macro keeps a halo of placement blockage, and the mouths of the channels
+get soft blockage where the placer would crowd them.
+
+Routing layers
+--------------
+
+Signals route on M1 to M7. M8 and M9 carry power only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Layer
+     - Direction
+     - Use over the bank array
+   * - M1 to M4
+     - mixed
+     - blocked by the macros
+   * - M5
+     - north-south
+     - power straps to the macros' M4 supply pins, signals
+   * - M6
+     - east-west
+     - the only east-west layer, carries the load stream over the first column
+       and the read data east to the crossbar
+   * - M7
+     - north-south
+     - signals
+   * - M8, M9
+     - 
+     - power only
+
+Because M6 is the only way across the array, its straps stay at stock density
+there, which takes about a sixth of its tracks. At most about 300 east-west
+wires cross any column of the array (258 load wires over the first column, 256
+read-data bits over the last), against about 1,300 M6 tracks over the 84 um of
+the array, so the layer is used to about a quarter. The ``ld_`` pins beside the
+banks are on M6, because M4 pins there would meet the macros' blockage.
+
+Power grid
+----------
+
+The grid uses M1 and M2 rails, M5 and M6 straps (M5 also over the macros, to
+reach their M4 supply pins), and M8 and M9 for power only. The block's supply
+pins are on M9.
+
+Clock plan
+==========
+
+The ``clk`` tree enters at the south edge and is gated throughout. Each
+enabled register group has its own clock gate behind ``dgr_clock_gate``, whose
+test enable is ``scan_en``. The SRAM clock pins hang on the register tree and
+are balanced with the registers that drive and capture them, so the SRAM
+figures above hold without a separate skew allowance. The port registers at
+the west, north and south edges are clocked within 47 ps (5 % of the period)
+of their mean arrival, because the port budgets assume they share one clock
+time. ``cfg_clk`` has a small tree of its own for the register unit near the
+south edge.
