@@ -1,0 +1,498 @@
+=======================
+Dunegrass-DGR interface
+=======================
+
+You drive the block through three valid/ready ports on ``clk`` (requests,
+results and the tile load stream) and a request/acknowledge register port on
+``cfg_clk``. Each request names a point and a step for up to sixteen channels,
+and the block answers with one tagged complex result per channel. The tile is
+loaded through the load stream and the kernel through the register port. The
+function behind the ports is fixed in *Dunegrass-DGR specification*.
+
+Ports
+=====
+
+The top module is ``dgr`` with the parameters ``LANES`` = 8 and
+``SCAN_CHAINS`` = 8. Budgets are the external delays against the port's clock.
+Every output comes straight from a flop, and every input except ``res_ready``
+goes straight into a flop.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 17 9 8 15 8 43
+
+   * - Name
+     - Dir
+     - Width
+     - Clock
+     - Edge
+     - Budget
+   * - ``clk``
+     - in
+     - 1
+     -
+     - south
+     - 937.5 ps period
+   * - ``cfg_clk``
+     - in
+     - 1
+     -
+     - south
+     - 4.0 ns period, asynchronous to ``clk``
+   * - ``rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - active low, core reset
+   * - ``cfg_rst_n``
+     - in
+     - 1
+     - asynchronous
+     - south
+     - active low, register reset
+   * - ``req_valid``
+     - in
+     - 1
+     - clk
+     - north
+     - 375 ps input delay
+   * - ``req_ready``
+     - out
+     - 1
+     - clk
+     - north
+     - 375 ps output delay
+   * - ``req_data``
+     - in
+     - 128
+     - clk
+     - north
+     - 375 ps input delay
+   * - ``res_valid``
+     - out
+     - 1
+     - clk
+     - north
+     - 470 ps output delay
+   * - ``res_ready``
+     - in
+     - 1
+     - clk
+     - north
+     - 470 ps input delay, drives the output register's load enable
+   * - ``res_data``
+     - out
+     - 80
+     - clk
+     - north
+     - 470 ps output delay
+   * - ``ld_valid``
+     - in
+     - 1
+     - clk
+     - west
+     - 420 ps input delay
+   * - ``ld_ready``
+     - out
+     - 1
+     - clk
+     - west
+     - 420 ps output delay
+   * - ``ld_data``
+     - in
+     - 256
+     - clk
+     - west
+     - 420 ps input delay
+   * - ``reg_req``
+     - in
+     - 1
+     - cfg_clk
+     - south
+     - 2.0 ns input delay
+   * - ``reg_we``
+     - in
+     - 1
+     - cfg_clk
+     - south
+     - 2.0 ns input delay
+   * - ``reg_addr``
+     - in
+     - 8
+     - cfg_clk
+     - south
+     - 2.0 ns input delay
+   * - ``reg_wdata``
+     - in
+     - 32
+     - cfg_clk
+     - south
+     - 2.0 ns input delay
+   * - ``reg_ack``
+     - out
+     - 1
+     - cfg_clk
+     - south
+     - 2.0 ns output delay
+   * - ``reg_rdata``
+     - out
+     - 32
+     - cfg_clk
+     - south
+     - 2.0 ns output delay
+   * - ``scan_en``
+     - in
+     - 1
+     - static
+     - south
+     - 0 in ``func``, 1 in ``shift``
+   * - ``scan_in``
+     - in
+     - 8
+     - clk, cfg_clk
+     - south
+     - 2.0 ns input delay in ``shift`` (10 ns clocks)
+   * - ``scan_out``
+     - out
+     - 8
+     - clk, cfg_clk
+     - south
+     - 2.0 ns output delay in ``shift``
+
+Scan chains 0 to 6 run on ``clk`` and chain 7 on ``cfg_clk``. In the RTL
+``scan_out`` is tied to 0 and ``scan_in`` is unread, because the chains are
+stitched in layout.
+
+Transfers
+=========
+
+On the three ``clk`` ports a transfer happens at a rising edge of ``clk``
+where valid and ready are both 1. The ready that the block drives is
+registered and leaves room for the beat in flight, so you may keep valid high
+for back-to-back transfers. A beat that you withdraw before a transfer is not
+taken.
+
+Request port
+------------
+
+The block takes a request at every transfer. ``req_ready`` is 0 while a tile
+load is pending or in progress, while the core is in reset, and when the
+4-entry request queue cannot take another request.
+
+Result port
+-----------
+
+``res_valid`` and ``res_data`` come from the output register. Once
+``res_valid`` is 1, it and ``res_data`` stay unchanged until a transfer (or a
+core reset). A result is delivered exactly once, at the edge where
+``res_valid`` and ``res_ready`` are both 1, and the next one can follow at the
+next edge. You may drive ``res_ready`` in any pattern.
+
+Load port
+---------
+
+A tile load starts with the first beat offered (``ld_valid`` = 1) while no
+load is in progress. From then on the block accepts no request. It finishes
+all accepted work (every accepted request fully computed and no pass reading
+the banks), raises ``ld_ready``, and takes exactly 512 beats, whatever gaps
+``ld_valid`` leaves between them. It then accepts requests again. A load that
+has started stays pending until it has its 512 beats, even if you lower
+``ld_valid`` before ``ld_ready`` rises. If you keep ``ld_valid`` high after the
+last beat, the next beat starts the next load.
+
+Word formats
+============
+
+Request word
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Field
+     - Bits
+     - Format
+   * - ``u0``
+     - [23:0]
+     - start u, two's complement, 12 fraction bits, cell units
+   * - ``v0``
+     - [47:24]
+     - start v, same format
+   * - ``du``
+     - [71:48]
+     - u step per channel, same format
+   * - ``dv``
+     - [95:72]
+     - v step per channel, same format
+   * - first channel
+     - [99:96]
+     - 0 to 15
+   * - count
+     - [104:100]
+     - 0 to 31, channels first to first + count - 1, none above 15
+   * - request tag
+     - [116:105]
+     - returned in every result of the request
+   * - reserved
+     - [127:117]
+     - ignored
+
+Result word
+-----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 20 55
+
+   * - Field
+     - Bits
+     - Format
+   * - real
+     - [31:0]
+     - two's complement, 22 fraction bits (Q10.22)
+   * - imaginary
+     - [63:32]
+     - same format
+   * - request tag
+     - [79:68]
+     - the request's tag
+   * - channel
+     - [67:64]
+     - the channel of this result
+
+Load beat
+---------
+
+Beat n (0 to 511) carries cell a = n >> 1 of four banks, banks 0 to 3 on even
+beats and banks 4 to 7 on odd ones. Cell a sits at x = a mod 16 and
+y = a / 16 in the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Beat bits
+     - Contents
+   * - [64i + 63 : 64i], i = 0 to 3
+     - word a of bank 4(n & 1) + i
+
+A bank word holds two channels of one cell. Bank b (0 to 7) holds channels b
+and b + 8.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Bank word bits
+     - Contents
+   * - [15:0]
+     - channel b, real, Q1.15
+   * - [31:16]
+     - channel b, imaginary, Q1.15
+   * - [47:32]
+     - channel b + 8, real, Q1.15
+   * - [63:48]
+     - channel b + 8, imaginary, Q1.15
+
+For example, beat 37 carries cell 18 (x = 2, y = 1) of banks 4 to 7, and its
+bits [127:64] hold channels 5 and 13 of that cell.
+
+Register port
+=============
+
+You raise ``reg_req`` with ``reg_we``, ``reg_addr`` and ``reg_wdata`` and hold
+all four until you see ``reg_ack``. ``reg_ack`` is high for exactly one
+``cfg_clk`` cycle. In the acknowledge cycle of a read ``reg_rdata`` holds the
+data, in the acknowledge cycle of a write its value carries no meaning, and in
+every other cycle it is 0. You lower ``reg_req`` after ``reg_ack``, and the
+block takes a new access only after it has seen ``reg_req`` low.
+
+A ``KDATA_LO`` read or a ``KDATA_HI`` write crosses to the core and takes
+about 3 to 10 ``cfg_clk`` cycles, because the core serves it between kernel
+fetches. Every other access is acknowledged within 3 cycles.
+
+Register map
+------------
+
+Addresses are word addresses on ``reg_addr``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 14 8 70
+
+   * - Addr
+     - Name
+     - Access
+     - Contents
+   * - 0x00
+     - ``ID``
+     - RO
+     - 32'h4447_5201
+   * - 0x01
+     - ``STATUS``
+     - RO
+     - [0] core idle (no accepted work and no load), [1] load in progress,
+       [2] tile loaded since the last core reset, [3] core in reset,
+       [11:8] ``LANES``, other bits 0
+   * - 0x02
+     - ``ERROR``
+     - RO
+     - [0] channel range error (first + count > 16), sticky, cleared only by a
+       core reset, other bits 0
+   * - 0x03
+     - ``KADDR``
+     - RW
+     - [7:0] kernel word address, incremented (modulo 256) after every
+       ``KDATA_HI`` access, other bits read 0
+   * - 0x04
+     - ``KDATA_LO``
+     - RW
+     - Write: stores ``reg_wdata`` in the low staging register, without an
+       SRAM access. Read: reads kernel word ``KADDR``, returns its bits [31:0]
+       and stores its bits [63:32] in the high staging register.
+   * - 0x05
+     - ``KDATA_HI``
+     - RW
+     - Write: writes {``reg_wdata``, low staging} to kernel word ``KADDR``,
+       then increments ``KADDR``. Read: returns the high staging register, then
+       increments ``KADDR``.
+   * - other
+     -
+     -
+     - reads 0, write ignored, acknowledged
+
+``STATUS`` and ``ERROR`` reach the register unit through synchronisers and can
+lag the core by a few ``cfg_clk`` cycles. A register reset clears ``KADDR``
+and both staging registers. It does not clear ``ERROR``.
+
+To load the kernel, you write the start address to ``KADDR`` and then, for
+every word, ``KDATA_LO`` followed by ``KDATA_HI``. To read it back, you read
+``KDATA_LO`` followed by ``KDATA_HI`` for every word. The kernel layout is
+given in *Dunegrass-DGR specification*, section Kernel layout.
+
+Order and shared resources
+==========================
+
+The table gives the outcome wherever two activities meet on one address or
+resource. Where it says the order is free, a testbench must accept either
+outcome.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Case
+     - Outcome
+   * - tile load against accepted requests
+     - Every request accepted before the load's first beat is transferred is
+       computed on the earlier tile, and every request accepted after the
+       load's last beat on the new tile. No request is accepted in between.
+       Results of earlier requests can still leave during the load.
+   * - request offered at the edge where the first load beat is offered
+     - If ``req_ready`` is 1 at that edge, the request is taken and is
+       computed on the earlier tile.
+   * - kernel write against passes in flight
+     - A pass uses a kernel read at one time, all of it older or all of it
+       newer than any one write. Requests in flight when a write is made may
+       see the old or the new word, and the order is free.
+   * - kernel write against a cached phase pair
+     - A write invalidates any cached phase pair, so the next group reads its
+       kernel again. If you write the kernel while the core is idle
+       (``STATUS[0]`` = 1) and send no request until the last write is
+       acknowledged, every later request sees the new kernel.
+   * - kernel read against kernel fetches
+     - The read is served between fetches and returns the word as it stands
+       then.
+   * - results of one pass
+     - in lane order, oldest channel first
+   * - results across passes
+     - in the order in which the passes started
+   * - results across requests
+     - free, because channels of different requests can share a pass. The tag
+       identifies each result, so give requests in flight distinct tags if you
+       need to tell them apart.
+   * - results within one request
+     - in channel order when all its channels share one phase pair, free
+       otherwise
+
+Resets
+======
+
+Both resets are asynchronous and active low, and either can be asserted alone.
+Each must be held low for the minimum length given in *Dunegrass-DGR
+specification*, section Minimum reset length, with both clocks running. While
+a domain is in reset, no port of that domain takes a transfer. Its ready or
+valid outputs fall to 0 at most four rising edges of its clock after the pin
+falls (the synchroniser's delay), and they stay 0 until the synchronised reset
+ends a few cycles after the pin rises.
+
+Core reset
+----------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Port or state
+     - Outcome of ``rst_n`` low
+   * - request port
+     - ``req_ready`` = 0. Requests accepted before the reset, including any
+       taken in the edges before ``req_ready`` falls, are dropped and give no
+       result.
+   * - result port
+     - ``res_valid`` = 0. Results of requests accepted before the reset may
+       leave up to the edge where ``res_valid`` falls and never after it, so
+       which of them you see is free.
+   * - load port
+     - ``ld_ready`` = 0. A load in progress ends incomplete, and the next beat
+       offered after the reset is beat 0 of a new load. You must restart the
+       tile from its first beat. Until a full load, the banks hold the beats
+       written so far over the earlier tile.
+   * - kernel SRAM and cube banks
+     - kept
+   * - ``STATUS``, ``ERROR``
+     - ``STATUS[3]`` reads 1 while the register unit's copy of the core reset
+       is asserted, and bits [2:0] carry no meaning then. After the reset, ``STATUS[2]`` and ``ERROR[0]`` read 0
+       and ``STATUS[0]`` reads 1.
+   * - ``ID``, ``KADDR``, ``KDATA_LO`` write, ``KDATA_HI`` read
+     - served as usual
+   * - ``KDATA_LO`` read, ``KDATA_HI`` write
+     - Pending or in progress, the access waits until the core is out of
+       reset, and ``reg_ack`` comes once it is done. An interrupted write is
+       performed again with the same word, which leaves the same contents.
+       ``KADDR`` increments once.
+
+Register reset
+--------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 32 68
+
+   * - Port or state
+     - Outcome of ``cfg_rst_n`` low
+   * - register port
+     - ``reg_ack`` = 0. An access in progress is not acknowledged.
+   * - ``KADDR``, staging registers
+     - 0 after the reset, so a kernel sequence cut by the reset must be
+       started again from the ``KADDR`` write
+   * - kernel write in flight
+     - The core drops it if it has not yet been performed. Whether the word
+       was written is free.
+   * - request, result and load ports
+     - unaffected
+   * - ``ERROR``, ``STATUS``
+     - unaffected, they belong to the core
+
+First access after a reset
+--------------------------
+
+You may hold ``req_valid``, ``ld_valid`` or ``reg_req`` high through a reset
+and from the first cycle after it. The block takes the held request once its
+synchronised reset has ended. A held request is taken as a new access, so a
+register access held through a register reset acts on the cleared ``KADDR``
+and staging registers. ``ld_valid`` held through a core reset starts a load at
+beat 0. A kernel access made in the first cycle after a core reset is
+performed once, after the core is out of reset.
