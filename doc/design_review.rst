@@ -1,0 +1,155 @@
+===========================
+Dunegrass-DGR design review
+===========================
+
+The plan of the block was reviewed before any design work, from the
+requirements and the plan alone, by working concrete cases through it. Cases
+R1 to R9 come from the first round. A second round on the revised plan gave
+cases S1 to S4. Every fix below is part of *Dunegrass-DGR specification*, and
+a change to the architecture is reviewed the same way.
+
+Runs named ``+test=...`` are runs of the top-level testbench
+(``tb/dgr_tb.sv``). The testbench also checks the 10-cycle gap between passes
+in every run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 30 32 25
+
+   * - Case
+     - Severity
+     - Failing case
+     - Fix, or reason for none
+     - Covered by
+   * - R1
+     - high
+     - On the sustained workload a pass had to wait until the lanes of the
+       previous pass had been unloaded into the FIFO one a cycle, so 12 to 15
+       cycles passed between groups, over the limit of 10.
+     - Each lane copies its sums into its own holding register, and a pass
+       starts once the result unit is sure to have room for its results, so
+       passes run back to back. S1 tightened the room condition.
+     - the gap check in every run, ``+test=gap``, the sustained figure of
+       ``+test=workload``
+   * - R2
+     - high
+     - With ``res_ready`` registered at the pin, a drop of ``res_ready`` in the
+       cycle after a transfer made the output register lose the next result
+       or send one twice.
+     - ``res_ready`` drives the output register's load enable directly, which
+       leaves about 400 ps after its 470 ps input delay.
+     - ``+test=random`` (``res_ready`` random every cycle, every result
+       expected exactly once), the placed timing report of the ``res_ready``
+       path in ``runs/``
+   * - R3
+     - high
+     - A load started on a rise of ``ld_valid``. A source that kept it high
+       after the last beat hung the block, and one that dropped it mid-tile,
+       or a core reset mid-load, restarted the count at the wrong beat.
+     - A load starts with the first beat offered while no load is in progress
+       and ends after 512 accepted beats. After a core reset the next beat is
+       beat 0 and the tile is sent again.
+     - ``+test=loads`` (tiles back to back with ``ld_valid`` held high, random
+       gaps), ``+test=resets`` (core reset mid-load, then a full load and
+       checked results)
+   * - R4
+     - medium
+     - After an idle time the first group of a 16-channel request started
+       with the few channels expanded so far, the request took three passes
+       instead of two, and the sustained figure fell to about 73 %.
+     - A group of fewer than ``LANES`` channels waits while its oldest
+       channel's request is still being expanded, and its kernel fetch goes
+       ahead. S3 bounded the wait.
+     - ``FIGURE sustained_pct`` of ``+test=workload``, the testbench's check
+       of two passes per 16-channel request of one phase pair
+   * - R5
+     - high
+     - A reset of one domain during a kernel access left the other half of
+       the handshake set, or cleared it late, so a kernel word was written
+       twice or corrupted.
+     - Both resets are synchronised into both domains. The core drops a
+       pending access on its copy of ``cfg_rst_n``, the register unit
+       withdraws its request on its copy of ``rst_n`` and issues it again
+       afterwards, and the minimum reset length comes from the ``cfg_clk``
+       chain.
+     - ``+test=resets`` (each reset alone and both together, at the minimum
+       length, in every cycle of a kernel write and read, from a random start
+       state, with a kernel read-back), ``+test=kernel``
+   * - R6
+     - high
+     - A core reset with results in the FIFO and ``res_ready`` low left the
+       FIFO pointers behind closed clock gates, so the reset never reached
+       them and stale results came out afterwards. At power-up the gated
+       clocks were unknown.
+     - Every clock gate's enable is ORed with its domain's reset, and the
+       minimum reset length counts that cycle.
+     - ``+test=resets`` with the FIFO partly full, the four-state reset
+       simulation
+   * - R7
+     - medium
+     - The cell limit of 100,000 would pass a netlist far above the planned
+       size, and nothing bounded the delay of a crossing.
+     - No change to the cell limit, a ceiling at twice the estimate because
+       synthesis settings alone move the count by half. ``LANES`` is set at
+       the first synthesis for about 50,000 placed cells. Each crossing gets
+       ``set_max_delay -ignore_clock_latency`` of one ``clk`` period and
+       ``set_false_path -hold``.
+     - the cell counts at the first synthesis and placement in ``runs/``,
+       the sign-off checks of constraints and crossings
+   * - R8
+     - medium
+     - The macros block M1 to M4, and M5 and M7 run north-south, so the
+       planned crossing of the bank array on M5 to M7 did not exist. ``ld_``
+       pins on M4 beside the banks met the macro blockage.
+     - M6 is the only east-west layer over the array and keeps stock strap
+       density there. The ``ld_`` pins are on M6 and the load port registers
+       sit in the first bank channel.
+     - the congestion map of the first global route in ``runs/``,
+       ``scripts/check_floorplan.tcl`` (pin sides and layers)
+   * - R9
+     - medium
+     - A mirrored kernel SRAM at the east edge faced its pins to the core
+       boundary, and the lanes could not stand in the centre because the bank
+       array takes about 91 um of the width.
+     - The kernel SRAM keeps its own orientation with its pins facing west,
+       the kernel register and weight unit stand at its pin edge, and the
+       lanes stand east of the bank array.
+     - the floorplan picture in ``runs/``, ``scripts/check_floorplan.tcl``
+       (macro orientation and placement)
+   * - S1
+     - high
+     - With ``LANES`` = 8, ``res_ready`` low and every channel on its own
+       phase pair, each pass has one channel, in lane 0. Room counted over
+       the holding registers and the FIFO together let passes go on after the
+       FIFO was full, and a result overwrote the undelivered one in lane 0's
+       holding register.
+     - Room condition (d): the FIFO alone must hold every earlier result not
+       yet delivered, so every holding register is empty when the next pass
+       ends.
+     - ``+test=holding``
+   * - S2
+     - high
+     - With u0 = 8.0, du = 1024.0 and count 16, a 24-bit point wraps at
+       channel 4 (8.0 + 4 x 1024.0 = 4104.0) back to 8.0, so channel 4 reads the cells of
+       channel 0 instead of zero far outside the tile.
+     - Points are 28 bits (Q16.12), which holds u0 + 15 du exactly, and the
+       origin is clamped to [-8, 16].
+     - ``+test=extremes``
+   * - S3
+     - medium
+     - A 16-channel request of 16 different phase pairs starts to expand 2
+       cycles before a pass's last tap. The next group, its oldest channel
+       alone, waits for the whole expansion and starts well over 10 cycles
+       after that last tap.
+     - The wait for expansion ends in time for the group's first tap to come
+       within 10 cycles of the last tap.
+     - ``+test=gap``, the gap check in every run
+   * - S4
+     - medium
+     - A core reset came while the acknowledge of a kernel read was crossing
+       to the register unit. The reset changed the core's read data, and the
+       register unit returned the changed value in ``reg_rdata``.
+     - ``kernel_read_data`` has no reset, and its gate enable is left out of
+       the reset OR, so it keeps the word through a core reset.
+     - ``+test=resets`` (core reset in every cycle of a kernel read, with a
+       read-back check), ``+test=kernel``
