@@ -708,13 +708,13 @@ Signals route on M1 to M7. M8 and M9 carry power only.
        and the read data east to the crossbar
    * - M7
      - north-south
-     - signals
+     - signals, and narrow straps that lift the grid from M6 to M8
    * - M8, M9
      - 
      - power only
 
 Because M6 is the only way across the array, its straps stay at stock density
-there, which takes about a sixth of its tracks. At most about 300 east-west
+there, which takes about an eighth of its tracks. At most about 300 east-west
 wires cross any column of the array (258 load wires over the first column, 256
 read-data bits over the last), against about 1,300 M6 tracks over the 84 um of
 the array, so the layer is used to about a quarter. The ``ld_`` pins beside the
@@ -724,8 +724,8 @@ Power grid
 ----------
 
 The grid uses M1 and M2 rails, M5 and M6 straps (M5 also over the macros, to
-reach their M4 supply pins), and M8 and M9 for power only. The block's supply
-pins are on M9.
+reach their M4 supply pins), narrow M7 straps between M6 and M8, and M8 and M9
+for power only. The block's supply pins are its M9 straps.
 
 Clock plan
 ==========
