@@ -9,7 +9,7 @@ send it requests, each naming a start point and a per-channel step in the uv
 plane for up to sixteen channels. The block forms a point for every channel,
 groups channels that share a kernel phase pair, and convolves the 8 x 8
 neighbourhood of each point with the kernel. ``LANES`` multiply-accumulate
-lanes (8 in this plan, 4 to 8 allowed) work on one group at a time, one tap per
+lanes (8 as planned, 4 to 8 allowed) work on one group at a time, one tap per
 cycle, so a pass of 64 cycles gives up to ``LANES`` complex results.
 
 The block runs at 937.5 ps (1.0667 GHz) and is hardened in ASAP7 as one flat
@@ -188,13 +188,13 @@ join the group until it starts.
 Pass start rule
 ---------------
 
-A pass starts only when all of the following hold:
+A pass starts only when all four conditions hold:
 
-(a) its kernel is ready in the shadow register, which becomes the active
-    register at the start;
-(b) the previous pass has issued its last tap;
-(c) no tile load is pending or in progress;
-(d) the result FIFO alone (16 entries) can hold every earlier result not yet
+(a) Its kernel is ready in the shadow register, which becomes the active
+    register at the start.
+(b) The previous pass has issued its last tap.
+(c) No tile load is pending or in progress.
+(d) The result FIFO alone (16 entries) can hold every earlier result not yet
     delivered, counting those in the FIFO, in holding registers and in passes
     still being computed.
 
@@ -212,8 +212,8 @@ In the cycle after a lane's last accumulate, its sums are copied into the
 lane's own holding register. The result unit drains the holding registers one
 a cycle, lowest lane first and oldest pass first, into the 16-entry FIFO, which
 feeds the output register. ``res_ready`` drives the output register's load
-enable directly, without a flop. Results therefore leave in pass order and, within a pass,
-in lane order.
+enable directly, without a flop. Results therefore leave in pass order and,
+within a pass, in lane order.
 
 Gap between passes
 ------------------
