@@ -1,0 +1,35 @@
+# Tool commands and settings
+
+THREADS := 4
+FLOW_HOME ?= /opt/orfs/flow
+
+# libraries at SS, LVT before SLVT, the SRAM last
+LIB_DIR := $(FLOW_HOME)/platforms/asap7/lib/NLDM
+CELL_LIBS := $(foreach vt,LVT SLVT,$(wildcard $(LIB_DIR)/asap7sc7p5t_SEQ_$(vt)_SS_nldm_*.lib) \
+  $(foreach group,INVBUF SIMPLE AO OA,$(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_SS_nldm_*.lib.gz)))
+SRAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
+LIBS := $(CELL_LIBS) $(SRAM_LIB)
+
+# kit cells that the RTL instantiates, declared by the simulation models
+KIT_CELLS := ICGx1_ASAP7_75t_L fakeram_256x64
+
+# lint
+LINT = gatesyn lint --top dgr --rules chip --no-latches --no-async --rising-only --no-three-state \
+  --threads $(THREADS) $(addprefix --ours ,$(CELL_MODELS)) $(addprefix --blackbox ,$(KIT_CELLS))
+
+# synthesis: OUT_DIR THREADS LANES SDC "LIBERTY FILES" SOURCES..
+SYNTH = gatesyn tools/synth.tcl
+
+# equivalence: NETLIST STAGES OUT_DIR THREADS LANES "LIBERTY FILES" SOURCES..
+EQUIV = tools/equiv.sh
+
+# simulation: the top and its sources follow
+SIM = poppy sim --threads $(THREADS) --seed 1
+
+# place and route
+ROUTER = laypnr
+
+# versions that stamp each stage
+SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
+EQUIV_VERSION := $(shell eqcheck --version 2>&1 | head -1)
+SIM_VERSION := $(shell poppy --version 2>&1 | head -1)
