@@ -1,0 +1,110 @@
+# Dunegrass-DGR build
+
+include tools/tools.mk
+-include flow/layout.mk
+
+LANES := 8
+BUILD := build
+STAMPS := $(BUILD)/stamps
+SYNTH_DIR := $(BUILD)/synth
+EQUIV_DIR := $(BUILD)/equiv
+SIM_DIR := $(BUILD)/sim
+BENCH_DIR := $(BUILD)/signoff/bench
+
+RTL := $(sort $(wildcard rtl/*.sv))
+MODELS := $(sort $(wildcard model/*.sv))
+CELL_MODELS := $(sort $(wildcard tb/models/*.v))
+BENCH := tb/dgr_tb.sv
+BENCH_INCLUDES := $(sort $(wildcard tb/*.svh))
+FUNC_SDC := constraints/dgr_func.sdc
+SYNTH_NETLIST := $(SYNTH_DIR)/dgr.v
+
+# The netlist of the last flow stage that exists; the layout include may name a later one.
+LAST_NETLIST ?= $(SYNTH_NETLIST)
+
+# bench runs, one set of plusargs a line
+BENCH_RUNS = $(shell python3 -c 'import json; print("\n".join(json.load(open("design.json"))["bench"]["plusargs"]))' | tr ' ' ',')
+PERIOD_NS := 0.9375
+
+CLEAN_DIRS += $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(SIM_DIR) $(BENCH_DIR) $(BUILD)/lint
+
+.PHONY: all lint synth equiv sim bench clean FORCE
+.DELETE_ON_ERROR:
+
+all: lint synth equiv
+
+# Rewrite a stamp only when the hash of its inputs and settings changes, so a stage
+# is redone after a change of content and never after a mere change of dates.
+define content_stamp
+	@mkdir -p $(@D)
+	@{ echo '$(STAMP_SETTINGS)'; sha256sum $(filter-out FORCE,$^); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv -f $@.new $@; echo "stamp: $(@F) changed"; fi
+endef
+
+$(STAMPS)/rtl.sha: $(RTL) FORCE
+	$(content_stamp)
+
+$(STAMPS)/lint.sha: STAMP_SETTINGS = $(LINT) $(SYNTH_VERSION)
+$(STAMPS)/lint.sha: $(RTL) $(CELL_MODELS) tools/tools.mk FORCE
+	$(content_stamp)
+
+$(STAMPS)/synth.sha: STAMP_SETTINGS = LANES=$(LANES) THREADS=$(THREADS) $(LIBS) $(SYNTH_VERSION)
+$(STAMPS)/synth.sha: $(RTL) $(FUNC_SDC) tools/synth.tcl FORCE
+	$(content_stamp)
+
+$(STAMPS)/equiv.sha: STAMP_SETTINGS = LANES=$(LANES) $(LAST_NETLIST) $(EQUIV_VERSION) $(SYNTH_VERSION)
+$(STAMPS)/equiv.sha: $(RTL) $(LAST_NETLIST) $(SYNTH_NETLIST) tools/equiv.sh FORCE
+	$(content_stamp)
+
+$(STAMPS)/sim.sha: STAMP_SETTINGS = $(BENCH_RUNS) $(SIM_VERSION)
+$(STAMPS)/sim.sha: $(RTL) $(MODELS) $(CELL_MODELS) $(BENCH) $(BENCH_INCLUDES) design.json FORCE
+	$(content_stamp)
+
+# lint
+lint: $(BUILD)/lint/passed
+
+$(BUILD)/lint/passed: $(STAMPS)/lint.sha
+	@mkdir -p $(@D)
+	@echo "lint: $(words $(RTL)) sources"
+	@$(LINT) $(RTL) > $(@D)/lint.log 2>&1 || { cat $(@D)/lint.log; exit 1; }
+	@touch $@
+
+# synthesis
+synth: $(SYNTH_NETLIST)
+
+$(SYNTH_NETLIST): $(STAMPS)/synth.sha
+	@mkdir -p $(@D)
+	@echo "synth: LANES=$(LANES) on $(THREADS) threads, log in $(@D)/synth.log"
+	@$(SYNTH) $(@D) $(THREADS) $(LANES) $(FUNC_SDC) '$(LIBS)' $(RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep '^synth:' $(@D)/synth.log
+	@cat $(@D)/summary.txt
+
+# equivalence of the last netlist with the RTL
+equiv: $(EQUIV_DIR)/passed
+
+$(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha
+	@echo "equiv: $(LAST_NETLIST) against the RTL"
+	@$(EQUIV) $(LAST_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(THREADS) $(LANES) '$(LIBS)' $(RTL)
+
+# testbench, one run for each set of plusargs
+sim: $(SIM_DIR)/passed
+
+$(SIM_DIR)/passed: $(STAMPS)/sim.sha
+	@mkdir -p $(@D)
+	@rm -f $@
+	@failed=0; for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(@D)/$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  echo "sim: $$args"; \
+	  if $(SIM) -I tb $(MODELS) $(RTL) $(CELL_MODELS) $(BENCH) --top dgr_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+	     && tail -1 $$log | grep -q '^BENCH PASS'; then echo "sim: pass"; \
+	  else echo "sim: FAIL, see $$log"; failed=1; fi; \
+	done; test $$failed -eq 0
+	@touch $@
+
+# bench checks of the sign-off command
+bench:
+	signoff run signoff/dgr.toml --only lock,design,bench --out $(BENCH_DIR)
+
+clean:
+	rm -rf $(CLEAN_DIRS)
