@@ -1,0 +1,35 @@
+# Placement
+
+source [file dirname [info script]]/settings.tcl
+
+read_views SS
+read_db $layout_dir/2_pdn.odb
+read_sdc $sdc_file
+apply_layer_settings
+
+# Place globally
+set place_density 0.62
+global_placement -timing_driven -routability_driven -density $place_density
+estimate_parasitics -placement
+report_design_area
+
+# Stitch scan chains
+source [file dirname [info script]]/scan_stitch.tcl
+
+# Repair and legalize
+estimate_parasitics -placement
+repair_design
+detailed_placement
+check_placement -verbose
+optimize_mirroring
+
+# Report
+estimate_parasitics -placement
+report_design_area
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_worst_slack -max
+report_tns
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+save_stage 3_place
+write_verilog $layout_dir/3_place.v

@@ -1,0 +1,252 @@
+# Scan chain stitching
+
+set block [ord::get_db_block]
+set db [ord::get_db]
+set clock_chains {clk {0 1 2 3 4 5 6} cfg_clk {7}}
+set asynchronous_ports {rst_n cfg_rst_n}
+set strip_width 4.0
+set leaf_fanout 24
+set branch_fanout 12
+
+# Find a net's driving cell or port
+proc net_driver {net} {
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "INPUT"} {
+      return [list port [$bterm getName]]
+    }
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [list cell [$iterm getInst]]
+    }
+  }
+  return {none {}}
+}
+
+# Single input of a buffer, inverter or clock gate
+proc pass_through_input {inst} {
+  set master [$inst getMaster]
+  if {[string match ICG* [$master getName]]} {
+    return [$inst findITerm CLK]
+  }
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend inputs $iterm
+    }
+  }
+  if {[llength $inputs] == 1} {
+    return [lindex $inputs 0]
+  }
+  return NULL
+}
+
+# Trace a pin back to its port or flop
+proc trace_source {iterm} {
+  while {1} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return {none {}}
+    }
+    set driver [net_driver $net]
+    if {[lindex $driver 0] ne "cell"} {
+      return $driver
+    }
+    set inst [lindex $driver 1]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      return [list flop $inst]
+    }
+    set iterm [pass_through_input $inst]
+    if {$iterm eq "NULL"} {
+      return [list cell $inst]
+    }
+  }
+}
+
+# Order points along vertical strips
+# Strips alternate upwards and downwards, so an even count ends at the south edge.
+proc serpentine_order {points strips} {
+  set by_x [lsort -real -index 1 $points]
+  set count [llength $by_x]
+  set order {}
+  for {set strip 0} {$strip < $strips} {incr strip} {
+    set first [expr {$strip * $count / $strips}]
+    set last [expr {($strip + 1) * $count / $strips - 1}]
+    set direction [expr {$strip % 2 == 0 ? "-increasing" : "-decreasing"}]
+    foreach point [lsort -real $direction -index 2 [lrange $by_x $first $last]] {
+      lappend order [lindex $point 0]
+    }
+  }
+  return $order
+}
+
+proc center {inst} {
+  set box [$inst getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Sort flops by clock
+set flops_by_clock [dict create]
+set first_stages [dict create]
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set source [trace_source [$inst findITerm CLK]]
+  if {[lindex $source 0] ne "port" || ![dict exists $clock_chains [lindex $source 1]]} {
+    error "[$inst getName] has no clock port of a chain ($source)"
+  }
+  dict lappend flops_by_clock [lindex $source 1] $inst
+}
+
+# Mark synchroniser first stages
+dict for {clock flops} $flops_by_clock {
+  foreach inst $flops {
+    dict set clock_of $inst $clock
+  }
+}
+dict for {clock flops} $flops_by_clock {
+  foreach inst $flops {
+    set source [trace_source [$inst findITerm D]]
+    if {([lindex $source 0] eq "port" && [lindex $source 1] in $asynchronous_ports)
+        || ([lindex $source 0] eq "flop" && [dict get $clock_of [lindex $source 1]] ne $clock)} {
+      dict set first_stages $inst 1
+    }
+  }
+}
+puts "found [dict size $first_stages] synchroniser first stages"
+
+# Build chains
+set units [$block getDbUnitsPerMicron]
+set chains [dict create]
+dict for {clock indices} $clock_chains {
+  if {![dict exists $flops_by_clock $clock]} {
+    error "no flops on clock $clock"
+  }
+  set flops [dict get $flops_by_clock $clock]
+
+  # Give the west strip to the chain whose input pin is furthest west
+  set pins {}
+  foreach index $indices {
+    set box [[$block findBTerm "scan_in\[$index\]"] getBBox]
+    lappend pins [list $index [$box xMin]]
+  }
+  set indices {}
+  foreach pin [lsort -real -index 1 $pins] {
+    lappend indices [lindex $pin 0]
+  }
+
+  set points {}
+  foreach inst $flops {
+    lappend points [concat [list $inst] [center $inst]]
+  }
+  set points [lsort -real -index 1 $points]
+  set count [llength $points]
+  set chain_count [llength $indices]
+  for {set k 0} {$k < $chain_count} {incr k} {
+    set members [lrange $points [expr {$k * $count / $chain_count}] \
+      [expr {($k + 1) * $count / $chain_count - 1}]]
+    set width [expr {double([lindex $members end 1] - [lindex $members 0 1]) / $units}]
+    set strips [expr {max(2, 2 * round($width / $strip_width / 2))}]
+    set order [serpentine_order $members $strips]
+
+    # Keep a synchroniser's first stage off the chain end
+    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
+      if {![dict exists $first_stages [lindex $order $last]]} {
+        break
+      }
+    }
+    set tail [lindex $order $last]
+    set order [concat [lreplace $order $last $last] [list $tail]]
+    dict set chains [lindex $indices $k] $order
+  }
+}
+
+# Stitch
+set buffer_master [$db findMaster $scan_buffer_master]
+dict for {index order} $chains {
+  set scan_in [$block findBTerm "scan_in\[$index\]"]
+  set net [$scan_in getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "scan_in\[$index\]"]
+    $scan_in connect $net
+  }
+  foreach inst $order {
+    [$inst findITerm SI] connect $net
+    set output [$inst findITerm QN]
+    set net [$output getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "[$inst getName]_scan"]
+      $output connect $net
+    }
+  }
+
+  # Drive the scan output through its own buffer
+  set scan_out [$block findBTerm "scan_out\[$index\]"]
+  set old_net [$scan_out getNet]
+  if {$old_net ne "NULL"} {
+    $scan_out disconnect
+    if {[llength [$old_net getITerms]] == 1} {
+      set driver [[lindex [$old_net getITerms] 0] getInst]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $old_net
+    }
+  }
+  set buffer [odb::dbInst_create $block $buffer_master "scan_out_buffer_$index"]
+  set out_net [odb::dbNet_create $block "scan_out_$index"]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $out_net
+  $scan_out connect $out_net
+  set location [[lindex $order end] getLocation]
+  $buffer setLocation [lindex $location 0] [lindex $location 1]
+  $buffer setPlacementStatus PLACED
+  puts [format "chain %d: %d flops, from %s to %s" $index [llength $order] \
+    [[lindex $order 0] getName] [[lindex $order end] getName]]
+}
+
+# Build the scan enable tree
+# The enable is held by case analysis in the functional constraints, so
+# repair leaves its net alone. Leaves drive runs of loads along the strips.
+proc buffer_groups {loads fanout prefix} {
+  set groups {}
+  for {set first 0} {$first < [llength $loads]} {incr first $fanout} {
+    lappend groups [lrange $loads $first [expr {$first + $fanout - 1}]]
+  }
+  set buffers {}
+  set number 0
+  foreach group $groups {
+    set buffer [odb::dbInst_create $::block $::buffer_master "${prefix}_$number"]
+    set net [odb::dbNet_create $::block "${prefix}_net_$number"]
+    [$buffer findITerm Y] connect $net
+    set x 0
+    set y 0
+    foreach load $group {
+      $load disconnect
+      $load connect $net
+      set point [center [$load getInst]]
+      set x [expr {$x + [lindex $point 0]}]
+      set y [expr {$y + [lindex $point 1]}]
+    }
+    $buffer setLocation [expr {$x / [llength $group]}] [expr {$y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    lappend buffers [$buffer findITerm A]
+    incr number
+  }
+  return $buffers
+}
+
+set scan_enable [[$block findBTerm scan_en] getNet]
+set points {}
+foreach iterm [$scan_enable getITerms] {
+  if {[$iterm isInputSignal]} {
+    lappend points [concat [list $iterm] [center [$iterm getInst]]]
+  }
+}
+set core_width [expr {double([[$block getCoreArea] dx]) / $units}]
+set strips [expr {2 * round($core_width / 20.0 / 2)}]
+set leaves [buffer_groups [serpentine_order $points $strips] $leaf_fanout scan_en_leaf]
+set branches [buffer_groups $leaves $branch_fanout scan_en_branch]
+foreach iterm $branches {
+  $iterm connect $scan_enable
+}
+puts "scan enable tree: [llength $points] loads, [llength $leaves] leaves, [llength $branches] branches"

@@ -1,0 +1,101 @@
+# Layout settings
+
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set lef_dir $platform_dir/lef
+set lib_dir $platform_dir/lib/NLDM
+
+# Design inputs
+set design_top dgr
+set repository_dir [file normalize [file dirname [info script]]/..]
+proc design_path {variable default} {
+  if {[info exists ::env($variable)] && $::env($variable) ne ""} {
+    return [file normalize $::env($variable)]
+  }
+  return [file normalize $::repository_dir/$default]
+}
+set netlist_file [design_path LAYOUT_NETLIST build/synth/dgr.v]
+set sdc_file [design_path LAYOUT_SDC constraints/dgr_func.sdc]
+set layout_dir [design_path LAYOUT_DIR build/layout]
+file mkdir $layout_dir
+
+# Threads
+set thread_count 6
+if {[info exists ::env(NUM_CORES)]} {
+  set thread_count $::env(NUM_CORES)
+}
+set_thread_count $thread_count
+
+# Physical views
+set tech_lef $lef_dir/asap7_tech_1x_201209.lef
+set cell_lefs [list \
+  $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+set macro_lefs [list $lef_dir/fakeram_256x64.lef]
+
+# Timing views by corner
+proc corner_libraries {corner} {
+  set libraries {}
+  foreach vt {LVT SLVT RVT} {
+    foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
+                   OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
+                   SEQ_%s_%s_nldm_220123.lib} {
+      lappend libraries $::lib_dir/asap7sc7p5t_[format $group $vt $corner]
+    }
+  }
+  # The SRAM has a typical view only, used at every corner.
+  lappend libraries $::lib_dir/fakeram_256x64.lib
+  return $libraries
+}
+set slow_libraries [corner_libraries SS]
+set fast_libraries [corner_libraries FF]
+
+# Read views
+proc read_views {corner} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  foreach library [corner_libraries $corner] {
+    read_liberty $library
+  }
+}
+
+# Cells
+set site_name asap7sc7p5t
+set tap_master TAPCELL_ASAP7_75t_L
+set scan_buffer_master BUFx4_ASAP7_75t_L
+set scan_inverter_master INVx2_ASAP7_75t_L
+set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* SDFL* ICG*}
+
+# Floorplan targets
+set core_utilization 0.56
+set core_aspect 1.3
+set bank_channel_width 12.0
+set macro_halo 1.0
+set core_margin 1.08
+
+# Routing layers
+set signal_layers M2-M7
+set clock_layers M4-M7
+set supply_layers {M8 M9}
+set supply_pin_layer M9
+
+# Apply layers and wire values
+proc apply_layer_settings {} {
+  set_routing_layers -signal $::signal_layers -clock $::clock_layers
+  source $::platform_dir/setRC.tcl
+  # Clock nets run on M5, whose resistance is a third of the platform's clock estimate.
+  set_wire_rc -clock -layer M5
+  # The platform leaves M8 and M9 without resistance, which stops drop analysis.
+  set_layer_rc -layer M8 -resistance 8.4e-3
+  set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::dont_use_cells
+}
+
+# Save a stage
+proc save_stage {name} {
+  write_db $::layout_dir/$name.odb
+  write_def $::layout_dir/$name.def
+  puts "saved $name"
+}
