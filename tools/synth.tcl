@@ -32,6 +32,9 @@ set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L" *]
 puts "synth: [llength $gates] clock gates in the source"
 set_dont_touch $gates
 
+# Aim 5 % beyond the derate of the constraints, to leave room for placement.
+set_layout_estimate -figures {derate 0.05}
+
 # build
 synthesize -stages $out_dir/stages
 report_results
