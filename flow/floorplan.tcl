@@ -76,7 +76,7 @@ set banks [dict create]
 set kernel_sram {}
 foreach inst $macros {
   set name [$inst getName]
-  if {[regexp {u_bank_([0-7])\M} $name -> index]} {
+  if {[regexp {(?:bank_|bank\\?\[)([0-7])\M} $name -> index]} {
     dict set banks $index $inst
   } elseif {[string match *u_kernel* $name]} {
     lappend kernel_sram $inst

@@ -235,12 +235,44 @@ proc buffer_groups {loads fanout prefix} {
   return $buffers
 }
 
+# Take down buffers that placement put on the enable
+# Placement may have rebuilt the enable with inverter pairs, so every leaf must
+# sit behind an even number of inverters.
 set scan_enable [[$block findBTerm scan_en] getNet]
-set points {}
-foreach iterm [$scan_enable getITerms] {
-  if {[$iterm isInputSignal]} {
-    lappend points [concat [list $iterm] [center [$iterm getInst]]]
+set nets [list [list $scan_enable 0]]
+set loads {}
+set old_buffers {}
+for {set i 0} {$i < [llength $nets]} {incr i} {
+  lassign [lindex $nets $i] net inverted
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master_name [[$inst getMaster] getName]
+    if {[regexp {^(BUF|INV)} $master_name -> kind]} {
+      lappend nets [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
+      lappend old_buffers $inst
+    } elseif {$inverted} {
+      error "[$inst getName] takes an inverted scan enable"
+    } else {
+      lappend loads $iterm
+    }
   }
+}
+foreach iterm $loads {
+  $iterm disconnect
+  $iterm connect $scan_enable
+}
+foreach inst $old_buffers {
+  set net [[$inst findITerm Y] getNet]
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+}
+
+set points {}
+foreach iterm $loads {
+  lappend points [concat [list $iterm] [center [$iterm getInst]]]
 }
 set core_width [expr {double([[$block getCoreArea] dx]) / $units}]
 set strips [expr {2 * round($core_width / 20.0 / 2)}]

@@ -80,7 +80,7 @@ foreach inst [$block getInsts] {
     continue
   }
   lappend macros $inst
-  if {[regexp {u_bank_([0-7])\M} [$inst getName] -> index]} {
+  if {[regexp {(?:bank_|bank\\?\[)([0-7])\M} [$inst getName] -> index]} {
     dict set banks $index $inst
   } elseif {[string match *u_kernel* [$inst getName]]} {
     lappend kernel $inst
