@@ -29,14 +29,14 @@ set_thread_count $thread_count
 set tech_lef $lef_dir/asap7_tech_1x_201209.lef
 set cell_lefs [list \
   $lef_dir/asap7sc7p5t_28_L_1x_220121a.lef \
-  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef \
-  $lef_dir/asap7sc7p5t_28_R_1x_220121a.lef]
+  $lef_dir/asap7sc7p5t_28_SL_1x_220121a.lef]
 set macro_lefs [list $lef_dir/fakeram_256x64.lef]
 
 # Timing views by corner
 proc corner_libraries {corner} {
   set libraries {}
-  foreach vt {LVT SLVT RVT} {
+  # The Vt mix is LVT and SLVT, as in synthesis.
+  foreach vt {LVT SLVT} {
     foreach group {AO_%s_%s_nldm_211120.lib.gz INVBUF_%s_%s_nldm_220122.lib.gz
                    OA_%s_%s_nldm_211120.lib.gz SIMPLE_%s_%s_nldm_211120.lib.gz
                    SEQ_%s_%s_nldm_220123.lib} {
