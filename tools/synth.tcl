@@ -46,32 +46,34 @@ report_cell_usage -flat > $out_dir/cells.txt
 report_checks -path_count 10 -digits 1 > $out_dir/setup.txt
 report_estimate -path_count 4 > $out_dir/estimate.txt
 
-# Count cells by kind and Vt, and refuse a latch or too many SLVT cells.
-set counts [dict create cells 0 area 0.0 flops 0 clock_gates 0 buffers 0 inverters 0 latches 0 macros 0 lvt 0 slvt 0 other_vt 0]
-foreach cell [get_cells *] {
-  set master [get_property $cell ref_name]
-  dict incr counts cells
-  dict set counts area [expr {[dict get $counts area] + [get_property $cell area]}]
+# Count cells by kind and Vt from the cell report, and refuse a latch or too many SLVT cells.
+set counts [dict create cells 0 area 0.0 macro_area 0.0 flops 0 clock_gates 0 buffers 0 inverters 0 latches 0 macros 0 lvt 0 slvt 0 other_vt 0]
+set usage [open $out_dir/cells.txt]
+foreach line [split [read $usage] "\n"] {
+  if {[scan $line " %d %f %s %s" number area master extra] != 3 || $master eq "cells"} continue
+  dict incr counts cells $number
+  dict set counts area [expr {[dict get $counts area] + $area}]
   switch -glob -- $master {
-    fakeram*      { dict incr counts macros }
-    DFF*          { dict incr counts flops }
-    ICG*          { dict incr counts clock_gates }
-    DHL* - DLL*   { dict incr counts latches }
-    BUF* - HB*    { dict incr counts buffers }
-    INV*          { dict incr counts inverters }
+    fakeram*      { dict incr counts macros $number; dict set counts macro_area $area }
+    DFF*          { dict incr counts flops $number }
+    ICG*          { dict incr counts clock_gates $number }
+    DHL* - DLL*   { dict incr counts latches $number }
+    BUF* - HB*    { dict incr counts buffers $number }
+    INV*          { dict incr counts inverters $number }
   }
   switch -glob -- $master {
     fakeram*       {}
-    *_ASAP7_75t_L  { dict incr counts lvt }
-    *_ASAP7_75t_SL { dict incr counts slvt }
-    default        { dict incr counts other_vt }
+    *_ASAP7_75t_L  { dict incr counts lvt $number }
+    *_ASAP7_75t_SL { dict incr counts slvt $number }
+    default        { dict incr counts other_vt $number }
   }
 }
+close $usage
 set standard [expr {[dict get $counts cells] - [dict get $counts macros]}]
 set slvt_pct [expr {100.0 * [dict get $counts slvt] / max(1, $standard)}]
 set summary [open $out_dir/summary.txt w]
 dict for {name value} $counts {
-  if {$name eq "area"} { set value [format %.1f $value] }
+  if {[string match *area $name]} { set value [format %.1f $value] }
   puts $summary [format "%-12s %s" $name $value]
 }
 puts $summary [format "%-12s %.1f" slvt_pct $slvt_pct]
