@@ -94,7 +94,7 @@ $(SIM_DIR)/passed: $(STAMPS)/sim.sha
 	@rm -f $@
 	@failed=0; for run in $(BENCH_RUNS); do \
 	  args=$$(echo $$run | tr ',' ' '); \
-	  log=$(@D)/$$(echo $$run | tr -c 'a-zA-Z0-9=\n' '_').log; \
+	  log=$(@D)/$$(echo $$run | sed -e 's/^+//' -e 's/,+/_/g').log; \
 	  echo "sim: $$args"; \
 	  if $(SIM) -I tb $(MODELS) $(RTL) $(CELL_MODELS) $(BENCH) --top dgr_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 \
 	     && tail -1 $$log | grep -q '^BENCH PASS'; then echo "sim: pass"; \
