@@ -1,0 +1,125 @@
+# Accumulate loop of every lane
+
+source [file dirname [info script]]/../flow/settings.tcl
+
+foreach variable {TIMING_DEF TIMING_SPEF TIMING_SDC} {
+  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+    puts "lane_loops: FAIL, $variable names no file"
+    exit 1
+  }
+}
+set lane_pattern {u_engine\.g_lane\[(\d+)\]\.u_lane\.}
+if {[info exists ::env(LANE_REGEXP)]} {
+  set lane_pattern $::env(LANE_REGEXP)
+}
+set accumulators {real_total imag_total}
+if {[info exists ::env(ACCUMULATORS)]} {
+  set accumulators $::env(ACCUMULATORS)
+}
+
+# Read the routed block at SS
+# Every Vt flavour is read, so that a cell of any flavour is timed.
+read_lef $tech_lef
+foreach flavour {L R SL SRAM} {
+  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+}
+foreach lef $macro_lefs {
+  read_lef $lef
+}
+foreach library [corner_libraries SS] {
+  read_liberty $library
+  foreach flavour {RVT SRAM} {
+    set other [string map [list _LVT_ _${flavour}_] $library]
+    if {$other ne $library && [file exists $other]} {
+      read_liberty $other
+    }
+  }
+}
+puts "lane_loops: reading $::env(TIMING_DEF)"
+read_def $::env(TIMING_DEF)
+read_spef $::env(TIMING_SPEF)
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+# Read the parasitics again, because the SDC's loads came after the first read.
+read_spef $::env(TIMING_SPEF)
+
+# Group accumulator registers by lane
+set lanes [dict create]
+foreach cell [all_registers -cells] {
+  set name [get_full_name $cell]
+  foreach accumulator $accumulators {
+    if {[regexp "^(.*?)${lane_pattern}${accumulator}\\\[" $name -> prefix lane]} {
+      dict lappend lanes $lane $cell
+    }
+  }
+}
+if {[dict size $lanes] == 0} {
+  puts "lane_loops: FAIL, no accumulator registers match $lane_pattern and $accumulators"
+  exit 1
+}
+puts "lane_loops: [dict size $lanes] lanes"
+if {[info exists ::env(LANES)] && [dict size $lanes] != $::env(LANES)} {
+  puts "lane_loops: FAIL, [dict size $lanes] lanes found, $::env(LANES) built"
+  exit 1
+}
+
+# Worst loop path of each lane
+set failures 0
+set worst_slack 1e30
+foreach lane [lsort -integer [dict keys $lanes]] {
+  set cells [dict get $lanes $lane]
+  set ends [find_timing_paths -from $cells -to $cells -path_delay max -group_path_count 1 -sort_by_slack]
+  if {[llength $ends] == 0} {
+    puts "lane_loops: FAIL, lane $lane has no timed path from its accumulators back to them"
+    incr failures
+    continue
+  }
+  set path_end [lindex $ends 0]
+  set slack [expr {[$path_end slack] * 1e12}]
+  set path [$path_end path]
+  # Keep the data part: the pins run from the endpoint back through the clock tree.
+  set pins {}
+  foreach pin [$path pins] {
+    lappend pins $pin
+    if {[get_property $pin is_register_clock]} {
+      break
+    }
+  }
+  set start [get_full_name [lindex $pins end]]
+  set end [get_full_name [lindex $pins 0]]
+
+  # Count the path's cells by Vt flavour
+  set mix [dict create L 0 R 0 SL 0 SRAM 0]
+  set seen [dict create]
+  foreach pin $pins {
+    set cell [get_cells -of_objects $pin]
+    set cell_name [get_full_name $cell]
+    if {[dict exists $seen $cell_name]} {
+      continue
+    }
+    dict set seen $cell_name 1
+    if {[regexp {_ASAP7_75t_(L|R|SL|SRAM)$} [get_property $cell ref_name] -> flavour]} {
+      dict incr mix $flavour
+    }
+  }
+  set mix_text [format "LVT %d, RVT %d, SLVT %d, SRAM %d" \
+    [dict get $mix L] [dict get $mix R] [dict get $mix SL] [dict get $mix SRAM]]
+  puts [format "lane_loops: lane %s slack %.1f ps, %d cells (%s)" $lane $slack [dict size $seen] $mix_text]
+  puts "lane_loops:   from $start"
+  puts "lane_loops:   to   $end"
+  puts [format "FIGURE lane%s_loop_slack_ps %.1f" $lane $slack]
+  puts [format "FIGURE lane%s_loop_slvt_cells %d" $lane [dict get $mix SL]]
+  puts [format "FIGURE lane%s_loop_cells %d" $lane [dict size $seen]]
+  set worst_slack [expr {min($worst_slack, $slack)}]
+  if {$slack < 0} {
+    incr failures
+  }
+}
+
+puts [format "FIGURE lane_loop_worst_slack_ps %.1f" $worst_slack]
+if {$failures > 0} {
+  puts "lane_loops: FAIL, $failures lanes miss timing or have no loop path"
+  exit 1
+}
+puts "lane_loops: PASS, every lane's accumulate loop closes at SS"
