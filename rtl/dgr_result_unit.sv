@@ -26,7 +26,6 @@ module dgr_result_unit #(
   logic [4:0] read_pointer;
   logic       queue_nonempty;
   logic       queue_full;
-  logic       output_load;
   logic       pop;
 
   assign queue_nonempty = write_pointer != read_pointer;
@@ -109,24 +108,30 @@ module dgr_result_unit #(
   end
 
   // Output register
-  // res_ready reaches only the load select of this register and the read pointer, because the pin
-  // leaves little of the cycle.
-  assign output_load = res_ready | ~res_valid;
-  assign pop = queue_nonempty & output_load;
+  // res_ready only selects between two words that are ready early: the queue head, and the word to keep
+  // when the output is not taken. The pin leaves little of the cycle for more.
+  logic [79:0] queue_head;
+  logic [79:0] head_word;
+  logic [79:0] kept_word;
+  logic [4:0]  read_next;
+  logic [4:0]  kept_pointer;
+  logic        kept_valid;
+
+  assign queue_head = entry[read_pointer[3:0]];
+  assign head_word = core_reset ? 80'd0 : queue_head;
+  assign kept_word = core_reset ? 80'd0 : (res_valid ? res_data : queue_head);
+  assign read_next = queue_nonempty ? read_pointer + 5'd1 : read_pointer;
+  assign kept_pointer = res_valid ? read_pointer : read_next;
+  assign kept_valid = res_valid | queue_nonempty;
+  assign pop = queue_nonempty & (res_ready | ~res_valid);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       read_pointer <= 5'd0;
-    end else if (pop) begin
-      read_pointer <= read_pointer + 5'd1;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (core_reset) begin
       res_valid <= 1'b0;
-    end else if (output_load) begin
-      res_valid <= queue_nonempty;
+    end else begin
+      read_pointer <= res_ready ? read_next : kept_pointer;
+      res_valid <= res_ready ? queue_nonempty : kept_valid;
     end
   end
 
@@ -140,17 +145,15 @@ module dgr_result_unit #(
   );
 
   always_ff @(posedge output_clk) begin
-    if (core_reset) begin
-      res_data <= '0;
-    end else if (output_load) begin
-      res_data <= entry[read_pointer[3:0]];
-    end
+    res_data <= res_ready ? head_word : kept_word;
   end
 
   // Undelivered results, counted from pass start until they leave the queue
-  // The count drops one cycle after a result leaves the queue, so the room figure errs on the safe side
-  // and res_ready stays off this path.
+  // The count takes a result off one cycle after it leaves the queue, which keeps res_ready off the
+  // adder. Both room figures are kept, and the one for the cycle after a pop corrects the late count.
   logic       popped;
+  logic       room_kept;
+  logic       room_popped;
   logic [3:0] pass_lanes;
   logic [4:0] undelivered;
   logic [4:0] undelivered_next;
@@ -168,15 +171,19 @@ module dgr_result_unit #(
     if (core_reset) begin
       popped <= 1'b0;
       undelivered <= 5'd0;
-      pass_room <= 1'b1;
+      room_kept <= 1'b1;
+      room_popped <= 1'b1;
       results_pending <= 1'b0;
     end else begin
       popped <= pop;
       undelivered <= undelivered_next;
-      pass_room <= undelivered_next <= 5'(DEPTH);
+      room_kept <= undelivered_next <= 5'(DEPTH);
+      room_popped <= undelivered_next <= 5'(DEPTH + 1);
       results_pending <= (undelivered_next != 5'd0) | res_valid;
     end
   end
+
+  assign pass_room = popped ? room_popped : room_kept;
 
   // Check that no result is overwritten before it drains
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
