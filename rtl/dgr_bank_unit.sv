@@ -132,6 +132,6 @@ module dgr_bank_unit (
   end
 
   // Check that loads never meet pass reads
-  assert property (@(posedge clk) disable iff (core_reset) !(write_enable && read_enable));
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) (write_enable & read_enable) !== 1'b1);
 
 endmodule

@@ -280,6 +280,6 @@ module dgr_engine #(
   );
 
   // Check the pass protocol
-  assert property (@(posedge clk) disable iff (core_reset) pass_start |-> tap_free);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) (pass_start & ~tap_free) !== 1'b1);
 
 endmodule

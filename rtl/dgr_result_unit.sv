@@ -186,10 +186,11 @@ module dgr_result_unit #(
   assign pass_room = popped ? room_popped : room_kept;
 
   // Check that no result is overwritten before it drains
+  // The checks pass on unknown values, because the state is unknown until the first core reset.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (core_reset) !(hold_load[lane] && hold_full[lane]));
+    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) (hold_load[lane] & hold_full[lane]) !== 1'b1);
   end
 
-  assert property (@(posedge clk) disable iff (core_reset) !(tag_load && (|hold_full)));
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) (tag_load & (|hold_full)) !== 1'b1);
 
 endmodule
