@@ -1,0 +1,665 @@
+// Bench runs
+
+  // Random point helpers
+  function automatic int fraction_of_phase(int phase_index);
+    return phase_index * 32 + random_range(0, 0, 31);
+  endfunction
+
+  function automatic int random_step();
+    int choice;
+    choice = random_range(0, 0, 9);
+    if (choice < 4)
+      return random_range(0, -1, 1) * 4096;
+    if (choice < 8)
+      return random_range(0, -8192, 8191);
+    return 0;
+  endfunction
+
+  // Sustained workload
+  task automatic test_workload();
+    int recent[$];
+    int fraction_u;
+    int fraction_v;
+    int pair;
+    int du;
+    int dv;
+    int whole_u;
+    int whole_v;
+    int results_before;
+    int checks_before;
+    bit fresh;
+    longint cycles;
+    int percent;
+    standard_start(0, 0, 40.0);
+    note("workload: second tile");
+    push_tile(random_tile());
+    wait_load_done(20000);
+    ready_mode = READY_HIGH;
+    request_gap_percent = 0;
+    measure_armed = 1;
+    results_before = results_received;
+    checks_before = two_pass_checks;
+    for (int r = 0; r < 64; r++) begin
+      do begin
+        fraction_u = random_range(0, 0, 4095);
+        fraction_v = random_range(0, 0, 4095);
+        pair = 128 * (fraction_u >> 5) + (fraction_v >> 5);
+        fresh = 1;
+        foreach (recent[i])
+          if (recent[i] == pair)
+            fresh = 0;
+      end while (!fresh);
+      recent.push_back(pair);
+      if (recent.size() > 12)
+        void'(recent.pop_front());
+      du = random_range(0, -1, 1) * 4096;
+      dv = random_range(0, -1, 1) * 4096;
+      whole_u = (du > 0) ? random_range(0, -2, 3) : (du < 0) ? random_range(0, 12, 17) : random_range(0, -1, 16);
+      whole_v = (dv > 0) ? random_range(0, -2, 3) : (dv < 0) ? random_range(0, 12, 17) : random_range(0, -1, 16);
+      send(cells(whole_u, fraction_u), cells(whole_v, fraction_v), du, dv, 0, 16);
+    end
+    note("workload: 64 requests of 16 channels queued");
+    for (int quarter = 1; quarter <= 4; quarter++) begin
+      for (int waited = 0; waited < 20000 && results_received - results_before < 256 * quarter; waited++)
+        @(posedge clk);
+      note($sformatf("workload: %0d results", results_received - results_before));
+    end
+    wait_results(20000, "workload");
+    cycles = last_result_cycle - first_accept_cycle;
+    if (results_received - results_before != 1024)
+      fail($sformatf("workload gave %0d results, expected 1024", results_received - results_before));
+    if (two_pass_checks - checks_before != 64)
+      fail($sformatf("workload: pass count judged on %0d of 64 requests", two_pass_checks - checks_before));
+    if (cycles > 0 && lanes > 0) begin
+      percent = int'((longint'(results_received - results_before) * 6400) / (longint'(lanes) * cycles));
+      $display("FIGURE sustained_pct %0d", percent);
+      $display("FIGURE cycles %0d", cycles);
+      note($sformatf("workload: %0d results in %0d cycles at %0d lanes", results_received - results_before, cycles, lanes));
+    end
+  endtask
+
+  // Random traffic with random backpressure
+  task automatic test_random();
+    int pool_u[3];
+    int pool_v[3];
+    int first;
+    int count;
+    int choice;
+    int fraction_u;
+    int fraction_v;
+    standard_start(0, 0, 40.0);
+    foreach (pool_u[i]) begin
+      pool_u[i] = random_range(0, 0, 4095);
+      pool_v[i] = random_range(0, 0, 4095);
+    end
+    request_gap_percent = 30;
+    for (int segment = 0; segment < 4; segment++) begin
+      case (segment)
+        0: begin ready_mode = READY_RANDOM; ready_percent = 50; end
+        1: begin ready_mode = READY_RANDOM; ready_percent = 85; end
+        2: begin ready_mode = READY_HIGH; end
+        default: begin ready_mode = READY_RANDOM; ready_percent = 20; end
+      endcase
+      note($sformatf("random: segment %0d, res_ready %0d%%", segment, ready_mode == READY_HIGH ? 100 : ready_percent));
+      for (int r = 0; r < 24; r++) begin
+        choice = random_range(0, 0, 9);
+        if (choice < 3) begin
+          send(cells(random_range(0, 0, 15), pool_u[choice]), cells(random_range(0, 0, 15), pool_v[choice]),
+               random_range(0, -1, 1) * 4096, random_range(0, -1, 1) * 4096, 0, 16);
+        end else begin
+          first = random_range(0, 0, 15);
+          count = random_range(0, 1, 16 - first);
+          if (choice < 6) begin
+            fraction_u = pool_u[random_range(0, 0, 2)];
+            fraction_v = pool_v[random_range(0, 0, 2)];
+          end else begin
+            fraction_u = random_range(0, 0, 4095);
+            fraction_v = random_range(0, 0, 4095);
+          end
+          send(cells(random_range(0, -12, 27), fraction_u), cells(random_range(0, -12, 27), fraction_v),
+               random_step(), random_step(), first, count);
+        end
+      end
+      wait_results(60000, "random");
+      note($sformatf("random: %0d results so far", results_received));
+    end
+  endtask
+
+  // Tile loads
+  function automatic void send_random_requests(int number);
+    int first;
+    for (int r = 0; r < number; r++) begin
+      first = random_range(0, 0, 15);
+      send(cells(random_range(0, -4, 19), random_range(0, 0, 4095)), cells(random_range(0, -4, 19), random_range(0, 0, 4095)),
+           random_range(0, -1, 1) * 4096, random_range(0, -1, 1) * 4096, first, random_range(0, 1, 16 - first));
+    end
+  endfunction
+
+  task automatic test_loads();
+    logic [63:0] words[256];
+    logic [31:0] status;
+    int loaded;
+    reset_pins(1, 1, 40.0);
+    register_read(ADDRESS_STATUS, status);
+    lanes = int'(status[11:8]);
+    random_kernel(words);
+    kernel_load(words);
+    note("loads: two tiles back to back with ld_valid held high");
+    load_gap_percent = 0;
+    push_tile(random_tile());
+    push_tile(random_tile());
+    wait_load_done(20000);
+    if (tiles_loaded != 2)
+      fail($sformatf("loads: %0d tiles counted, expected 2", tiles_loaded));
+    calibrate();
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    request_gap_percent = 20;
+    send_random_requests(12);
+    wait_results(40000, "requests after two tiles");
+    note("loads: tile with gaps offered while requests are in flight");
+    load_gap_percent = 40;
+    send_random_requests(8);
+    wait_cycles(30);
+    push_tile(random_tile());
+    send_random_requests(8);
+    wait_load_done(40000);
+    wait_results(40000, "requests around a tile load");
+    note("loads: core reset in mid-load");
+    register_expect(ADDRESS_STATUS, 32'h4, 32'h4, "STATUS tile loaded");
+    load_gap_percent = 25;
+    push_tile(random_tile());
+    loaded = tiles_loaded;
+    while (beat_index < 200)
+      @(posedge clk);
+    reset_pins(1, 0, 40.0);
+    wait_cycles(8);
+    note($sformatf("loads: reset after beat %0d", beat_index));
+    register_expect(ADDRESS_STATUS, 32'h6, 32'h0, "STATUS after a reset in mid-load");
+    load_gap_percent = 10;
+    push_tile(random_tile());
+    wait_load_done(40000);
+    if (tiles_loaded != loaded + 1)
+      fail("loads: the tile after the reset was not counted once");
+    wait_cfg_cycles(6);
+    register_expect(ADDRESS_STATUS, 32'h6, 32'h4, "STATUS after the full load");
+    ready_mode = READY_HIGH;
+    send_random_requests(16);
+    wait_results(40000, "requests after the reload");
+    note("loads: requests on the reloaded tile checked");
+  endtask
+
+  // Malformed requests
+  task automatic test_malformed();
+    expected_queue_t items;
+    bit range_error;
+    standard_start(0, 0, 40.0);
+    ready_mode = READY_HIGH;
+    request_gap_percent = 10;
+    register_expect(ADDRESS_ERROR, 32'h1, 32'h0, "ERROR after reset");
+    note("malformed: count 0 and a request ending at channel 15");
+    send(cells(8, 0), cells(8, 0), 0, 0, 3, 0);
+    send(cells(8, 100), cells(7, 900), 0, 4096, 10, 6);
+    wait_results(4000, "count 0");
+    wait_cycles(200);
+    register_expect(ADDRESS_ERROR, 32'h1, 32'h0, "ERROR after legal requests");
+    note("malformed: wrap case and far points");
+    items = model.expand(request_word(24'h008000, 24'h008000, 24'h400000, 24'h0, 0, 16, 0), range_error);
+    for (int i = 1; i < 16; i++)
+      if (items[i].value !== 64'h0)
+        fail("model gives a nonzero result far outside the tile");
+    send(cells(8, 0), cells(8, 0), cells(1024, 0), 0, 0, 16);
+    send(cells(-100, 77), cells(8, 0), 0, 0, 0, 4);
+    send(cells(100, 3000), cells(8, 0), 0, 0, 4, 4);
+    send(cells(8, 0), cells(-2000, 1), 0, 0, 8, 4);
+    send(cells(7, 500), cells(2047, 4095), 0, 0, 12, 4);
+    send(24'h7fffff, 24'h7fffff, 24'h7fffff, 24'h7fffff, 0, 16);
+    send(24'h800000, 24'h800000, 24'h800000, 24'h800000, 0, 16);
+    send(24'h800000, cells(8, 0), 24'h7fffff, 0, 0, 16);
+    note("malformed: supports partly outside");
+    for (int edge_index = 0; edge_index < 6; edge_index++) begin
+      send(cells(-5 + edge_index, 1234), cells(8, 2222), 0, 4096, 0, 8);
+      send(cells(8, 3333), cells(-5 + edge_index, 4000), 4096, 0, 8, 8);
+      send(cells(16 + edge_index, 17), cells(16 - edge_index, 999), 0, 0, 3, 5);
+      send(cells(-1, 4095), cells(15 + edge_index, 0), -4096, 4096, 0, 16);
+    end
+    wait_results(60000, "far and partial points");
+    register_expect(ADDRESS_ERROR, 32'h1, 32'h0, "ERROR after legal far points");
+    note("malformed: first + count > 16");
+    send(cells(6, 40), cells(9, 80), 0, 0, 10, 7);
+    wait_results(4000, "first 10 count 7");
+    wait_cycles(20);
+    register_expect(ADDRESS_ERROR, 32'h1, 32'h1, "ERROR after first + count > 16");
+    send(cells(5, 1000), cells(5, 2000), 4096, 0, 0, 17);
+    send(cells(9, 10), cells(4, 20), 0, 0, 15, 31);
+    send(cells(3, 3000), cells(12, 3000), 0, -4096, 8, 20);
+    send(cells(8, 0), cells(8, 0), 0, 0, 0, 0);
+    wait_results(8000, "counts over 16");
+    register_expect(ADDRESS_ERROR, 32'h1, 32'h1, "ERROR stays set");
+    note("malformed: core reset clears ERROR");
+    reset_pins(1, 0, 40.0);
+    wait_cfg_cycles(6);
+    register_expect(ADDRESS_ERROR, 32'h1, 32'h0, "ERROR after a core reset");
+    send(cells(8, 512), cells(7, 1024), 0, 0, 0, 16);
+    wait_results(4000, "after the reset");
+  endtask
+
+  // Extreme operands
+  task automatic test_extremes();
+    logic [63:0] words[256];
+    logic [15:0] taps[8];
+    logic [15:0] values[14];
+    logic [63:0] word;
+    expected_queue_t items;
+    bit range_error;
+    dgr_reference image;
+    int phases[3];
+    int special[4];
+    reset_pins(1, 1, 40.0);
+    register_read(ADDRESS_STATUS, word[31:0]);
+    lanes = int'(word[11:8]);
+    random_kernel(words);
+    words[0] = {4{16'h8000}};
+    words[1] = {4{16'h8000}};
+    words[2] = {4{16'h7fff}};
+    words[3] = {4{16'h7fff}};
+    taps = '{16'h4000, 16'h0003, 16'h0001, 16'hffff, 16'hfffd, 16'h0005, 16'h4000, 16'hc000};
+    words[4] = {taps[3], taps[2], taps[1], taps[0]};
+    words[5] = {taps[7], taps[6], taps[5], taps[4]};
+    words[6] = {4{16'h4000}};
+    words[7] = {4{16'h4000}};
+    taps = '{16'h0100, 16'h0180, 16'h0080, 16'hff80, 16'h0280, 16'hfe80, 16'h0001, 16'h7fff};
+    words[8] = {taps[3], taps[2], taps[1], taps[0]};
+    words[9] = {taps[7], taps[6], taps[5], taps[4]};
+    taps = '{16'h8000, 16'h7fff, 16'h8000, 16'h7fff, 16'h0001, 16'hffff, 16'h4000, 16'hc000};
+    words[10] = {taps[3], taps[2], taps[1], taps[0]};
+    words[11] = {taps[7], taps[6], taps[5], taps[4]};
+    kernel_load(words);
+    note("extremes: kernel with -1.0, full-scale and tie taps loaded");
+    image = new();
+    foreach (image.bank_word[b, a])
+      image.bank_word[b][a] = 64'h8000_8000_8000_8000;
+    push_tile(image);
+    wait_load_done(20000);
+    calibrate();
+    items = model.expand(request_word(24'(cells(8, 0)), 24'(cells(8, 0)), 0, 0, 0, 1, 0), range_error);
+    if (items[0].value !== {-32'sd268427264, -32'sd268427264})
+      fail($sformatf("model: full-scale accumulation gives %h", items[0].value));
+    note("extremes: cells of -1.0 with saturated weights");
+    phases = '{0, 1, 5};
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    foreach (phases[i])
+      foreach (phases[k])
+        send(cells(8, fraction_of_phase(phases[i])), cells(8, fraction_of_phase(phases[k])), 0, 0, 0, 16);
+    send(cells(2, fraction_of_phase(0)), cells(14, fraction_of_phase(0)), 4096, -4096, 0, 16);
+    wait_results(40000, "cells of -1.0");
+    note("extremes: small odd cells for rounding ties");
+    values = '{16'h0001, 16'hffff, 16'h0003, 16'hfffd, 16'h0002, 16'hfffe, 16'h00c0, 16'hff40,
+               16'h7fff, 16'h8000, 16'h0080, 16'hff80, 16'h0040, 16'h0000};
+    image = new();
+    foreach (image.bank_word[b, a])
+      for (int h = 0; h < 4; h++)
+        image.bank_word[b][a][16 * h +: 16] = values[random_range(4, 0, 13)];
+    push_tile(image);
+    wait_load_done(20000);
+    special = '{2, 3, 4, 5};
+    foreach (special[i])
+      foreach (special[k])
+        send(cells(random_range(0, 0, 15), fraction_of_phase(special[i])), cells(random_range(0, 0, 15), fraction_of_phase(special[k])),
+             random_range(0, -1, 1) * 4096, random_range(0, -1, 1) * 4096, 0, 16);
+    wait_results(40000, "rounding ties");
+    note("extremes: full-scale mixed cells");
+    image = new();
+    foreach (image.bank_word[b, a])
+      for (int h = 0; h < 4; h++)
+        image.bank_word[b][a][16 * h +: 16] = random_percent(4, 50) ? 16'h7fff : 16'h8000;
+    push_tile(image);
+    wait_load_done(20000);
+    ready_mode = READY_HIGH;
+    for (int r = 0; r < 12; r++)
+      send(cells(random_range(0, 0, 15), fraction_of_phase(phases[random_range(0, 0, 2)])),
+           cells(random_range(0, 0, 15), fraction_of_phase(special[random_range(0, 0, 3)])),
+           random_range(0, -1, 1) * 4096, 0, 0, 16);
+    wait_results(40000, "full-scale mixed");
+    note($sformatf("extremes: %0d weight ties, %0d product ties, %0d weight saturations",
+                   weight_ties, product_ties, weight_saturations));
+    if (weight_ties == 0 || product_ties == 0 || weight_saturations == 0)
+      fail("extremes: a rounding or saturation case was never reached");
+  endtask
+
+  // Register port and kernel access
+  task automatic test_kernel();
+    logic [63:0] words[256];
+    logic [63:0] word;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [31:0] status;
+    logic [7:0] others[4];
+    expected_queue_t old_items;
+    expected_queue_t new_items;
+    bit range_error;
+    int phase_u;
+    int phase_v;
+    int base;
+    reset_pins(1, 1, 40.0);
+    note("kernel: identity and status after reset");
+    register_expect(ADDRESS_ID, 32'hffff_ffff, IDENTITY, "ID");
+    wait_cfg_cycles(8);
+    register_read(ADDRESS_STATUS, status);
+    lanes = int'(status[11:8]);
+    if ((status & 32'hffff_f0ff) !== 32'h1)
+      fail($sformatf("STATUS after reset reads %h, expected idle only", status));
+    if (lanes < 4 || lanes > 8)
+      fail($sformatf("STATUS gives LANES %0d", lanes));
+    register_expect(ADDRESS_ERROR, 32'hffff_ffff, 32'h0, "ERROR after reset");
+    register_expect(ADDRESS_KADDR, 32'hffff_ffff, 32'h0, "KADDR after reset");
+    register_write(ADDRESS_KADDR, 32'hffff_ff5a);
+    register_expect(ADDRESS_KADDR, 32'hffff_ffff, 32'h5a, "KADDR keeps eight bits");
+    register_write(ADDRESS_ID, 32'h0);
+    register_expect(ADDRESS_ID, 32'hffff_ffff, IDENTITY, "ID after a write");
+    register_write(ADDRESS_STATUS, 32'hffff_ffff);
+    register_expect(ADDRESS_STATUS, 32'hffff_f0ff, 32'h1, "STATUS after a write");
+    others = '{8'h06, 8'h10, 8'h80, 8'hff};
+    foreach (others[i]) begin
+      register_write(others[i], 32'hdead_beef);
+      register_expect(others[i], 32'hffff_ffff, 32'h0, "unused address");
+    end
+    register_expect(ADDRESS_KADDR, 32'hffff_ffff, 32'h5a, "KADDR after unused addresses");
+    note("kernel: write and read back all 256 words");
+    random_kernel(words);
+    kernel_load(words);
+    register_expect(ADDRESS_KADDR, 32'hffff_ffff, 32'h0, "KADDR after 256 writes");
+    kernel_check_all("kernel");
+    kernel_write_word(77, {random_word(4), random_word(4)});
+    register_expect(ADDRESS_KADDR, 32'hffff_ffff, 32'd78, "KADDR after a KDATA_HI write");
+    kernel_read_word(77, word);
+    if (word !== model.kernel_word[77])
+      fail($sformatf("kernel word 77 reads %h, expected %h", word, model.kernel_word[77]));
+    register_expect(ADDRESS_KADDR, 32'hffff_ffff, 32'd78, "KADDR after a KDATA_HI read");
+    register_write(ADDRESS_KADDR, 32'd255);
+    register_write(ADDRESS_KDATA_LO, 32'h1357_9bdf);
+    register_write(ADDRESS_KDATA_HI, 32'h0246_8ace);
+    model.kernel_word[255] = 64'h0246_8ace_1357_9bdf;
+    register_expect(ADDRESS_KADDR, 32'hffff_ffff, 32'h0, "KADDR wraps after word 255");
+    note("kernel: status during a tile load");
+    load_gap_percent = 85;
+    push_tile(random_tile());
+    wait_cycles(60);
+    register_expect(ADDRESS_STATUS, 32'h3, 32'h2, "STATUS during a load");
+    wait_load_done(40000);
+    wait_cfg_cycles(8);
+    register_expect(ADDRESS_STATUS, 32'h7, 32'h5, "STATUS after a load");
+    calibrate();
+    note("kernel: status with work in flight");
+    ready_mode = READY_LOW;
+    send(cells(8, 0), cells(8, 0), 0, 0, 0, 8);
+    wait_cycles(300);
+    register_expect(ADDRESS_STATUS, 32'h1, 32'h0, "STATUS with results waiting");
+    ready_mode = READY_HIGH;
+    wait_results(4000, "status check");
+    wait_cfg_cycles(8);
+    register_expect(ADDRESS_STATUS, 32'h1, 32'h1, "STATUS idle again");
+    note("kernel: kernel write during compute");
+    phase_u = random_range(0, 0, 127);
+    phase_v = (phase_u + random_range(0, 1, 126)) % 128;
+    old_word = model.kernel_word[2 * phase_u];
+    new_word = {random_word(4), random_word(4)};
+    old_items = model.expand(request_word(24'(cells(8, phase_u * 32)), 24'(cells(8, phase_v * 32)), 0, 0, 0, 1, 0), range_error);
+    model.kernel_word[2 * phase_u] = new_word;
+    new_items = model.expand(request_word(24'(cells(8, phase_u * 32)), 24'(cells(8, phase_v * 32)), 0, 0, 0, 1, 0), range_error);
+    model.kernel_word[2 * phase_u] = old_word;
+    if (old_items[0].value === new_items[0].value)
+      fail("kernel: the new word does not change the result");
+    ready_mode = READY_RANDOM;
+    ready_percent = 60;
+    base = int'(accepted_requests);
+    for (int r = 0; r < 24; r++)
+      send(cells(random_range(0, 2, 13), phase_u * 32 + random_range(0, 0, 31)),
+           cells(random_range(0, 2, 13), phase_v * 32 + random_range(0, 0, 31)),
+           random_range(0, -1, 1) * 4096, random_range(0, -1, 1) * 4096, random_range(0, 0, 8), 8);
+    while (accepted_requests < base + 4)
+      @(posedge clk);
+    kernel_either_index = 2 * phase_u;
+    kernel_either_value = new_word;
+    kernel_either = 1;
+    allow_kernel_change(2 * phase_u, new_word);
+    kernel_write_word(2 * phase_u, new_word);
+    kernel_either_value = old_word;
+    note($sformatf("kernel: word %0d written after %0d requests", 2 * phase_u, accepted_requests - base));
+    wait_results(60000, "kernel write during compute");
+    kernel_either = 0;
+    for (int r = 0; r < 6; r++)
+      send(cells(random_range(0, 2, 13), phase_u * 32 + random_range(0, 0, 31)),
+           cells(random_range(0, 2, 13), phase_v * 32 + random_range(0, 0, 31)), 0, 0, random_range(0, 0, 8), 8);
+    wait_results(20000, "requests after the kernel write");
+    note("kernel: STATUS during a long core reset");
+    fork
+      reset_pins(1, 0, 400.0);
+      begin
+        #(100.0);
+        register_expect(ADDRESS_STATUS, 32'h8, 32'h8, "STATUS[3] during a core reset");
+      end
+    join
+    wait_cfg_cycles(8);
+    register_expect(ADDRESS_STATUS, 32'hffff_f0ff, 32'h1, "STATUS after a core reset");
+    kernel_check_all("kernel after a core reset");
+    ready_mode = READY_HIGH;
+    send(cells(8, phase_u * 32), cells(8, phase_v * 32), 0, 0, 0, 16);
+    wait_results(4000, "compute after a core reset");
+  endtask
+
+  // One reset in one cycle of a kernel handshake
+  task automatic handshake_trial(input bit core, input bit write, input int step, inout int completed);
+    int address;
+    logic [63:0] old_word;
+    logic [63:0] new_word;
+    logic [63:0] seen;
+    logic [31:0] data;
+    bit done;
+    address = random_range(4, 0, 255);
+    old_word = model.kernel_word[address];
+    new_word = {random_word(4), random_word(4)};
+    register_write(ADDRESS_KADDR, 32'(address));
+    if (write)
+      register_write(ADDRESS_KDATA_LO, new_word[31:0]);
+    fork
+      register_access(write, write ? ADDRESS_KDATA_HI : ADDRESS_KDATA_LO, new_word[63:32], data, done);
+      begin
+        wait (register_busy && register_raised);
+        #(step * clk_period);
+        reset_pins(core, !core, 20.0);
+      end
+    join
+    wait_cfg_cycles(3);
+    if (done)
+      completed++;
+    if (core && !done)
+      fail($sformatf("handshake: %s of word %0d not completed across a core reset at step %0d", write ? "write" : "read", address, step));
+    if (!write && done && data !== old_word[31:0])
+      fail($sformatf("handshake: read of word %0d with a %s reset at step %0d gives %h, expected %h",
+                     address, core ? "core" : "register", step, data, old_word[31:0]));
+    if (!write && done && core) begin
+      register_read(ADDRESS_KDATA_HI, data);
+      if (data !== old_word[63:32])
+        fail($sformatf("handshake: high half of word %0d after a core reset at step %0d gives %h, expected %h",
+                       address, step, data, old_word[63:32]));
+    end
+    kernel_read_word(address, seen);
+    if (write && done && seen !== new_word)
+      fail($sformatf("handshake: acknowledged write of word %0d with a %s reset at step %0d reads %h, expected %h",
+                     address, core ? "core" : "register", step, seen, new_word));
+    else if (write && seen !== new_word && seen !== old_word)
+      fail($sformatf("handshake: word %0d after a %s reset at step %0d reads %h, expected %h or %h",
+                     address, core ? "core" : "register", step, seen, old_word, new_word));
+    else if (!write && seen !== old_word)
+      fail($sformatf("handshake: word %0d changed by a read and a %s reset at step %0d: %h, expected %h",
+                     address, core ? "core" : "register", step, seen, old_word));
+    if (write && (seen === new_word || seen === old_word))
+      model.kernel_word[address] = seen;
+  endtask
+
+  // Resets
+  task automatic test_resets();
+    logic [63:0] words[256];
+    logic [31:0] data;
+    logic [31:0] unused;
+    bit done;
+    int address;
+    int steps;
+    int completed;
+    longint started;
+    note("resets: both resets for 20 ns from the start state");
+    reset_pins(1, 1, 20.0);
+    register_expect(ADDRESS_ID, 32'hffff_ffff, IDENTITY, "ID in the first cycle after both resets");
+    register_read(ADDRESS_STATUS, data);
+    lanes = int'(data[11:8]);
+    random_kernel(words);
+    kernel_load(words);
+    push_tile(random_tile());
+    wait_load_done(20000);
+    calibrate();
+
+    note("resets: core reset alone with results waiting");
+    address = random_range(0, 0, 255);
+    register_write(ADDRESS_KADDR, 32'(address));
+    ready_mode = READY_LOW;
+    request_gap_percent = 20;
+    send_random_requests(6);
+    wait_cycles(700);
+    ready_mode = READY_RANDOM;
+    ready_percent = 40;
+    wait_cycles(random_range(0, 5, 40));
+    fork
+      reset_pins(1, 0, 20.0);
+      begin
+        #(10.0);
+        send_random_requests(3);
+      end
+    join
+    register_read(ADDRESS_KDATA_LO, data);
+    if (data !== model.kernel_word[address][31:0])
+      fail($sformatf("KDATA_LO read in the first cycle after a core reset gives %h, expected %h", data, model.kernel_word[address][31:0]));
+    register_read(ADDRESS_KDATA_HI, data);
+    if (data !== model.kernel_word[address][63:32])
+      fail($sformatf("KDATA_HI read after a core reset gives %h, expected %h", data, model.kernel_word[address][63:32]));
+    ready_mode = READY_HIGH;
+    wait_results(20000, "after a core reset");
+
+    note("resets: register reset alone in mid-traffic");
+    ready_mode = READY_RANDOM;
+    ready_percent = 70;
+    send_random_requests(10);
+    wait_cycles(120);
+    reset_pins(0, 1, 20.0);
+    send(cells(8, 1000), cells(8, 2000), 0, 0, 0, 4);
+    register_expect(ADDRESS_ID, 32'hffff_ffff, IDENTITY, "ID in the first cycle after a register reset");
+    register_expect(ADDRESS_KADDR, 32'hffff_ffff, 32'h0, "KADDR after a register reset");
+    wait_results(40000, "across a register reset");
+
+    note("resets: both resets in mid-traffic");
+    register_write(ADDRESS_KADDR, 32'(address));
+    send_random_requests(8);
+    wait_cycles(150);
+    fork
+      reset_pins(1, 1, 20.0);
+      begin
+        #(10.0);
+        send_random_requests(2);
+      end
+    join
+    register_expect(ADDRESS_ID, 32'hffff_ffff, IDENTITY, "ID in the first cycle after both resets");
+    register_expect(ADDRESS_KADDR, 32'hffff_ffff, 32'h0, "KADDR after both resets");
+    ready_mode = READY_HIGH;
+    wait_results(40000, "after both resets");
+
+    note("resets: long core reset with the result FIFO full");
+    ready_mode = READY_LOW;
+    for (int r = 0; r < 3; r++)
+      send(cells(6, random_range(0, 0, 4095)), cells(9, random_range(0, 0, 4095)), 32, 96, 0, 16);
+    wait_cycles(1500);
+    reset_pins(1, 0, 120.0);
+    ready_mode = READY_HIGH;
+    wait_cycles(600);
+    wait_cfg_cycles(4);
+    register_expect(ADDRESS_STATUS, 32'h1, 32'h1, "STATUS idle after a reset with the FIFO full");
+
+    note("resets: register access timing");
+    started = cfg_cycle;
+    register_write(ADDRESS_KADDR, 32'd3);
+    register_write(ADDRESS_KDATA_LO, model.kernel_word[3][31:0]);
+    started = cfg_cycle;
+    register_write(ADDRESS_KDATA_HI, model.kernel_word[3][63:32]);
+    steps = int'(((cfg_cycle - started + 6) * 4.0) / clk_period);
+    note($sformatf("resets: a kernel write takes %0d register cycles, %0d reset steps of one clk period",
+                   cfg_cycle - started, steps));
+    for (int domain = 0; domain < 2; domain++) begin
+      for (int write = 1; write >= 0; write--) begin
+        completed = 0;
+        for (int step = 0; step < steps; step++)
+          handshake_trial(domain == 0, write == 1, step, completed);
+        note($sformatf("resets: %s reset in each cycle of a kernel %s, %0d of %0d accesses completed",
+                       domain == 0 ? "core" : "register", write ? "write" : "read", completed, steps));
+      end
+    end
+    kernel_check_all("after the handshake resets");
+    send_random_requests(6);
+    wait_results(40000, "after the handshake resets");
+  endtask
+
+  // Results held back while passes queue up
+  task automatic test_holding();
+    standard_start(1, 0, 20.0);
+    note("holding: res_ready low, 48 one-channel passes");
+    ready_mode = READY_LOW;
+    for (int r = 0; r < 3; r++)
+      send(cells(random_range(0, 4, 10), random_range(0, 0, 4095)), cells(random_range(0, 4, 10), random_range(0, 0, 4095)),
+           32, 96, 0, 16);
+    wait_cycles(3000);
+    if (request_pending.size() != 0 || req_valid)
+      note("holding: not every request taken while results wait");
+    register_expect(ADDRESS_STATUS, 32'h1, 32'h0, "STATUS busy while results wait");
+    note($sformatf("holding: %0d results waiting, res_ready high now", expected.size()));
+    ready_mode = READY_HIGH;
+    wait_results(20000, "holding release");
+    note("holding: again with res_ready random");
+    ready_mode = READY_LOW;
+    for (int r = 0; r < 3; r++)
+      send(cells(random_range(0, 4, 10), random_range(0, 0, 4095)), cells(random_range(0, 4, 10), random_range(0, 0, 4095)),
+           -32, 160, random_range(0, 0, 4), 12);
+    wait_cycles(1500);
+    ready_mode = READY_RANDOM;
+    ready_percent = 25;
+    wait_results(40000, "holding with random ready");
+  endtask
+
+  // A request of sixteen phase pairs at the end of a pass
+  task automatic test_gap();
+    longint accepted;
+    int first_tag;
+    int second_tag;
+    int offset;
+    standard_start(0, 1, 20.0);
+    ready_mode = READY_HIGH;
+    for (int trial = 0; trial < 24; trial++) begin
+      offset = 20 + 4 * trial;
+      wait_results(20000, "gap trial");
+      wait_cycles(40);
+      first_tag = next_tag;
+      send(cells(random_range(0, 3, 12), random_range(0, 0, 4095)), cells(random_range(0, 3, 12), random_range(0, 0, 4095)),
+           0, 0, 0, 8);
+      accepted = accepted_requests;
+      while (accepted_requests == accepted)
+        @(posedge clk);
+      wait_cycles(offset);
+      second_tag = next_tag;
+      send(cells(random_range(0, 4, 10), random_range(0, 0, 4095)), cells(random_range(0, 4, 10), random_range(0, 0, 4095)),
+           32, -160, 0, 16);
+      wait_results(20000, "gap trial");
+      if (first_arrival_of.exists(first_tag) && first_arrival_of.exists(second_tag))
+        note($sformatf("gap: request sent %0d cycles after the one-pass request, first results %0d cycles apart",
+                       offset, first_arrival_of[second_tag] - first_arrival_of[first_tag]));
+    end
+    if (gap_checks == 0)
+      fail("gap: the gap rule was never judged");
+  endtask
