@@ -3,7 +3,16 @@
 source [file dirname [info script]]/../flow/settings.tcl
 
 foreach variable {TIMING_DEF TIMING_SPEF TIMING_SDC} {
-  if {![info exists ::env($variable)] || ![file exists $::env($variable)]} {
+  if {![info exists ::env($variable)]} {
+    puts "clock_report: FAIL, $variable is not set"
+    exit 1
+  }
+  # An empty TIMING_SPEF times the cells alone, for the small test cases
+  if {$variable eq "TIMING_SPEF" && $::env($variable) eq ""} {
+    puts "clock_report: no parasitics, wires are not timed"
+    continue
+  }
+  if {![file exists $::env($variable)]} {
     puts "clock_report: FAIL, $variable names no file"
     exit 1
   }
@@ -38,12 +47,17 @@ foreach library [corner_libraries $corner] {
 }
 puts "clock_report: reading $::env(TIMING_DEF) at $corner"
 read_def $::env(TIMING_DEF)
-read_spef $::env(TIMING_SPEF)
+set spef_file $::env(TIMING_SPEF)
+if {$spef_file ne ""} {
+  read_spef $spef_file
+}
 set ::clock_tree_built 1
 read_sdc $::env(TIMING_SDC)
 set_propagated_clock [all_clocks]
 # Read the parasitics again, because the SDC's loads came after the first read.
-read_spef $::env(TIMING_SPEF)
+if {$spef_file ne ""} {
+  read_spef $spef_file
+}
 
 # Convert a time in the session's unit to ps
 proc ps {value} {

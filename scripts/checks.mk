@@ -1,0 +1,118 @@
+# Project checks beyond sign-off
+
+CHECKS_DIR ?= build/checks
+CHECK_THREADS ?= 2
+LAYOUT_DIR ?= build/layout
+FLOW_HOME ?= /opt/orfs/flow
+OPENROAD ?= openroad
+VERILATOR ?= verilator
+PYTHON ?= python3
+
+# Inputs from the build
+CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
+CHECK_MODELS ?= $(sort $(wildcard tb/models/*.v))
+SCAN_NETLIST ?= $(LAYOUT_DIR)/3_place.v
+FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
+FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
+FINAL_SPEF ?= $(LAYOUT_DIR)/6_final.spef
+CHECK_SDC ?= constraints/dgr_func.sdc
+CHECK_LANES ?= $(if $(LANES),$(LANES),8)
+
+# Targets of the specification
+UTIL_TARGET_PCT := 56
+UTIL_TOLERANCE_PCT := 1
+VT_SLVT_MAX_PCT := 35
+PORT_SKEW_LIMIT_PCT := 5
+
+CHECK_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CHECK_THREADS)
+SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --liberty $(LIBS) --threads $(CHECK_THREADS) \
+  --verilator $(VERILATOR) --first-stage 'first_stage'
+
+.PHONY: checks check-scan check-xcheck check-utilization check-vt-mix check-clocks check-lane-loops \
+  checks-selftest
+
+checks: check-scan check-xcheck check-utilization check-vt-mix check-clocks check-lane-loops
+
+# Run a check with its output on screen and in a log, and keep its exit status
+define logged
+	@mkdir -p $(CHECKS_DIR)
+	@{ $(2); echo $$? > $(CHECKS_DIR)/$(1).status; } 2>&1 | tee $(CHECKS_DIR)/$(1).log
+	@exit $$(cat $(CHECKS_DIR)/$(1).status)
+endef
+
+check-scan:
+	$(call logged,scan,$(SCAN_SIM) --netlist $(SCAN_NETLIST) --chains 8 --work $(CHECKS_DIR)/scan)
+
+# The simulator takes the threads of this include, not of the build.
+check-xcheck checks-selftest: THREADS = $(CHECK_THREADS)
+
+check-xcheck:
+	$(call logged,xcheck,$(SIM) $(CHECK_RTL) $(CHECK_MODELS) scripts/reset_xcheck.sv)
+	@tail -1 $(CHECKS_DIR)/xcheck.log | grep -q '^XCHECK PASS' || { echo "xcheck: no pass line"; exit 1; }
+
+check-utilization:
+	$(call logged,utilization_start,$(CHECK_ENV) UTIL_DEF=$(FLOORPLAN_DEF) UTIL_STAGE=start \
+	  UTIL_TARGET_PCT=$(UTIL_TARGET_PCT) UTIL_TOLERANCE_PCT=$(UTIL_TOLERANCE_PCT) \
+	  $(OPENROAD) -no_init -exit scripts/utilization.tcl)
+	$(call logged,utilization_final,$(CHECK_ENV) UTIL_DEF=$(FINAL_DEF) UTIL_STAGE=final \
+	  $(OPENROAD) -no_init -exit scripts/utilization.tcl)
+
+check-vt-mix:
+	$(call logged,vt_mix,$(CHECK_ENV) VT_DEF=$(FINAL_DEF) VT_SLVT_MAX_PCT=$(VT_SLVT_MAX_PCT) \
+	  $(OPENROAD) -no_init -exit scripts/vt_mix.tcl)
+
+TIMING_ENV = $(CHECK_ENV) TIMING_DEF=$(FINAL_DEF) TIMING_SPEF=$(FINAL_SPEF) TIMING_SDC=$(CHECK_SDC)
+
+check-clocks:
+	$(call logged,clocks_ss,$(TIMING_ENV) TIMING_CORNER=SS PORT_SKEW_LIMIT_PCT=$(PORT_SKEW_LIMIT_PCT) \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
+	$(call logged,clocks_ff,$(TIMING_ENV) TIMING_CORNER=FF PORT_SKEW_LIMIT_PCT=$(PORT_SKEW_LIMIT_PCT) \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl)
+
+check-lane-loops:
+	$(call logged,lane_loops,$(TIMING_ENV) LANES=$(CHECK_LANES) $(OPENROAD) -no_init -exit scripts/lane_loops.tcl)
+
+# Self test
+# Each check runs on a small bad input from tests/cases and must fail with the expected
+# message. The small good scan netlist must pass, so that a broken simulation shows.
+SELFTEST_DIR = $(CHECKS_DIR)/selftest
+SMALL_TIMING = $(CHECK_ENV) TIMING_DEF=tests/cases/timing_small.def TIMING_SPEF=
+
+define expect_failure
+	@echo "selftest: $(1)"
+	@mkdir -p $(SELFTEST_DIR)
+	@if $(2) > $(SELFTEST_DIR)/$(1).log 2>&1; then \
+	  echo "selftest: $(1) passed but must fail, see $(SELFTEST_DIR)/$(1).log"; exit 1; fi
+	@grep -q '$(3)' $(SELFTEST_DIR)/$(1).log || { \
+	  echo "selftest: $(1) failed for another reason, see $(SELFTEST_DIR)/$(1).log"; \
+	  tail -5 $(SELFTEST_DIR)/$(1).log; exit 1; }
+	@echo "selftest: $(1) fails as it must: $$(grep -m1 '$(3)' $(SELFTEST_DIR)/$(1).log)"
+endef
+
+checks-selftest:
+	@echo "selftest: scan_small"
+	@mkdir -p $(SELFTEST_DIR)
+	@$(SCAN_SIM) --netlist tests/cases/scan_small.v --work $(SELFTEST_DIR)/scan_small \
+	  > $(SELFTEST_DIR)/scan_small.log 2>&1 || { tail -5 $(SELFTEST_DIR)/scan_small.log; exit 1; }
+	@echo "selftest: scan_small passes"
+	$(call expect_failure,scan_sync_end,$(SCAN_SIM) --netlist tests/cases/scan_sync_end.v \
+	  --work $(SELFTEST_DIR)/scan_sync_end,ends on synchroniser first stage)
+	$(call expect_failure,scan_mixed_clocks,$(SCAN_SIM) --netlist tests/cases/scan_mixed_clocks.v \
+	  --work $(SELFTEST_DIR)/scan_mixed_clocks,mixes clocks)
+	$(call expect_failure,scan_orphan,$(SCAN_SIM) --netlist tests/cases/scan_orphan.v \
+	  --work $(SELFTEST_DIR)/scan_orphan,are on no chain)
+	$(call expect_failure,scan_stuck_enable,$(SCAN_SIM) --netlist tests/cases/scan_stuck_enable.v \
+	  --work $(SELFTEST_DIR)/scan_stuck_enable,scan shift does not pass every chain)
+	$(call expect_failure,xcheck_unreset_valid,$(SIM) tests/cases/xcheck_unreset_valid.sv \
+	  scripts/reset_xcheck.sv,res_valid is unknown)
+	$(call expect_failure,utilization,$(CHECK_ENV) UTIL_DEF=tests/cases/timing_small.def UTIL_STAGE=start \
+	  UTIL_TARGET_PCT=$(UTIL_TARGET_PCT) UTIL_TOLERANCE_PCT=$(UTIL_TOLERANCE_PCT) \
+	  $(OPENROAD) -no_init -exit scripts/utilization.tcl,utilization: FAIL)
+	$(call expect_failure,vt_mix,$(CHECK_ENV) VT_DEF=tests/cases/vt_slvt_heavy.def \
+	  VT_SLVT_MAX_PCT=$(VT_SLVT_MAX_PCT) $(OPENROAD) -no_init -exit scripts/vt_mix.tcl,vt_mix: FAIL)
+	$(call expect_failure,clock_report,$(SMALL_TIMING) TIMING_SDC=tests/cases/timing_small.sdc \
+	  TIMING_CORNER=SS PORT_SKEW_LIMIT_PCT=$(PORT_SKEW_LIMIT_PCT) \
+	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl,port registers of clk are outside the limit)
+	$(call expect_failure,lane_loops,$(SMALL_TIMING) TIMING_SDC=tests/cases/timing_small_30ps.sdc \
+	  $(OPENROAD) -no_init -exit scripts/lane_loops.tcl,lanes miss timing)
+	@echo "selftest: every check fails on its bad input"
