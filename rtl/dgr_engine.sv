@@ -104,9 +104,9 @@ module dgr_engine #(
   end
 
   // Lane registers of the issuing pass
-  logic                  pass_clk;
-  logic [LANES-1:0]      lane_used;
-  logic [LANES-1:0][3:0] lane_channel;
+  logic                   pass_clk;
+  logic [LANES-1:0]       lane_used;
+  logic [LANES-1:0][3:0]  lane_channel;
   logic [LANES-1:0][11:0] lane_request;
 
   dgr_clock_gate u_pass_gate (

@@ -1,21 +1,21 @@
 // Kernel memory and kernel registers
 module dgr_kernel_unit (
-  input  logic            clk,
-  input  logic            core_reset,
-  input  logic            cfg_reset_core,
-  input  logic            scan_en,
-  input  logic            group_valid,
-  input  logic [6:0]      group_phase_u,
-  input  logic [6:0]      group_phase_v,
-  output logic            kernel_ready,
-  input  logic            pass_start,
+  input  logic             clk,
+  input  logic             core_reset,
+  input  logic             cfg_reset_core,
+  input  logic             scan_en,
+  input  logic             group_valid,
+  input  logic [6:0]       group_phase_u,
+  input  logic [6:0]       group_phase_v,
+  output logic             kernel_ready,
+  input  logic             pass_start,
   output logic [3:0][63:0] kernel,
-  input  logic            kernel_request_sync,
-  input  logic            kernel_write,
-  input  logic [7:0]      kernel_address,
-  input  logic [63:0]     kernel_write_data,
-  output logic            kernel_acknowledge,
-  output logic [63:0]     kernel_read_data
+  input  logic             kernel_request_sync,
+  input  logic             kernel_write,
+  input  logic [7:0]       kernel_address,
+  input  logic [63:0]      kernel_write_data,
+  output logic             kernel_acknowledge,
+  output logic [63:0]      kernel_read_data
 );
 
   logic        access_reset;
@@ -167,7 +167,7 @@ module dgr_kernel_unit (
     end
   end
 
-  // Shadow valid: cleared by a new fetch or a kernel write, set by the last word of a fetch
+  // Clear the shadow on a new fetch or a kernel write, set it with the last word
   always_ff @(posedge clk) begin
     if (core_reset) begin
       shadow_valid <= 1'b0;

@@ -165,7 +165,8 @@ module dgr_mac_lane (
     .gated_clk   (product_clk)
   );
 
-  // Round half to even: the increment goes into the accumulate as a carry
+  // Round half to even
+  // The increment enters the accumulate as its carry, which keeps a second adder off this stage.
   always_ff @(posedge product_clk) begin
     real_product <= real_full[31:8];
     imag_product <= imag_full[31:8];
