@@ -63,15 +63,21 @@ set_input_delay {*}$cfg_clk_reference -min 0 $register_inputs
 set_output_delay {*}$cfg_clk_reference -max 2000 $register_outputs
 set_output_delay {*}$cfg_clk_reference -min 0 $register_outputs
 
-# scan ports
-# The chains exist once layout has swapped in the scan flops and stitched them. Until then the
-# scan inputs reach nothing and the scan outputs are tied, so there is no path to except.
-if {[llength [get_pins -quiet */SI]] > 0} {
-  # The first flop of each chain takes scan_in only while scan_en is high, which this mode never has.
-  set_false_path -from [get_ports {scan_in[*]}]
-  # scan_out carries the last flop of its chain, which the tester reads only in shift mode.
-  set_false_path -to [get_ports {scan_out[*]}]
-}
+# scan chains 0 to 6 (clk, south)
+# Nothing samples the scan ports in this mode, so they take the result port's budget, which keeps
+# the last flop of each chain timed like any other output.
+set clk_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4] scan_in[5] scan_in[6]}]
+set clk_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4] scan_out[5] scan_out[6]}]
+set_input_delay {*}$clk_reference -max 470 $clk_scan_inputs
+set_input_delay {*}$clk_reference -min 0 $clk_scan_inputs
+set_output_delay {*}$clk_reference -max 470 $clk_scan_outputs
+set_output_delay {*}$clk_reference -min 0 $clk_scan_outputs
+
+# scan chain 7 (cfg_clk, south)
+set_input_delay {*}$cfg_clk_reference -max 2000 [get_ports {scan_in[7]}]
+set_input_delay {*}$cfg_clk_reference -min 0 [get_ports {scan_in[7]}]
+set_output_delay {*}$cfg_clk_reference -max 2000 [get_ports {scan_out[7]}]
+set_output_delay {*}$cfg_clk_reference -min 0 [get_ports {scan_out[7]}]
 
 # resets
 # rst_n and cfg_rst_n are asynchronous and reach only the first stage of their synchronisers.
