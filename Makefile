@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include flow/layout.mk
+-include scripts/checks.mk
 
 LANES := 8
 BUILD := build
@@ -31,6 +32,7 @@ CLEAN_DIRS += $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(SIM_DIR) $(BENCH_DIR) $(BUIL
 .PHONY: all lint synth equiv sim bench clean FORCE
 .DELETE_ON_ERROR:
 
+.DEFAULT_GOAL := all
 all: lint synth equiv
 
 # Rewrite a stamp only when the hash of its inputs and settings changes, so a stage
