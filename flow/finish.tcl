@@ -62,7 +62,7 @@ puts "rows hold $row_sites sites, cells and fill take $filled_sites"
 # Save before extraction
 # Extraction drops the router's patches from the database, so the final DEF comes first.
 save_stage 6_final
-write_verilog $layout_dir/6_final.v
+write_verilog -remove_cells $fillers $layout_dir/6_final.v
 
 # Extract
 extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules

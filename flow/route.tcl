@@ -37,8 +37,11 @@ apply_layer_settings
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
-global_route -congestion_iterations 100 -verbose \
-  -congestion_report_file $layout_dir/5_route_congestion.rpt
+# Keep the first route's layer usage and tightest area, and the overflow markers if any remain.
+tee -file $layout_dir/5_route_congestion.rpt {
+  global_route -congestion_iterations 100 -verbose \
+    -congestion_report_file $layout_dir/5_route_overflow.rpt
+}
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min

@@ -1,0 +1,137 @@
+# Clock tree to hand-off
+
+BACKEND_THREADS := $(THREADS)
+VIEWS_DIR ?= build/views
+LAYOUT_SHIFT_SDC ?= constraints/dgr_shift.sdc
+PYTHON_EXE ?= python3
+BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(BACKEND_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
+  LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+  VIEWS_DIR=$(VIEWS_DIR)
+
+# The GDS merge reads the same physical views as flow/settings.tcl.
+PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
+GDS_LEFS := $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef \
+  $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+GDS_CELLS := $(PLATFORM_DIR)/gds/asap7sc7p5t_28_L_220121a.gds \
+  $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
+# The SRAM model has no layout, so it is streamed as its outline.
+GDS_ABSTRACTS := fakeram_256x64
+MERGE_GDS = $(PYTHON_EXE) scripts/merge_gds.py $(addprefix --lef ,$(GDS_LEFS)) \
+  $(addprefix --gds ,$(GDS_CELLS)) $(addprefix --abstract ,$(GDS_ABSTRACTS)) --top dgr
+
+# Equivalence takes the routed netlist once finishing has written it.
+ifneq ($(wildcard $(LAYOUT_DIR)/6_final.v),)
+LAST_NETLIST := $(LAYOUT_DIR)/6_final.v
+endif
+
+CLEAN_DIRS += $(VIEWS_DIR) $(LAYOUT_STAMPS)/cts.sha $(LAYOUT_STAMPS)/route.sha \
+  $(LAYOUT_STAMPS)/finish.sha $(LAYOUT_STAMPS)/gds.sha $(LAYOUT_STAMPS)/views.sha \
+  $(LAYOUT_STAMPS)/eco.sha $(LAYOUT_STAMPS)/eco_gds.sha
+
+.PHONY: cts route finish gds views eco
+
+cts: $(LAYOUT_DIR)/4_cts.odb
+route: $(LAYOUT_DIR)/5_route.odb
+finish: $(LAYOUT_DIR)/6_final.odb
+gds: $(LAYOUT_DIR)/6_final.gds
+views: $(VIEWS_DIR)/dgr_ss.lib
+eco: $(LAYOUT_DIR)/6_eco.gds
+
+# Run one stage
+define backend_stage
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "layout: $(2) on $(BACKEND_THREADS) threads, log in $(LAYOUT_DIR)/$(2).log"
+	@$(BACKEND_ENV) $(ROUTER) -exit $(1) > $(LAYOUT_DIR)/$(2).log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/$(2).log; exit 1; }
+endef
+
+# clock tree
+$(LAYOUT_STAMPS)/cts.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS)
+$(LAYOUT_STAMPS)/cts.sha: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+  flow/settings.tcl flow/cts.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
+	$(call backend_stage,flow/cts.tcl,4_cts)
+	@grep -E '^(port registers|worst slack|tns)|CTS-0901' $(LAYOUT_DIR)/4_cts.log
+
+# routing
+$(LAYOUT_STAMPS)/route.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS)
+$(LAYOUT_STAMPS)/route.sha: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+  flow/settings.tcl flow/route.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/5_route.odb: $(LAYOUT_STAMPS)/route.sha
+	$(call backend_stage,flow/route.tcl,5_route)
+	@grep -m1 GRT-9038 $(LAYOUT_DIR)/5_route.log
+	@grep -E 'GRT-9011|DRT-9910|^(worst slack|tns)' $(LAYOUT_DIR)/5_route.log
+	@grep 'Number of violations' $(LAYOUT_DIR)/5_route.log | tail -1
+
+# fill, final database and timing
+$(LAYOUT_STAMPS)/finish.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS)
+$(LAYOUT_STAMPS)/finish.sha: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+  flow/settings.tcl flow/finish.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/6_final.odb: $(LAYOUT_STAMPS)/finish.sha
+	$(call backend_stage,flow/finish.tcl,6_final)
+	@grep -E '^(rows hold|worst slack|tns)' $(LAYOUT_DIR)/6_final.log
+
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb ;
+
+# GDS
+$(LAYOUT_STAMPS)/gds.sha: STAMP_SETTINGS = $(MERGE_GDS)
+$(LAYOUT_STAMPS)/gds.sha: $(LAYOUT_DIR)/6_final.def scripts/merge_gds.py FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/6_final.gds: $(LAYOUT_STAMPS)/gds.sha
+	@echo "gds: $@"
+	@$(MERGE_GDS) --def $(LAYOUT_DIR)/6_final.def --out $@ > $(LAYOUT_DIR)/6_final_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/6_final_gds.log; exit 1; }
+	@grep '^merge_gds' $(LAYOUT_DIR)/6_final_gds.log
+
+# hand-off views
+$(LAYOUT_STAMPS)/views.sha: STAMP_SETTINGS = $(ROUTER)
+$(LAYOUT_STAMPS)/views.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef \
+  $(LAYOUT_DIR)/6_final.gds $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/settings.tcl flow/views.tcl FORCE
+	$(content_stamp)
+
+# Each corner's model is written in a session of its own.
+$(VIEWS_DIR)/dgr_ss.lib: $(LAYOUT_STAMPS)/views.sha
+	@mkdir -p $(VIEWS_DIR)
+	@for corner in SS FF; do \
+	  echo "views: $$corner, log in $(VIEWS_DIR)/views_$$corner.log"; \
+	  $(BACKEND_ENV) VIEW_CORNER=$$corner $(ROUTER) -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
+	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
+	done
+	@cp $(LAYOUT_DIR)/6_final.spef $(VIEWS_DIR)/dgr.spef
+	@cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/dgr.gds
+	@cp $(LAYOUT_SDC) $(VIEWS_DIR)/dgr_func.sdc
+	@cp $(LAYOUT_SHIFT_SDC) $(VIEWS_DIR)/dgr_shift.sdc
+	@ls $(VIEWS_DIR) | grep -v '\.log$$' | sed 's/^/views: /'
+
+$(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v $(VIEWS_DIR)/dgr.spef: $(VIEWS_DIR)/dgr_ss.lib ;
+
+# timing ECO on the routed database
+$(LAYOUT_STAMPS)/eco.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS)
+$(LAYOUT_STAMPS)/eco.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+  flow/settings.tcl flow/eco.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_STAMPS)/eco.sha
+	$(call backend_stage,flow/eco.tcl,6_eco)
+	@grep -E '^(ECO:|worst slack|tns)' $(LAYOUT_DIR)/6_eco.log
+
+$(LAYOUT_DIR)/6_eco.def: $(LAYOUT_DIR)/6_eco.odb ;
+
+$(LAYOUT_STAMPS)/eco_gds.sha: STAMP_SETTINGS = $(MERGE_GDS)
+$(LAYOUT_STAMPS)/eco_gds.sha: $(LAYOUT_DIR)/6_eco.def scripts/merge_gds.py FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/6_eco.gds: $(LAYOUT_STAMPS)/eco_gds.sha
+	@echo "gds: $@"
+	@$(MERGE_GDS) --def $(LAYOUT_DIR)/6_eco.def --out $@ > $(LAYOUT_DIR)/6_eco_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/6_eco_gds.log; exit 1; }
+	@grep '^merge_gds' $(LAYOUT_DIR)/6_eco_gds.log
