@@ -364,9 +364,14 @@ class Design:
             self.alias[left] = right
         self.driver = {}
         self.instances = {}
+        self.physical = set()
         for instance in module['instances']:
             if instance['cell'] not in cells:
-                raise CheckError(f"instance {instance['name']}: cell {instance['cell']} is in no Liberty file")
+                # Taps, fill and decap cells have no Liberty view and no pins
+                if any(instance['pins'].values()):
+                    raise CheckError(f"instance {instance['name']}: cell {instance['cell']} is in no Liberty file")
+                self.physical.add(instance['cell'])
+                continue
             self.instances[instance['name']] = instance
             cell = cells[instance['cell']]
             for pin in output_pins(cell):
@@ -677,6 +682,8 @@ def main():
     module = modules[top]
     say(f"module {top}: {len(module['instances'])} instances")
     design = Design(module, cells)
+    if design.physical:
+        say(f"physical cells without pins left out: {', '.join(sorted(design.physical))}")
     clocks = [c for c in arguments.clocks.split(',') if c]
     for clock in clocks:
         if module['ports'].get(clock) != 'input':
@@ -707,12 +714,14 @@ def main():
 
     # Write models and the testbench
     os.makedirs(arguments.work, exist_ok=True)
-    used = sorted({instance['cell'] for instance in module['instances']})
+    used = sorted({instance['cell'] for instance in module['instances']} - design.physical)
     models_path = os.path.join(arguments.work, 'cell_models.v')
     with open(models_path, 'w') as handle:
         handle.write('// cell models from Liberty\n')
         for name in used:
             handle.write(cell_model(cells[name]))
+        for name in sorted(design.physical):
+            handle.write(f'module {name};\nendmodule\n')
     say(f'wrote {len(used)} cell models to {models_path}')
     cycles = 2 * max(lengths) + 16
     bench_path = os.path.join(arguments.work, 'scan_shift_tb.sv')
