@@ -11,7 +11,7 @@ PYTHON ?= python3
 # Inputs from the build
 CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
 CHECK_MODELS ?= $(sort $(wildcard tb/models/*.v))
-SCAN_NETLIST ?= $(LAYOUT_DIR)/3_place.v
+SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.v) $(LAYOUT_DIR)/3_place.v)
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
 FINAL_SPEF ?= $(LAYOUT_DIR)/6_final.spef
