@@ -6,7 +6,8 @@ module dgr_tb;
 
   // Bench limits
   localparam int BURST_SPLIT = 24;
-  localparam int GAP_LIMIT = 74;
+  // First taps of back-to-back passes are 64 apart, and the gap rule counts from tap 63
+  localparam int GAP_LIMIT = 63 + 10;
   localparam int RESET_GRACE = 5;
   localparam int REGISTER_TIMEOUT = 4000;
   localparam int ENTRY_LATENCY = 8;
@@ -174,6 +175,7 @@ module dgr_tb;
   int          register_waited;
   longint last_latency;
   longint first_arrival_of[int];
+  longint accept_cycle_of[int];
 
   // Seeded random streams
   logic [63:0] random_state[6];

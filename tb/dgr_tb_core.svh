@@ -320,6 +320,7 @@
     end
     last_latency = record.first_arrival - record.accept_cycle;
     first_arrival_of[int'(tag)] = record.first_arrival;
+    accept_cycle_of[int'(tag)] = record.accept_cycle;
     foreach (record.pairs[p])
       pair_users[record.pairs[p]]--;
     tag_in_use[tag] = 0;

@@ -172,9 +172,9 @@
     loaded = tiles_loaded;
     while (beat_index < 200)
       @(posedge clk);
+    note($sformatf("loads: core reset after beat %0d", beat_index));
     reset_pins(1, 0, 40.0);
     wait_cycles(8);
-    note($sformatf("loads: reset after beat %0d", beat_index));
     register_expect(ADDRESS_STATUS, 32'h6, 32'h0, "STATUS after a reset in mid-load");
     load_gap_percent = 10;
     push_tile(random_tile());
@@ -634,15 +634,24 @@
   endtask
 
   // A request of sixteen phase pairs at the end of a pass
+  function automatic void send_sixteen_pairs();
+    send(cells(random_range(0, 4, 10), random_range(0, 0, 4095)), cells(random_range(0, 4, 10), random_range(0, 0, 4095)),
+         32, -160, 0, 16);
+  endfunction
+
   task automatic test_gap();
     longint accepted;
+    longint apart;
+    longint latest;
     int first_tag;
     int second_tag;
     int offset;
+    int judged;
     standard_start(0, 1, 20.0);
     ready_mode = READY_HIGH;
+    judged = 0;
     for (int trial = 0; trial < 24; trial++) begin
-      offset = 20 + 4 * trial;
+      offset = latency_total - 40 + 2 * trial;
       wait_results(20000, "gap trial");
       wait_cycles(40);
       first_tag = next_tag;
@@ -653,13 +662,21 @@
         @(posedge clk);
       wait_cycles(offset);
       second_tag = next_tag;
-      send(cells(random_range(0, 4, 10), random_range(0, 0, 4095)), cells(random_range(0, 4, 10), random_range(0, 0, 4095)),
-           32, -160, 0, 16);
+      send_sixteen_pairs();
       wait_results(20000, "gap trial");
-      if (first_arrival_of.exists(first_tag) && first_arrival_of.exists(second_tag))
-        note($sformatf("gap: request sent %0d cycles after the one-pass request, first results %0d cycles apart",
-                       offset, first_arrival_of[second_tag] - first_arrival_of[first_tag]));
+      apart = first_arrival_of[second_tag] - first_arrival_of[first_tag];
+      note($sformatf("gap: sixteen pairs sent %0d cycles after a one-pass request, first results %0d cycles apart",
+                     accept_cycle_of[second_tag] - accept_cycle_of[first_tag], apart));
+      // Judge only a request that surely reached the window by the last tap, from the idle latency
+      latest = first_arrival_of[first_tag] - (latency_total - 63);
+      if (accept_cycle_of[second_tag] <= latest) begin
+        judged++;
+        if (apart > GAP_LIMIT)
+          fail($sformatf("gap: request pending at the last tap, but first results %0d cycles apart (limit %0d)",
+                         apart, GAP_LIMIT));
+      end
     end
-    if (gap_checks == 0)
+    note($sformatf("gap: %0d of 24 trials judged against the gap rule", judged));
+    if (gap_checks == 0 || judged == 0)
       fail("gap: the gap rule was never judged");
   endtask
