@@ -259,22 +259,26 @@ module dgr_tb;
 
   // Drive and sample at the falling edges, so that nothing races the design's rising edges
   always @(negedge clk) begin
-    cycle++;
-    core_edge_reset();
-    core_edge_checks();
-    core_edge_ready();
-    core_edge_results();
-    core_edge_requests();
-    core_edge_loads();
-    if (kernel_access_busy)
-      last_kernel_access = cycle;
+    if (model != null) begin
+      cycle++;
+      core_edge_reset();
+      core_edge_checks();
+      core_edge_ready();
+      core_edge_results();
+      core_edge_requests();
+      core_edge_loads();
+      if (kernel_access_busy)
+        last_kernel_access = cycle;
+    end
   end
 
   always @(negedge cfg_clk) begin
-    cfg_cycle++;
-    register_edge_reset();
-    register_edge_checks();
-    register_edge_driver();
+    if (model != null) begin
+      cfg_cycle++;
+      register_edge_reset();
+      register_edge_checks();
+      register_edge_driver();
+    end
   end
 
   `include "dgr_tb_core.svh"
