@@ -7,8 +7,13 @@ read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
   read_lef $lef
 }
-foreach library [lsort -unique [concat $slow_libraries $fast_libraries]] {
-  read_liberty $library
+# The SRAM's one typical view serves both corners, so it is read once.
+set libraries {}
+foreach library [concat $slow_libraries $fast_libraries] {
+  if {$library ni $libraries} {
+    lappend libraries $library
+    read_liberty $library
+  }
 }
 read_db $layout_dir/3_place.odb
 
@@ -28,7 +33,6 @@ set_mode func
 apply_layer_settings
 
 set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
 
 # Take the SRAM clock pins off
 # The tree builder would give the SRAMs a macro tree of their own, clocked well before the
