@@ -162,6 +162,7 @@ module dgr_tb;
   bit     held_valid;
   logic [79:0] held_data;
   bit     previous_ack;
+  bit     background_traffic;
   bit     request_taken;
   bit     beat_taken;
   bit          register_busy;

@@ -71,6 +71,7 @@
     held_valid = 0;
     held_data = '0;
     previous_ack = 0;
+    background_traffic = 0;
     request_taken = 0;
     beat_taken = 0;
     register_busy = 0;

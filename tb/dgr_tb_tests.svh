@@ -449,6 +449,19 @@
     wait_results(4000, "compute after a core reset");
   endtask
 
+  // Keep passes running on phases below 64, which use kernel words below 128
+  task automatic keep_traffic();
+    int first;
+    forever begin
+      @(posedge clk);
+      if (background_traffic && request_pending.size() < 2) begin
+        first = random_range(5, 0, 15);
+        send(cells(random_range(5, 2, 13), random_range(5, 32, 2047)), cells(random_range(5, 2, 13), random_range(5, 32, 2047)),
+             random_range(5, -1, 1) * 4096, 0, first, random_range(5, 1, 16 - first));
+      end
+    end
+  endtask
+
   // One reset in one cycle of a kernel handshake
   task automatic handshake_trial(input bit core, input bit write, input int step, inout int completed);
     int address;
@@ -457,7 +470,7 @@
     logic [63:0] seen;
     logic [31:0] data;
     bit done;
-    address = random_range(4, 0, 255);
+    address = random_range(4, 128, 255);
     old_word = model.kernel_word[address];
     new_word = {random_word(4), random_word(4)};
     register_write(ADDRESS_KADDR, 32'(address));
@@ -509,6 +522,11 @@
     int steps;
     int completed;
     longint started;
+    string domain_name;
+    string access_name;
+    fork
+      keep_traffic();
+    join_none
     note("resets: both resets for 20 ns from the start state");
     reset_pins(1, 1, 20.0);
     register_expect(ADDRESS_ID, 32'hffff_ffff, IDENTITY, "ID in the first cycle after both resets");
@@ -593,15 +611,26 @@
     steps = int'(((cfg_cycle - started + 6) * 4.0) / clk_period);
     note($sformatf("resets: a kernel write takes %0d register cycles, %0d reset steps of one clk period",
                    cfg_cycle - started, steps));
-    for (int domain = 0; domain < 2; domain++) begin
-      for (int write = 1; write >= 0; write--) begin
-        completed = 0;
-        for (int step = 0; step < steps; step++)
-          handshake_trial(domain == 0, write == 1, step, completed);
-        note($sformatf("resets: %s reset in each cycle of a kernel %s, %0d of %0d accesses completed",
-                       domain == 0 ? "core" : "register", write ? "write" : "read", completed, steps));
+    ready_mode = READY_HIGH;
+    request_gap_percent = 0;
+    for (int busy = 0; busy < 2; busy++) begin
+      background_traffic = busy;
+      for (int domain = 0; domain < 2; domain++) begin
+        for (int write = 1; write >= 0; write--) begin
+          completed = 0;
+          for (int step = 0; step < steps; step++)
+            handshake_trial(domain == 0, write == 1, step, completed);
+          domain_name = (domain == 0) ? "core" : "register";
+          access_name = (write == 1) ? "write" : "read";
+          if (busy == 1)
+            access_name = {access_name, " with passes running"};
+          note($sformatf("resets: %s reset in each cycle of a kernel %s, %0d of %0d accesses completed",
+                         domain_name, access_name, completed, steps));
+        end
       end
     end
+    background_traffic = 0;
+    wait_results(40000, "traffic beside the handshake resets");
     kernel_check_all("after the handshake resets");
     send_random_requests(6);
     wait_results(40000, "after the handshake resets");
