@@ -2,6 +2,7 @@
 
 include tools/tools.mk
 -include flow/layout.mk
+-include flow/backend.mk
 -include scripts/checks.mk
 
 LANES := 8
@@ -29,7 +30,7 @@ PERIOD_NS := 0.9375
 
 CLEAN_DIRS += $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(SIM_DIR) $(BENCH_DIR) $(BUILD)/lint
 
-.PHONY: all lint synth equiv sim bench clean FORCE
+.PHONY: all lint synth equiv sim bench ci clean FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -107,6 +108,27 @@ $(SIM_DIR)/passed: $(STAMPS)/sim.sha
 # bench checks of the sign-off command
 bench:
 	signoff run signoff/dgr.toml --only lock,design,bench --out $(BENCH_DIR)
+
+# Continuous integration: bench, mutants and coverage on the RTL, the flow through
+# placement with early sign-off, equivalence of the placed netlist, and the floorplan,
+# scan and start checks, each also seen to fail on its bad input
+CI_DIR := $(BUILD)/signoff
+
+ci:
+	@echo "ci: lint"
+	@$(MAKE) --no-print-directory lint
+	@echo "ci: bench, mutants and coverage on the RTL"
+	signoff run signoff/dgr.toml --only lock,design,bench,mutants,coverage --out $(CI_DIR)/ci_function
+	@echo "ci: synthesis and layout through placement"
+	@$(MAKE) --no-print-directory synth floorplan pdn place
+	@echo "ci: early sign-off of the placed layout"
+	signoff run signoff/dgr.toml --early $(LAYOUT_DIR)/3_place.def --out $(CI_DIR)/ci_early
+	@echo "ci: equivalence of the placed netlist with the RTL"
+	@$(MAKE) --no-print-directory equiv
+	@echo "ci: floorplan, scan and start checks"
+	@$(MAKE) --no-print-directory floorplan-check floorplan-check-bad check-scan check-xcheck \
+	  check-utilization-start check-vt-mix checks-selftest
+	@echo "ci: 6 passed, 0 failed"
 
 clean:
 	rm -rf $(CLEAN_DIRS)

@@ -28,7 +28,7 @@ CHECK_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CHECK_THREADS)
 SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --liberty $(LIBS) --threads $(CHECK_THREADS) \
   --verilator $(VERILATOR) --first-stage 'first_stage'
 
-.PHONY: checks check-scan check-xcheck check-utilization check-vt-mix check-clocks check-lane-loops \
+.PHONY: checks check-scan check-xcheck check-utilization check-utilization-start check-utilization-final check-vt-mix check-clocks check-lane-loops \
   checks-selftest
 
 checks: check-scan check-xcheck check-utilization check-vt-mix check-clocks check-lane-loops
@@ -50,15 +50,22 @@ check-xcheck:
 	$(call logged,xcheck,$(SIM) $(CHECK_RTL) $(CHECK_MODELS) scripts/reset_xcheck.sv)
 	@tail -1 $(CHECKS_DIR)/xcheck.log | grep -q '^XCHECK PASS' || { echo "xcheck: no pass line"; exit 1; }
 
-check-utilization:
+check-utilization: check-utilization-start check-utilization-final
+
+check-utilization-start:
 	$(call logged,utilization_start,$(CHECK_ENV) UTIL_DEF=$(FLOORPLAN_DEF) UTIL_STAGE=start \
 	  UTIL_TARGET_PCT=$(UTIL_TARGET_PCT) UTIL_TOLERANCE_PCT=$(UTIL_TOLERANCE_PCT) \
 	  $(OPENROAD) -no_init -exit scripts/utilization.tcl)
+
+check-utilization-final:
 	$(call logged,utilization_final,$(CHECK_ENV) UTIL_DEF=$(FINAL_DEF) UTIL_STAGE=final \
 	  $(OPENROAD) -no_init -exit scripts/utilization.tcl)
 
+# The Vt mix is read from the last layout that exists
+VT_DEF ?= $(firstword $(wildcard $(FINAL_DEF)) $(LAYOUT_DIR)/3_place.def)
+
 check-vt-mix:
-	$(call logged,vt_mix,$(CHECK_ENV) VT_DEF=$(FINAL_DEF) VT_SLVT_MAX_PCT=$(VT_SLVT_MAX_PCT) \
+	$(call logged,vt_mix,$(CHECK_ENV) VT_DEF=$(VT_DEF) VT_SLVT_MAX_PCT=$(VT_SLVT_MAX_PCT) \
 	  $(OPENROAD) -no_init -exit scripts/vt_mix.tcl)
 
 TIMING_ENV = $(CHECK_ENV) TIMING_DEF=$(FINAL_DEF) TIMING_SPEF=$(FINAL_SPEF) TIMING_SDC=$(CHECK_SDC)
