@@ -47,6 +47,12 @@ tee -file $layout_dir/5_route_congestion.rpt {
     -congestion_report_file $layout_dir/5_route_overflow.rpt
 }
 
+# Write one chunk of a PNG file
+proc png_chunk {type data} {
+  set body $type$data
+  return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]
+}
+
 # Draw the route demand of each gcell
 # Each net's wire guides take one track in every gcell that they cross, once a layer; the guides of
 # a single gcell are only via landings and are left out. The picture gives the sum over the signal
@@ -111,10 +117,6 @@ proc write_congestion_image {guide_file image_file} {
       append row [string repeat [binary format ccc $red $green $blue] $scale]
     }
     append rows [string repeat $row $scale]
-  }
-  proc png_chunk {type data} {
-    set body $type$data
-    return [binary format I [string length $data]]$body[binary format I [zlib crc32 $body]]
   }
   set header [binary format IIccccc [expr {$columns * $scale}] [expr {$lines * $scale}] 8 2 0 0 0]
   set image [open $image_file wb]
