@@ -92,7 +92,10 @@ set macro_height [um [$macro_master getHeight]]
 # Place the bank array
 # Banks 0-3 form the upper row and 4-7 the lower one. Even columns are mirrored
 # about y, so every pair turns its pin edge to the channel between them.
-set array_height [expr {2 * $macro_height}]
+# The rows stand a few cell rows apart because the lowest read-data pin of an
+# upper bank lies 48 nm above its edge, where its M4 wire would meet the bank below.
+set bank_row_gap [expr {$bank_row_gap_rows * $row_height}]
+set array_height [expr {2 * $macro_height + $bank_row_gap}]
 set array_bottom [expr {$core_bottom + \
   round(($core_height - $array_height) / 2 / $row_height) * $row_height}]
 set column_x {}
@@ -107,7 +110,7 @@ for {set column 0} {$column < 4} {incr column} {
 dict for {index inst} $banks {
   set column [expr {$index % 4}]
   set row [expr {$index / 4}]
-  set y [expr {$array_bottom + (1 - $row) * $macro_height}]
+  set y [expr {$array_bottom + (1 - $row) * ($macro_height + $bank_row_gap)}]
   set orientation [expr {$column % 2 == 0 ? "MY" : "R0"}]
   place_macro -macro_name [$inst getName] -location [list [lindex $column_x $column] $y] \
     -orientation $orientation
@@ -117,8 +120,10 @@ dict for {index inst} $banks {
 # It keeps its own orientation at the east edge, so its pins face west.
 set kernel_y [expr {$core_bottom + \
   round(($core_height - $macro_height) / 2 / $row_height) * $row_height}]
+set kernel_x [expr {$core_left + \
+  floor(($core_right - $macro_width - $core_left) / $site_width) * $site_width}]
 place_macro -macro_name [$kernel_sram getName] \
-  -location [list [expr {$core_right - $macro_width}] $kernel_y] -orientation R0
+  -location [list $kernel_x $kernel_y] -orientation R0
 foreach inst $macros {
   $inst setPlacementStatus FIRM
   set box [$inst getBBox]

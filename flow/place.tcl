@@ -16,6 +16,11 @@ report_design_area
 # Stitch scan chains
 source [file dirname [info script]]/scan_stitch.tcl
 
+# Buffer the ports
+# Every switching port meets a buffer of its own, so the outside load and drive
+# see one cell and the port registers keep their place.
+buffer_ports -inputs -outputs
+
 # Repair and legalize
 estimate_parasitics -placement
 repair_design

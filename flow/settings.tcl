@@ -72,6 +72,7 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* SDFL* ICG*}
 set core_utilization 0.56
 set core_aspect 1.3
 set bank_channel_width 12.0
+set bank_row_gap_rows 4
 set macro_halo 1.0
 set core_margin 1.08
 

@@ -126,7 +126,9 @@ if {[dict size $banks] == 8} {
 # Kernel SRAM
 if {[llength $kernel] == 1} {
   set box [$kernel getBBox]
-  set ok [expr {[$kernel getOrient] eq "R0" && [$box xMax] == [$core xMax]}]
+  # It stands on the site grid, so it may end up to one site short of the edge.
+  set edge_gap [um [expr {[$core xMax] - [$box xMax]}]]
+  set ok [expr {[$kernel getOrient] eq "R0" && $edge_gap >= 0 && $edge_gap < 0.06}]
   result kernel_sram $ok [format "%s at x %.2f to %.2f, core edge %.2f, pins facing %s" \
     [$kernel getOrient] [um [$box xMin]] [um [$box xMax]] [um [$core xMax]] \
     [expr {[$kernel getOrient] eq "R0" ? "west" : "not west"}]]
