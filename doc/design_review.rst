@@ -8,9 +8,8 @@ R1 to R9 come from the first round. A second round on the revised plan gave
 cases S1 to S4. Every fix below is part of *Dunegrass-DGR specification*, and
 a change to the architecture is reviewed the same way.
 
-Runs named ``+test=...`` are runs of the top-level testbench
-(``tb/dgr_tb.sv``). The testbench also checks the 10-cycle gap between passes
-in every run.
+Cases
+=====
 
 .. list-table::
    :header-rows: 1
@@ -29,8 +28,8 @@ in every run.
      - Each lane copies its sums into its own holding register, and a pass
        starts once the result unit is sure to have room for its results, so
        passes run back to back. S1 tightened the room condition.
-     - the gap check in every run, ``+test=gap``, the sustained figure of
-       ``+test=workload``
+     - the gap check of the testbench, ``gap_rule``, ``+test=gap``, the
+       sustained figure of ``+test=workload``
    * - R2
      - high
      - With ``res_ready`` registered at the pin, a drop of ``res_ready`` in the
@@ -38,9 +37,8 @@ in every run.
        or send one twice.
      - ``res_ready`` drives the output register's load enable directly, which
        leaves about 400 ps after its 470 ps input delay.
-     - ``+test=random`` (``res_ready`` random every cycle, every result
-       expected exactly once), the placed timing report of the ``res_ready``
-       path in ``runs/``
+     - ``+test=random`` (seeds 1 and 2), the timing report of the
+       ``res_ready`` path in the run records
    * - R3
      - high
      - A load started on a rise of ``ld_valid``. A source that kept it high
@@ -49,9 +47,7 @@ in every run.
      - A load starts with the first beat offered while no load is in progress
        and ends after 512 accepted beats. After a core reset the next beat is
        beat 0 and the tile is sent again.
-     - ``+test=loads`` (tiles back to back with ``ld_valid`` held high, random
-       gaps), ``+test=resets`` (core reset mid-load, then a full load and
-       checked results)
+     - ``+test=loads``
    * - R4
      - medium
      - After an idle time the first group of a 16-channel request started
@@ -60,8 +56,8 @@ in every run.
      - A group of fewer than ``LANES`` channels waits while its oldest
        channel's request is still being expanded, and its kernel fetch goes
        ahead. S3 bounded the wait.
-     - ``FIGURE sustained_pct`` of ``+test=workload``, the testbench's check
-       of two passes per 16-channel request of one phase pair
+     - ``FIGURE sustained_pct`` of ``+test=workload`` and its check of two
+       passes per 16-channel request of one phase pair
    * - R5
      - high
      - A reset of one domain during a kernel access left the other half of
@@ -72,9 +68,8 @@ in every run.
        withdraws its request on its copy of ``rst_n`` and issues it again
        afterwards, and the minimum reset length comes from the ``cfg_clk``
        chain.
-     - ``+test=resets`` (each reset alone and both together, at the minimum
-       length, in every cycle of a kernel write and read, from a random start
-       state, with a kernel read-back), ``+test=kernel``
+     - ``+test=resets``, ``+test=kernel``, and the netlist runs from random
+       start states
    * - R6
      - high
      - A core reset with results in the FIFO and ``res_ready`` low left the
@@ -83,19 +78,19 @@ in every run.
        clocks were unknown.
      - Every clock gate's enable is ORed with its domain's reset, and the
        minimum reset length counts that cycle.
-     - ``+test=resets`` with the FIFO partly full, the four-state reset
-       simulation
+     - ``+test=resets`` (core reset with results waiting and with the FIFO
+       full), ``scripts/reset_xcheck.sv``
    * - R7
      - medium
      - The cell limit of 100,000 would pass a netlist far above the planned
        size, and nothing bounded the delay of a crossing.
      - No change to the cell limit, a ceiling at twice the estimate because
-       synthesis settings alone move the count by half. ``LANES`` is set at
-       the first synthesis for about 50,000 placed cells. Each crossing gets
-       ``set_max_delay -ignore_clock_latency`` of one ``clk`` period and
-       ``set_false_path -hold``.
-     - the cell counts at the first synthesis and placement in ``runs/``,
-       the sign-off checks of constraints and crossings
+       synthesis settings alone move the count by half. The estimate proved
+       high, and ``LANES`` stays at 8, the most the specification allows.
+       Each crossing gets ``set_max_delay -ignore_clock_latency`` of one
+       ``clk`` period and ``set_false_path -hold``.
+     - *Dunegrass-DGR specification*, section Area and outline, the run
+       records, the sign-off checks of constraints and crossings
    * - R8
      - medium
      - The macros block M1 to M4, and M5 and M7 run north-south, so the
@@ -104,7 +99,7 @@ in every run.
      - M6 is the only east-west layer over the array and keeps stock strap
        density there. The ``ld_`` pins are on M6 and the load port registers
        sit in the first bank channel.
-     - the congestion map of the first global route in ``runs/``,
+     - the congestion map of the first global route in the run records,
        ``scripts/check_floorplan.tcl`` (pin sides and layers)
    * - R9
      - medium
@@ -114,8 +109,8 @@ in every run.
      - The kernel SRAM keeps its own orientation with its pins facing west,
        the kernel register and weight unit stand at its pin edge, and the
        lanes stand east of the bank array.
-     - the floorplan picture in ``runs/``, ``scripts/check_floorplan.tcl``
-       (macro orientation and placement)
+     - the floorplan picture in the run records,
+       ``scripts/check_floorplan.tcl`` (macro orientation and placement)
    * - S1
      - high
      - With ``LANES`` = 8, ``res_ready`` low and every channel on its own
@@ -123,27 +118,27 @@ in every run.
        the holding registers and the FIFO together let passes go on after the
        FIFO was full, and a result overwrote the undelivered one in lane 0's
        holding register.
-     - Room condition (d): the FIFO alone must hold every earlier result not
-       yet delivered, so every holding register is empty when the next pass
-       ends.
+     - Condition (d) of the pass start rule counts the results in the FIFO,
+       in the holding registers and in started passes against the 16 FIFO
+       entries, so every holding register is empty when the next pass ends.
      - ``+test=holding``
    * - S2
      - high
      - With u0 = 8.0, du = 1024.0 and count 16, a 24-bit point wraps at
-       channel 4 (8.0 + 4 x 1024.0 = 4104.0) back to 8.0, so channel 4 reads the cells of
-       channel 0 instead of zero far outside the tile.
+       channel 4 (8.0 + 4 x 1024.0 = 4104.0) back to 8.0, so channel 4 reads
+       the cells of channel 0 instead of zero far outside the tile.
      - Points are 28 bits (Q16.12), which holds u0 + 15 du exactly, and the
        origin is clamped to [-8, 16].
-     - ``+test=extremes``
+     - ``+test=malformed``
    * - S3
      - medium
      - A 16-channel request of 16 different phase pairs starts to expand 2
        cycles before a pass's last tap. The next group, its oldest channel
        alone, waits for the whole expansion and starts well over 10 cycles
        after that last tap.
-     - The wait for expansion ends in time for the group's first tap to come
-       within 10 cycles of the last tap.
-     - ``+test=gap``, the gap check in every run
+     - A deadline armed at the last tap ends the wait for expansion in time
+       for the group's first tap to meet the gap.
+     - ``+test=gap``, ``gap_rule``, the gap check of the testbench
    * - S4
      - medium
      - A core reset came while the acknowledge of a kernel read was crossing
@@ -151,5 +146,63 @@ in every run.
        register unit returned the changed value in ``reg_rdata``.
      - ``kernel_read_data`` has no reset, and its gate enable is left out of
        the reset OR, so it keeps the word through a core reset.
-     - ``+test=resets`` (core reset in every cycle of a kernel read, with a
-       read-back check), ``+test=kernel``
+     - ``+test=resets``, ``+test=kernel``
+
+Checks
+======
+
+The cases above are covered by these checks. Runs named ``+test=...`` are runs
+of the top-level testbench (``tb/dgr_tb.sv``), whose run list is kept in
+``design.json``. Every run is also made on the synthesized and routed netlists
+from random start states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Check
+     - What it exercises
+   * - ``+test=workload``
+     - 64 requests of 16 channels on a fresh pair each, the sustained figure
+       and two passes per request
+   * - ``+test=random +seed=1``, ``+test=random +seed=2``
+     - random requests under random ``res_ready``, every result expected
+       exactly once
+   * - ``+test=loads``
+     - tiles back to back with ``ld_valid`` held high, random gaps, requests
+       around a load, a core reset in mid-load and a full reload
+   * - ``+test=malformed``
+     - count 0, first + count > 16, the wrap case, far points and supports
+       partly outside the tile
+   * - ``+test=extremes``
+     - full-scale and -1.0 kernel taps and cells, saturated weights and
+       rounding ties
+   * - ``+test=kernel``
+     - kernel write and read-back of all words, ``STATUS``, and kernel writes
+       during compute
+   * - ``+test=resets``
+     - each reset alone and both together in traffic, a reset in every cycle
+       of a kernel write and read with and without passes running, and a
+       kernel read-back
+   * - ``+test=holding``
+     - ``res_ready`` low while one-channel passes queue up
+   * - ``+test=gap``
+     - a request of sixteen phase pairs arriving around the end of a pass
+   * - gap check of the testbench
+     - the gap between passes, in every run
+   * - assertion ``gap_rule`` in the scheduler
+     - the gap between passes, in the RTL
+   * - ``scripts/reset_xcheck.sv`` (``make check-xcheck``)
+     - both resets from an unknown state, then every output checked for
+       unknown values through a kernel write, a tile load and a request
+   * - ``scripts/check_floorplan.tcl`` (``make floorplan-check``)
+     - macro placement and orientation, halos, pin sides and layers, routing
+       layers and scan chains
+   * - run records in ``runs/``
+     - reports of synthesis, placement, routing and timing
+
+The assertions in the RTL judge nothing while the core reset is asserted or
+unknown, so from an unknown start they judge the state only after the first
+core reset. A simulation that starts from a random state can trip them in its
+first cycles, before the reset synchroniser has settled. Random-start runs
+are therefore made on the netlists, which carry no assertions.

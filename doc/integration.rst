@@ -107,9 +107,9 @@ Power
 =====
 
 The supply pins are the block's M9 straps, for the nets ``VDD`` and ``VSS``.
-The block was signed off with a static IR drop of at most 3 % of 0.63 V on
-each rail, measured from its M9 pins, with each SRAM taken
-at 3 mW and the cells at the activity of the sustained workload run. That is
+The block is signed off against a static IR drop of at most 3 % of 0.63 V on
+each rail, measured from its M9 pins, with each SRAM taken at 3 mW and the
+cells at the activity of the sustained workload run. That is
 the whole 3 % of the requirement. Any drop in the chip's grid up to those pins
 adds to it, so the chip must either allow more than 3 % in total or agree a
 smaller share with the block, which then has to be signed off again with that
@@ -133,8 +133,9 @@ Scan
 
 The block has eight scan chains, stitched by placement. Chains 0 to 6 hold
 ``clk`` flops and chain 7 the ``cfg_clk`` flops, so no chain needs a lockup
-latch. In ``shift`` every clock runs at 10 ns with ``scan_en`` at 1. The SRAMs
-are not on the chains, and the block has no memory self-test.
+latch. The lengths below are those of the first placement of the frozen RTL. In
+``shift`` every clock runs at 10 ns with ``scan_en`` at 1. The SRAMs are not on
+the chains, and the block has no memory self-test.
 
 .. list-table::
    :header-rows: 1
@@ -145,10 +146,10 @@ are not on the chains, and the block has no memory self-test.
      - Length (flops)
    * - 0 to 6
      - ``clk``
-     - to be fixed after scan stitching
+     - 1,158 or 1,159 each
    * - 7
      - ``cfg_clk``
-     - to be fixed after scan stitching
+     - 237
 
 Not signed off yet
 ==================

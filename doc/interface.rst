@@ -193,9 +193,11 @@ Load port
 ---------
 
 A tile load starts with the first beat offered (``ld_valid`` = 1) while no
-load is in progress. From then on the block accepts no request. It finishes
-all accepted work (every accepted request fully computed and no pass reading
-the banks), raises ``ld_ready``, and takes exactly 512 beats, whatever gaps
+load is in progress. Because ``req_ready`` is registered, a request can still
+be accepted at the edge where ``ld_valid`` first rises and at the next one.
+Such requests are accepted work. The block finishes all accepted work (every
+accepted request fully computed and no pass reading the banks) on the earlier
+tile, raises ``ld_ready``, and takes exactly 512 beats, whatever gaps
 ``ld_valid`` leaves between them. It then accepts requests again. A load that
 has started stays pending until it has its 512 beats, even if you lower
 ``ld_valid`` before ``ld_ready`` rises. If you keep ``ld_valid`` high after the
@@ -333,7 +335,9 @@ Addresses are word addresses on ``reg_addr``.
    * - 0x01
      - ``STATUS``
      - RO
-     - [0] core idle (no accepted work and no load), [1] load in progress,
+     - [0] core idle (no request accepted or pending, no load pending or in
+       progress, and every result has left the result port), [1] load in
+       progress,
        [2] tile loaded since the last core reset, [3] core in reset,
        [11:8] ``LANES``, other bits 0
    * - 0x02
@@ -390,7 +394,8 @@ outcome.
        computed on the earlier tile, and every request accepted after the
        load's last beat on the new tile. No request is accepted in between.
        Results of earlier requests can still leave during the load.
-   * - request offered at the edge where the first load beat is offered
+   * - request offered at the edge where the first load beat is offered, or
+       at the next edge
      - If ``req_ready`` is 1 at that edge, the request is taken and is
        computed on the earlier tile.
    * - kernel write against passes in flight
@@ -422,11 +427,17 @@ Resets
 
 Both resets are asynchronous and active low, and either can be asserted alone.
 Each must be held low for the minimum length given in *Dunegrass-DGR
-specification*, section Minimum reset length, with both clocks running. While
-a domain is in reset, no port of that domain takes a transfer. Its ready or
-valid outputs fall to 0 at most four rising edges of its clock after the pin
-falls (the synchroniser's delay), and they stay 0 until the synchronised reset
-ends a few cycles after the pin rises.
+specification*, section Minimum reset length, with both clocks running. Each
+pin passes through a two-flop synchroniser in each domain. A domain is in
+reset from the assertion of its synchronised reset to its release, and in that
+time no port of the domain takes a transfer. ``req_ready``, ``ld_ready`` and
+``res_valid`` fall to 0 at the third rising edge of ``clk`` after ``rst_n``
+falls, and ``reg_ack`` at the third rising edge of ``cfg_clk`` after
+``cfg_rst_n`` falls. A fall too close to the first edge for the synchroniser
+to take it adds one edge. The outputs stay 0 until the synchronised reset is
+released, a few cycles after the pin rises. A transfer made in the two or
+three cycles between the fall of the pin and the synchronised reset is lost
+with the rest of the state.
 
 Core reset
 ----------
@@ -454,8 +465,9 @@ Core reset
      - kept
    * - ``STATUS``, ``ERROR``
      - ``STATUS[3]`` reads 1 while the register unit's copy of the core reset
-       is asserted, and bits [2:0] carry no meaning then. After the reset, ``STATUS[2]`` and ``ERROR[0]`` read 0
-       and ``STATUS[0]`` reads 1.
+       is asserted, and bits [2:0] carry no meaning then. After the reset,
+       ``STATUS[2]`` and ``ERROR[0]`` read 0, and ``STATUS[0]`` reads 1 until
+       a request or a load arrives.
    * - ``ID``, ``KADDR``, ``KDATA_LO`` write, ``KDATA_HI`` read
      - served as usual
    * - ``KDATA_LO`` read, ``KDATA_HI`` write
@@ -474,10 +486,13 @@ Register reset
    * - Port or state
      - Outcome of ``cfg_rst_n`` low
    * - register port
-     - ``reg_ack`` = 0. An access in progress is not acknowledged.
+     - ``reg_ack`` = 0. An access in progress is not acknowledged. You must
+       lower ``reg_req`` while ``cfg_rst_n`` is low, because an access held
+       across the reset is taken again as a new access on the cleared
+       registers (a held ``KDATA_HI`` write would write kernel word 0).
    * - ``KADDR``, staging registers
-     - 0 after the reset, so a kernel sequence cut by the reset must be
-       started again from the ``KADDR`` write
+     - 0 after the reset, so you must begin a kernel sequence cut by the reset
+       again with the ``KADDR`` write
    * - kernel write in flight
      - The core drops it if it has not yet been performed. Whether the word
        was written is free.
@@ -489,10 +504,10 @@ Register reset
 First access after a reset
 --------------------------
 
-You may hold ``req_valid``, ``ld_valid`` or ``reg_req`` high through a reset
-and from the first cycle after it. The block takes the held request once its
-synchronised reset has ended. A held request is taken as a new access, so a
-register access held through a register reset acts on the cleared ``KADDR``
-and staging registers. ``ld_valid`` held through a core reset starts a load at
-beat 0. A kernel access made in the first cycle after a core reset is
-performed once, after the core is out of reset.
+You may hold ``req_valid`` or ``ld_valid`` high through a reset, ``reg_req``
+through a core reset (but not through a register reset, see above), and any
+of them from the first cycle after a reset. The block takes the held transfer
+as a new one once its synchronised reset has been released. ``ld_valid`` held
+through a core reset starts a load at beat 0. A kernel access made in the
+first cycle after a core reset is performed once, after the core is out of
+reset.

@@ -9,8 +9,8 @@ send it requests, each naming a start point and a per-channel step in the uv
 plane for up to sixteen channels. The block forms a point for every channel,
 groups channels that share a kernel phase pair, and convolves the 8 x 8
 neighbourhood of each point with the kernel. ``LANES`` multiply-accumulate
-lanes (8 as planned, 4 to 8 allowed) work on one group at a time, one tap per
-cycle, so a pass of 64 cycles gives up to ``LANES`` complex results.
+lanes (8 in this block, 4 to 8 allowed) work on one group at a time, one tap
+per cycle, so a pass of 64 cycles gives up to ``LANES`` complex results.
 
 The block runs at 937.5 ps (1.0667 GHz) and is hardened in ASAP7 as one flat
 macro, ``dgr``, with nine ``fakeram_256x64`` SRAMs. Its ports, word formats and
@@ -32,8 +32,8 @@ Units
    * - point generator
      - Expands one request at a time, one channel a cycle, into the window.
    * - window and scheduler
-     - Keeps 16 pending channels in age order, forms the next group and starts
-       passes.
+     - Keeps up to 16 pending channels in fixed slots ordered by an age
+       matrix, forms the next group and starts passes.
    * - kernel unit
      - Owns the kernel SRAM, fills the shadow kernel register with four reads,
        and serves register-port accesses between these fetches.
@@ -166,9 +166,10 @@ Requests and the window
 
 Requests enter a 4-entry queue behind the registered request port. The point
 generator takes one request at a time and writes one channel a cycle into the
-window, a list of up to 16 pending channels in age order. An entry holds the
-channel number, its phase pair, its clamped origins, its request tag, and
-whether its request is still being expanded.
+window. The window has 16 fixed slots, and an age matrix records which of any
+two slots was filled first. A slot holds the channel number, its phase pair,
+its clamped origins, its request tag, and whether its request is still being
+expanded.
 
 Groups
 ------
@@ -179,11 +180,15 @@ channel per bank (channel mod 8), because a bank serves one lane per tap. Lanes
 are assigned in age order, so lane 0 gets the oldest channel and the valid
 lanes are contiguous from lane 0.
 
-The next group's phase pair is fixed while the current pass runs, and the
-kernel unit reads its kernel into the shadow kernel register during that pass
-with four SRAM reads. The fetch is skipped when the shadow already holds that
-pair and no kernel write has come since. Channels of the same pair can still
-join the group until it starts.
+The pair is fixed at once, in the cycle after the previous pass starts or when
+a channel enters an empty window, so it is known while the current pass runs.
+The members are picked from the window over four pipeline stages, so a channel
+of the pair joins the group if it enters the window at least four cycles
+before the pass starts.
+
+The kernel unit reads the pair's kernel into the shadow kernel register with
+four SRAM reads. The fetch is skipped when the shadow already holds that pair
+and no kernel write has come since.
 
 Pass start rule
 ---------------
@@ -192,11 +197,12 @@ A pass starts only when all four conditions hold:
 
 (a) Its kernel is ready in the shadow register, which becomes the active
     register at the start.
-(b) The previous pass has issued its last tap.
-(c) No tile load is pending or in progress.
-(d) The result FIFO alone (16 entries) can hold every earlier result not yet
-    delivered, counting those in the FIFO, in holding registers and in passes
-    still being computed.
+(b) The previous pass is issuing or has issued its last tap (tap 63).
+(c) No tile load is in progress. A load that is pending waits for the passes
+    instead.
+(d) The results in the FIFO, in the holding registers and in passes already
+    started number at most 16, the depth of the FIFO. A result in the output
+    register is not counted.
 
 Once started, a pass never stalls. Condition (d) makes sure that every holding
 register of the previous pass has drained before the new pass ends, so none is
@@ -207,31 +213,66 @@ together fails when passes of one channel each put every result into lane 0
 Results
 -------
 
-Tap 0 loads the accumulators instead of adding, so passes run back to back.
-In the cycle after a lane's last accumulate, its sums are copied into the
-lane's own holding register. The result unit drains the holding registers one
-a cycle, lowest lane first and oldest pass first, into the 16-entry FIFO, which
-feeds the output register. ``res_ready`` drives the output register's load
-enable directly, without a flop. Results therefore leave in pass order and,
-within a pass, in lane order.
+Tap 0 loads the accumulators instead of adding, so the lanes need no clearing
+between passes. In the cycle after a lane's last accumulate, its sums are
+copied into the lane's own holding register. The result unit drains the holding
+registers one a cycle, lowest lane first and oldest pass first, into the
+16-entry FIFO, which feeds the output register. ``res_ready`` drives the output
+register's load enable directly, without a flop. Results therefore leave in
+pass order and, within a pass, in lane order.
+
+Latency
+-------
+
+The table gives the pipeline's timing at ``LANES`` = 8. Cycle counts are from
+the named event to the next, and the lower rows count from the cycle in which
+a tap is issued.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 70 30
+
+   * - From and to
+     - Cycles
+   * - request accepted at the pins to its first channel in the window (queue
+       and point generator idle)
+     - 4
+   * - group's phase pair fixed to ``kernel_ready``
+     - 6, or 7 with a register-port kernel access pending
+   * - pass start to the issue of tap 0
+     - 1
+   * - issue of a tap to its accumulate
+     - 6
+   * - issue of the last tap to the load of the holding registers
+     - 7
+   * - issue of the last tap to ``res_valid``, with the FIFO and output
+       register empty
+     - 10
+
+Passes run back to back, with tap 0 of the next pass in the cycle after tap
+63, when the next group's kernel is ready in time.
 
 Gap between passes
 ------------------
 
 Whenever a channel is pending in the window in the cycle of a pass's last tap,
-condition (d) holds and no load is pending, the next pass issues its first tap
-at most 10 cycles after that last tap. An assertion in the RTL checks this, and
-the testbench checks it in every run.
+condition (d) holds and no load is in progress, the next pass issues its first
+tap at most 10 cycles after that last tap. The assertion ``gap_rule`` in the
+scheduler checks this, and the testbench checks it in every run.
 
 Partial groups
 --------------
 
 A group of fewer than ``LANES`` channels does not start while the point
 generator is still expanding the request that holds its oldest channel,
-because more channels of its pair may still come. Its kernel fetch goes ahead.
-The wait ends where starting later would break the gap. If a pass has issued
-its last tap and the group is waiting, it starts in time for its first tap to
-come within 10 cycles of that last tap.
+because more channels of its pair may still come. It also waits until no
+channel has entered the window for four cycles, so that the member pipeline
+has seen every channel. Its kernel fetch goes ahead.
+
+A deadline ends the wait. It is armed in the cycle of a pass's last tap
+(cycle T) when a channel is pending and no pass starts in that cycle, and it
+expires at T + 9. The waiting group then starts, subject to conditions (a) to
+(d), and its first tap comes at T + 10.
 
 A 16-channel request whose channels share one phase pair takes exactly two
 passes at ``LANES`` = 8.
@@ -241,11 +282,11 @@ Throughput
 
 The peak is one result per 64 / ``LANES`` cycles, which is one per 8 cycles or
 133 million results per second at ``LANES`` = 8. On 16-channel requests of one
-phase pair each, with a new pair every request, each request takes two passes,
-and with every gap at its limit of 10 cycles the block still reaches
-64 / (64 + 10) = 86 % of peak. The point generator needs 16 cycles for such a
-request against 128 cycles of passes, and the result port one cycle per result
-against eight, so neither limits the rate.
+phase pair each, with a new pair every request, each request takes two passes.
+With every first tap at the gap limit, passes start 63 + 10 = 73 cycles apart
+and the block still reaches 64 / 73 = 88 % of peak. The point generator needs
+16 cycles for such a request against 128 cycles of passes, and the result port
+one cycle per result against eight, so neither limits the rate.
 
 The workload test prints ``FIGURE sustained_pct N`` with
 N = 100 x results x 64 / (``LANES`` x cycles), counting the cycles from the
@@ -289,16 +330,17 @@ across the two clocks.
      - core
      - held stable while the acknowledge is up, and has no reset
 
-The core performs the access between kernel fetches when its synchronised
-request is 1 and its acknowledge is 0, and then raises the acknowledge. It
-lowers the acknowledge when the synchronised request is 0. The register unit
-completes the access (``reg_ack``, read data captured, ``KADDR`` incremented)
-only when it sees the synchronised acknowledge while its request is up. It
-then lowers the request, and raises the next one only after it has seen the
-acknowledge low.
+The core performs the access when its synchronised request is 1, its
+acknowledge is 0 and no read of a kernel fetch is in flight, and then raises
+the acknowledge. When the access and a new fetch are ready in the same cycle,
+the access goes first. It lowers the acknowledge when the synchronised request
+is 0. The register unit completes the access (``reg_ack``, read data captured,
+``KADDR`` incremented) only when it sees the synchronised acknowledge while its
+request is up. It then lowers the request, and raises the next one only after
+it has seen the acknowledge low.
 
-A kernel write invalidates any cached phase pair, so the next group fetches
-its kernel again. A write never lands between the four reads of one fetch, so
+A kernel write invalidates the shadow register, so the next group fetches its
+kernel again. A write never lands between the four reads of one fetch, so
 every pass uses a kernel read at one time.
 
 Register map
@@ -441,10 +483,13 @@ Register reset alone
 ``cfg_rst_n`` clears the register unit (``KADDR``, the staging registers and
 the handshake). The core drops a pending kernel access on ``cfg_reset_core``
 and clears its acknowledge. Request, result and load traffic goes on
-undisturbed.
+undisturbed. The register port registers ``reg_req`` without a reset, so an
+access that is held across the reset is taken again as a new access after it,
+on the cleared ``KADDR`` and staging registers.
 
-While a domain is in reset, no port of that domain takes a transfer. The
-visible behaviour is given in *Dunegrass-DGR interface*, section Resets.
+A domain is in reset from the assertion of its synchronised reset to its
+release, and in that time no port of the domain takes a transfer. The visible
+behaviour is given in *Dunegrass-DGR interface*, section Resets.
 
 Minimum reset length
 --------------------
@@ -481,7 +526,9 @@ The block has full scan with the ASAP7 scan flops, which have a QN output only.
 ``cfg_clk`` flops, so no chain needs a lockup latch. The chains are stitched by
 placement after the first global placement. No chain ends on the first stage of
 a synchroniser. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
-``scan_en`` drives the test enable of every clock gate.
+``scan_en`` drives the scan enable of every flop and the test enable of every
+clock gate through a buffer tree of its own. The chain lengths are given in
+*Dunegrass-DGR integration notes*, section Scan.
 
 In the ``shift`` mode every clock runs at 10 ns and ``scan_en`` is held at 1 by
 case analysis. In ``func`` it is held at 0.
@@ -493,36 +540,51 @@ Area and outline
 ----------------
 
 The core is a rectangle of 1.3 : 1, wider than tall, sized so that the standard
-cells after scan insertion and the nine macros fill 56 % of it. The macros
-take 9 x 16.72 x 42.0 = 6,320 um2. With a first estimate of 6,000 to
-9,000 um2 of cells, the core is (cells + 6,320) / 0.56, which is 22,000 to
-27,400 um2, or about 169 x 130 um to 189 x 145 um. The outline is fixed at the
-first synthesis and frozen at RTL freeze. The specification allows at most
-100,000 cells, twice the planned 50,000 placed cells, and ``LANES`` is set at
-the first synthesis to meet the plan.
+cells after scan insertion and the nine macros fill 56 % of it. Its area is
+(standard-cell area after scan + macro area) / 0.56, its width is rounded to
+whole sites and its height to whole rows, and the die adds a margin on each
+side. The outline was fixed at the first synthesis of the frozen RTL.
 
-.. list-table:: Sizes fixed at the first synthesis
+The specification allows at most 100,000 cells and at most eight lanes.
+``LANES`` stays at 8. The plan's 50,000 placed cells was an estimate, and the
+block at eight lanes places about 35,000.
+
+.. list-table:: Sizes at the first synthesis and placement of the frozen RTL
    :header-rows: 1
    :widths: 55 45
 
    * - Figure
      - Value
    * - ``LANES``
-     - to be fixed at the first synthesis
-   * - standard cells after scan insertion
-     - to be fixed at the first synthesis
+     - 8
+   * - cells after synthesis, the nine SRAMs included
+     - 33,497
    * - flip-flops (scan cells)
-     - to be fixed at the first synthesis
-   * - standard-cell area (um2)
-     - to be fixed at the first synthesis
-   * - core area (um2)
-     - to be fixed at the first synthesis
+     - 8,345
+   * - clock gates
+     - 151
+   * - standard-cell area before scan (um2)
+     - 5,387
+   * - standard-cell area after scan (um2)
+     - 5,995
+   * - macro area, nine SRAMs of 16.72 x 42.0 um (um2)
+     - 6,320
    * - core width x height (um)
-     - to be fixed at the first synthesis
+     - 169.074 x 130.140
+   * - core area (um2)
+     - 22,003
+   * - utilization of the core
+     - 55.97 %
+   * - aspect ratio of the core
+     - 1.299
    * - die width x height (um)
-     - to be fixed at the first synthesis
-   * - placed cells
-     - to be fixed at the first placement
+     - 171.234 x 132.300
+   * - margin between core and die (um)
+     - 1.08
+   * - placed standard cells
+     - 35,182
+   * - tap cells
+     - 3,140
 
 Port budgets
 ------------
@@ -658,11 +720,15 @@ Floorplan
 
 The eight cube banks stand as two rows of four in the west of the core. Each
 pair faces a shared vertical channel (``ch``) of about 12 um, which holds the
-bank units of both. The array takes 4 x 16.72 + 2 x 12 = 91 um of the width
-and 2 x 42.0 = 84 um of the height, so the crossbar and the lanes stand in the
-strip east of it, with the weight unit beside them to keep the weight broadcast
-short. The kernel SRAM (``K``) stands at the east core edge with the kernel
-register and the weight unit against its pin edge.
+bank units of both. The two rows are set four cell rows (1.08 um) apart, so
+that the lowest read-data pin of an upper bank, which lies just above its lower
+edge, can be reached. In the placed floorplan the gap is 1.056 um, because the
+macro positions are rounded to a 48 nm grid. The array takes
+4 x 16.72 + 2 x 12 = 91 um of the width and about 2 x 42.0 + 1.1 = 85 um of
+the height, so the crossbar and the lanes stand in the strip east of it, with
+the weight unit beside them to keep the weight broadcast short. The kernel
+SRAM (``K``) stands at the east core edge with the kernel register and the
+weight unit against its pin edge.
 
 .. list-table::
    :header-rows: 1
@@ -716,7 +782,7 @@ Signals route on M1 to M7. M8 and M9 carry power only.
 Because M6 is the only way across the array, its straps stay at stock density
 there, which takes about an eighth of its tracks. At most about 300 east-west
 wires cross any column of the array (258 load wires over the first column, 256
-read-data bits over the last), against about 1,300 M6 tracks over the 84 um of
+read-data bits over the last), against about 1,300 M6 tracks over the 85 um of
 the array, so the layer is used to about a quarter. The ``ld_`` pins beside the
 banks are on M6, because M4 pins there would meet the macros' blockage.
 
