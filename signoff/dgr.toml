@@ -88,3 +88,36 @@ input_ns = [0.0, 0.47]
 output_ns = [0.0, 0.47]
 driver = "BUFx2_ASAP7_75t_L"
 load_ff = 5.0
+
+# Reserved request bits
+[[allow]]
+what = "unread_input"
+names = ["req_data[117]", "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]", "req_data[122]",
+         "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]"]
+reason = "bits 127 to 117 of the request word are reserved and ignored, so they are not registered"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is synchronised into both clock domains by two flops and used as a synchronous reset"
+
+# Kernel handshake and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_unit.kernel_request_q", "u_engine.u_kernel.kernel_acknowledge",
+        "u_load_control.idle_q", "u_load_control.loading_q", "u_load_control.tile_loaded_q",
+        "u_point_generator.error_q"]
+reason = "the kernel request and acknowledge are four-phase handshake levels; the status and error bits are quasi-static levels read by the register port"
+
+# Held data of the kernel handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_engine.u_kernel.kernel_read_data"]
+reason = "read data is held from the acknowledge until the next read, and the register unit takes it only after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_unit.kernel_write", "u_register_unit.kernel_address", "u_register_unit.kernel_write_data"]
+reason = "the access words are held from before the request rises until the acknowledge has fallen, and the kernel unit uses them only after the synchronised request"
