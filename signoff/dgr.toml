@@ -121,3 +121,9 @@ reason = "read data is held from the acknowledge until the next read, and the re
 scheme = "qualified"
 from = ["u_register_unit.kernel_write", "u_register_unit.kernel_address", "u_register_unit.kernel_write_data"]
 reason = "the access words are held from before the request rises until the acknowledge has fallen, and the kernel unit uses them only after the synchronised request"
+
+# Coverage
+[[coverage.exclude]]
+module = "dgr_load_control"
+text = ["default: begin"]
+reason = "the state register holds one of its three codes from reset on, so the fourth code never occurs"
