@@ -25,7 +25,9 @@
       "+test=kernel",
       "+test=resets",
       "+test=holding",
-      "+test=gap"
+      "+test=gap",
+      "+test=window",
+      "+test=handover"
     ]
   },
   "spec": "doc/specification.rst",

@@ -177,9 +177,16 @@ module dgr_tb;
   longint last_latency;
   longint first_arrival_of[int];
   longint accept_cycle_of[int];
+  longint arrival_of[int];
+  int     position_of[int];
+  bit     register_junk;
+  int     gap_beat;
+  int     gap_length;
+  bit     last_load_ready;
+  int     last_beat_count;
 
   // Seeded random streams
-  logic [63:0] random_state[6];
+  logic [63:0] random_state[7];
 
   function automatic logic [31:0] random_word(int stream);
     logic [63:0] x;
@@ -310,6 +317,8 @@ module dgr_tb;
       "resets":   test_resets();
       "holding":  test_holding();
       "gap":      test_gap();
+      "window":   test_window();
+      "handover": test_handover();
       default:    fail($sformatf("unknown run %s", test_name));
     endcase
     finish_run();

@@ -96,10 +96,17 @@
 
   // Load port
   function automatic void core_edge_loads();
+    // A ready edge after a possible 512th beat could take a 513th
+    if (rst_n && core_reset_acted && core_high_edges > 2 && last_load_ready && last_beat_count == 511 && ld_ready === 1'b1)
+      fail("ld_ready high at the edge after a possible 512th beat of a tile");
+    last_load_ready = (ld_ready === 1'b1);
+    last_beat_count = beat_index;
     if (beat_taken) begin
       beat_taken = 0;
       ld_valid = 1'b0;
       load_gap = random_percent(3, load_gap_percent) ? random_range(3, 1, 4) : 0;
+      if (beat_index == gap_beat)
+        load_gap = gap_length;
     end
     if (!rst_n) begin
       ld_valid = 1'b0;
@@ -264,6 +271,8 @@
                      slot.either ? $sformatf(" (or re %h im %h)", slot.other[31:0], slot.other[63:32]) : "",
                      data[31:0], data[63:32]));
     judge_gap_start();
+    arrival_of[key] = cycle;
+    position_of[key] = results_received;
     expected.delete(key);
     delivered[key] = 1;
     results_received++;

@@ -72,7 +72,14 @@
       register_done = 1;
       return;
     end
-    reg_we = 1'b0;
-    reg_addr = '0;
-    reg_wdata = '0;
+    drive_idle_junk();
+  endfunction
+
+  // Drive junk beside a low request, which the block must ignore
+  function automatic void drive_idle_junk();
+    logic [31:0] junk;
+    junk = register_junk ? random_word(6) : 32'h0;
+    reg_we = junk[0];
+    reg_addr = junk[10:3];
+    reg_wdata = register_junk ? random_word(6) : 32'h0;
   endfunction

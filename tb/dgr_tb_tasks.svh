@@ -21,7 +21,7 @@
       seed = 1;
     foreach (random_state[s])
       random_state[s] = 64'h9e37_79b9_7f4a_7c15 * (64'(seed) + 1) + 64'h6a09_e667_f3bc_c909 * (64'(s) + 1);
-    for (int s = 0; s < 6; s++)
+    for (int s = 0; s < 7; s++)
       for (int i = 0; i < 8; i++)
         void'(random_word(s));
     model = new();
@@ -84,6 +84,11 @@
     register_result = '0;
     register_waited = 0;
     next_tag = 0;
+    register_junk = 1;
+    gap_beat = -1;
+    gap_length = 0;
+    last_load_ready = 0;
+    last_beat_count = 0;
     foreach (tag_in_use[t])
       tag_in_use[t] = 0;
   endfunction

@@ -382,6 +382,41 @@
     register_write(ADDRESS_KDATA_HI, 32'h0246_8ace);
     model.kernel_word[255] = 64'h0246_8ace_1357_9bdf;
     register_expect(ADDRESS_KADDR, 32'hffff_ffff, 32'h0, "KADDR wraps after word 255");
+    note("kernel: kernel accesses back to back");
+    register_write(ADDRESS_KADDR, 32'd120);
+    register_write(ADDRESS_KDATA_LO, 32'h5a5a_0f0f);
+    for (int a = 120; a < 124; a++) begin
+      word = {random_word(4), 32'h5a5a_0f0f};
+      register_write(ADDRESS_KDATA_HI, word[63:32]);
+      model.kernel_word[a] = word;
+    end
+    register_read(ADDRESS_KDATA_LO, word[31:0]);
+    if (word[31:0] !== model.kernel_word[124][31:0])
+      fail($sformatf("kernel: KDATA_LO read right after a KDATA_HI write gives %h, expected %h", word[31:0], model.kernel_word[124][31:0]));
+    for (int a = 120; a < 124; a++) begin
+      kernel_read_word(a, word);
+      if (word !== model.kernel_word[a])
+        fail($sformatf("kernel: word %0d written back to back reads %h, expected %h", a, word, model.kernel_word[a]));
+    end
+    note("kernel: staging registers across a register reset");
+    base = 40;
+    while (model.kernel_word[base][63:32] == 32'h0)
+      base++;
+    register_write(ADDRESS_KADDR, 32'(base));
+    register_read(ADDRESS_KDATA_LO, word[31:0]);
+    // Hold reg_we low through the reset, so that the last kernel access stays a read
+    register_junk = 0;
+    drive_idle_junk();
+    reset_pins(0, 1, 20.0);
+    wait_cfg_cycles(4);
+    register_junk = 1;
+    register_expect(ADDRESS_KDATA_HI, 32'hffff_ffff, 32'h0, "KDATA_HI after a register reset");
+    kernel_write_word(base + 1, {random_word(4), random_word(4)});
+    register_expect(ADDRESS_KDATA_HI, 32'hffff_ffff, 32'h0, "KDATA_HI after a kernel write");
+    register_expect(ADDRESS_KADDR, 32'hffff_ffff, 32'(base + 3), "KADDR after the staging checks");
+    kernel_read_word(base, word);
+    if (word !== model.kernel_word[base])
+      fail($sformatf("kernel word %0d reads %h after a register reset, expected %h", base, word, model.kernel_word[base]));
     note("kernel: status during a tile load");
     load_gap_percent = 85;
     push_tile(random_tile());
@@ -708,4 +743,186 @@
     note($sformatf("gap: %0d of 24 trials judged against the gap rule", judged));
     if (gap_checks == 0 || judged == 0)
       fail("gap: the gap rule was never judged");
+  endtask
+
+  // Requests whose points lie inside the tile, so that every result depends on it
+  function automatic void send_inside(int number);
+    int first;
+    for (int r = 0; r < number; r++) begin
+      first = random_range(0, 0, 15);
+      send(cells(random_range(0, 2, 13), random_range(0, 0, 4095)), cells(random_range(0, 2, 13), random_range(0, 0, 4095)),
+           random_range(0, -1, 1) * 2048, random_range(0, -1, 1) * 2048, first, random_range(0, 1, 16 - first));
+    end
+  endfunction
+
+  // Requests around the first beat of a load, and beats around the end of a tile
+  task automatic test_handover();
+    int offsets[4];
+    int gap_beats[4];
+    int gap_lengths[4];
+    int loaded;
+    longint taken_before;
+    standard_start(0, 0, 40.0);
+    ready_mode = READY_HIGH;
+    request_gap_percent = 0;
+    load_gap_percent = 0;
+    offsets = '{0, 1, -1, 2};
+    foreach (offsets[i]) begin
+      for (int number = 1; number <= 3; number++) begin
+        wait_results(20000, "handover");
+        wait_cycles(30);
+        taken_before = accepted_requests;
+        // Offer the requests and the first beat in the edges of one step each
+        @(posedge clk);
+        for (int step = -1; step <= 2; step++) begin
+          if (step == offsets[i])
+            send_inside(number);
+          if (step == 0)
+            push_tile(random_tile());
+          @(posedge clk);
+        end
+        wait_load_done(20000);
+        note($sformatf("handover: %0d of %0d requests offered %0d edges after the first beat taken before the tile",
+                       accepted_requests - taken_before, number, offsets[i]));
+        wait_results(20000, "requests around a load");
+      end
+    end
+
+    note("handover: gaps just before the last beats of a tile");
+    gap_beats = '{511, 511, 510, 509};
+    gap_lengths = '{1, 2, 1, 3};
+    foreach (gap_beats[i]) begin
+      gap_beat = gap_beats[i];
+      gap_length = gap_lengths[i];
+      loaded = tiles_loaded;
+      push_tile(random_tile());
+      wait_load_done(20000);
+      if (tiles_loaded != loaded + 1)
+        fail($sformatf("handover: tile with a gap before beat %0d counted %0d times", gap_beat, tiles_loaded - loaded));
+      send_inside(4);
+      wait_results(20000, "after a tile with a late gap");
+    end
+
+    note("handover: two tiles with ld_valid held high, then with a gap before beat 511");
+    for (int round = 0; round < 2; round++) begin
+      gap_beat = (round == 0) ? -1 : 511;
+      gap_length = 1;
+      loaded = tiles_loaded;
+      send_inside(3);
+      wait_cycles(6);
+      push_tile(random_tile());
+      push_tile(random_tile());
+      wait_load_done(40000);
+      if (tiles_loaded != loaded + 2)
+        fail($sformatf("handover: %0d tiles counted, expected 2", tiles_loaded - loaded));
+      send_inside(6);
+      wait_results(20000, "after two tiles");
+    end
+    gap_beat = -1;
+  endtask
+
+  // One channel of a given phase pair
+  function automatic int send_one(int phase_u, int phase_v, int channel);
+    send(cells(random_range(0, 4, 11), phase_u * 32 + random_range(0, 0, 31)),
+         cells(random_range(0, 4, 11), phase_v * 32 + random_range(0, 0, 31)), 0, 0, channel, 1);
+    return int'(request_pending[$][116:105]);
+  endfunction
+
+  // Sixteen channels with sixteen phase pairs, (first_u + i, first_v + 3 i)
+  function automatic int send_spread(int first_u, int first_v);
+    send(cells(6, first_u * 32 + 5), cells(7, first_v * 32 + 5), 32, 96, 0, 16);
+    return int'(request_pending[$][116:105]);
+  endfunction
+
+  // One room trial: a partial group held back by the result room while its request expands
+  task automatic room_trial(input int offset, input int delay, input bit hold, output longint arrival, output longint release_cycle);
+    longint accepted;
+    int tag;
+    ready_mode = hold ? READY_LOW : READY_HIGH;
+    wait_cycles(2);
+    send(cells(5, 70 * 32 + 3), cells(9, 71 * 32 + 3), 0, 0, 0, 8);
+    send(cells(6, 72 * 32 + 3), cells(8, 73 * 32 + 3), 0, 0, 8, 2);
+    wait_cycles(400);
+    send(cells(7, 74 * 32 + 3), cells(6, 75 * 32 + 3), 0, 0, 0, 8);
+    accepted = accepted_requests;
+    while (accepted_requests == accepted)
+      @(posedge clk);
+    wait_cycles(offset);
+    tag = send_spread(20, 2);
+    accepted = accepted_requests;
+    while (accepted_requests == accepted)
+      @(posedge clk);
+    // Count both cycles from the acceptance of the spread request
+    accepted = cycle;
+    release_cycle = -1;
+    if (hold) begin
+      wait_cycles(delay);
+      ready_mode = READY_HIGH;
+      release_cycle = cycle + 1 - accepted;
+    end
+    wait_results(20000, "room trial");
+    arrival = arrival_of[(tag << 4) | 0] - accepted;
+  endtask
+
+  // Window of sixteen channels, and partial groups held back by the result room
+  task automatic test_window();
+    int slow_tags[$];
+    int spread_tag;
+    int joined_tag;
+    int tag;
+    longint free_arrival;
+    longint held_arrival;
+    longint release_cycle;
+    longint room_latency;
+    longint bound;
+    int judged;
+    standard_start(0, 0, 40.0);
+    request_gap_percent = 0;
+
+    note("window: sixteen channels wait while the result room is used up");
+    ready_mode = READY_LOW;
+    // Thirteen results in the way leave room for five passes of the spread request
+    for (int k = 0; k < 13; k++) begin
+      void'(send_one(k, 120 - k, k));
+      wait_cycles(150);
+    end
+    spread_tag = send_spread(20, 2);
+    for (int j = 1; j <= 12; j++) begin
+      if (j == 5)
+        joined_tag = send_one(25, 17, 0);
+      else
+        tag = send_one(60 + j, 90 + j, j);
+    end
+    wait_cycles(1200);
+    ready_mode = READY_HIGH;
+    wait_results(20000, "window release");
+    // Channel 0 of pair (25, 17) has waited in the window beside channel 5 of the spread request
+    if (!position_of.exists((spread_tag << 4) | 5) || !position_of.exists((joined_tag << 4) | 0))
+      fail("window: a result of the pair check is missing");
+    else if (position_of[(joined_tag << 4) | 0] != position_of[(spread_tag << 4) | 5] + 1)
+      fail($sformatf("window: channel 0 of request %h did not share the pass of channel 5 of request %h (results %0d and %0d)",
+                     joined_tag, spread_tag, position_of[(joined_tag << 4) | 0], position_of[(spread_tag << 4) | 5]));
+
+    note("window: partial groups held back by the result room");
+    wait_cycles(100);
+    room_trial(2, 200, 1, held_arrival, release_cycle);
+    room_latency = held_arrival - release_cycle;
+    note($sformatf("window: a waiting group gives its first result %0d cycles after res_ready rises", room_latency));
+    judged = 0;
+    // Sweep the spread request over the end of the pass before it, and the release over its deadline
+    for (int offset = 64; offset <= 80; offset += 2) begin
+      for (int delay = 16; delay <= 20; delay += 2) begin
+        wait_cycles(100);
+        room_trial(offset, delay, 0, free_arrival, release_cycle);
+        wait_cycles(100);
+        room_trial(offset, delay, 1, held_arrival, release_cycle);
+        bound = (free_arrival > release_cycle + room_latency) ? free_arrival : release_cycle + room_latency;
+        if (held_arrival > release_cycle + room_latency)
+          judged++;
+        if (held_arrival > bound)
+          fail($sformatf("window: group held by the room started late: first result at cycle %0d, free run %0d, res_ready rose at %0d (offset %0d, delay %0d)",
+                         held_arrival, free_arrival, release_cycle, offset, delay));
+      end
+    end
+    note($sformatf("window: %0d room trials ended after the room returned", judged));
   endtask
