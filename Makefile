@@ -30,7 +30,7 @@ PERIOD_NS := 0.9375
 
 CLEAN_DIRS += $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(SIM_DIR) $(BENCH_DIR) $(BUILD)/lint
 
-.PHONY: all lint synth equiv sim bench ci clean FORCE
+.PHONY: all lint synth equiv sim bench ci doc-images clean FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -129,6 +129,16 @@ ci:
 	@$(MAKE) --no-print-directory floorplan-check floorplan-check-bad check-scan check-xcheck \
 	  check-utilization-start check-vt-mix checks-selftest
 	@echo "ci: 6 passed, 0 failed"
+
+# Pictures for the README and the run records, drawn from the routed layout and the
+# first global route
+doc-images: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/5_route_congestion.png
+	@mkdir -p doc/images
+	@LAYOUT_IMAGE_WIDTH=480 LAYOUT_IMAGE_DEF=$(LAYOUT_DIR)/6_final.def LAYOUT_IMAGE=$(CURDIR)/doc/images/dgr_layout.png \
+	  $(LAYOUT_ENV) $(IMAGE_ENV) $(OPENROAD) -exit scripts/layout_image.tcl > $(LAYOUT_DIR)/doc_image.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/doc_image.log; exit 1; }
+	@cp $(LAYOUT_DIR)/5_route_congestion.png doc/images/dgr_first_route_congestion.png
+	@echo "doc-images: doc/images/dgr_layout.png and doc/images/dgr_first_route_congestion.png"
 
 clean:
 	rm -rf $(CLEAN_DIRS)

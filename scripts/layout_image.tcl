@@ -11,6 +11,11 @@ if {[info exists ::env(LAYOUT_IMAGE)]} {
   set image_file $::env(LAYOUT_IMAGE)
 }
 
+set image_width 800
+if {[info exists ::env(LAYOUT_IMAGE_WIDTH)]} {
+  set image_width $::env(LAYOUT_IMAGE_WIDTH)
+}
+
 # Read the layout
 read_lef $tech_lef
 foreach lef [concat $cell_lefs $macro_lefs] {
@@ -19,6 +24,6 @@ foreach lef [concat $cell_lefs $macro_lefs] {
 read_def $def_file
 
 # Draw cells, macros, pins and blockages without the supply wires
-save_image -width 800 -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+save_image -width $image_width -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $image_file
 puts "wrote $image_file"
