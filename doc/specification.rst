@@ -166,8 +166,10 @@ Requests and the window
 
 Requests enter a 4-entry queue behind the registered request port. The point
 generator takes one request at a time and writes one channel a cycle into the
-window. The window has 16 fixed slots, and an age matrix records which of any
-two slots was filled first. A slot holds the channel number, its phase pair,
+window. The point generator writes a channel into the window whenever fewer
+than 16 channels are pending there, so a channel waits in the point generator
+only while the window holds 16. The window has 16 fixed slots, and an age
+matrix records which of any two slots was filled first. A slot holds the channel number, its phase pair,
 its clamped origins, its request tag, and whether its request is still being
 expanded.
 
@@ -273,6 +275,9 @@ A deadline ends the wait. It is armed in the cycle of a pass's last tap
 (cycle T) when a channel is pending and no pass starts in that cycle, and it
 expires at T + 9. The waiting group then starts, subject to conditions (a) to
 (d), and its first tap comes at T + 10.
+
+Once a group's wait has ended, it starts in the first cycle in which conditions
+(a) to (d) hold.
 
 A 16-channel request whose channels share one phase pair takes exactly two
 passes at ``LANES`` = 8.
