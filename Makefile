@@ -30,7 +30,7 @@ PERIOD_NS := 0.9375
 
 CLEAN_DIRS += $(STAMPS) $(SYNTH_DIR) $(EQUIV_DIR) $(SIM_DIR) $(BENCH_DIR) $(BUILD)/lint
 
-.PHONY: all lint synth equiv sim bench ci doc-images clean FORCE
+.PHONY: all lint synth equiv sim bench ci signoff doc-images clean FORCE
 .DELETE_ON_ERROR:
 
 .DEFAULT_GOAL := all
@@ -129,6 +129,16 @@ ci:
 	@$(MAKE) --no-print-directory floorplan-check floorplan-check-bad check-scan check-xcheck \
 	  check-utilization-start check-vt-mix checks-selftest
 	@echo "ci: 6 passed, 0 failed"
+
+# Whole sign-off: the layout to GDS and the hand-off views, the sign-off command, then
+# the project's own checks. RECORD=1 renews runs/signoff.csv from this run.
+SIGNOFF_OUT := $(CI_DIR)/dgr
+
+signoff: gds views
+	@echo "signoff: whole run, report in $(SIGNOFF_OUT)"
+	signoff run signoff/dgr.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
+	@echo "signoff: project checks"
+	@$(MAKE) --no-print-directory checks
 
 # Pictures for the README and the run records, drawn from the routed layout and the
 # first global route

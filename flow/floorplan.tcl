@@ -52,6 +52,11 @@ set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_target * $core_aspect)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
+puts [format "core for 56 %% at 1.3:1 from this netlist: %.3f x %.3f um" $core_width $core_height]
+if {[info exists frozen_core_size]} {
+  lassign $frozen_core_size core_width core_height
+  puts [format "core frozen at %.3f x %.3f um" $core_width $core_height]
+}
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 puts [format "core %.3f x %.3f um, die %.3f x %.3f um, utilization %.2f %%" \

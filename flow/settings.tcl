@@ -71,6 +71,11 @@ set dont_use_cells {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4* DFFHQN* DFFLQ* SDFL* ICG*}
 # Floorplan targets
 set core_utilization 0.56
 set core_aspect 1.3
+
+# Outline frozen at RTL freeze
+# The frozen RTL's first synthesis gave 5,995.4 um2 of cells after scan and
+# 6,320.2 um2 of SRAMs, which fill 56 % of this core at 1.3:1.
+set frozen_core_size {169.074 130.140}
 set bank_channel_width 12.0
 set bank_row_gap_rows 4
 set macro_halo 1.0
