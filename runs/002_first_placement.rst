@@ -1,7 +1,7 @@
 First placement on the designed floorplan
 =========================================
 
-The floorplan sizes the core from the synthesized cell area after scan (5,995.4 um2) and the
+At commit ``34e83c0``, the floorplan sized the core from the synthesized cell area after scan (5,995.4 um2) and the
 nine SRAMs (6,320.2 um2) at 56 % and 1.3:1. This gave a core of 169.074 x 130.140 um and a die
 of 171.234 x 132.300 um. The eight cube banks stand as a 2 x 4 array at the west edge with a
 12 um channel between the banks of each pair, and the kernel SRAM at the east edge with its

@@ -1,0 +1,76 @@
+Run records
+===========
+
+Each row is a run that decided something, with its record beside this file. Slacks are in
+picoseconds at the slow corner for setup and the worse corner for hold. Area is the
+standard-cell area with taps and fill left out.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - commit
+     - stage reached
+     - WNS
+     - TNS
+     - hold
+     - overflow
+     - DRC
+     - area (um2)
+   * - `001 <001_first_synthesis.rst>`_
+     - ``ebd1470``
+     - synthesis
+     - -74.8 (estimate)
+     - 
+     - 
+     - 
+     - 
+     - 5,387
+   * - `002 <002_first_placement.rst>`_
+     - ``34e83c0``
+     - placement
+     - +58.7
+     - 0
+     - 
+     - 8 (trial)
+     - 
+     - 6,271
+   * - `003 <003_first_route.rst>`_
+     - ``0ef392f``
+     - detailed route
+     - +61.5
+     - 0
+     - +6.6
+     - 0
+     - 7
+     - 
+   * - `004 <004_bank_row_gap.rst>`_
+     - ``a462428``
+     - GDS
+     - +54.5
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6,906
+   * - `005 <005_first_signoff.rst>`_
+     - ``a462428``
+     - whole sign-off, 3 checks failed
+     - +53.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 6,906
+   * - `006 <006_signoff_pass.rst>`_
+     - ``4e55db3``
+     - whole sign-off, PASS
+     - +53.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 6,906
+
+``signoff.csv`` holds the recorded figures of run 006, which the sign-off command compares
+with every later whole run.
