@@ -12,68 +12,6 @@ module dgr_weight_unit #(
   output logic [LANES-1:0][15:0] weight
 );
 
-  // Add three rows into sum and carry rows
-  function automatic logic [63:0] carry_save(
-    input logic [31:0] a,
-    input logic [31:0] b,
-    input logic [31:0] c
-  );
-    logic [31:0] sum;
-    logic [31:0] carry;
-    sum = a ^ b ^ c;
-    carry = ((a & b) | (a & c) | (b & c)) << 1;
-    return {carry, sum};
-  endfunction
-
-  // Reduce a signed 16 x 16 product to sum and carry rows
-  // Radix-4 digits of the multiplier select the rows. Each row keeps its inverted sign bit, and the
-  // constant 0xAAAB0000 stands for the sign extensions of all eight rows.
-  function automatic logic [63:0] product_rows(
-    input logic [15:0] multiplicand,
-    input logic [15:0] multiplier
-  );
-    logic [31:0] rows [9];
-    logic [16:0] extended;
-    logic [16:0] padded;
-    logic [2:0]  digit;
-    logic        one;
-    logic        two;
-    logic        negative;
-    logic [16:0] magnitude;
-    logic [16:0] selected;
-    logic [63:0] level_a0;
-    logic [63:0] level_a1;
-    logic [63:0] level_a2;
-    logic [63:0] level_b0;
-    logic [63:0] level_b1;
-    logic [63:0] level_c0;
-    logic [63:0] level_d0;
-    extended = {multiplicand[15], multiplicand};
-    padded = {multiplier, 1'b0};
-    for (int i = 0; i < 9; i++) begin
-      rows[i] = '0;
-    end
-    rows[8] = 32'hAAAB_0000;
-    for (int i = 0; i < 8; i++) begin
-      digit = padded[2*i +: 3];
-      one = digit[1] ^ digit[0];
-      two = (digit[2] & ~digit[1] & ~digit[0]) | (~digit[2] & digit[1] & digit[0]);
-      negative = digit[2];
-      magnitude = ({17{one}} & extended) | ({17{two}} & {extended[15:0], 1'b0});
-      selected = magnitude ^ {17{negative}};
-      rows[i][2*i +: 17] = {~selected[16], selected[15:0]};
-      rows[i + 1][2*i] = negative;
-    end
-    level_a0 = carry_save(rows[0], rows[1], rows[2]);
-    level_a1 = carry_save(rows[3], rows[4], rows[5]);
-    level_a2 = carry_save(rows[6], rows[7], rows[8]);
-    level_b0 = carry_save(level_a0[31:0], level_a0[63:32], level_a1[31:0]);
-    level_b1 = carry_save(level_a1[63:32], level_a2[31:0], level_a2[63:32]);
-    level_c0 = carry_save(level_b0[31:0], level_b0[63:32], level_b1[31:0]);
-    level_d0 = carry_save(level_c0[31:0], level_c0[63:32], level_b1[63:32]);
-    return level_d0;
-  endfunction
-
   // Stage flags
   logic rows_valid;
   logic product_valid;
@@ -115,7 +53,16 @@ module dgr_weight_unit #(
 
   // Partial products
   logic        rows_clk;
+  logic [31:0] tap_sum;
+  logic [31:0] tap_carry;
   logic [63:0] product_sum_carry;
+
+  dgr_product_rows u_multiply (
+    .multiplicand (u_tap),
+    .multiplier   (v_tap),
+    .sum          (tap_sum),
+    .carry        (tap_carry)
+  );
 
   dgr_clock_gate u_rows_gate (
     .clk         (clk),
@@ -125,7 +72,7 @@ module dgr_weight_unit #(
   );
 
   always_ff @(posedge rows_clk) begin
-    product_sum_carry <= product_rows(u_tap, v_tap);
+    product_sum_carry <= {tap_carry, tap_sum};
   end
 
   // Final addition
