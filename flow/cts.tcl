@@ -2,35 +2,8 @@
 
 source [file dirname [info script]]/settings.tcl
 
-# Views at both corners
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-# The SRAM's one typical view serves both corners, so it is read once.
-set libraries {}
-foreach library [concat $slow_libraries $fast_libraries] {
-  if {$library ni $libraries} {
-    lappend libraries $library
-    read_liberty $library
-  }
-}
-read_db $layout_dir/3_place.odb
-
-# Modes and corners
-set shift_sdc_file [design_path LAYOUT_SHIFT_SDC constraints/dgr_shift.sdc]
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
-foreach mode {func shift} {
-  define_scene ${mode}_ss -mode $mode -liberty $slow_libraries
-  define_scene ${mode}_ff -mode $mode -liberty $fast_libraries
-}
-# A clock gate whose SE pin is held at 1 passes no clock edge in the timer, so every gated register
-# would go untimed in shift. Leave scan_en free here to give the shift paths their hold repair.
-set_mode shift
-unset_case_analysis [get_ports scan_en]
-set_mode func
-apply_layer_settings
+# Views, modes and corners
+read_scenes $layout_dir/3_place.odb
 
 set block [ord::get_db_block]
 

@@ -2,39 +2,10 @@
 
 source [file dirname [info script]]/settings.tcl
 
-# Views at both corners
-read_lef $tech_lef
-foreach lef [concat $cell_lefs $macro_lefs] {
-  read_lef $lef
-}
-# The SRAM's one typical view serves both corners, so it is read once.
-set libraries {}
-foreach library [concat $slow_libraries $fast_libraries] {
-  if {$library ni $libraries} {
-    lappend libraries $library
-    read_liberty $library
-  }
-}
-read_db $layout_dir/4_cts.odb
-
-# Modes and corners
+# Views, modes and corners
 # The tree stands, so the constraints take their port budgets from its mean arrival.
 set ::clock_tree_built 1
-set shift_sdc_file [design_path LAYOUT_SHIFT_SDC constraints/dgr_shift.sdc]
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
-foreach mode {func shift} {
-  define_scene ${mode}_ss -mode $mode -liberty $slow_libraries
-  define_scene ${mode}_ff -mode $mode -liberty $fast_libraries
-}
-# A clock gate whose SE pin is held at 1 passes no clock edge in the timer, so every gated register
-# would go untimed in shift. Leave scan_en free here to give the shift paths their hold repair.
-set_mode shift
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_mode func
-set_propagated_clock [all_clocks]
-apply_layer_settings
+read_scenes $layout_dir/4_cts.odb
 
 # Route globally
 # M2 and M3 keep spare tracks for the way into the cells' pins, which crowds them first.

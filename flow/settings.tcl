@@ -15,6 +15,7 @@ proc design_path {variable default} {
 }
 set netlist_file [design_path LAYOUT_NETLIST build/synth/dgr.v]
 set sdc_file [design_path LAYOUT_SDC constraints/dgr_func.sdc]
+set shift_sdc_file [design_path LAYOUT_SHIFT_SDC constraints/dgr_shift.sdc]
 set layout_dir [design_path LAYOUT_DIR build/layout]
 file mkdir $layout_dir
 
@@ -97,6 +98,44 @@ proc apply_layer_settings {} {
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
   set_dont_use $::dont_use_cells
+}
+
+# Read a stage at both corners in both modes
+# The SRAM's one typical view serves both corners, so it is read once. Clocks are propagated
+# once the tree is built.
+proc read_scenes {database} {
+  read_lef $::tech_lef
+  foreach lef [concat $::cell_lefs $::macro_lefs] {
+    read_lef $lef
+  }
+  set libraries {}
+  foreach library [concat $::slow_libraries $::fast_libraries] {
+    if {$library ni $libraries} {
+      lappend libraries $library
+      read_liberty $library
+    }
+  }
+  read_db $database
+
+  read_sdc -mode func $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+  foreach mode {func shift} {
+    define_scene ${mode}_ss -mode $mode -liberty $::slow_libraries
+    define_scene ${mode}_ff -mode $mode -liberty $::fast_libraries
+  }
+  set propagated [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
+  # A clock gate whose SE pin is held at 1 passes no clock edge in the timer, so every gated register
+  # would go untimed in shift. Leave scan_en free there, which also gives the shift paths their hold repair.
+  set_mode shift
+  unset_case_analysis [get_ports scan_en]
+  if {$propagated} {
+    set_propagated_clock [all_clocks]
+  }
+  set_mode func
+  if {$propagated} {
+    set_propagated_clock [all_clocks]
+  }
+  apply_layer_settings
 }
 
 # Save a stage
