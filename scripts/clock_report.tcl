@@ -1,22 +1,8 @@
 # Clock insertion, skew and port register arrival
 
-source [file dirname [info script]]/../flow/settings.tcl
+source [file dirname [info script]]/timing_setup.tcl
 
-foreach variable {TIMING_DEF TIMING_SPEF TIMING_SDC} {
-  if {![info exists ::env($variable)]} {
-    puts "clock_report: FAIL, $variable is not set"
-    exit 1
-  }
-  # An empty TIMING_SPEF times the cells alone, for the small test cases
-  if {$variable eq "TIMING_SPEF" && $::env($variable) eq ""} {
-    puts "clock_report: no parasitics, wires are not timed"
-    continue
-  }
-  if {![file exists $::env($variable)]} {
-    puts "clock_report: FAIL, $variable names no file"
-    exit 1
-  }
-}
+check_timing_inputs clock_report
 set corner $::env(TIMING_CORNER)
 if {$corner ni {SS FF}} {
   puts "clock_report: FAIL, TIMING_CORNER must be SS or FF, not $corner"
@@ -29,35 +15,7 @@ if {[info exists ::env(PORT_PATTERNS)]} {
 set port_limit_pct $::env(PORT_SKEW_LIMIT_PCT)
 
 # Read the routed block at one corner
-read_lef $tech_lef
-foreach flavour {L R SL SRAM} {
-  read_lef $lef_dir/asap7sc7p5t_28_${flavour}_1x_220121a.lef
-}
-foreach lef $macro_lefs {
-  read_lef $lef
-}
-foreach library [corner_libraries $corner] {
-  read_liberty $library
-  foreach flavour {RVT SRAM} {
-    set other [string map [list _LVT_ _${flavour}_] $library]
-    if {$other ne $library && [file exists $other]} {
-      read_liberty $other
-    }
-  }
-}
-puts "clock_report: reading $::env(TIMING_DEF) at $corner"
-read_def $::env(TIMING_DEF)
-set spef_file $::env(TIMING_SPEF)
-if {$spef_file ne ""} {
-  read_spef $spef_file
-}
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-# Read the parasitics again, because the SDC's loads came after the first read.
-if {$spef_file ne ""} {
-  read_spef $spef_file
-}
+read_timed_block clock_report $corner
 
 # Convert a time in the session's unit to ps
 proc ps {value} {
