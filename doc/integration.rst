@@ -122,11 +122,11 @@ figure.
    * - Figure
      - Value
    * - worst static drop on ``VDD``
-     - to be filled from the sign-off run
+     - 1.10 % (7.66 mV), at bank 7
    * - worst static drop on ``VSS``
-     - to be filled from the sign-off run
-   * - block power at the sustained workload
-     - to be filled from the sign-off run
+     - 1.07 % (7.47 mV), at bank 5
+   * - block power at the sustained workload, TT
+     - 62.8 mW, of which the SRAMs 54.0 mW and leakage 1.2 mW
 
 Scan
 ====
@@ -151,7 +151,19 @@ the chains, and the block has no memory self-test.
      - ``cfg_clk``
      - 237
 
-Not signed off yet
-==================
+What the sign-off rests on
+==========================
 
-To be filled from the last sign-off run, with each open item and its figure.
+The whole sign-off run of the frozen design passed every check that applies,
+and ``signoff/pending`` holds no row. A few of its figures rest on views that
+are less than complete, and you should carry these limits into the chip's own
+sign-off:
+
+* The SRAMs have a typical timing view only. Paths to and from them are timed
+  with a 10 % derate at every corner, and their power is the 3 mW each that the
+  specification gives, on top of what their Liberty states. Both are estimates.
+* The SRAMs have no layout. They stand as black boxes in the GDS, and DRC and
+  LVS see only their LEF pins and obstructions.
+* The kit has no LVS deck. LVS traces the GDS's metal and vias to every cell
+  pin and compares the connections, without extracting devices.
+* The kit has no antenna rules, so no antenna check was made.

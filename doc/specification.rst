@@ -550,9 +550,16 @@ cells after scan insertion and the nine macros fill 56 % of it. Its area is
 whole sites and its height to whole rows, and the die adds a margin on each
 side. The outline was fixed at the first synthesis of the frozen RTL.
 
+The RTL is frozen at commit ``ec2a14a``, and the outline with it: a core of
+169.074 x 130.140 um (22,003 um2) at 55.97 % and a die of 171.234 x 132.300 um
+(22,654 um2). The floorplan script keeps these figures whatever a later
+synthesis gives. A later RTL change needs a reason from a report, a review or a
+failing test.
+
 The specification allows at most 100,000 cells and at most eight lanes.
 ``LANES`` stays at 8. The plan's 50,000 placed cells was an estimate, and the
-block at eight lanes places about 35,000.
+block at eight lanes places about 35,000 before the clock tree, and 43,037
+after clock-tree synthesis, hold repair and port buffering.
 
 .. list-table:: Sizes at the first synthesis and placement of the frozen RTL
    :header-rows: 1
