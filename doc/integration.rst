@@ -155,7 +155,7 @@ What the sign-off rests on
 ==========================
 
 The whole sign-off run of the frozen design passed every check that applies,
-and ``signoff/pending`` holds no row. A few of its figures rest on views that
+and the list of open items, ``tb/pending``, holds no row. A few of its figures rest on views that
 are less than complete, and you should carry these limits into the chip's own
 sign-off:
 
