@@ -72,5 +72,15 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,906
 
+   * - `007 <007_frozen_signoff.rst>`_
+     - ``11889b3``
+     - whole sign-off, PASS
+     - +53.9
+     - 0
+     - +8.8
+     - 0
+     - 0
+     - 6,906
+
 ``signoff.csv`` holds the recorded figures of run 006, which the sign-off command compares
 with every later whole run.
