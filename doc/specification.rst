@@ -529,8 +529,10 @@ Test
 The block has full scan with the ASAP7 scan flops, which have a QN output only.
 ``SCAN_CHAINS`` = 8. Chains 0 to 6 hold ``clk`` flops and chain 7 holds the
 ``cfg_clk`` flops, so no chain needs a lockup latch. The chains are stitched by
-placement after the first global placement. No chain ends on the first stage of
-a synchroniser. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
+placement after the first global placement. Within a chain, the flops behind one
+clock gate (or on the ungated clock) follow each other, and only the joins
+between these groups see the skew between branches of the tree. No chain ends on
+the first stage of a synchroniser. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
 ``scan_en`` drives the scan enable of every flop and the test enable of every
 clock gate through a buffer tree of its own. The chain lengths are given in
 *Dunegrass-DGR integration notes*, section Scan.

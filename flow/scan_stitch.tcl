@@ -4,7 +4,6 @@ set block [ord::get_db_block]
 set db [ord::get_db]
 set clock_chains {clk {0 1 2 3 4 5 6} cfg_clk {7}}
 set asynchronous_ports {rst_n cfg_rst_n}
-set strip_width 4.0
 set leaf_fanout 24
 set branch_fanout 12
 
@@ -85,6 +84,72 @@ proc center {inst} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
+# Find the clock net that a gate or port drives to a flop
+# Buffers and inverters are passed, so the name is that of the net below the
+# clock gate, or of the clock port for an ungated flop.
+proc clock_group {inst} {
+  set iterm [$inst findITerm CLK]
+  while {1} {
+    set net [$iterm getNet]
+    set driver [net_driver $net]
+    if {[lindex $driver 0] ne "cell"
+        || ![regexp {^(BUF|INV)} [[[lindex $driver 1] getMaster] getName]]} {
+      return [$net getName]
+    }
+    set iterm [pass_through_input [lindex $driver 1]]
+  }
+}
+
+# Order a chain's flops group by group
+# Flops of one clock group follow each other in a serpentine of their own, and the
+# groups are joined nearest first, so only the joins cross between branches of the
+# tree. A skew there is what makes a short scan path need hold buffers.
+proc group_order {points start} {
+  set units [$::block getDbUnitsPerMicron]
+  set groups [dict create]
+  foreach point $points {
+    dict lappend groups [dict get $::group_of [lindex $point 0]] $point
+  }
+  set runs {}
+  dict for {name members} $groups {
+    set xs [lsort -real [lmap point $members {lindex $point 1}]]
+    set ys [lsort -real [lmap point $members {lindex $point 2}]]
+    set width [expr {max(1.0, double([lindex $xs end] - [lindex $xs 0]) / $units)}]
+    set height [expr {max(1.0, double([lindex $ys end] - [lindex $ys 0]) / $units)}]
+    # Balance the strips' climb against the steps across them
+    set strips [expr {max(1, min([llength $members], round(sqrt([llength $members] * $width / (3.0 * $height)))))}]
+    lappend runs [serpentine_order $members $strips]
+  }
+
+  set order {}
+  lassign $start x y
+  while {[llength $runs]} {
+    set best 0
+    set best_distance {}
+    set best_reversed 0
+    for {set i 0} {$i < [llength $runs]} {incr i} {
+      set run [lindex $runs $i]
+      foreach reversed {0 1} end [list [lindex $run 0] [lindex $run end]] {
+        lassign [dict get $::position $end] end_x end_y
+        set distance [expr {abs($end_x - $x) + abs($end_y - $y)}]
+        if {$best_distance eq "" || $distance < $best_distance} {
+          set best $i
+          set best_distance $distance
+          set best_reversed $reversed
+        }
+      }
+    }
+    set run [lindex $runs $best]
+    if {$best_reversed} {
+      set run [lreverse $run]
+    }
+    lappend order {*}$run
+    set runs [lreplace $runs $best $best]
+    lassign [dict get $::position [lindex $run end]] x y
+  }
+  return $order
+}
+
 # Sort flops by clock
 set flops_by_clock [dict create]
 set first_stages [dict create]
@@ -97,7 +162,10 @@ foreach inst [$block getInsts] {
     error "[$inst getName] has no clock port of a chain ($source)"
   }
   dict lappend flops_by_clock [lindex $source 1] $inst
+  dict set group_of $inst [clock_group $inst]
+  dict set position $inst [center $inst]
 }
+puts "found [llength [lsort -unique [dict values $group_of]]] clock groups"
 
 # Mark synchroniser first stages
 dict for {clock flops} $flops_by_clock {
@@ -138,7 +206,7 @@ dict for {clock indices} $clock_chains {
 
   set points {}
   foreach inst $flops {
-    lappend points [concat [list $inst] [center $inst]]
+    lappend points [concat [list $inst] [dict get $position $inst]]
   }
   set points [lsort -real -index 1 $points]
   set count [llength $points]
@@ -146,9 +214,9 @@ dict for {clock indices} $clock_chains {
   for {set k 0} {$k < $chain_count} {incr k} {
     set members [lrange $points [expr {$k * $count / $chain_count}] \
       [expr {($k + 1) * $count / $chain_count - 1}]]
-    set width [expr {double([lindex $members end 1] - [lindex $members 0 1]) / $units}]
-    set strips [expr {max(2, 2 * round($width / $strip_width / 2))}]
-    set order [serpentine_order $members $strips]
+    # Start at the south-west corner of the strip
+    set south [lindex [lsort -real -index 2 $members] 0 2]
+    set order [group_order $members [list [lindex $members 0 1] $south]]
 
     # Keep a synchroniser's first stage off the chain end
     for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
@@ -200,8 +268,14 @@ dict for {index order} $chains {
   set location [[lindex $order end] getLocation]
   $buffer setLocation [lindex $location 0] [lindex $location 1]
   $buffer setPlacementStatus PLACED
-  puts [format "chain %d: %d flops, from %s to %s" $index [llength $order] \
-    [[lindex $order 0] getName] [[lindex $order end] getName]]
+  set runs 1
+  foreach previous [lrange $order 0 end-1] next [lrange $order 1 end] {
+    if {[dict get $group_of $previous] ne [dict get $group_of $next]} {
+      incr runs
+    }
+  }
+  puts [format "chain %d: %d flops in %d clock group runs, from %s to %s" $index [llength $order] \
+    $runs [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
 # Build the scan enable tree
