@@ -812,9 +812,10 @@ Clock plan
 
 The ``clk`` tree enters at the south edge and is gated throughout. Each
 enabled register group has its own clock gate behind ``dgr_clock_gate``, whose
-test enable is ``scan_en``. The SRAM clock pins hang on the register tree and
-are balanced with the registers that drive and capture them, so the SRAM
-figures above hold without a separate skew allowance. The port registers at
+test enable is ``scan_en``. The SRAM clock pins hang on the register tree a
+buffer stage ahead of the registers that drive and capture them. The early
+clock gives the SRAM's 50 ps input hold room, and takes its time from input
+setup, which has over 200 ps to spare at SS, while the read path gains it. The port registers at
 the west, north and south edges are clocked within 47 ps (5 % of the period)
 of their mean arrival, because the port budgets assume they share one clock
 time. ``cfg_clk`` has a small tree of its own for the register unit near the

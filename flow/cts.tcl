@@ -58,9 +58,10 @@ proc register_leaf_buffers {root} {
 }
 
 # Hang the SRAMs on the register tree
-# Each SRAM gets a buffer of its own beside the nearest leaf buffer below its old clock net,
-# fed from the same branch, so it sees the latency of the registers around it. Its 25 fF clock
-# pin would slow a whole leaf if it joined one.
+# Each SRAM gets a buffer of its own, fed from the net that drives the branch of the nearest
+# leaf buffer below its old clock net. It is clocked a stage ahead of the registers around it,
+# because its inputs need 50 ps of hold and its paths have hundreds of ps of setup to spare.
+# Its 25 fF clock pin would slow a whole leaf if it joined one.
 set index 0
 foreach entry $sram_clocks {
   lassign $entry inst net_name
@@ -88,6 +89,18 @@ foreach entry $sram_clocks {
   foreach iterm [$nearest getITerms] {
     if {[$iterm isInputSignal]} {
       set branch [$iterm getNet]
+    }
+  }
+
+  # Step up to the net above the branch where a buffer drives it
+  foreach iterm [$branch getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          set branch [$input getNet]
+        }
+      }
     }
   }
   set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
