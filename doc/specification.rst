@@ -529,8 +529,10 @@ Test
 The block has full scan with the ASAP7 scan flops, which have a QN output only.
 ``SCAN_CHAINS`` = 8. Chains 0 to 6 hold ``clk`` flops and chain 7 holds the
 ``cfg_clk`` flops, so no chain needs a lockup latch. The chains are stitched by
-placement after the first global placement. No chain ends on the first stage of
-a synchroniser. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
+placement after the first global placement. Within a chain, the flops behind one
+clock gate (or on the ungated clock) follow each other, and only the joins
+between these groups see the skew between branches of the tree. No chain ends on
+the first stage of a synchroniser. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
 ``scan_en`` drives the scan enable of every flop and the test enable of every
 clock gate through a buffer tree of its own. The chain lengths are given in
 *Dunegrass-DGR integration notes*, section Scan.
@@ -810,9 +812,10 @@ Clock plan
 
 The ``clk`` tree enters at the south edge and is gated throughout. Each
 enabled register group has its own clock gate behind ``dgr_clock_gate``, whose
-test enable is ``scan_en``. The SRAM clock pins hang on the register tree and
-are balanced with the registers that drive and capture them, so the SRAM
-figures above hold without a separate skew allowance. The port registers at
+test enable is ``scan_en``. The SRAM clock pins hang on the register tree a
+buffer stage ahead of the registers that drive and capture them. The early
+clock gives the SRAM's 50 ps input hold room, and takes its time from input
+setup, which has over 200 ps to spare at SS, while the read path gains it. The port registers at
 the west, north and south edges are clocked within 47 ps (5 % of the period)
 of their mean arrival, because the port budgets assume they share one clock
 time. ``cfg_clk`` has a small tree of its own for the register unit near the
