@@ -122,11 +122,11 @@ figure.
    * - Figure
      - Value
    * - worst static drop on ``VDD``
-     - 1.10 % (7.66 mV), at bank 7
+     - 1.09 % (7.66 mV), at bank 7
    * - worst static drop on ``VSS``
      - 1.07 % (7.47 mV), at bank 5
    * - block power at the sustained workload, TT
-     - 62.8 mW, of which the SRAMs 54.0 mW and leakage 1.2 mW
+     - 62.7 mW, of which the SRAMs 54.0 mW and leakage 1.2 mW
 
 Scan
 ====

@@ -560,7 +560,7 @@ failing test.
 
 The specification allows at most 100,000 cells and at most eight lanes.
 ``LANES`` stays at 8. The plan's 50,000 placed cells was an estimate, and the
-block at eight lanes places about 35,000 before the clock tree, and 43,037
+block at eight lanes places about 35,000 before the clock tree, and 39,474
 after clock-tree synthesis, hold repair and port buffering.
 
 .. list-table:: Sizes at the first synthesis and placement of the frozen RTL

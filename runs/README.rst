@@ -82,5 +82,15 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,906
 
-``signoff.csv`` holds the recorded figures of run 006, which the sign-off command compares
+   * - `008 <008_scan_order.rst>`_
+     - ``cd0da68``
+     - whole sign-off, PASS
+     - +59.3
+     - 0
+     - +5.9
+     - 0
+     - 0
+     - 6,615
+
+``signoff.csv`` holds the recorded figures of run 008, which the sign-off command compares
 with every later whole run.

@@ -11,12 +11,12 @@ memory.
 ![Routed layout](doc/images/dgr_layout.png)
 
 The picture is drawn by `make doc-images` (`scripts/layout_image.tcl`) from the routed
-layout of commit `11889b3`. Banks stand as a 2 x 4 array at the west edge, the kernel
+layout of commit `cd0da68`. Banks stand as a 2 x 4 array at the west edge, the kernel
 SRAM at the east edge, and the lanes between them.
 
 ## Status
 
-The RTL is frozen at commit `ec2a14a`. The whole sign-off run of commit `11889b3`
+The RTL is frozen at commit `ec2a14a`. The whole sign-off run of commit `cd0da68`
 ended in SIGNOFF PASS, and the project's own checks of that build passed, so the block is
 signed off at 937.5 ps from the 56 % outline. `tb/pending`, the list of open items, holds no row.
 The SRAMs have a typical timing view only, so their paths are timed with a 10 % derate and their
@@ -29,29 +29,30 @@ Known weak points, none of them a failed check:
   random-start runs are made on the netlists, which carry no assertions.
 - The register unit's withdrawal of a kernel request during a core reset cannot be seen at the
   ports (a repeated access writes the same word), so no test shows it.
-- Hold repair adds several thousand buffers on the short scan paths between flops behind
-  different clock gates, which is most of the growth from 35,182 placed cells before the clock
-  tree to 43,037 after.
+- Hold repair still adds about 3,000 buffers, on functional paths between registers behind
+  different clock gates, on the SRAM inputs and on the scan jumps between clock groups. The
+  worst hold slack, +5.9 ps at FF on an SRAM data input, is thin for a block whose views
+  will be timed again at the chip level.
 
 ## Targets and results
 
-Figures come from the whole sign-off run of commit `11889b3` (`make signoff`), whose main
-figures match those that run 006 recorded in `runs/signoff.csv`, and from the project's own
+Figures come from the whole sign-off run of commit `cd0da68` (`make signoff RECORD=1`, run
+008), which recorded its main figures in `runs/signoff.csv`, and from the project's own
 checks of the same build (`make checks`).
 
 | target | specification | measured |
 |---|---|---|
-| clock | 937.5 ps at SS, 0.63 V, 100 C, 5 % OCV, 28 ps setup uncertainty | setup slack +53.9 ps (func, SS) |
-| hold | met at SS and FF, 8 ps uncertainty | +23.0 ps at SS, +8.8 ps at FF, both modes |
-| scan shift | 100 MHz, full scan | shift setup slack +7.76 ns; 8 chains, 10,335 bits shifted without error |
-| port registers | clock within 47 ps of the mean arrival | 11.6 ps at SS, 6.6 ps at FF (`clk`) |
+| clock | 937.5 ps at SS, 0.63 V, 100 C, 5 % OCV, 28 ps setup uncertainty | setup slack +59.3 ps (func, SS) |
+| hold | met at SS and FF, 8 ps uncertainty | +17.6 ps at SS, +5.9 ps at FF, both modes |
+| scan shift | 100 MHz, full scan | shift setup slack +7.67 ns; 8 chains, 10,335 bits shifted without error |
+| port registers | clock within 47 ps of the mean arrival | 14.6 ps at SS, 13.8 ps at FF (`clk`) |
 | port budgets | input and output delays by interface | met in every mode and corner |
-| accumulate loops | every lane closes in one cycle | worst lane 2, +81.1 ps at SS |
+| accumulate loops | every lane closes in one cycle | worst lane 0, +74.6 ps at SS |
 | sustained workload | at least 75 % of peak | 99 % |
 | outline | 1.3:1 at 56 % starting utilization | 169.074 x 130.140 um core (1.299:1) at 55.97 %; die 171.234 x 132.300 um |
-| size | about 50,000 placed cells (estimate) | 43,037 placed cells at LANES = 8, 60.5 % final utilization |
-| static IR drop | within 3 % per rail, 3 mW per SRAM | 1.10 % (7.7 mV) |
-| Vt mix | SLVT at most 35 % of cells | 1.34 % SLVT, the rest LVT |
+| size | about 50,000 placed cells (estimate) | 39,474 placed cells at LANES = 8, 59.2 % final utilization |
+| static IR drop | within 3 % per rail, 3 mW per SRAM | 1.09 % (7.7 mV) on VDD, 1.07 % on VSS |
+| Vt mix | SLVT at most 35 % of cells | 2.30 % SLVT, the rest LVT |
 | layers | signals on M1 to M7, M8 and M9 power only | met |
 | DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean (SRAMs as black boxes) |
 | coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 % and 100 %; 30 of 30 and 20 of 20 |
