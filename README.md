@@ -33,6 +33,8 @@ Known weak points, none of them a failed check:
   different clock gates, on the SRAM inputs and on the scan jumps between clock groups. The
   worst hold slack, +5.9 ps at FF on an SRAM data input, is thin for a block whose views
   will be timed again at the chip level.
+- No violation was left for an ECO, so the ECO stage (`make eco`, `flow/eco.tcl`) has run only
+  on a forced hold margin, and no ECO has a sign-off configuration of its own.
 
 ## Targets and results
 
