@@ -88,3 +88,9 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_sustained_pct"
 min = 75
+
+# Outline fixed at RTL freeze: 56% starting utilization at 1.3:1
+# (die 171.234 x 132.300 um from the frozen RTL's first synthesis)
+[[goal]]
+figure = "die_area_um2"
+max = 22655
