@@ -26,6 +26,9 @@ EQUIV = tools/equiv.sh
 # simulation: the top and its sources follow
 SIM = poppy sim --threads $(THREADS) --seed 1
 
+# gate-level simulation from X with the kit's cell models: the sources follow
+NETLIST_SIM = poppy sim --threads $(THREADS) --seed 1 -nospecify
+
 # place and route
 ROUTER = laypnr
 
