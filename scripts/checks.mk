@@ -5,12 +5,12 @@ CHECK_THREADS ?= 2
 LAYOUT_DIR ?= build/layout
 FLOW_HOME ?= /opt/orfs/flow
 OPENROAD ?= openroad
-VERILATOR ?= verilator
 PYTHON ?= python3
 
 # Inputs from the build
 CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
 CHECK_MODELS ?= $(sort $(wildcard tb/models/*.v))
+CELL_VERILOG ?= $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
 SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.v) $(LAYOUT_DIR)/3_place.v)
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
 FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
@@ -25,8 +25,8 @@ VT_SLVT_MAX_PCT := 35
 PORT_SKEW_LIMIT_PCT := 5
 
 CHECK_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CHECK_THREADS)
-SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --liberty $(LIBS) --threads $(CHECK_THREADS) \
-  --verilator $(VERILATOR) --first-stage 'first_stage'
+SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --liberty $(LIBS) --first-stage 'first_stage' \
+  --simulator '$(NETLIST_SIM)' --kit-models $(CELL_VERILOG) --kit-vt R --models $(CHECK_MODELS)
 
 .PHONY: checks check-scan check-xcheck check-utilization check-utilization-start check-utilization-final check-vt-mix check-clocks check-lane-loops \
   checks-selftest
@@ -44,7 +44,7 @@ check-scan:
 	$(call logged,scan,$(SCAN_SIM) --netlist $(SCAN_NETLIST) --chains 8 --work $(CHECKS_DIR)/scan)
 
 # The simulator takes the threads of this include, not of the build.
-check-xcheck checks-selftest: THREADS = $(CHECK_THREADS)
+check-scan check-xcheck checks-selftest: THREADS = $(CHECK_THREADS)
 
 check-xcheck:
 	$(call logged,xcheck,$(SIM) $(CHECK_RTL) $(CHECK_MODELS) scripts/reset_xcheck.sv)
@@ -109,7 +109,9 @@ checks-selftest:
 	$(call expect_failure,scan_orphan,$(SCAN_SIM) --netlist tests/cases/scan_orphan.v \
 	  --work $(SELFTEST_DIR)/scan_orphan,are on no chain)
 	$(call expect_failure,scan_stuck_enable,$(SCAN_SIM) --netlist tests/cases/scan_stuck_enable.v \
-	  --work $(SELFTEST_DIR)/scan_stuck_enable,scan shift does not pass every chain)
+	  --work $(SELFTEST_DIR)/scan_stuck_enable,differ from the pattern)
+	$(call expect_failure,scan_unknown_enable,$(SCAN_SIM) --netlist tests/cases/scan_unknown_enable.v \
+	  --work $(SELFTEST_DIR)/scan_unknown_enable,are X or Z after their chain filled)
 	$(call expect_failure,xcheck_unreset_valid,$(SIM) tests/cases/xcheck_unreset_valid.sv \
 	  scripts/reset_xcheck.sv,res_valid is unknown)
 	$(call expect_failure,utilization,$(CHECK_ENV) UTIL_DEF=tests/cases/timing_small.def UTIL_STAGE=start \

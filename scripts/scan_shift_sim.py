@@ -4,6 +4,7 @@ import argparse
 import gzip
 import os
 import re
+import shlex
 import subprocess
 import sys
 import time
@@ -511,12 +512,63 @@ def first_stage_reason(design, name, clocks, pattern, async_inputs):
 
 # Simulation models
 
+VERILOG_BLOCK = re.compile(r'^[ \t]*(module|primitive)\s+(\w+)\b.*?^[ \t]*end\1\b', re.S | re.M)
+
+
+def verilog_blocks(paths):
+    # Return modules and primitives by name; the first definition is kept
+    modules = {}
+    primitives = {}
+    for path in paths:
+        with open(path) as handle:
+            text = handle.read()
+        for match in VERILOG_BLOCK.finditer(text):
+            kind, name = match.group(1), match.group(2)
+            found = modules if kind == 'module' else primitives
+            found.setdefault(name, match.group(0))
+    return modules, primitives
+
+
+def module_ports(block):
+    header = block[block.index('(') + 1:block.index(')')]
+    header = re.sub(r'\[[^\]]*\]', ' ', header)
+    return {part.split()[-1] for part in header.split(',') if part.strip()}
+
+
 def pin_declaration(cell, pin):
     direction = cell['pins'][pin]['direction']
     if pin in cell['buses']:
         high, low = cell['buses'][pin]
         return f'{direction} [{high}:{low}] {pin}'
     return f'{direction} {pin}'
+
+
+def liberty_ports(cell):
+    return {p for p in cell['order'] if cell['pins'][p].get('direction') in ('input', 'output')}
+
+
+def choose_models(used, cells, kit_paths, kit_vt, model_paths):
+    # Take each cell from the kit, else from the project's models, else from Liberty
+    kit_modules, primitives = verilog_blocks(kit_paths)
+    project_modules, _ = verilog_blocks(model_paths)
+    chosen = {}
+    for name in used:
+        ports = liberty_ports(cells[name])
+        # The kit ships one Vt only, and every Vt of a cell has the same function.
+        kit_name = name
+        if name not in kit_modules and kit_vt:
+            kit_name = name.rsplit('_', 1)[0] + '_' + kit_vt
+        kit_block = kit_modules.get(kit_name)
+        project_block = project_modules.get(name)
+        if kit_block and module_ports(kit_block) == ports:
+            chosen[name] = ('kit', re.sub(r'\b' + kit_name + r'\b', name, kit_block, count=1))
+        elif project_block and module_ports(project_block) == ports:
+            chosen[name] = ('project', project_block)
+        else:
+            chosen[name] = ('liberty', cell_model(cells[name]))
+    if not any(source == 'kit' for source, _ in chosen.values()):
+        primitives = {}
+    return chosen, primitives
 
 
 def cell_model(cell):
@@ -607,7 +659,9 @@ def testbench(module, chains, clocks, scan_enable, scan_in, scan_out, period_ns,
               f'  int source [CHAINS] = ' + "'{" + sources + '};',
               f'  int sink [CHAINS] = ' + "'{" + outputs + '};',
               '  int errors = 0;',
+              '  int unknown = 0;',
               '  int checked = 0;',
+              '  int unknown_at_start = 0;',
               '  initial begin',
               f'    void\'($urandom({seed}));']
     for port in held:
@@ -616,7 +670,16 @@ def testbench(module, chains, clocks, scan_enable, scan_in, scan_out, period_ns,
         lines.append(f'    {clock} = 1\'b0;')
     lines += [f"    {scan_enable} = 1'b1;",
               f"    {scan_in} = '0;",
-              f'    $display("shifting %0d cycles through %0d chains", CYCLES, CHAINS);',
+              '',
+              '    // No register is initialised, so every scan output must start unknown',
+              f'    #{half / 2};',
+              '    for (int chain = 0; chain < CHAINS; chain++)',
+              f'      if ($isunknown({scan_out}[sink[chain]]))',
+              '        unknown_at_start++;',
+              '    $display("START %0d of %0d scan outputs unknown", unknown_at_start, CHAINS);',
+              f'    #{half / 2};',
+              '',
+              '    $display("shifting %0d cycles through %0d chains", CYCLES, CHAINS);',
               '    for (int cycle = 0; cycle < CYCLES; cycle++) begin',
               '      for (int chain = 0; chain < CHAINS; chain++) begin',
               '        history[chain][cycle] = 1\'($urandom);',
@@ -627,12 +690,19 @@ def testbench(module, chains, clocks, scan_enable, scan_in, scan_out, period_ns,
     lines += [f'      #{half};']
     lines += [f"      {clock} = 1'b0;" for clock in clocks]
     lines += ['      #0.1;',
+              '',
+              '      // Compare every output once its chain holds pattern bits only',
               '      for (int chain = 0; chain < CHAINS; chain++) begin',
               '        if (cycle >= length[chain] - 1) begin',
               '          bit expected;',
               '          expected = history[chain][cycle - length[chain] + 1] ^ parity[chain];',
               '          checked++;',
-              f'          if ({scan_out}[sink[chain]] !== expected) begin',
+              f'          if ($isunknown({scan_out}[sink[chain]])) begin',
+              '            unknown++;',
+              '            if (unknown <= 10)',
+              f'              $display("UNKNOWN chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, {scan_out}[sink[chain]], expected);',
+              '          end',
+              f'          else if ({scan_out}[sink[chain]] !== expected) begin',
               '            errors++;',
               '            if (errors <= 10)',
               f'              $display("MISMATCH chain %0d cycle %0d: scan_out %b, expected %b", chain, cycle, {scan_out}[sink[chain]], expected);',
@@ -640,13 +710,50 @@ def testbench(module, chains, clocks, scan_enable, scan_in, scan_out, period_ns,
               '        end',
               '      end',
               '      if (cycle % 500 == 499)',
-              '        $display("cycle %0d: %0d bits compared, %0d wrong", cycle + 1, checked, errors);',
+              '        $display("cycle %0d: %0d bits compared, %0d wrong, %0d unknown", cycle + 1, checked, errors, unknown);',
               '    end',
-              '    $display("SHIFT RESULT %0d compared %0d wrong", checked, errors);',
+              '    $display("SHIFT RESULT %0d compared %0d wrong %0d unknown", checked, errors, unknown);',
               '    $finish;',
               '  end',
               'endmodule', '']
     return '\n'.join(lines)
+
+
+def write_models(path, used, physical, cells, arguments):
+    chosen, primitives = choose_models(used, cells, arguments.kit_models, arguments.kit_vt, arguments.models)
+    with open(path, 'w') as handle:
+        handle.write('`timescale 1ns/1ps\n')
+        for block in primitives.values():
+            handle.write(block + '\n\n')
+        for name in used:
+            handle.write(chosen[name][1].rstrip() + '\n\n')
+        for name in sorted(physical):
+            handle.write(f'module {name};\nendmodule\n\n')
+    for source, label in (('kit', "the kit's models"), ('project', "the project's models"), ('liberty', 'Liberty')):
+        names = [name for name in used if chosen[name][0] == source]
+        listed = f": {', '.join(names)}" if names and source != 'kit' else ''
+        say(f'{len(names)} cells from {label}{listed}')
+    say(f'wrote {path}')
+
+
+def simulate(arguments, files):
+    command = shlex.split(arguments.simulator) + [os.path.abspath(path) for path in files]
+    say('running ' + ' '.join(command))
+    start = time.time()
+    try:
+        result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True,
+                                timeout=arguments.timeout)
+    except subprocess.TimeoutExpired:
+        raise CheckError(f'simulation ran past {arguments.timeout} s')
+    except OSError as error:
+        raise CheckError(f'simulator did not start: {error}')
+    with open(os.path.join(arguments.work, 'simulation.log'), 'w') as handle:
+        handle.write(result.stdout)
+    say(result.stdout.rstrip())
+    say(f'simulated in {time.time() - start:.0f} s')
+    if result.returncode != 0:
+        raise CheckError(f'simulation failed (exit {result.returncode})')
+    return result.stdout
 
 
 def main():
@@ -664,12 +771,16 @@ def main():
                         help='pattern of synchroniser first-stage instance names')
     parser.add_argument('--chains', type=int, default=0, help='expected chain count, 0 to skip')
     parser.add_argument('--period-ns', type=float, default=10.0)
-    parser.add_argument('--threads', type=int, default=2)
-    parser.add_argument('--verilator', default='verilator')
+    parser.add_argument('--simulator', default='',
+                        help='four-state simulator command; the model, netlist and testbench files follow it')
+    parser.add_argument('--kit-models', nargs='*', default=[], help="the kit's cell models")
+    parser.add_argument('--kit-vt', default='', help='last name field of the kit models, such as R')
+    parser.add_argument('--models', nargs='*', default=[], help="the project's models of kit cells")
+    parser.add_argument('--timeout', type=int, default=600, help='seconds the simulation may take')
     parser.add_argument('--trace-only', action='store_true', help='check the chains without simulating')
     arguments = parser.parse_args()
 
-    for path in [arguments.netlist] + arguments.liberty:
+    for path in [arguments.netlist] + arguments.liberty + arguments.kit_models + arguments.models:
         if not os.path.isfile(path):
             raise CheckError(f'missing file {path}')
     cells = library_cells(arguments.liberty)
@@ -711,18 +822,14 @@ def main():
     if arguments.trace_only:
         say('SCAN CHAINS PASS (not simulated)')
         return
+    if not arguments.simulator:
+        raise CheckError('no simulator command given')
 
     # Write models and the testbench
     os.makedirs(arguments.work, exist_ok=True)
     used = sorted({instance['cell'] for instance in module['instances']} - design.physical)
     models_path = os.path.join(arguments.work, 'cell_models.v')
-    with open(models_path, 'w') as handle:
-        handle.write('// cell models from Liberty\n')
-        for name in used:
-            handle.write(cell_model(cells[name]))
-        for name in sorted(design.physical):
-            handle.write(f'module {name};\nendmodule\n')
-    say(f'wrote {len(used)} cell models to {models_path}')
+    write_models(models_path, used, design.physical, cells, arguments)
     cycles = 2 * max(lengths) + 16
     bench_path = os.path.join(arguments.work, 'scan_shift_tb.sv')
     with open(bench_path, 'w') as handle:
@@ -730,34 +837,28 @@ def main():
                                arguments.scan_out, arguments.period_ns, cycles, seed=1))
     say(f'wrote {bench_path}, {cycles} shift cycles')
 
-    # Build and run
-    build = os.path.join(arguments.work, 'obj')
-    command = [arguments.verilator, '--binary', '--timing', '-Wno-fatal', '-Wno-lint', '-Wno-style',
-               '-Wno-MULTIDRIVEN', '-Wno-TIMESCALEMOD', '--timescale', '1ns/1ps', '--x-initial', 'unique', '--x-assign', 'unique',
-               '--top-module', 'scan_shift_tb', '-Mdir', build, '-j', str(arguments.threads),
-               '--build-jobs', str(arguments.threads), '-O1', models_path, os.path.abspath(arguments.netlist),
-               bench_path]
-    say('building the simulation')
-    start = time.time()
-    result = subprocess.run(command, stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    if result.returncode != 0:
-        say(result.stdout[-4000:])
-        raise CheckError(f'simulation build failed (exit {result.returncode})')
-    say(f'built in {time.time() - start:.0f} s')
-    start = time.time()
-    result = subprocess.run([os.path.join(build, 'Vscan_shift_tb'), '+verilator+rand+reset+2',
-                             '+verilator+seed+7'], stdout=subprocess.PIPE, stderr=subprocess.STDOUT, text=True)
-    say(result.stdout.rstrip())
-    say(f'ran in {time.time() - start:.0f} s')
-    if result.returncode != 0:
-        raise CheckError(f'simulation failed (exit {result.returncode})')
-    outcome = re.search(r'SHIFT RESULT (\d+) compared (\d+) wrong', result.stdout)
-    if not outcome:
+    # Simulate from X
+    output = simulate(arguments, [models_path, arguments.netlist, bench_path])
+    start = re.search(r'START (\d+) of (\d+) scan outputs unknown', output)
+    outcome = re.search(r'SHIFT RESULT (\d+) compared (\d+) wrong (\d+) unknown', output)
+    if not start or not outcome:
         raise CheckError('simulation printed no result')
-    compared, wrong = int(outcome.group(1)), int(outcome.group(2))
+    compared, wrong, unknown = (int(value) for value in outcome.groups())
     print(f'FIGURE scan_shift_bits {compared}')
-    print(f'FIGURE scan_shift_errors {wrong}')
-    if wrong or compared == 0:
+    print(f'FIGURE scan_shift_errors {wrong + unknown}')
+    print(f'FIGURE scan_shift_unknown {unknown}')
+    failed = False
+    if int(start.group(1)) != int(start.group(2)):
+        say(f'MISS {int(start.group(2)) - int(start.group(1))} scan outputs are known before the first shift, '
+            'so the run did not start from X')
+        failed = True
+    if unknown:
+        say(f'MISS {unknown} bits at the scan outputs are X or Z after their chain filled')
+        failed = True
+    if wrong:
+        say(f'MISS {wrong} bits at the scan outputs differ from the pattern')
+        failed = True
+    if failed or compared == 0:
         raise CheckError('scan shift does not pass every chain')
     say('SCAN SHIFT PASS')
 
