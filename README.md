@@ -75,7 +75,7 @@ tests that cover them). Run records are in `runs/`.
 | `make views` | hand-off views in `build/views/`: LEF, Liberty at SS and FF, netlist, SPEF and SDC by mode |
 | `make signoff` | everything above, the whole sign-off run and the project's own checks |
 | `make sim` | the testbench in the simulator |
-| `make checks` | scan shift, four-state reset, utilization, Vt mix, clock and lane-loop checks |
+| `make checks` | scan shift and reset from X in four states, utilization, Vt mix, clock and lane-loop checks |
 
 `build/` holds every product and is never committed. Point it at a cache folder with a
 symbolic link if you like, so that a clean checkout starts empty.
