@@ -729,10 +729,10 @@ def write_models(path, used, physical, cells, arguments):
             handle.write(chosen[name][1].rstrip() + '\n\n')
         for name in sorted(physical):
             handle.write(f'module {name};\nendmodule\n\n')
-    for source, label in (('kit', "the kit's models"), ('project', "the project's models"), ('liberty', 'Liberty')):
+    for source, label in (('kit', 'the kit'), ('project', 'the project'), ('liberty', 'Liberty')):
         names = [name for name in used if chosen[name][0] == source]
-        listed = f": {', '.join(names)}" if names and source != 'kit' else ''
-        say(f'{len(names)} cells from {label}{listed}')
+        listed = f" ({', '.join(names)})" if names and source != 'kit' else ''
+        say(f'cell models from {label}: {len(names)}{listed}')
     say(f'wrote {path}')
 
 
