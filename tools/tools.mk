@@ -31,6 +31,9 @@ NETLIST_SIM = poppy sim --threads $(THREADS) --seed 1 -nospecify
 
 # place and route
 ROUTER = laypnr
+# The router's hold repair also pads ends that meet the margin narrowly, which cost over a
+# thousand buffers in a post-route pass that had two ends to mend.
+HOLD_REPAIR_ARGS = -hold_missed_only
 
 # versions that stamp each stage
 SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
