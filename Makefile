@@ -134,7 +134,7 @@ ci:
 # the project's own checks. RECORD=1 renews runs/signoff.csv from this run.
 SIGNOFF_OUT := $(CI_DIR)/dgr
 
-signoff: gds views
+signoff: eco views
 	@echo "signoff: whole run, report in $(SIGNOFF_OUT)"
 	signoff run signoff/dgr.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 	@echo "signoff: project checks"

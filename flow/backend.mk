@@ -5,7 +5,7 @@ VIEWS_DIR ?= build/views
 LAYOUT_SHIFT_SDC ?= constraints/dgr_shift.sdc
 PYTHON_EXE ?= python3
 BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(BACKEND_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
-  LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
+  LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
   VIEWS_DIR=$(VIEWS_DIR)
 
 # The GDS merge reads the same physical views as flow/settings.tcl.
@@ -21,9 +21,9 @@ GDS_ABSTRACTS := fakeram_256x64
 MERGE_GDS = $(PYTHON_EXE) scripts/merge_gds.py $(addprefix --lef ,$(GDS_LEFS)) \
   $(addprefix --gds ,$(GDS_CELLS)) $(addprefix --abstract ,$(GDS_ABSTRACTS)) --top dgr
 
-# Equivalence takes the routed netlist once finishing has written it.
-ifneq ($(wildcard $(LAYOUT_DIR)/6_final.v),)
-LAST_NETLIST := $(LAYOUT_DIR)/6_final.v
+# Equivalence takes the routed netlist once the post-route repair has written it.
+ifneq ($(wildcard $(LAYOUT_DIR)/6_eco.v),)
+LAST_NETLIST := $(LAYOUT_DIR)/6_eco.v
 endif
 
 CLEAN_DIRS += $(VIEWS_DIR) $(LAYOUT_STAMPS)/cts.sha $(LAYOUT_STAMPS)/route.sha \
@@ -48,7 +48,7 @@ define backend_stage
 endef
 
 # clock tree
-$(LAYOUT_STAMPS)/cts.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS)
+$(LAYOUT_STAMPS)/cts.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)
 $(LAYOUT_STAMPS)/cts.sha: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
   flow/settings.tcl flow/cts.tcl FORCE
 	$(content_stamp)
@@ -58,7 +58,7 @@ $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
 	@grep -E '^(port registers|worst slack|tns)|CTS-0901' $(LAYOUT_DIR)/4_cts.log
 
 # routing
-$(LAYOUT_STAMPS)/route.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS)
+$(LAYOUT_STAMPS)/route.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)
 $(LAYOUT_STAMPS)/route.sha: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
   flow/settings.tcl flow/route.tcl FORCE
 	$(content_stamp)
@@ -70,7 +70,7 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_STAMPS)/route.sha
 	@grep 'Number of violations' $(LAYOUT_DIR)/5_route.log | tail -1
 
 # fill, final database and timing
-$(LAYOUT_STAMPS)/finish.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS)
+$(LAYOUT_STAMPS)/finish.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)
 $(LAYOUT_STAMPS)/finish.sha: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
   flow/settings.tcl flow/finish.tcl FORCE
 	$(content_stamp)
@@ -115,7 +115,7 @@ $(VIEWS_DIR)/dgr_ss.lib: $(LAYOUT_STAMPS)/views.sha
 $(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v $(VIEWS_DIR)/dgr.spef: $(VIEWS_DIR)/dgr_ss.lib ;
 
 # timing ECO on the routed database
-$(LAYOUT_STAMPS)/eco.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS)
+$(LAYOUT_STAMPS)/eco.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)
 $(LAYOUT_STAMPS)/eco.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
   flow/settings.tcl flow/eco.tcl FORCE
 	$(content_stamp)
@@ -124,7 +124,7 @@ $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_STAMPS)/eco.sha
 	$(call backend_stage,flow/eco.tcl,6_eco)
 	@grep -E '^(ECO:|worst slack|tns)' $(LAYOUT_DIR)/6_eco.log
 
-$(LAYOUT_DIR)/6_eco.def: $(LAYOUT_DIR)/6_eco.odb ;
+$(LAYOUT_DIR)/6_eco.def $(LAYOUT_DIR)/6_eco.v $(LAYOUT_DIR)/6_eco.spef: $(LAYOUT_DIR)/6_eco.odb ;
 
 $(LAYOUT_STAMPS)/eco_gds.sha: STAMP_SETTINGS = $(MERGE_GDS)
 $(LAYOUT_STAMPS)/eco_gds.sha: $(LAYOUT_DIR)/6_eco.def scripts/merge_gds.py FORCE

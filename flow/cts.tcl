@@ -58,10 +58,11 @@ proc register_leaf_buffers {root} {
 }
 
 # Hang the SRAMs on the register tree
-# Each SRAM gets a buffer of its own, fed from the net that drives the branch of the nearest
-# leaf buffer below its old clock net. It is clocked a stage ahead of the registers around it,
-# because its inputs need 50 ps of hold and its paths have hundreds of ps of setup to spare.
-# Its 25 fF clock pin would slow a whole leaf if it joined one.
+# Each SRAM gets a buffer of its own, fed from a net two buffer stages above the branch of the
+# nearest leaf buffer below its old clock net. Its inputs need 50 ps of hold and have hundreds of
+# ps of setup to spare, and its read data gains what its clock leads by. One stage gave a lead of
+# only 15 ps at FF. Its 25 fF clock pin would slow a whole leaf if it joined one.
+set sram_clock_lead_stages 2
 set index 0
 foreach entry $sram_clocks {
   lassign $entry inst net_name
@@ -92,16 +93,21 @@ foreach entry $sram_clocks {
     }
   }
 
-  # Step up to the net above the branch where a buffer drives it
-  foreach iterm [$branch getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          set branch [$input getNet]
+  # Step up the tree where a buffer drives the net
+  for {set stage 0} {$stage < $sram_clock_lead_stages} {incr stage} {
+    set upper {}
+    foreach iterm [$branch getITerms] {
+      set driver [$iterm getInst]
+      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            set upper [$input getNet]
+          }
         }
       }
     }
+    if {$upper eq ""} break
+    set branch $upper
   }
   set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
   set net [odb::dbNet_create $block sram_clock_$index]
@@ -129,6 +135,9 @@ estimate_parasitics -placement
 set ::clock_tree_built 1
 read_sdc -mode func $sdc_file
 read_sdc -mode shift $shift_sdc_file
+# A clock gate whose SE pin is held at 1 passes no clock edge in the timer, so the gated registers
+# would go untimed in shift, and their scan paths would get no hold repair. Sign-off holds scan_en
+# by case analysis and times those gates itself.
 set_mode shift
 unset_case_analysis [get_ports scan_en]
 set_propagated_clock [all_clocks]
@@ -144,7 +153,7 @@ set setup_margin 10
 set hold_margin 10
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 detailed_placement
 check_placement -verbose
 

@@ -9,8 +9,7 @@ set scenes {func_ss func_ff shift_ss shift_ff}
 
 # Extract the routed wires
 proc read_extraction {name} {
-  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
-  write_spef $::layout_dir/$name.spef
+  extract_routed_block $::layout_dir/$name.spef
   foreach scene $::scenes {
     read_spef -corner $scene $::layout_dir/$name.spef
   }
@@ -40,8 +39,9 @@ proc layout_snapshot {block} {
 }
 
 # Repair the endpoints left
+# Hold gets the margin that the earlier stages aimed at on estimates, now on extracted wires.
 set setup_margin 0
-set hold_margin 5
+set hold_margin 10
 if {[info exists ::env(ECO_SETUP_MARGIN)]} {
   set setup_margin $::env(ECO_SETUP_MARGIN)
 }
@@ -53,7 +53,7 @@ remove_fillers
 lassign [layout_snapshot $block] cells_before nets_before
 global_route -start_incremental
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold -hold_margin $hold_margin
+repair_hold $hold_margin
 lassign [layout_snapshot $block] cells_after nets_after
 
 # Find the changed cells and nets
@@ -117,7 +117,7 @@ check_placement -verbose
 
 # Save before extraction
 save_stage 6_eco
-write_verilog $layout_dir/6_eco.v
+write_verilog -remove_cells $fillers $layout_dir/6_eco.v
 
 # Report
 read_extraction 6_eco

@@ -41,8 +41,7 @@ save_stage 6_final
 write_verilog -remove_cells $fillers $layout_dir/6_final.v
 
 # Extract
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $layout_dir/6_final.spef
+extract_routed_block $layout_dir/6_final.spef
 foreach scene {func_ss func_ff shift_ss shift_ff} {
   read_spef -corner $scene $layout_dir/6_final.spef
 }

@@ -89,14 +89,59 @@ set supply_layers {M8 M9}
 set supply_pin_layer M9
 
 # Apply layers and wire values
+# The per-layer values are fitted to the extraction of a routed block of this design: net by net,
+# each layer's routed length against the extracted and the estimated capacitance and resistance,
+# with the platform's values scaled by the ratio of the two fits. Placement estimates take their
+# average over the layers, weighted by routed length.
+set fitted_layer_rc {
+  M2 0.04443 0.1591
+  M3 0.03712 0.1270
+  M4 0.02128 0.1606
+  M5 0.01953 0.1702
+  M6 0.01002 0.1573
+  M7 0.00927 0.1542
+}
+set fitted_signal_rc {0.0261 0.1518}
 proc apply_layer_settings {} {
   set_routing_layers -signal $::signal_layers -clock $::clock_layers
   source $::platform_dir/setRC.tcl
+  foreach {layer resistance capacitance} $::fitted_layer_rc {
+    set_layer_rc -layer $layer -resistance $resistance -capacitance $capacitance
+  }
+  set_wire_rc -signal -resistance [lindex $::fitted_signal_rc 0] -capacitance [lindex $::fitted_signal_rc 1]
   # Clock nets run on M5, whose resistance is a third of the platform's clock estimate.
   set_wire_rc -clock -layer M5
   # The platform leaves M8 and M9 without resistance, which stops drop analysis.
   set_layer_rc -layer M8 -resistance 8.4e-3
   set_layer_rc -layer M9 -resistance 8.9e-3
+  set_dont_use $::dont_use_cells
+}
+
+# Extract the routed wires
+# The technology LEF gives the cuts no resistance, so they take the platform's via values first,
+# which the estimates use as well.
+set cut_resistances {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+proc extract_routed_block {spef_file} {
+  set tech [ord::get_db_tech]
+  foreach {layer ohms} $::cut_resistances {
+    [$tech findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $::platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+}
+
+# Hold repair may use the delay cells
+# One delay cell stands in for three or four of the smallest buffers on a path that needs 30 ps or
+# more, as the port, SRAM and scan paths do. Every other step leaves them alone.
+set hold_cells {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
+# Options that the router's own hold repair needs come from the tool settings.
+proc repair_hold {margin} {
+  set options {}
+  if {[info exists ::env(HOLD_REPAIR_ARGS)]} {
+    set options $::env(HOLD_REPAIR_ARGS)
+  }
+  unset_dont_use $::hold_cells
+  repair_timing -hold -hold_margin $margin {*}$options
   set_dont_use $::dont_use_cells
 }
 

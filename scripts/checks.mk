@@ -11,10 +11,10 @@ PYTHON ?= python3
 CHECK_RTL ?= $(sort $(wildcard rtl/*.sv))
 CHECK_MODELS ?= $(sort $(wildcard tb/models/*.v))
 CELL_VERILOG ?= $(sort $(wildcard $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_*.v))
-SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_final.v) $(LAYOUT_DIR)/3_place.v)
+SCAN_NETLIST ?= $(firstword $(wildcard $(LAYOUT_DIR)/6_eco.v) $(LAYOUT_DIR)/3_place.v)
 FLOORPLAN_DEF ?= $(LAYOUT_DIR)/1_floorplan.def
-FINAL_DEF ?= $(LAYOUT_DIR)/6_final.def
-FINAL_SPEF ?= $(LAYOUT_DIR)/6_final.spef
+FINAL_DEF ?= $(LAYOUT_DIR)/6_eco.def
+FINAL_SPEF ?= $(LAYOUT_DIR)/6_eco.spef
 CHECK_SDC ?= constraints/dgr_func.sdc
 CHECK_LANES ?= $(if $(LANES),$(LANES),8)
 

@@ -5,8 +5,8 @@ patience = 3
 
 [files]
 synth = "build/synth/dgr.v"
-def = "build/layout/6_final.def"
-gds = "build/layout/6_final.gds"
+def = "build/layout/6_eco.def"
+gds = "build/layout/6_eco.gds"
 
 [[macro]]
 name = "fakeram_256x64"
