@@ -38,6 +38,7 @@ if {[info exists ::env(LANES)] && [dict size $lanes] != $::env(LANES)} {
 # Worst loop path of each lane
 set failures 0
 set worst_slack 1e30
+set worst_lane ""
 foreach lane [lsort -integer [dict keys $lanes]] {
   set cells [dict get $lanes $lane]
   set ends [find_timing_paths -from $cells -to $cells -path_delay max -group_path_count 1 -sort_by_slack]
@@ -63,14 +64,17 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   # Count the path's cells by Vt flavour
   set mix [dict create L 0 R 0 SL 0 SRAM 0]
   set seen [dict create]
-  foreach pin $pins {
+  set masters {}
+  foreach pin [lreverse $pins] {
     set cell [get_cells -of_objects $pin]
     set cell_name [get_full_name $cell]
     if {[dict exists $seen $cell_name]} {
       continue
     }
     dict set seen $cell_name 1
-    if {[regexp {_ASAP7_75t_(L|R|SL|SRAM)$} [get_property $cell ref_name] -> flavour]} {
+    set master [get_property $cell ref_name]
+    lappend masters $master
+    if {[regexp {_ASAP7_75t_(L|R|SL|SRAM)$} $master -> flavour]} {
       dict incr mix $flavour
     }
   }
@@ -79,16 +83,30 @@ foreach lane [lsort -integer [dict keys $lanes]] {
   puts [format "lane_loops: lane %s slack %.1f ps, %d cells (%s)" $lane $slack [dict size $seen] $mix_text]
   puts "lane_loops:   from $start"
   puts "lane_loops:   to   $end"
+  puts "lane_loops:   cells [join $masters {, }]"
   puts [format "FIGURE lane%s_loop_slack_ps %.1f" $lane $slack]
   puts [format "FIGURE lane%s_loop_slvt_cells %d" $lane [dict get $mix SL]]
   puts [format "FIGURE lane%s_loop_cells %d" $lane [dict size $seen]]
-  set worst_slack [expr {min($worst_slack, $slack)}]
+  if {$slack < $worst_slack} {
+    set worst_slack $slack
+    set worst_lane $lane
+    set worst_from [lindex $pins end]
+    set worst_to [lindex $pins 0]
+  }
   if {$slack < 0} {
     incr failures
   }
 }
 
 puts [format "FIGURE lane_loop_worst_slack_ps %.1f" $worst_slack]
+
+# Report the worst lane's path in full
+if {$worst_lane ne ""} {
+  puts "lane_loops: worst lane $worst_lane, its path in full:"
+  report_checks -from $worst_from -to $worst_to -path_delay max \
+    -fields {input_pins slew capacitance fanout} -digits 1
+}
+
 if {$failures > 0} {
   puts "lane_loops: FAIL, $failures lanes miss timing or have no loop path"
   exit 1
