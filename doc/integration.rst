@@ -434,9 +434,10 @@ request and result wires at the north edge and the 96 at the south edge.
 .. figure:: images/dgr_layout.png
    :width: 100%
 
-   Routed layout of run 008 (commit ``cd0da68``), supply wires left out. The
-   M5 wires (vertical) crowd the two bank channels, and the M6 wires
-   (horizontal) cross the bank array.
+   Routed layout of run 008 (commit ``cd0da68``), supply wires left out.
+   Vertical wires crowd the two bank channels, and M6, the only horizontal
+   layer above the SRAMs' obstructions, carries the wires across the bank
+   array.
 
 Placement
 =========
