@@ -313,9 +313,10 @@ Port budgets
 
 Every port delay counts from the clock arrival at the block's register nearest
 the mean of all its registers (taken midway between early and late arrival),
-not from the clock pin. The port registers lie within 14 ps of it. Each budget is therefore the time that your register,
-your wiring and any logic of yours get between a chip register and the block's
-pin, when your register is clocked at that mean arrival. The block assumes
+not from the clock pin. The port registers lie within 14.6 ps of that mean.
+Each budget is therefore the time that your register, your wiring and any
+logic of yours get between a chip register and the block's pin, when your
+register is clocked at that mean arrival. The block assumes
 inputs driven by a ``BUFx2_ASAP7_75t_L`` and 5 fF on every output, and it met
 every budget in every mode and corner of run 008 (commit ``cd0da68``).
 
@@ -363,13 +364,13 @@ Resets
 ------
 
 Either reset can be asserted alone, and both can be asserted together. The
-specification sets no order between them. Each must stay low for at least 20 ns (five ``cfg_clk`` periods) with
-both clocks running, which covers the slower chain through the synchronisers
-and the handshake of a kernel access. ``req_ready``, ``ld_ready`` and
-``res_valid`` fall to 0 at the third ``clk`` edge after ``rst_n`` falls, and
-``reg_ack`` at the third ``cfg_clk`` edge after ``cfg_rst_n`` falls. The
-outputs stay 0 until a few cycles after the pin rises. What each reset clears
-is given in *Dunegrass-DGR interface*, section Resets.
+specification sets no order between them. Each must stay low for at least 20 ns
+(five ``cfg_clk`` periods) with both clocks running, which covers the slower
+chain through the synchronisers and the handshake of a kernel access.
+``req_ready``, ``ld_ready`` and ``res_valid`` fall to 0 at the third ``clk``
+edge after ``rst_n`` falls, and ``reg_ack`` at the third ``cfg_clk`` edge after
+``cfg_rst_n`` falls. The outputs stay 0 until a few cycles after the pin rises.
+What each reset clears is given in *Dunegrass-DGR interface*, section Resets.
 
 Register port
 -------------
@@ -412,14 +413,14 @@ their ends, which stop 1.071 um inside the north and south edges.
    * - worst static drop on ``VSS``
      - 7.47 mV (1.07 % of 0.7 V), at bank 5
 
-The power was computed at TT only. Plan
-the chip's grid from the 89.6 mA and add your own margin for the SRAMs, whose
-power is an estimate. The drop was computed with ideal supplies on the 16 M9
-straps, with the cells at the activity of the sustained workload run. The
-specification allows 3 % per rail for the block alone. Any drop in the chip's
-grid up to the straps adds to the block's, so the chip must either allow more
-than 3 % in total or agree a smaller share with the block, which then has to
-be signed off again with that figure.
+The power was computed at TT only. Plan the chip's grid from the 89.6 mA and
+add your own margin for the SRAMs, whose power is an estimate. The drop was
+computed with ideal supplies on the 16 M9 straps, with the cells at the
+activity of the sustained workload run. The specification allows 3 % per rail
+for the block alone. Any drop in the chip's grid up to the straps adds to the
+block's, so the chip must either allow more than 3 % in total or agree a
+smaller share with the block, which then has to be signed off again with that
+figure.
 
 Routing over the block
 ======================
@@ -471,8 +472,8 @@ The block has eight scan chains, stitched by placement. Chains 0 to 6 hold
 ``clk`` flops and chain 7 the ``cfg_clk`` flops, so no chain needs a lockup
 latch. Within a chain the flops behind one clock gate follow each other. In
 ``shift`` every clock runs at 10 ns (100 MHz) with ``scan_en`` at 1, and the
-two clocks need not be in phase. The SRAMs are not on the chains, and
-the block has no memory self-test.
+two clocks need not be in phase. The SRAMs are not on the chains, and the block
+has no memory self-test.
 
 .. list-table:: Scan chains (placement of run 008, commit ``cd0da68``)
    :header-rows: 1
@@ -532,8 +533,8 @@ Accumulate loops
 ================
 
 Each lane adds into its 32-bit real and imaginary accumulators with saturation
-in one cycle, so these loops cannot be pipelined. The table gives
-the worst loop path of every lane at SS, from ``make check-lane-loops`` on the
+in one cycle, so these loops cannot be pipelined. The table gives the worst
+loop path of every lane at SS, from ``make check-lane-loops`` on the
 routed layout and parasitics of run 008 (commit ``cd0da68``). Start and end
 points are registers under ``u_engine.g_lane[N].u_lane``, and the cell count
 includes both of them. No loop cell is RVT.
@@ -606,12 +607,12 @@ includes both of them. No loop cell is RVT.
      - 12
      - 11
 
-Every loop runs from the accumulator through a few gates of the adder's carry
-logic, a chain of eight to ten full adders and the saturation select back to
-the accumulator. In lane 0, the worst, the data path takes 801.5 ps, and the
-launching register's clock arrives 43.4 ps after the capturing one's (287.1
-against 243.7 ps, with 36.0 ps of common path credited back). The check prints
-the cells of every loop in order and the full report of the worst one.
+Every loop passes a chain of eight to ten full adders, with a few gates of add
+and saturation logic on either side of it. In lane 0, the worst, the data path
+takes 801.5 ps, and the launching register's clock arrives 43.4 ps after the
+capturing one's (287.1 against 243.7 ps, with 36.0 ps of common path credited
+back). The check prints the cells of every loop in order and the full report of
+the worst one.
 
 What the sign-off rests on
 ==========================
