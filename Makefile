@@ -147,15 +147,15 @@ DOC_IMAGE_WIDTH := 1100
 DOC_IMAGE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
 
-doc-images: $(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/5_route_congestion.png
+doc-images: $(LAYOUT_DIR)/6_eco.def $(LAYOUT_DIR)/5_route_congestion.png
 	@mkdir -p doc/images $(DOC_IMAGE_DIR)
-	@echo "doc-images: routed layout from $(LAYOUT_DIR)/6_final.def"
-	@LAYOUT_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) LAYOUT_IMAGE_DEF=$(LAYOUT_DIR)/6_final.def \
+	@echo "doc-images: routed layout from $(LAYOUT_DIR)/6_eco.def"
+	@LAYOUT_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) LAYOUT_IMAGE_DEF=$(LAYOUT_DIR)/6_eco.def \
 	  LAYOUT_IMAGE=$(CURDIR)/doc/images/dgr_layout.png \
 	  $(LAYOUT_ENV) $(IMAGE_ENV) $(OPENROAD) -exit scripts/layout_image.tcl > $(DOC_IMAGE_DIR)/layout.log 2>&1 \
 	  || { tail -20 $(DOC_IMAGE_DIR)/layout.log; exit 1; }
-	@echo "doc-images: units of the placed block from $(LAYOUT_DIR)/6_final.def"
-	@$(PYTHON_EXE) scripts/unit_image.py --def $(LAYOUT_DIR)/6_final.def $(addprefix --lef ,$(DOC_IMAGE_LEFS)) \
+	@echo "doc-images: units of the placed block from $(LAYOUT_DIR)/6_eco.def"
+	@$(PYTHON_EXE) scripts/unit_image.py --def $(LAYOUT_DIR)/6_eco.def $(addprefix --lef ,$(DOC_IMAGE_LEFS)) \
 	  --width $(DOC_IMAGE_WIDTH) --out doc/images/dgr_placement_units.png > $(DOC_IMAGE_DIR)/units.log 2>&1 \
 	  || { tail -20 $(DOC_IMAGE_DIR)/units.log; exit 1; }
 	@grep -E '^unit_image: [0-9]+ cells' $(DOC_IMAGE_DIR)/units.log
