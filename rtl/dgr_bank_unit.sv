@@ -131,7 +131,21 @@ module dgr_bank_unit (
     cell_data <= (memory_read_data[31:0] & {32{select_lower}}) | (memory_read_data[63:32] & {32{select_upper}});
   end
 
+`ifndef SYNTHESIS
+  // Arm the checks one edge after the first core reset is sampled
+  // A random start state need not be legal, and disable iff reads the values after the edge, so the
+  // edge that samples the reset must still be left out.
+  bit reset_sampled = 1'b0;
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_acted <= reset_sampled;
+  end
+
   // Check that loads never meet pass reads
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) (write_enable & read_enable) !== 1'b1);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !reset_acted) (write_enable & read_enable) !== 1'b1);
+`endif
 
 endmodule

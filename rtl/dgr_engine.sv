@@ -279,7 +279,21 @@ module dgr_engine #(
     .res_data        (res_data)
   );
 
+`ifndef SYNTHESIS
+  // Arm the checks one edge after the first core reset is sampled
+  // A random start state need not be legal, and disable iff reads the values after the edge, so the
+  // edge that samples the reset must still be left out.
+  bit reset_sampled = 1'b0;
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_acted <= reset_sampled;
+  end
+
   // Check the pass protocol
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) (pass_start & ~tap_free) !== 1'b1);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !reset_acted) (pass_start & ~tap_free) !== 1'b1);
+`endif
 
 endmodule

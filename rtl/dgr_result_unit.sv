@@ -185,12 +185,26 @@ module dgr_result_unit #(
 
   assign pass_room = popped ? room_popped : room_kept;
 
+`ifndef SYNTHESIS
+  // Arm the checks one edge after the first core reset is sampled
+  // A random start state need not be legal, and disable iff reads the values after the edge, so the
+  // edge that samples the reset must still be left out.
+  bit reset_sampled = 1'b0;
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_acted <= reset_sampled;
+  end
+
   // Check that no result is overwritten before it drains
   // The checks pass on unknown values, because the state is unknown until the first core reset.
   for (genvar lane = 0; lane < LANES; lane++) begin : g_check
-    assert property (@(posedge clk) disable iff (core_reset !== 1'b0) (hold_load[lane] & hold_full[lane]) !== 1'b1);
+    assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !reset_acted) (hold_load[lane] & hold_full[lane]) !== 1'b1);
   end
 
-  assert property (@(posedge clk) disable iff (core_reset !== 1'b0) (tag_load & (|hold_full)) !== 1'b1);
+  assert property (@(posedge clk) disable iff (core_reset !== 1'b0 || !reset_acted) (tag_load & (|hold_full)) !== 1'b1);
+`endif
 
 endmodule

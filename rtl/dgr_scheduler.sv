@@ -338,8 +338,22 @@ module dgr_scheduler #(
 
   assign idle = ~window_nonempty & ~(|started_q);
 
+`ifndef SYNTHESIS
+  // Arm the checks one edge after the first core reset is sampled
+  // A random start state need not be legal, and disable iff reads the values after the edge, so the
+  // edge that samples the reset must still be left out.
+  bit reset_sampled = 1'b0;
+  bit reset_acted = 1'b0;
+
+  always @(posedge clk) begin
+    if (core_reset === 1'b1)
+      reset_sampled <= 1'b1;
+    reset_acted <= reset_sampled;
+  end
+
   // check the gap rule
-  gap_rule : assert property (@(posedge clk) disable iff (core_reset)
+  gap_rule : assert property (@(posedge clk) disable iff (core_reset || !reset_acted)
     (expired && $past(pass_room, DEADLINE) && !$past(load_active, DEADLINE)) |-> pass_start);
+`endif
 
 endmodule
