@@ -26,6 +26,9 @@ EQUIV = tools/equiv.sh
 # simulation: the top and its sources follow
 SIM = poppy sim --threads $(THREADS) --seed 1
 
+# simulation from a start state of the design drawn with seed N, or of all ones for N = ones
+SIM_START = $(SIM) --two-state-module dgr --two-state=$(if $(filter ones,$(1)),1,random:$(1))
+
 # place and route
 ROUTER = laypnr
 
