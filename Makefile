@@ -105,6 +105,28 @@ $(SIM_DIR)/passed: $(STAMPS)/sim.sha
 	done; test $$failed -eq 0
 	@touch $@
 
+# testbench from three random start states of the design and from all ones
+SIM_STARTS := 1 2 3 ones
+SIM_RANDOM_DIR := $(SIM_DIR)/random
+
+.PHONY: sim-random
+sim-random: $(SIM_RANDOM_DIR)/passed
+
+$(SIM_RANDOM_DIR)/passed: $(STAMPS)/sim.sha
+	@mkdir -p $(@D)
+	@rm -f $@
+	@passed=0; failed=0; \
+	$(foreach start,$(SIM_STARTS),for run in $(BENCH_RUNS); do \
+	  args=$$(echo $$run | tr ',' ' '); \
+	  log=$(@D)/$$(echo $$run | sed -e 's/^+//' -e 's/,+/_/g')_start_$(start).log; \
+	  echo "sim-random: start $(start), $$args"; \
+	  if $(call SIM_START,$(start)) -I tb $(MODELS) $(RTL) $(CELL_MODELS) $(BENCH) --top dgr_tb $$args +period_ns=$(PERIOD_NS) > $$log 2>&1 \
+	     && tail -1 $$log | grep -q '^BENCH PASS'; then echo "sim-random: pass"; passed=$$((passed + 1)); \
+	  else echo "sim-random: FAIL, see $$log"; failed=$$((failed + 1)); fi; \
+	done;) \
+	echo "sim-random: $$passed passed, $$failed failed"; test $$failed -eq 0
+	@touch $@
+
 # bench checks of the sign-off command
 bench:
 	signoff run signoff/dgr.toml --only lock,design,bench --out $(BENCH_DIR)
