@@ -204,4 +204,10 @@ module dgr_register_unit #(
   assign reg_ack = ack_q;
   assign reg_rdata = rdata_q;
 
+`ifndef SYNTHESIS
+  // Check that the kernel request is withdrawn while the core is in reset
+  // The ports cannot show it, because the access that is issued again writes the same word.
+  kernel_withdrawal : assert property (@(posedge cfg_clk) core_reset_cfg |=> !kernel_request_q);
+`endif
+
 endmodule
