@@ -127,3 +127,9 @@ reason = "the access words are held from before the request rises until the ackn
 module = "dgr_load_control"
 text = ["default: begin"]
 reason = "the state register holds one of its three codes from reset on, so the fourth code never occurs"
+
+# Kernel request withdrawal
+# The ports cannot show the withdrawal, so only the register unit's kernel_withdrawal assertion catches its loss.
+[[fault]]
+patch = "tests/faults/kernel_withdrawal.patch"
+fails = "bench:run/test=resets"
