@@ -68,8 +68,9 @@ Cases
        withdraws its request on its copy of ``rst_n`` and issues it again
        afterwards, and the minimum reset length comes from the ``cfg_clk``
        chain.
-     - ``+test=resets``, ``+test=kernel``, and the netlist runs from random
-       start states
+     - ``+test=resets``, ``+test=kernel``, the assertion
+       ``kernel_withdrawal`` in the register unit, and the RTL and netlist
+       runs from random start states
    * - R6
      - high
      - A core reset with results in the FIFO and ``res_ready`` low left the
@@ -153,8 +154,9 @@ Checks
 
 The cases above are covered by these checks. Runs named ``+test=...`` are runs
 of the top-level testbench (``tb/dgr_tb.sv``), whose run list is kept in
-``design.json``. Every run is also made on the synthesized and routed netlists
-from random start states.
+``design.json``. Every run is also made on the RTL (``make sim-random``) and on
+the synthesized and routed netlists, from three random start states and from
+all ones.
 
 .. list-table::
    :header-rows: 1
@@ -192,6 +194,10 @@ from random start states.
      - the gap between passes, in every run
    * - assertion ``gap_rule`` in the scheduler
      - the gap between passes, in the RTL
+   * - assertion ``kernel_withdrawal`` in the register unit
+     - no kernel request in the ``cfg_clk`` cycle after a core reset is seen,
+       which the ports cannot show. ``+test=resets`` fails on it when the
+       withdrawal is removed (``tests/faults/kernel_withdrawal.patch``).
    * - ``scripts/reset_xcheck.sv`` (``make check-xcheck``)
      - both resets from an unknown state, then every output checked for
        unknown values through a kernel write, a tile load and a request
@@ -201,8 +207,7 @@ from random start states.
    * - run records in ``runs/``
      - reports of synthesis, placement, routing and timing
 
-The assertions in the RTL judge nothing while the core reset is asserted or
-unknown, so from an unknown start they judge the state only after the first
-core reset. A simulation that starts from a random state can trip them in its
-first cycles, before the reset synchroniser has settled. Random-start runs
-are therefore made on the netlists, which carry no assertions.
+The assertions in the core judge nothing while the core reset is asserted,
+and nothing before the clock edge after the first core reset has been sampled,
+so a random start state cannot trip them. From then on they check as before.
+Synthesis leaves every assertion out.

@@ -22,13 +22,18 @@ signed off at 937.5 ps from the 56 % outline. `tb/pending`, the list of open ite
 The SRAMs have a typical timing view only, so their paths are timed with a 10 % derate and their
 figures are estimates.
 
+The design's internal assertions are armed one clock edge after the first core reset has been
+sampled, so a random start state no longer trips them. `make sim-random` runs every bench run on
+the RTL, with its assertions, from three random start states and from all ones, as the sign-off's
+netlist runs do, and all 48 runs pass. The register unit's withdrawal of a kernel request during
+a core reset cannot be seen at the ports (a repeated access writes the same word), so the
+assertion `kernel_withdrawal` in the register unit checks it. With the withdrawal removed
+(`tests/faults/kernel_withdrawal.patch`, a fault of the sign-off configuration), the
+`+test=resets` run fails on that assertion. Synthesis leaves these assertions out and gives the
+frozen netlist byte for byte.
+
 Known weak points, none of them a failed check:
 
-- The design's internal assertions judge state only after the first core reset. From a random
-  start they can trip in the first cycles, before the reset synchroniser settles, so
-  random-start runs are made on the netlists, which carry no assertions.
-- The register unit's withdrawal of a kernel request during a core reset cannot be seen at the
-  ports (a repeated access writes the same word), so no test shows it.
 - Hold repair still adds about 3,000 buffers, on functional paths between registers behind
   different clock gates, on the SRAM inputs and on the scan jumps between clock groups. The
   worst hold slack, +5.9 ps at FF on an SRAM data input, is thin for a block whose views
