@@ -29,6 +29,9 @@ SIM = poppy sim --threads $(THREADS) --seed 1
 # gate-level simulation from X with the kit's cell models: the sources follow
 NETLIST_SIM = poppy sim --threads $(THREADS) --seed 1 -nospecify
 
+# simulation from a start state of the design drawn with seed N, or of all ones for N = ones
+SIM_START = $(SIM) --two-state-module dgr --two-state=$(if $(filter ones,$(1)),1,random:$(1))
+
 # place and route
 ROUTER = laypnr
 # The router's hold repair also pads ends that meet the margin narrowly, which cost over a
