@@ -28,7 +28,8 @@ endif
 
 CLEAN_DIRS += $(VIEWS_DIR) $(LAYOUT_STAMPS)/cts.sha $(LAYOUT_STAMPS)/route.sha \
   $(LAYOUT_STAMPS)/finish.sha $(LAYOUT_STAMPS)/gds.sha $(LAYOUT_STAMPS)/views.sha \
-  $(LAYOUT_STAMPS)/eco.sha $(LAYOUT_STAMPS)/eco_gds.sha
+  $(LAYOUT_STAMPS)/eco.sha $(LAYOUT_STAMPS)/eco_gds.sha $(LAYOUT_STAMPS)/final_spef.sha \
+  $(LAYOUT_STAMPS)/eco_spef.sha
 
 .PHONY: cts route finish gds views eco
 
@@ -37,7 +38,7 @@ route: $(LAYOUT_DIR)/5_route.odb
 finish: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
 views: $(VIEWS_DIR)/dgr_ss.lib
-eco: $(LAYOUT_DIR)/6_eco.gds
+eco: $(LAYOUT_DIR)/6_eco.gds $(LAYOUT_DIR)/6_eco.spef
 
 # Run one stage
 define backend_stage
@@ -79,7 +80,21 @@ $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_STAMPS)/finish.sha
 	$(call backend_stage,flow/finish.tcl,6_final)
 	@grep -E '^(rows hold|worst slack|tns)' $(LAYOUT_DIR)/6_final.log
 
-$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_DIR)/6_final.odb ;
+$(LAYOUT_DIR)/6_final.def $(LAYOUT_DIR)/6_final.v: $(LAYOUT_DIR)/6_final.odb ;
+
+# Extract a routed stage with OpenROAD's extractor
+define extract_stage
+	@echo "extract: $(1) into $(2), log in $(basename $(2))_extract.log"
+	@$(BACKEND_ENV) EXTRACT_DEF=$(1) EXTRACT_SPEF=$(2) $(OPENROAD) -exit flow/extract.tcl \
+	  > $(basename $(2))_extract.log 2>&1 || { tail -20 $(basename $(2))_extract.log; exit 1; }
+endef
+
+$(LAYOUT_STAMPS)/final_spef.sha: STAMP_SETTINGS = $(OPENROAD)
+$(LAYOUT_STAMPS)/final_spef.sha: $(LAYOUT_DIR)/6_final.def flow/settings.tcl flow/extract.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/6_final.spef: $(LAYOUT_STAMPS)/final_spef.sha
+	$(call extract_stage,$(LAYOUT_DIR)/6_final.def,$@)
 
 # GDS
 $(LAYOUT_STAMPS)/gds.sha: STAMP_SETTINGS = $(MERGE_GDS)
@@ -116,15 +131,22 @@ $(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v $(VIEWS_DIR)/dgr
 
 # timing ECO on the routed database
 $(LAYOUT_STAMPS)/eco.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)
-$(LAYOUT_STAMPS)/eco.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-  flow/settings.tcl flow/eco.tcl FORCE
+$(LAYOUT_STAMPS)/eco.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(LAYOUT_SDC) \
+  $(LAYOUT_SHIFT_SDC) flow/settings.tcl flow/eco.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_STAMPS)/eco.sha
 	$(call backend_stage,flow/eco.tcl,6_eco)
 	@grep -E '^(ECO:|worst slack|tns)' $(LAYOUT_DIR)/6_eco.log
 
-$(LAYOUT_DIR)/6_eco.def $(LAYOUT_DIR)/6_eco.v $(LAYOUT_DIR)/6_eco.spef: $(LAYOUT_DIR)/6_eco.odb ;
+$(LAYOUT_DIR)/6_eco.def $(LAYOUT_DIR)/6_eco.v: $(LAYOUT_DIR)/6_eco.odb ;
+
+$(LAYOUT_STAMPS)/eco_spef.sha: STAMP_SETTINGS = $(OPENROAD)
+$(LAYOUT_STAMPS)/eco_spef.sha: $(LAYOUT_DIR)/6_eco.def flow/settings.tcl flow/extract.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/6_eco.spef: $(LAYOUT_STAMPS)/eco_spef.sha
+	$(call extract_stage,$(LAYOUT_DIR)/6_eco.def,$@)
 
 $(LAYOUT_STAMPS)/eco_gds.sha: STAMP_SETTINGS = $(MERGE_GDS)
 $(LAYOUT_STAMPS)/eco_gds.sha: $(LAYOUT_DIR)/6_eco.def scripts/merge_gds.py FORCE

@@ -129,20 +129,9 @@ foreach entry $sram_clocks {
 detailed_placement
 
 # Time the built tree
-# The port budgets count from the registers' mean clock arrival, which the constraints find
-# only once they are read again behind the tree.
 estimate_parasitics -placement
 set ::clock_tree_built 1
-read_sdc -mode func $sdc_file
-read_sdc -mode shift $shift_sdc_file
-# A clock gate whose SE pin is held at 1 passes no clock edge in the timer, so the gated registers
-# would go untimed in shift, and their scan paths would get no hold repair. Sign-off holds scan_en
-# by case analysis and times those gates itself.
-set_mode shift
-unset_case_analysis [get_ports scan_en]
-set_propagated_clock [all_clocks]
-set_mode func
-set_propagated_clock [all_clocks]
+read_constraints_again
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold

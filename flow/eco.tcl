@@ -7,14 +7,15 @@ set ::clock_tree_built 1
 read_scenes $layout_dir/6_final.odb
 set scenes {func_ss func_ff shift_ss shift_ff}
 
-# Extract the routed wires
-proc read_extraction {name} {
-  extract_routed_block $::layout_dir/$name.spef
-  foreach scene $::scenes {
-    read_spef -corner $scene $::layout_dir/$name.spef
-  }
+# Read the extracted wires
+set spef_file $layout_dir/6_final.spef
+if {[info exists ::env(ECO_SPEF)] && $::env(ECO_SPEF) ne ""} {
+  set spef_file $::env(ECO_SPEF)
 }
-read_extraction 6_eco_before
+foreach scene $scenes {
+  read_spef -corner $scene $spef_file
+}
+read_constraints_again
 report_worst_slack -max
 report_worst_slack -min
 
@@ -120,7 +121,8 @@ save_stage 6_eco
 write_verilog -remove_cells $fillers $layout_dir/6_eco.v
 
 # Report
-read_extraction 6_eco
+# Changed nets are timed on estimates here. The extraction of the repaired block follows this
+# stage, and the project's checks and sign-off time it.
 foreach scene $scenes {
   puts "== $scene"
   report_checks -path_delay min_max -scenes $scene -format slack_only

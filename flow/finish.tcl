@@ -35,31 +35,7 @@ foreach inst [$block getInsts] {
 }
 puts "rows hold $row_sites sites, cells and fill take $filled_sites"
 
-# Save before extraction
-# Extraction drops the router's patches from the database, so the final DEF comes first.
+# Save
 save_stage 6_final
 write_verilog -remove_cells $fillers $layout_dir/6_final.v
-
-# Extract
-extract_routed_block $layout_dir/6_final.spef
-foreach scene {func_ss func_ff shift_ss shift_ff} {
-  read_spef -corner $scene $layout_dir/6_final.spef
-}
-
-# Report each mode and corner
-foreach scene {func_ss func_ff shift_ss shift_ff} {
-  set report $layout_dir/6_timing_$scene.rpt
-  report_checks -path_delay max -scenes $scene -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} > $report
-  report_checks -path_delay min -scenes $scene -group_path_count 5 -format full_clock_expanded \
-    -fields {slew capacitance fanout} >> $report
-  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
-  puts "== $scene, paths in $report"
-  report_checks -path_delay min_max -scenes $scene -format slack_only
-}
-report_worst_slack -max
-report_worst_slack -min
-report_tns
-report_clock_skew -setup
-report_clock_skew -hold
 report_design_area

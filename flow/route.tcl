@@ -104,6 +104,8 @@ file delete $layout_dir/5_route_first.guide
 
 # Time the global routes
 estimate_parasitics -global_routing
+read_constraints_again
+estimate_parasitics -global_routing
 report_worst_slack -max
 report_worst_slack -min
 

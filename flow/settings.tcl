@@ -168,9 +168,16 @@ proc read_scenes {database} {
     define_scene ${mode}_ss -mode $mode -liberty $::slow_libraries
     define_scene ${mode}_ff -mode $mode -liberty $::fast_libraries
   }
+  free_scan_enable
+  apply_layer_settings
+}
+
+# Leave scan_en free in shift
+# A clock gate whose SE pin is held at 1 passes no clock edge in the timer, so every gated register
+# would go untimed in shift, and the scan paths would get no hold repair. Sign-off holds scan_en by
+# case analysis and times those gates itself.
+proc free_scan_enable {} {
   set propagated [expr {[info exists ::clock_tree_built] && $::clock_tree_built}]
-  # A clock gate whose SE pin is held at 1 passes no clock edge in the timer, so every gated register
-  # would go untimed in shift. Leave scan_en free there, which also gives the shift paths their hold repair.
   set_mode shift
   unset_case_analysis [get_ports scan_en]
   if {$propagated} {
@@ -180,7 +187,15 @@ proc read_scenes {database} {
   if {$propagated} {
     set_propagated_clock [all_clocks]
   }
-  apply_layer_settings
+}
+
+# Read the constraints again behind the tree
+# The port budgets count from the registers' mean clock arrival, which the constraints find only
+# when they are read with the tree and its wires in place.
+proc read_constraints_again {} {
+  read_sdc -mode func $::sdc_file
+  read_sdc -mode shift $::shift_sdc_file
+  free_scan_enable
 }
 
 # Save a stage
