@@ -2,11 +2,17 @@
 
 BACKEND_THREADS := $(THREADS)
 VIEWS_DIR ?= build/views
+# routed database of the hand-off views
+VIEWS_DB ?= $(LAYOUT_DIR)/6_final.odb
+VIEWS_GDS = $(VIEWS_DB:.odb=.gds)
+VIEWS_DEF = $(VIEWS_DB:.odb=.def)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,dgr.gds dgr.lef dgr.v dgr_func.sdc dgr_shift.sdc \
+  dgr_ss.lib dgr_ff.lib dgr_ss.spef dgr_ff.spef)
 LAYOUT_SHIFT_SDC ?= constraints/dgr_shift.sdc
 PYTHON_EXE ?= python3
 BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(BACKEND_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
   LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
-  VIEWS_DIR=$(VIEWS_DIR)
+  VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
 
 # The GDS merge reads the same physical views as flow/settings.tcl.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -36,7 +42,8 @@ cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
 finish: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
-views: $(VIEWS_DIR)/dgr_ss.lib
+views: $(VIEWS_FILES)
+	@ls $(VIEWS_FILES) | sed 's/^/views: /'
 eco: $(LAYOUT_DIR)/6_eco.gds
 
 # Run one stage
@@ -93,26 +100,43 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_STAMPS)/gds.sha
 	@grep '^merge_gds' $(LAYOUT_DIR)/6_final_gds.log
 
 # hand-off views
-$(LAYOUT_STAMPS)/views.sha: STAMP_SETTINGS = $(ROUTER)
-$(LAYOUT_STAMPS)/views.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef \
-  $(LAYOUT_DIR)/6_final.gds $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/settings.tcl flow/views.tcl FORCE
+# The views read one routed database, the frozen flow's or the ECO's, with its GDS beside it.
+$(LAYOUT_STAMPS)/views.sha: STAMP_SETTINGS = $(ROUTER) $(VIEWS_DB)
+$(LAYOUT_STAMPS)/views.sha: $(VIEWS_DB) $(VIEWS_GDS) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+  flow/settings.tcl flow/views.tcl FORCE
 	$(content_stamp)
 
-# Each corner's model is written in a session of its own.
+# Write the SS views
+# The SS session extracts the parasitics and writes the abstract and the netlist as well.
 $(VIEWS_DIR)/dgr_ss.lib: $(LAYOUT_STAMPS)/views.sha
 	@mkdir -p $(VIEWS_DIR)
-	@for corner in SS FF; do \
-	  echo "views: $$corner, log in $(VIEWS_DIR)/views_$$corner.log"; \
-	  $(BACKEND_ENV) VIEW_CORNER=$$corner $(ROUTER) -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	@cp $(LAYOUT_DIR)/6_final.spef $(VIEWS_DIR)/dgr.spef
-	@cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/dgr.gds
-	@cp $(LAYOUT_SDC) $(VIEWS_DIR)/dgr_func.sdc
-	@cp $(LAYOUT_SHIFT_SDC) $(VIEWS_DIR)/dgr_shift.sdc
-	@ls $(VIEWS_DIR) | grep -v '\.log$$' | sed 's/^/views: /'
+	@echo "views: SS from $(VIEWS_DB), log in $(VIEWS_DIR)/views_ss.log"
+	@$(BACKEND_ENV) VIEW_CORNER=SS $(ROUTER) -exit flow/views.tcl > $(VIEWS_DIR)/views_ss.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_ss.log; exit 1; }
 
-$(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v $(VIEWS_DIR)/dgr.spef: $(VIEWS_DIR)/dgr_ss.lib ;
+$(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v $(VIEWS_DIR)/dgr_ss.spef: $(VIEWS_DIR)/dgr_ss.lib ;
+
+# Write the FF views
+# The kit's extraction rules hold one process corner, so FF takes the SS extraction under its own name.
+$(VIEWS_DIR)/dgr_ff.spef: $(VIEWS_DIR)/dgr_ss.spef
+	@cp $< $@
+
+$(VIEWS_DIR)/dgr_ff.lib: $(VIEWS_DIR)/dgr_ff.spef
+	@echo "views: FF from $(VIEWS_DB), log in $(VIEWS_DIR)/views_ff.log"
+	@$(BACKEND_ENV) VIEW_CORNER=FF VIEW_SPEF=$< $(ROUTER) -exit flow/views.tcl > $(VIEWS_DIR)/views_ff.log 2>&1 \
+	  || { tail -20 $(VIEWS_DIR)/views_ff.log; exit 1; }
+
+$(VIEWS_DIR)/dgr.gds: $(LAYOUT_STAMPS)/views.sha
+	@mkdir -p $(VIEWS_DIR)
+	@cp $(VIEWS_GDS) $@
+
+$(VIEWS_DIR)/dgr_func.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	@cp $< $@
+
+$(VIEWS_DIR)/dgr_shift.sdc: $(LAYOUT_SHIFT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	@cp $< $@
 
 # timing ECO on the routed database
 $(LAYOUT_STAMPS)/eco.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS)

@@ -4,6 +4,7 @@ source [file dirname [info script]]/settings.tcl
 
 set views_dir [design_path VIEWS_DIR build/views]
 file mkdir $views_dir
+set views_db [design_path VIEWS_DB build/layout/6_final.odb]
 set corner SS
 if {[info exists ::env(VIEW_CORNER)]} {
   set corner $::env(VIEW_CORNER)
@@ -14,7 +15,40 @@ set corner_name [string tolower $corner]
 # Each session loads a single corner. With several loaded, the fast model takes the slow
 # clock-to-output and hides hold at the top.
 read_views $corner
-read_db $layout_dir/6_final.odb
+puts "views: reading $views_db at $corner"
+read_db $views_db
+
+# Write the abstract and the netlist once
+# Extraction drops the router's patches from the database, so both come before it.
+if {$corner eq "SS"} {
+  write_abstract_lef -bloat_occupied_layers $views_dir/dgr.lef
+  set physical_cells {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
+        lappend physical_cells [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $physical_cells $views_dir/dgr.v
+  puts "views: wrote $views_dir/dgr.lef and $views_dir/dgr.v"
+}
+
+# Extract or read the parasitics
+# The technology LEF gives the vias no resistance. Set the platform's values, in ohms a cut,
+# so that the SPEF carries them as the sign-off extraction does.
+set spef_file $views_dir/dgr_$corner_name.spef
+if {[info exists ::env(VIEW_SPEF)] && $::env(VIEW_SPEF) ne ""} {
+  set spef_file $::env(VIEW_SPEF)
+} else {
+  set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3 V9 6.3}
+  dict for {layer ohms} $cut_resistance {
+    [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef_file
+  puts "views: wrote $spef_file"
+}
 
 # Drop the driving cells
 # A model counts the clock port's driving cell into every arc, so the constraints for the views
@@ -30,27 +64,14 @@ foreach line $lines {
   }
 }
 close $constraints
+
+# Time the block
+read_spef $spef_file
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
-read_spef $layout_dir/6_final.spef
+file delete $view_sdc
 
 # Write the timing model
 write_timing_model -library_name dgr_$corner_name $views_dir/dgr_$corner_name.lib
-puts "wrote $views_dir/dgr_$corner_name.lib"
-
-# Write the abstract and the netlist once
-if {$corner eq "SS"} {
-  write_abstract_lef -bloat_occupied_layers $views_dir/dgr.lef
-  set physical_cells {}
-  foreach library [[ord::get_db] getLibs] {
-    foreach master [$library getMasters] {
-      if {[regexp {^(FILLER|TAPCELL|DECAP)} [$master getName]]} {
-        lappend physical_cells [$master getName]
-      }
-    }
-  }
-  write_verilog -remove_cells $physical_cells $views_dir/dgr.v
-  puts "wrote $views_dir/dgr.lef and $views_dir/dgr.v"
-}
-file delete $view_sdc
+puts "views: wrote $views_dir/dgr_$corner_name.lib"
