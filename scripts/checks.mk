@@ -123,3 +123,70 @@ checks-selftest:
 	$(call expect_failure,lane_loops,$(SMALL_TIMING) TIMING_SDC=tests/cases/timing_small_30ps.sdc \
 	  $(OPENROAD) -no_init -exit scripts/lane_loops.tcl,lanes miss timing)
 	@echo "selftest: every check fails on its bad input"
+
+# Hand-off views
+# Each view is checked against the routed database that it was written from, and each check
+# must also fail on its bad input in views-selftest.
+VIEWS_DIR ?= build/views
+VIEWS_DB ?= $(LAYOUT_DIR)/6_final.odb
+VIEWS_DEF ?= $(VIEWS_DB:.odb=.def)
+VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
+VIEWS_CHECK_ENV = $(CHECK_ENV) LAYOUT_DIR=$(dir $(VIEWS_DB))
+LIBERTY_CHECK_DIR = $(VIEWS_CHECK_DIR)/liberty
+LIBERTY_TOLERANCE_PS := 5
+PORT_LIMITS := signoff/dgr.limits.toml signoff/dgr.toml
+
+.PHONY: views-check views-check-liberty views-check-lef views-check-netlist views-check-sdc views-selftest
+
+views-check: views-check-liberty views-check-lef views-check-netlist views-check-sdc views-selftest
+
+# Time the flat block and the test top through the model at each corner
+LIBERTY_FLAT = $(VIEWS_CHECK_ENV) LIBERTY_CHECK_DIR=$(LIBERTY_CHECK_DIR) TIMING_DEF=$(VIEWS_DEF) \
+  TIMING_SDC=$(VIEWS_DIR)/dgr_func.sdc LIBERTY_CHECK_SIDE=flat
+LIBERTY_MODEL = $(VIEWS_CHECK_ENV) LIBERTY_CHECK_DIR=$(LIBERTY_CHECK_DIR) VIEWS_LEF=$(VIEWS_DIR)/dgr.lef \
+  LIBERTY_TOLERANCE_PS=$(LIBERTY_TOLERANCE_PS) PORT_LIMITS='$(PORT_LIMITS)' LIBERTY_CHECK_SIDE=model
+
+views-check-liberty: $(VIEWS_DIR)/dgr_ss.lib $(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef \
+  $(VIEWS_DIR)/dgr_ss.spef $(VIEWS_DIR)/dgr_ff.spef $(VIEWS_DIR)/dgr_func.sdc
+	$(call logged,views_flat_ss,$(LIBERTY_FLAT) TIMING_CORNER=SS TIMING_SPEF=$(VIEWS_DIR)/dgr_ss.spef \
+	  $(OPENROAD) -no_init -exit scripts/check_views_liberty.tcl)
+	$(call logged,views_liberty_ss,$(LIBERTY_MODEL) TIMING_CORNER=SS VIEWS_LIB=$(VIEWS_DIR)/dgr_ss.lib \
+	  $(OPENROAD) -no_init -exit scripts/check_views_liberty.tcl)
+	$(call logged,views_flat_ff,$(LIBERTY_FLAT) TIMING_CORNER=FF TIMING_SPEF=$(VIEWS_DIR)/dgr_ff.spef \
+	  $(OPENROAD) -no_init -exit scripts/check_views_liberty.tcl)
+	$(call logged,views_liberty_ff,$(LIBERTY_MODEL) TIMING_CORNER=FF VIEWS_LIB=$(VIEWS_DIR)/dgr_ff.lib \
+	  $(OPENROAD) -no_init -exit scripts/check_views_liberty.tcl)
+
+views-check-lef: $(VIEWS_DIR)/dgr.lef
+	$(call logged,views_lef,$(VIEWS_CHECK_ENV) LEF_CHECK_LEF=$(VIEWS_DIR)/dgr.lef LEF_CHECK_DEF=$(VIEWS_DEF) \
+	  $(OPENROAD) -no_init -exit scripts/check_views_lef.tcl)
+
+# Prove the views netlist equal to the RTL with the project's equivalence step
+views-check-netlist: $(VIEWS_DIR)/dgr.v
+	@$(MAKE) --no-print-directory equiv LAST_NETLIST=$(VIEWS_DIR)/dgr.v EQUIV_DIR=$(VIEWS_CHECK_DIR)/equiv
+
+views-check-sdc: $(VIEWS_DIR)/dgr.v $(VIEWS_DIR)/dgr_ss.spef $(VIEWS_DIR)/dgr_func.sdc $(VIEWS_DIR)/dgr_shift.sdc
+	$(call logged,views_sdc_func,$(VIEWS_CHECK_ENV) SDC_CHECK_NETLIST=$(VIEWS_DIR)/dgr.v \
+	  SDC_CHECK_SPEF=$(VIEWS_DIR)/dgr_ss.spef SDC_CHECK_FILE=$(VIEWS_DIR)/dgr_func.sdc SDC_CHECK_MODE=func \
+	  $(OPENROAD) -no_init -exit scripts/check_views_sdc.tcl)
+	$(call logged,views_sdc_shift,$(VIEWS_CHECK_ENV) SDC_CHECK_NETLIST=$(VIEWS_DIR)/dgr.v \
+	  SDC_CHECK_SPEF=$(VIEWS_DIR)/dgr_ss.spef SDC_CHECK_FILE=$(VIEWS_DIR)/dgr_shift.sdc SDC_CHECK_MODE=shift \
+	  $(OPENROAD) -no_init -exit scripts/check_views_sdc.tcl)
+
+# Self test of the view checks
+# The Liberty check takes the FF model against the SS block, and the netlist check a copy of
+# the views netlist with one output buffer turned into an inverter.
+views-selftest: $(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v
+	@test -f $(LIBERTY_CHECK_DIR)/flat_ss.txt || { echo "selftest: run views-check-liberty first"; exit 1; }
+	$(call expect_failure,views_liberty_corner,$(LIBERTY_MODEL) TIMING_CORNER=SS \
+	  VIEWS_LIB=$(VIEWS_DIR)/dgr_ff.lib $(OPENROAD) -no_init -exit scripts/check_views_liberty.tcl,views_liberty: FAIL)
+	$(call expect_failure,views_lef_moved_pin,$(CHECK_ENV) LEF_CHECK_LEF=tests/cases/views_small_moved_pin.lef \
+	  LEF_CHECK_DEF=tests/cases/timing_small.def $(OPENROAD) -no_init -exit scripts/check_views_lef.tcl,pin req_ready differs)
+	$(call expect_failure,views_sdc_unmatched,$(CHECK_ENV) SDC_CHECK_NETLIST=tests/cases/scan_small.v SDC_CHECK_SPEF= \
+	  SDC_CHECK_FILE=tests/cases/views_sdc_unmatched.sdc SDC_CHECK_MODE=func \
+	  $(OPENROAD) -no_init -exit scripts/check_views_sdc.tcl,views_sdc: FAIL)
+	@mkdir -p $(SELFTEST_DIR)
+	@sed -f tests/cases/views_netlist_inverted_valid.sed $(VIEWS_DIR)/dgr.v > $(SELFTEST_DIR)/views_netlist_inverted_valid.v
+	$(call expect_failure,views_netlist_inverted_valid,$(EQUIV) $(SELFTEST_DIR)/views_netlist_inverted_valid.v \
+	  $(SYNTH_DIR)/stages $(SELFTEST_DIR)/views_equiv $(THREADS) $(LANES) '$(LIBS)' $(CHECK_RTL),equiv: FAIL)
+	@echo "selftest: every view check fails on its bad input"
