@@ -20,6 +20,15 @@ sdc = ["constraints/dgr_func.sdc"]
 name = "shift"
 sdc = ["constraints/dgr_shift.sdc"]
 
+# Hand-off views, written by make views from the routed database
+[[rebuilt]]
+committed = "views/*.lef"
+built = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/views/*.lib"
+
 # Scan is stitched after placement
 [[inserted]]
 hold = { scan_en = 0 }
