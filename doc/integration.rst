@@ -12,37 +12,111 @@ given in *Dunegrass-DGR interface*, and the function, budgets and floorplan in
 Views
 =====
 
-The Makefile builds every view from the routed database.
+``make views`` writes every view into ``build/views/`` from one routed
+database, named by the make variable ``VIEWS_DB`` (``6_final.odb`` of the
+layout flow, or the database of a later ECO stage, with the GDS of the same
+name beside it). ``make views-check`` then checks each view against that
+database. The LEF and the two Liberty models are also kept in ``views/``, and
+the sign-off compares them with the ones just built.
 
 .. list-table::
    :header-rows: 1
-   :widths: 14 56 30
+   :widths: 12 22 30 36
 
    * - View
-     - Contents
-     - Corners or modes
+     - File
+     - Built by
+     - Checked by
    * - GDS
-     - layout of the block with the SRAM views merged
-     -
+     - ``dgr.gds``
+     - ``make gds``, copied by ``make views``
+     - no check of its own; it is the file that the sign-off's DRC and LVS
+       read
    * - LEF
-     - abstract with the outline, signal pins, supply pins and obstructions
-     -
+     - ``dgr.lef``
+     - ``make views``, SS session of ``flow/views.tcl``
+     - ``make views-check-lef``: pins, layers, edges, supply pins and
+       obstructions against the routed DEF, outline against the frozen die
    * - Liberty
-     - timing model of the ports
-     - SS (0.63 V, 100 C) and FF
+     - ``dgr_ss.lib``, ``dgr_ff.lib``
+     - ``make views``, one session of ``flow/views.tcl`` a corner
+     - ``make views-check-liberty``: a test top timed through each model
+       against the flat block, port group by port group, within 5 ps
    * - netlist
-     - routed Verilog netlist with the scan chains stitched
-     -
+     - ``dgr.v``
+     - ``make views``, SS session of ``flow/views.tcl``
+     - ``make views-check-netlist``: equivalence with the RTL, ``scan_en`` at 0
    * - SPEF
-     - parasitics of the routed block
-     - SS and FF
+     - ``dgr_ss.spef``, ``dgr_ff.spef``
+     - ``make views``, extracted in the SS session
+     - read by the Liberty and SDC checks
    * - SDC
-     - constraints of the block
-     - ``func`` and ``shift``
+     - ``dgr_func.sdc``, ``dgr_shift.sdc``
+     - ``make views``, copied from ``constraints/``
+     - ``make views-check-sdc``: no warning from ``read_sdc`` and no
+       unconstrained endpoint on the views netlist and SPEF
 
-The SRAM has a typical timing view only, which the block's constraints derate
-by 10 %. Every Liberty arc that passes through an SRAM is therefore an
-estimate.
+The netlist is the routed one without fill, tap and decap cells, with the eight
+scan chains stitched. The SRAMs have no layout, so they stand in the GDS as
+their outlines. The LEF obstructs every metal layer from M1 to M9 over the
+whole block, so the chip must route nothing over it.
+
+The kit's extraction rules hold a single process corner, so ``dgr_ss.spef``
+and ``dgr_ff.spef`` are the same extraction under two names. The SPEF comes
+from the router's own extractor. Its total capacitance is about 9 % above that
+of the sign-off's extraction of the same database.
+
+The models cover the ``func`` mode. No model is written for ``shift``. Each
+model was written in a session that loaded only its own corner, from the
+block's constraints without ``set_driving_cell``, so the chip's own drivers
+time the ports. The arcs carry neither the clock uncertainty nor the 5 % OCV
+derate. Apply both at the chip as the block's constraints do, or the output
+slacks come out 17 to 28 ps too good at SS.
+
+The port delays of *Dunegrass-DGR interface*, section Ports, count from the
+clock arrival at one register near the mean arrival, late for the maximum
+delays and early for the minimum delays. A model has no such register, so add
+these arrivals to the budgets when you time the block through it. An input's
+delay grows by the arrival, and an output's delay shrinks by it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 30 30
+
+   * - Corner
+     - Clock
+     - Early arrival (ps)
+     - Late arrival (ps)
+   * - SS
+     - ``clk``
+     - 243.3
+     - 286.8
+   * - SS
+     - ``cfg_clk``
+     - 149.8
+     - 174.9
+   * - FF
+     - ``clk``
+     - 140.6
+     - 164.3
+   * - FF
+     - ``cfg_clk``
+     - 82.8
+     - 95.4
+
+A model leaves out every path exception that ends inside the block, so it
+keeps neither the one-period bound of ``rst_n`` and ``cfg_rst_n`` nor the
+bounds of the clock crossings. Time the reset pins at the chip by your own
+rule. The block's own reset paths, from the pins to the first stages of the
+synchronisers, leave at least 839 ps of the 937.5 ps at SS.
+
+No port path of the block passes through an SRAM, so no Liberty arc rests on
+the SRAM's typical view. The minimum period that each model gives for ``clk``
+covers the internal paths, the SRAM paths among them, and is an estimate.
+
+The SDC files are the block's own constraints. They source the sign-off
+command's SDC helper and name registers inside the block, so they apply to the
+netlist with its SPEF, not to a model.
 
 Clocks and resets
 =================
