@@ -11,6 +11,20 @@ if {[info exists ::env(VIEW_CORNER)]} {
 }
 set corner_name [string tolower $corner]
 
+# Drop the writer's header
+# The first line names the writing tool with its version and build, which would make the
+# committed views differ after every tool update even where no figure moved.
+proc drop_header {file} {
+  set stream [open $file]
+  set text [read $stream]
+  close $stream
+  if {[regexp {^[^\n]*generated-by:[^\n]*\n} $text header]} {
+    set stream [open $file w]
+    puts -nonewline $stream [string range $text [string length $header] end]
+    close $stream
+  }
+}
+
 # Read one corner
 # Each session loads a single corner. With several loaded, the fast model takes the slow
 # clock-to-output and hides hold at the top.
@@ -22,6 +36,7 @@ read_db $views_db
 # Extraction drops the router's patches from the database, so both come before it.
 if {$corner eq "SS"} {
   write_abstract_lef -bloat_occupied_layers $views_dir/dgr.lef
+  drop_header $views_dir/dgr.lef
   set physical_cells {}
   foreach library [[ord::get_db] getLibs] {
     foreach master [$library getMasters] {
@@ -74,4 +89,5 @@ file delete $view_sdc
 
 # Write the timing model
 write_timing_model -library_name dgr_$corner_name $views_dir/dgr_$corner_name.lib
+drop_header $views_dir/dgr_$corner_name.lib
 puts "views: wrote $views_dir/dgr_$corner_name.lib"
