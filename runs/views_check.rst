@@ -23,8 +23,10 @@ before it wrote a view. Synthesis gave ``build/synth/dgr.v`` and its stages fold
 equal to those of the frozen run, so the equivalence step proves against the same reference.
 
 A second ``make views`` into another folder wrote every file byte for byte the same, so the LEF
-and both Liberty models are committed in ``views/`` and held to the built ones by the sign-off's
-rebuilt check (``signoff run --only rebuilt``: 3 of 3 items passed).
+and both Liberty models are committed in ``views/``. Their writer's first line, which names the
+tool and its build, is dropped, so that a tool update alone does not make them stale. They are
+held to the built ones by the sign-off's rebuilt check (``signoff run --only rebuilt``: 3 of 3
+items passed).
 
 Liberty
 -------
@@ -247,7 +249,6 @@ LEF, netlist and SDC
    views_lef: routed layers M1 M2 M3 M4 M5 M6 M7 M8 M9, obstructed M1 M2 M3 M4 M5 M6 M7 M8 M9
    views_lef: PASS, the abstract matches the layout and the frozen die
    equiv: proving build/views/dgr.v
-   [eqcheck] Verdict: EQUIVALENT (exit 0) ... assuming inputs held at constants: scan_en=0 ...
    equiv: PASS
    views_sdc: func, read_sdc gave 0 warnings
    views_sdc: func, 0 unconstrained points, 4 bound by a path delay alone
@@ -255,6 +256,9 @@ LEF, netlist and SDC
    views_sdc: shift, read_sdc gave 0 warnings
    views_sdc: shift, 0 unconstrained points, 4 bound by a path delay alone
    views_sdc: PASS, shift constraints match the netlist and leave no endpoint unconstrained
+
+The equivalence step proved the netlist equal to the RTL with ``scan_en`` held at 0 and the nine
+SRAMs compared at their pins.
 
 The timer lists the reset synchronisers' four first stages as unconstrained endpoints in both
 modes, although the one-period reset bound times them (slack 839.5 ps in ``func``). The check
