@@ -161,6 +161,8 @@ signoff: eco views
 	signoff run signoff/dgr.toml --out $(SIGNOFF_OUT) $(if $(RECORD),--record)
 	@echo "signoff: project checks"
 	@$(MAKE) --no-print-directory checks
+	@echo "signoff: hand-off view checks"
+	@$(MAKE) --no-print-directory views-check
 
 # Pictures for the README, the integration notes and the run records, drawn from the routed
 # layout and the first global route. Logs go to the build, so that any layout folder can be drawn.

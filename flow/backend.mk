@@ -2,11 +2,18 @@
 
 BACKEND_THREADS := $(THREADS)
 VIEWS_DIR ?= build/views
+# routed database of the hand-off views
+VIEWS_DB ?= $(LAYOUT_DIR)/6_eco.odb
+VIEWS_GDS = $(VIEWS_DB:.odb=.gds)
+VIEWS_SPEF = $(VIEWS_DB:.odb=.spef)
+VIEWS_DEF = $(VIEWS_DB:.odb=.def)
+VIEWS_FILES = $(addprefix $(VIEWS_DIR)/,dgr.gds dgr.lef dgr.v dgr_func.sdc dgr_shift.sdc \
+  dgr_ss.lib dgr_ff.lib dgr_ss.spef dgr_ff.spef)
 LAYOUT_SHIFT_SDC ?= constraints/dgr_shift.sdc
 PYTHON_EXE ?= python3
 BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(BACKEND_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
-  LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) \
-  VIEWS_DIR=$(VIEWS_DIR)
+  LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
+  LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
 
 # The GDS merge reads the same physical views as flow/settings.tcl.
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -37,7 +44,8 @@ cts: $(LAYOUT_DIR)/4_cts.odb
 route: $(LAYOUT_DIR)/5_route.odb
 finish: $(LAYOUT_DIR)/6_final.odb
 gds: $(LAYOUT_DIR)/6_final.gds
-views: $(VIEWS_DIR)/dgr_ss.lib
+views: $(VIEWS_FILES)
+	@ls $(VIEWS_FILES) | sed 's/^/views: /'
 eco: $(LAYOUT_DIR)/6_eco.gds $(LAYOUT_DIR)/6_eco.spef
 
 # Run one stage
@@ -108,26 +116,45 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_STAMPS)/gds.sha
 	@grep '^merge_gds' $(LAYOUT_DIR)/6_final_gds.log
 
 # hand-off views
-$(LAYOUT_STAMPS)/views.sha: STAMP_SETTINGS = $(ROUTER)
-$(LAYOUT_STAMPS)/views.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef \
-  $(LAYOUT_DIR)/6_final.gds $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) flow/settings.tcl flow/views.tcl FORCE
+# The views read one routed database, the frozen flow's or the ECO's, with its GDS beside it.
+$(LAYOUT_STAMPS)/views.sha: STAMP_SETTINGS = $(ROUTER) $(VIEWS_DB)
+$(LAYOUT_STAMPS)/views.sha: $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SPEF) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+  flow/settings.tcl flow/views.tcl FORCE
 	$(content_stamp)
 
-# Each corner's model is written in a session of its own.
+# Write the SS views
+# The SS session writes the abstract and the netlist as well.
 $(VIEWS_DIR)/dgr_ss.lib: $(LAYOUT_STAMPS)/views.sha
 	@mkdir -p $(VIEWS_DIR)
-	@for corner in SS FF; do \
-	  echo "views: $$corner, log in $(VIEWS_DIR)/views_$$corner.log"; \
-	  $(BACKEND_ENV) VIEW_CORNER=$$corner $(ROUTER) -exit flow/views.tcl > $(VIEWS_DIR)/views_$$corner.log 2>&1 \
-	    || { tail -20 $(VIEWS_DIR)/views_$$corner.log; exit 1; }; \
-	done
-	@cp $(LAYOUT_DIR)/6_final.spef $(VIEWS_DIR)/dgr.spef
-	@cp $(LAYOUT_DIR)/6_final.gds $(VIEWS_DIR)/dgr.gds
-	@cp $(LAYOUT_SDC) $(VIEWS_DIR)/dgr_func.sdc
-	@cp $(LAYOUT_SHIFT_SDC) $(VIEWS_DIR)/dgr_shift.sdc
-	@ls $(VIEWS_DIR) | grep -v '\.log$$' | sed 's/^/views: /'
+	@echo "views: SS from $(VIEWS_DB), log in $(VIEWS_DIR)/views_ss.log"
+	@$(BACKEND_ENV) VIEW_CORNER=SS VIEW_SPEF=$(VIEWS_SPEF) $(ROUTER) -exit flow/views.tcl \
+	  > $(VIEWS_DIR)/views_ss.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_ss.log; exit 1; }
 
-$(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v $(VIEWS_DIR)/dgr.spef: $(VIEWS_DIR)/dgr_ss.lib ;
+$(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v: $(VIEWS_DIR)/dgr_ss.lib ;
+
+# Write the FF views
+$(VIEWS_DIR)/dgr_ff.lib: $(VIEWS_DIR)/dgr_ss.lib
+	@echo "views: FF from $(VIEWS_DB), log in $(VIEWS_DIR)/views_ff.log"
+	@$(BACKEND_ENV) VIEW_CORNER=FF VIEW_SPEF=$(VIEWS_SPEF) $(ROUTER) -exit flow/views.tcl \
+	  > $(VIEWS_DIR)/views_ff.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_ff.log; exit 1; }
+
+# Copy the extraction for each corner
+# The kit's extraction rules hold one process corner, so both files carry the same extraction.
+$(VIEWS_DIR)/dgr_ss.spef $(VIEWS_DIR)/dgr_ff.spef: $(LAYOUT_STAMPS)/views.sha
+	@mkdir -p $(VIEWS_DIR)
+	@cp $(VIEWS_SPEF) $@
+
+$(VIEWS_DIR)/dgr.gds: $(LAYOUT_STAMPS)/views.sha
+	@mkdir -p $(VIEWS_DIR)
+	@cp $(VIEWS_GDS) $@
+
+$(VIEWS_DIR)/dgr_func.sdc: $(LAYOUT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	@cp $< $@
+
+$(VIEWS_DIR)/dgr_shift.sdc: $(LAYOUT_SHIFT_SDC)
+	@mkdir -p $(VIEWS_DIR)
+	@cp $< $@
 
 # timing ECO on the routed database
 $(LAYOUT_STAMPS)/eco.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)
