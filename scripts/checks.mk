@@ -192,3 +192,43 @@ views-selftest: $(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v
 	$(call expect_failure,views_netlist_inverted_valid,$(EQUIV) $(SELFTEST_DIR)/views_netlist_inverted_valid.v \
 	  $(SYNTH_DIR)/stages $(SELFTEST_DIR)/views_equiv $(THREADS) $(LANES) '$(LIBS)' $(CHECK_RTL),equiv: FAIL)
 	@echo "selftest: every view check fails on its bad input"
+
+# Reports for run records
+# Hold cells by the class of path that they serve, the estimate against extraction by endpoint
+# class, and the worst paths with the ten worst endpoints by unit. The shift constraints hold the
+# clock gates' SE pins at 1, which leaves the gated registers untimed here, so shift-mode paths
+# are taken from the sign-off's own reports.
+REPORTS_DIR = build/reports
+HOLD_CELL_REGEXP = ^hold[0-9]+$$
+
+.PHONY: reports report-hold-classes report-correlation report-worst-paths
+
+reports: report-hold-classes report-correlation report-worst-paths
+
+report-hold-classes:
+	@mkdir -p $(REPORTS_DIR)
+	@$(CHECK_ENV) TIMING_DEF=$(FINAL_DEF) TIMING_SPEF= TIMING_SDC=$(CHECK_SDC) \
+	  HOLD_BUFFER_REGEXP='$(HOLD_CELL_REGEXP)' $(OPENROAD) -no_init -exit scripts/hold_classes.tcl \
+	  > $(REPORTS_DIR)/hold_classes.log 2>&1 || { tail -5 $(REPORTS_DIR)/hold_classes.log; exit 1; }
+	@sed -n '/^hold_classes: [0-9]/,$$p' $(REPORTS_DIR)/hold_classes.log
+
+report-correlation:
+	@mkdir -p $(REPORTS_DIR)
+	@for corner in SS FF; do \
+	  $(CHECK_ENV) LAYOUT_DIR=$(REPORTS_DIR) RC_DB=$(LAYOUT_DIR)/6_eco.odb RC_SPEF=$(FINAL_SPEF) \
+	    RC_CORNER=$$corner RC_OUT=$(REPORTS_DIR)/correlation $(ROUTER) -exit scripts/rc_correlation.tcl \
+	    > $(REPORTS_DIR)/correlation_$$corner.log 2>&1 || { tail -5 $(REPORTS_DIR)/correlation_$$corner.log; exit 1; }; \
+	  $(PYTHON) scripts/rc_compare.py --folder $(REPORTS_DIR)/correlation --corner $$corner || exit 1; \
+	done
+
+report-worst-paths:
+	@mkdir -p $(REPORTS_DIR)
+	@for case in func:SS:max func:FF:min; do \
+	  mode=$${case%%:*}; rest=$${case#*:}; corner=$${rest%%:*}; delay=$${rest#*:}; \
+	  $(CHECK_ENV) TIMING_DEF=$(FINAL_DEF) TIMING_SPEF=$(FINAL_SPEF) TIMING_SDC=constraints/dgr_$$mode.sdc \
+	    TIMING_CORNER=$$corner TIMING_DELAY=$$delay $(OPENROAD) -no_init -exit scripts/worst_paths.tcl \
+	    > $(REPORTS_DIR)/worst_$${mode}_$${corner}_$$delay.log 2>&1 \
+	    || { tail -5 $(REPORTS_DIR)/worst_$${mode}_$${corner}_$$delay.log; exit 1; }; \
+	  echo "report-worst-paths: $(REPORTS_DIR)/worst_$${mode}_$${corner}_$$delay.log"; \
+	  grep '^worst_paths: unit' $(REPORTS_DIR)/worst_$${mode}_$${corner}_$$delay.log; \
+	done
