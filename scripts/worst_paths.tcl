@@ -16,7 +16,7 @@ proc unit_of {name} {
     return ports
   }
   set unit [lindex $parts 0]
-  if {$unit eq "u_engine"} {
+  if {$unit eq "u_engine" && [llength $parts] > 2} {
     set unit [lindex $parts 1]
   }
   regsub {\[[0-9]+\]$} $unit {} unit
