@@ -92,5 +92,15 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,615
 
-``signoff.csv`` holds the recorded figures of run 008, which the sign-off command compares
+   * - `009 <009_hold_at_cause.rst>`_
+     - ``6a8a45c``
+     - whole sign-off, PASS
+     - +80.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 6,398
+
+``signoff.csv`` holds the recorded figures of run 009, which the sign-off command compares
 with every later whole run.
