@@ -1,0 +1,94 @@
+=============================
+Dunegrass-DGR release notes
+=============================
+
+Release 1.0
+===========
+
+Release 1.0 delivers ``dgr``, the visibility degridder slice, as one flat hard macro in ASAP7
+at 937.5 ps (1.0667 GHz), with eight MAC lanes and nine ``fakeram_256x64`` SRAMs. The RTL is
+frozen at commit ``ec2a14a``, and the outline with it: a die of 171.234 x 132.300 um.
+
+The block and its flow are those of commit ``6a8a45c``, signed off in run 009
+(``runs/009_hold_at_cause.rst``). The release commit adds records and documents only. The
+release run repeats the whole sign-off from a clean checkout, and ``runs/README.rst`` gives
+its commit and result.
+
+Contents
+--------
+
+- RTL (``rtl/``), reference model (``model/``) and self-checking testbench (``tb/``), with
+  twelve bench runs, random-start runs on the RTL (``make sim-random``) and a sign-off fault
+  that proves the kernel request withdrawal is checked.
+- Constraints for ``func`` and ``shift`` (``constraints/``).
+- The layout flow from synthesis to the repaired routed block (``flow/``), with the tool
+  settings in ``tools/``.
+- Hand-off views built by ``make views``: GDS, LEF, routed netlist with its scan chains,
+  Liberty at SS and FF, SPEF at SS and FF, and SDC by mode. The LEF and Liberty are committed
+  in ``views/``. ``doc/integration.rst`` lists each view with its command and its check.
+- The sign-off configuration (``signoff/dgr.toml``) with the locked limits, and the project's
+  own checks (``make checks``, ``make views-check``).
+
+Figures of the sign-off run
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - run 009, commit ``6a8a45c``
+   * - verdict
+     - SIGNOFF PASS, 30 checks passed (frozen, antenna, levels and record not applicable)
+   * - setup slack, ``func`` at SS
+     - +80.5 ps
+   * - hold slack at SS and FF, both modes
+     - +25.7 ps and +10.0 ps
+   * - shift setup slack at SS
+     - +7.72 ns
+   * - worst lane accumulate loop at SS
+     - +113.6 ps (lane 2)
+   * - clock latency and skew at SS
+     - 274 ps and 31.5 ps
+   * - placed cells, of them hold cells
+     - 37,194 and 910
+   * - standard-cell area, final utilization
+     - 6,398 um2, 58.2 %
+   * - power at the workload, TT
+     - 62.6 mW, of which the SRAMs 54.0 mW
+   * - static IR drop
+     - 8.0 mV (1.15 %)
+   * - SLVT share
+     - 1.58 %
+   * - sustained workload
+     - 99 % of peak
+   * - DRC, LVS
+     - 0 violations, clean with the SRAMs as black boxes
+
+Closed in this release
+----------------------
+
+- Hold is mended where it arises: the SRAM clocks lead their registers by two tree stages,
+  hold repair uses delay cells and pads only the endpoints that miss, and hold cells fell from
+  3,070 to 910.
+- The wire estimate is fitted to extraction, and the routed stages are extracted by the same
+  extractor that sign-off uses. The flow ends in a repair on that extraction, so hold at FF
+  is the 10 ps that the flow aims at.
+- The design's assertions hold from a random start, and the random-start runs are made on the
+  RTL as well as on the netlists.
+- The kernel request withdrawal during a core reset is checked by an assertion, and a
+  sign-off fault shows the check failing without it.
+- The scan shift check runs in four states from X.
+- Every hand-off view is built from the signed-off database and checked once against it.
+
+Open and weak points
+--------------------
+
+- The SRAM views are typical only, so every path through an SRAM is an estimate with a 10 %
+  derate. The SRAMs are black boxes in the GDS and LVS, and the kit has no antenna rules and no
+  LVS device extraction.
+- About 860 hold cells remain: one delay cell on most input ports, whose minimum input delay
+  is 0 at the mean arrival, and one on most scan jumps between clock groups and short paths
+  between registers behind different clock gates.
+- The Liberty models carry neither the reset pins' one-period bound nor the OCV derate. The
+  SPEF at SS and FF is one extraction, because the kit's rules hold one corner.
+- Mirrored orientations of the macro are not checked.
