@@ -9,18 +9,20 @@ you receive and what the chip must provide. The ports and their protocols are
 given in *Dunegrass-DGR interface*, and the function, budgets and floorplan in
 *Dunegrass-DGR specification*.
 
-The figures below come from the routed layout of the whole sign-off run 008 of
-commit ``cd0da68``, which passed. Each table names its source: the sign-off
-report of that run, the layout and abstract it was made from, or one of the
-project's checks (``make checks``) run on that layout.
+The figures below come from sign-off run 009 of commit ``6a8a45c``, which
+passed. In that run the flow ends in a post-route repair (``6_eco``) on
+OpenROAD's extraction of the routed block, and the repaired database gives
+every view. Each table names its source: the sign-off report of that run, the
+layout and abstract it was made from, or one of the project's checks
+(``make checks``) run on that layout.
 
 Views
 =====
 
 ``make views`` writes every view into ``build/views/`` from one routed
-database, named by the make variable ``VIEWS_DB`` (``6_final.odb`` of the
-layout flow, or the database of a later ECO stage, with the GDS of the same
-name beside it). ``make views-check`` then checks each view against that
+database, named by the make variable ``VIEWS_DB`` (by default ``6_eco.odb``,
+the database of the post-route repair, with the GDS and SPEF of the same name
+beside it). ``make views-check`` then checks each view against that
 database. The LEF and the two Liberty models are also kept in ``views/``, and
 the sign-off compares them with the ones just built.
 
@@ -34,7 +36,7 @@ the sign-off compares them with the ones just built.
      - Checked by
    * - GDS
      - ``dgr.gds``
-     - ``make gds``, copied by ``make views``
+     - ``make eco``, copied by ``make views``
      - no check of its own; it is the file that the sign-off's DRC and LVS
        read
    * - LEF
@@ -53,7 +55,7 @@ the sign-off compares them with the ones just built.
      - ``make views-check-netlist``: equivalence with the RTL, ``scan_en`` at 0
    * - SPEF
      - ``dgr_ss.spef``, ``dgr_ff.spef``
-     - ``make views``, extracted in the SS session
+     - ``make eco`` (OpenROAD's extractor), copied by ``make views``
      - read by the Liberty and SDC checks
    * - SDC
      - ``dgr_func.sdc``, ``dgr_shift.sdc``
@@ -67,16 +69,17 @@ their outlines. The LEF obstructs every metal layer from M1 to M9 over the
 whole block, so the chip must route nothing over it.
 
 The kit's extraction rules hold a single process corner, so ``dgr_ss.spef``
-and ``dgr_ff.spef`` are the same extraction under two names. The SPEF comes
-from the router's own extractor. Its total capacitance is about 9 % above that
-of the sign-off's extraction of the same database.
+and ``dgr_ff.spef`` are the same extraction under two names. The SPEF is
+OpenROAD's extraction of the repaired block, the one that the post-route repair
+reads. Its total capacitance, 41.5 pF, equals the wire capacitance in the
+sign-off report.
 
 The models cover the ``func`` mode. No model is written for ``shift``. Each
 model was written in a session that loaded only its own corner, from the
 block's constraints without ``set_driving_cell``, so the chip's own drivers
 time the ports. The arcs carry neither the clock uncertainty nor the 5 % OCV
 derate. Apply both at the chip as the block's constraints do, or the output
-slacks come out 17 to 28 ps too good at SS.
+slacks come out too good.
 
 The port delays of *Dunegrass-DGR interface*, section Ports, count from the
 clock arrival at one register near the mean arrival, late for the maximum
@@ -94,26 +97,26 @@ delay grows by the arrival, and an output's delay shrinks by it.
      - Late arrival (ps)
    * - SS
      - ``clk``
-     - 243.3
-     - 286.8
+     - 255.0
+     - 293.7
    * - SS
      - ``cfg_clk``
-     - 149.8
-     - 174.9
+     - 152.9
+     - 177.8
    * - FF
      - ``clk``
-     - 140.6
-     - 164.3
+     - 147.2
+     - 169.6
    * - FF
      - ``cfg_clk``
-     - 82.8
-     - 95.4
+     - 83.6
+     - 96.4
 
 A model leaves out every path exception that ends inside the block, so it
 keeps neither the one-period bound of ``rst_n`` and ``cfg_rst_n`` nor the
 bounds of the clock crossings. Time the reset pins at the chip by your own
 rule. The block's own reset paths, from the pins to the first stages of the
-synchronisers, leave at least 839 ps of the 937.5 ps at SS.
+synchronisers, leave at least 846 ps of the 937.5 ps at SS.
 
 No port path of the block passes through an SRAM, so no Liberty arc rests on
 the SRAM's typical view. The minimum period that each model gives for ``clk``
@@ -139,7 +142,7 @@ add the symmetry to your copy of the abstract and check the copies in the
 chip's own DRC. A rotation by 90 degrees would turn every pin and strap across
 the preferred direction of its layer, so it cannot be used.
 
-.. list-table:: Orientations (abstract of run 008, commit ``cd0da68``)
+.. list-table:: Orientations (abstract of run 009, commit ``6a8a45c``)
    :header-rows: 1
    :widths: 14 56 30
 
@@ -173,7 +176,7 @@ on M6 at the west edge. The M5 pins are 0.024 x 0.084 um and the M6 pins
 0.069 x 0.032 um. Pins of one group stand four routing tracks apart (0.192 um on
 M5, 0.256 um on M6). The east edge has no pin.
 
-.. list-table:: Pins by edge and layer (routed layout of run 008, commit ``cd0da68``)
+.. list-table:: Pins by edge and layer (routed layout of run 009, commit ``6a8a45c``)
    :header-rows: 1
    :widths: 14 12 14 60
 
@@ -318,7 +321,7 @@ so that the block's registers see the edge together with the chip registers
 that talk to them. The port budgets below assume this. Take the mean arrival
 in the next table as the pin's insertion delay at each corner.
 
-.. list-table:: Mean clock arrival at the block's registers, in ps after the edge at the pin (sign-off report of run 008, commit ``cd0da68``)
+.. list-table:: Mean clock arrival at the block's registers, in ps after the edge at the pin (sign-off report of run 009, commit ``6a8a45c``)
    :header-rows: 1
    :widths: 40 20 20 20
 
@@ -327,28 +330,28 @@ in the next table as the pin's insertion delay at each corner.
      - TT
      - FF
    * - ``clk``, mean arrival
-     - 266.4
-     - 194.0
-     - 153.7
+     - 274.3
+     - 200.2
+     - 158.4
    * - ``cfg_clk``, mean arrival
-     - 164.8
-     - 117.1
-     - 90.4
+     - 164.5
+     - 116.8
+     - 90.1
    * - ``clk`` port registers, farthest from the mean
-     - 12.1
-     - 13.0
-     - 13.8
+     - 12.3
+     - 7.8
+     - 7.8
    * - ``cfg_clk`` port registers, farthest from the mean
-     - 2.8
-     - 3.5
-     - 4.2
+     - 12.3
+     - 9.4
+     - 7.9
 
-The sign-off report gives a clock skew of 32.8 ps, and the port registers
+The sign-off report gives a clock skew of 31.5 ps, and the port registers
 must stay within 46.9 ps of the mean. The project's clock check times the
 late arrival with the 5 % derate of the constraints included, so its figures
 lie above the sign-off's means.
 
-.. list-table:: Late clock arrival and skew at the registers, in ps (``make check-clocks`` on the routed layout of run 008, commit ``cd0da68``)
+.. list-table:: Late clock arrival and skew at the registers, in ps (``make check-clocks`` on the routed layout of run 009, commit ``6a8a45c``)
    :header-rows: 1
    :widths: 40 30 30
 
@@ -356,43 +359,44 @@ lie above the sign-off's means.
      - SS
      - FF
    * - ``clk`` registers, range
-     - 268.9 to 304.5
-     - 150.6 to 178.0
+     - 280.9 to 315.5
+     - 160.0 to 180.6
    * - ``clk`` registers, skew
-     - 35.6
-     - 27.4
+     - 34.6
+     - 20.6
    * - ``clk`` at the SRAM clock pins
-     - 244.6 to 282.0
-     - 137.2 to 165.0
+     - 203.2 to 223.6
+     - 115.1 to 126.3
    * - ``clk`` port registers, farthest from the mean
-     - 14.6
-     - 13.8
+     - 6.7
+     - 7.5
    * - ``cfg_clk`` registers, range
-     - 171.0 to 182.1
-     - 92.5 to 99.1
+     - 162.4 to 183.6
+     - 87.5 to 101.7
    * - ``cfg_clk`` registers, skew
-     - 11.1
-     - 6.6
+     - 21.2
+     - 14.2
    * - ``cfg_clk`` port registers, farthest from the mean
-     - 3.5
-     - 3.6
+     - 14.5
+     - 9.1
 
-The SRAMs are clocked one buffer stage ahead of the registers around them, to
-give their inputs 50 ps of hold. The ``clk`` tree has 763 buffers in up to six
-levels, and the ``cfg_clk`` tree 31 buffers in up to four, as built in run
-008.
+Each SRAM has a clock buffer of its own, fed from the ``clk`` tree two stages
+above the branch that clocks the registers around it, so that its clock leads
+theirs and its inputs get the 50 ps of hold that the SRAM needs. The ``clk`` tree has 692 buffers in up to
+eight levels besides the nine SRAM clock buffers, and the ``cfg_clk`` tree 35
+buffers in up to four, as built in run 009.
 
 Port budgets
 ------------
 
 Every port delay counts from the clock arrival at the block's register nearest
 the mean of all its registers (taken midway between early and late arrival),
-not from the clock pin. The port registers lie within 14.6 ps of that mean.
+not from the clock pin. The port registers lie within 14.5 ps of that mean.
 Each budget is therefore the time that your register, your wiring and any
 logic of yours get between a chip register and the block's pin, when your
 register is clocked at that mean arrival. The block assumes
 inputs driven by a ``BUFx2_ASAP7_75t_L`` and 5 fF on every output, and it met
-every budget in every mode and corner of run 008 (commit ``cd0da68``).
+every budget in every mode and corner of run 009 (commit ``6a8a45c``).
 
 .. list-table:: Port budgets, in ps
    :header-rows: 1
@@ -470,24 +474,25 @@ The abstract obstructs M9 over the whole outline and leaves the Pad layer
 above it free, so your grid can reach the straps through V9 from Pad, or meet
 their ends, which stop 1.071 um inside the north and south edges.
 
-.. list-table:: Power and drop (sign-off report of run 008, commit ``cd0da68``)
+.. list-table:: Power and drop (sign-off report of run 009, commit ``6a8a45c``)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - block power at the sustained workload, TT (0.7 V, 25 C)
-     - 62.7 mW, of which the SRAMs 54.0 mW and leakage 1.2 mW
+     - 62.6 mW, of which the SRAMs 54.0 mW and leakage 1.2 mW
    * - supply current at 0.7 V, TT
-     - 89.6 mA, about 11.2 mA per ``VDD`` strap if shared evenly
+     - 89.5 mA, about 11.2 mA per ``VDD`` strap if shared evenly
    * - supply current of 32 copies at 0.7 V, TT
-     - 2.87 A
+     - 2.86 A
    * - worst static drop on ``VDD``
-     - 7.66 mV (1.09 % of 0.7 V), at bank 7
+     - 7.67 mV (1.10 % of 0.7 V), at bank 7
    * - worst static drop on ``VSS``
-     - 7.47 mV (1.07 % of 0.7 V), at bank 5
+     - 8.02 mV (1.15 % of 0.7 V), at the input buffer of ``ld_data[239]``
+       (x = 19.4 um, y = 65.3 um)
 
-The power was computed at TT only. Plan the chip's grid from the 89.6 mA and
+The power was computed at TT only. Plan the chip's grid from the 89.5 mA and
 add your own margin for the SRAMs, whose power is an estimate. The drop was
 computed with ideal supplies on the 16 M9 straps, with the cells at the
 activity of the sustained workload run. The specification allows 3 % per rail
@@ -509,7 +514,7 @@ request and result wires at the north edge and the 96 at the south edge.
 .. figure:: images/dgr_layout.png
    :width: 100%
 
-   Routed layout of run 008 (commit ``cd0da68``), supply wires left out.
+   Routed layout of run 009 (commit ``6a8a45c``), supply wires left out.
    Vertical wires crowd the two bank channels, and M6, the only horizontal
    layer above the SRAMs' obstructions, carries the wires across the bank
    array.
@@ -525,7 +530,7 @@ is left out. Port pins are marked outside the edge in the colour of their unit.
 .. figure:: images/dgr_placement_units.png
    :width: 100%
 
-   Placed cells of run 008 (commit ``cd0da68``) by unit, drawn by
+   Placed cells of run 009 (commit ``6a8a45c``) by unit, drawn by
    ``make doc-images``. Each SRAM's pin edge is drawn in black.
 
 The eight cube banks stand as a 2 x 4 array at the west edge with their pin
@@ -549,7 +554,7 @@ latch. Within a chain the flops behind one clock gate follow each other. In
 two clocks need not be in phase. The SRAMs are not on the chains, and the block
 has no memory self-test.
 
-.. list-table:: Scan chains (placement of run 008, commit ``cd0da68``)
+.. list-table:: Scan chains (placement of run 009, commit ``6a8a45c``)
    :header-rows: 1
    :widths: 12 18 22 24 24
 
@@ -599,8 +604,8 @@ has no memory self-test.
      - 169.068
      - 66.540
 
-In run 008 the shift setup slack was +7.67 ns at SS, and the worst hold slack
-of either mode +17.6 ps at SS and +5.9 ps at FF. The project's scan check
+In run 009 the shift setup slack was +7.72 ns at SS, and the worst hold slack
+of either mode +25.7 ps at SS and +10.0 ps at FF. The project's scan check
 shifted 10,335 bits through the eight chains of that netlist without error.
 
 Accumulate loops
@@ -609,7 +614,7 @@ Accumulate loops
 Each lane adds into its 32-bit real and imaginary accumulators with saturation
 in one cycle, so these loops cannot be pipelined. The table gives the worst
 loop path of every lane at SS, from ``make check-lane-loops`` on the
-routed layout and parasitics of run 008 (commit ``cd0da68``). Start and end
+routed layout and parasitics of run 009 (commit ``6a8a45c``). Start and end
 points are registers under ``u_engine.g_lane[N].u_lane``, and the cell count
 includes both of them. No loop cell is RVT.
 
@@ -625,76 +630,78 @@ includes both of them. No loop cell is RVT.
      - LVT
      - SLVT
    * - 0
-     - ``real_total[6]``
-     - ``real_total[24]``
-     - +74.6
-     - 20
-     - 15
-     - 5
+     - ``imag_total[0]``
+     - ``imag_total[13]``
+     - +151.6
+     - 22
+     - 9
+     - 13
    * - 1
-     - ``real_total[0]``
-     - ``real_total[21]``
-     - +124.7
-     - 21
-     - 21
-     - 0
+     - ``imag_total[9]``
+     - ``imag_total[21]``
+     - +155.5
+     - 20
+     - 18
+     - 2
    * - 2
      - ``imag_total[0]``
      - ``imag_total[21]``
-     - +96.7
+     - +113.6
      - 21
-     - 21
-     - 0
+     - 20
+     - 1
    * - 3
+     - ``imag_total[0]``
+     - ``imag_total[13]``
+     - +148.6
+     - 23
+     - 9
+     - 14
+   * - 4
+     - ``real_total[8]``
+     - ``real_total[30]``
+     - +151.3
+     - 22
+     - 8
+     - 14
+   * - 5
+     - ``real_total[0]``
+     - ``real_total[12]``
+     - +143.7
+     - 22
+     - 9
+     - 13
+   * - 6
      - ``real_total[8]``
      - ``real_total[17]``
-     - +132.4
+     - +138.3
      - 22
-     - 13
-     - 9
-   * - 4
-     - ``imag_total[8]``
-     - ``imag_total[24]``
-     - +126.1
-     - 22
+     - 12
      - 10
-     - 12
-   * - 5
-     - ``imag_total[0]``
-     - ``imag_total[24]``
-     - +97.6
-     - 23
-     - 13
-     - 10
-   * - 6
-     - ``imag_total[0]``
-     - ``imag_total[28]``
-     - +104.3
-     - 24
-     - 12
-     - 12
    * - 7
-     - ``imag_total[4]``
-     - ``imag_total[9]``
-     - +99.9
-     - 23
+     - ``real_total[4]``
+     - ``real_total[11]``
+     - +137.9
+     - 21
+     - 9
      - 12
-     - 11
 
-Every loop passes a chain of eight to ten full adders, with a few gates of add
-and saturation logic on either side of it. In lane 0, the worst, the data path
-takes 801.5 ps, and the launching register's clock arrives 43.4 ps after the
-capturing one's (287.1 against 243.7 ps, with 36.0 ps of common path credited
+Every loop passes nine or ten full adders, with a few gates of add and
+saturation logic around them. In lane 2, the worst, the data path takes
+767.1 ps, and the launching register's clock arrives 42.4 ps after the
+capturing one's (293.0 against 250.6 ps, with 36.3 ps of common path credited
 back). The check prints the cells of every loop in order and the full report of
 the worst one.
 
 What the sign-off rests on
 ==========================
 
-The whole sign-off run of the frozen design passed every check that applies,
-and the list of open items, ``tb/pending``, holds no row. A few of its figures
-rest on views that are less than complete, and you should carry these limits
-into the chip's own sign-off:
+Sign-off run 009 passed all 30 checks that apply (frozen, antenna, levels and
+record do not), with +80.5 ps of setup slack in ``func`` at SS and a worst hold
+slack of +10.0 ps at FF and +25.7 ps at SS in both modes. The list of open
+items, ``tb/pending``, holds no row. A few of the figures rest on views that
+are less than complete, and you should carry these limits into the chip's own
+sign-off:
 
 * The SRAMs have a typical timing view only. Paths to and from them are timed
   with a 10 % derate at every corner, and their power is the 3 mW each that the
@@ -707,13 +714,20 @@ into the chip's own sign-off:
 
 The block also has these known weak points, none of them a failed check:
 
-* Hold repair adds about 3,000 buffers, and the worst hold slack, +5.9 ps at
-  FF on an SRAM data input of bank 7, is thin for a block whose views you will
-  time again at the chip level.
-* No violation was left for an ECO, so the ECO stage has run only on a forced
-  hold margin, and no ECO has a sign-off configuration of its own.
-* The register unit's withdrawal of a kernel request during a core reset cannot
-  be seen at the ports, so no test shows it.
-* The design's internal assertions judge state only after the first core
-  reset, so random-start runs are made on the netlists, which carry no
-  assertions.
+* Hold repair adds 910 of the 37,194 placed cells, 875 of them delay cells
+  (``HB1xp67`` to ``HB4xp67``). The port paths take 428 of them on 384
+  endpoints, about one each, because the minimum input delay is 0 ps at the
+  mean arrival, so the block's own path must cover the register's hold time,
+  the 8 ps of hold uncertainty and the 10 ps margin that the repair aims at.
+* Scan jumps from one clock group to the next and short paths between
+  registers behind different clock gates still take about 430 hold cells (213
+  and 215), because the branches behind different gates arrive up to 21 ps
+  apart at FF.
+* The views' SPEF for SS and FF carry one extraction, and the sign-off timed
+  both corners on it (41.5 pF of wire at each), because the kit's extraction
+  rules hold a single corner. No figure covers the spread of the wires between
+  corners.
+* The Liberty models do not carry the one-period bound of ``rst_n`` and
+  ``cfg_rst_n``, so the chip must time the reset pins itself.
+* Only the ``N`` orientation was signed off. The mirrored orientations were
+  not checked.
