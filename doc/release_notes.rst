@@ -10,9 +10,10 @@ at 937.5 ps (1.0667 GHz), with eight MAC lanes and nine ``fakeram_256x64`` SRAMs
 frozen at commit ``ec2a14a``, and the outline with it: a die of 171.234 x 132.300 um.
 
 The block and its flow are those of commit ``6a8a45c``, signed off in run 009
-(``runs/009_hold_at_cause.rst``). The release commit adds records and documents only. The
-release run repeats the whole sign-off from a clean checkout, and ``runs/README.rst`` gives
-its commit and result.
+(``runs/009_hold_at_cause.rst``). The release run 010 (``runs/010_release.rst``) repeated the
+whole sign-off from a clean checkout of commit ``c8721e5`` with an empty build folder, ended in
+SIGNOFF PASS with every project check and view check passing, and wrote the same recorded
+figures. The release commit, tagged ``v1.0``, adds only that record and these documents.
 
 Contents
 --------
@@ -36,7 +37,7 @@ Figures of the sign-off run
    :header-rows: 1
 
    * - figure
-     - run 009, commit ``6a8a45c``
+     - runs 009 and 010
    * - verdict
      - SIGNOFF PASS, 30 checks passed (frozen, antenna, levels and record not applicable)
    * - setup slack, ``func`` at SS

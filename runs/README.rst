@@ -102,5 +102,16 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,398
 
-``signoff.csv`` holds the recorded figures of run 009, which the sign-off command compares
+   * - `010 <010_release.rst>`_
+     - ``c8721e5``
+     - release 1.0, whole sign-off from a clean checkout, PASS
+     - +80.5
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 6,398
+
+``views_check.rst`` records the first check of the hand-off views, on run 008's database.
+``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, and which the sign-off command compares
 with every later whole run.

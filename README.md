@@ -17,9 +17,11 @@ the placed cells coloured by unit.
 
 ## Status
 
-The RTL is frozen at commit `ec2a14a`. The whole sign-off run 009 of commit `6a8a45c` ended in
-SIGNOFF PASS, and the project's own checks and the hand-off view checks of that build passed, so
-the block is signed off at 937.5 ps in the frozen outline. `tb/pending`, the list of open items,
+This is release 1.0 (tag `v1.0`, release notes in `doc/release_notes.rst`). The RTL is frozen at
+commit `ec2a14a`. The release run 010, a whole sign-off from a clean checkout of commit `c8721e5`,
+ended in SIGNOFF PASS, and the project's own checks and the hand-off view checks of that build
+passed, so the block is signed off at 937.5 ps in the frozen outline. It repeated the figures of
+run 009 (commit `6a8a45c`) exactly, and the tagged commit adds only its record and documents. `tb/pending`, the list of open items,
 holds no row. The SRAMs have a typical timing view only, so their paths are timed with a 10 %
 derate and their figures are estimates.
 
@@ -54,9 +56,9 @@ Known weak points, none of them a failed check:
 
 ## Targets and results
 
-Figures come from the whole sign-off run 009 of commit `6a8a45c` (`make signoff RECORD=1`),
-which recorded its main figures in `runs/signoff.csv`, and from the project's own checks of
-the same build (`make checks`).
+Figures come from the release run 010 of commit `c8721e5` (`make signoff RECORD=1` from a clean
+checkout), which recorded its main figures in `runs/signoff.csv` equal to those of run 009, and
+from the project's own checks of the same build (`make checks`).
 
 | target | specification | measured |
 |---|---|---|
