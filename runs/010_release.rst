@@ -27,6 +27,28 @@ and the view checks. It took 27 minutes of wall time. Its design and flow equal 
 The goal on die area (at most 22,655 um2) passed with 22,654.3 um2. Every figure of run 009
 (``runs/009_hold_at_cause.rst``) stands for this run.
 
+Worst paths
+-----------
+
+The sign-off's timing reports of this run (``timing/func/SS/setup.rpt`` and
+``timing/*/FF/hold.rpt``) give the same worst paths as run 009. Setup, ``func`` at SS::
+
+   Startpoint: u_engine.g_lane[4].u_lane.real_rows[0]$_DFF_P_
+   Endpoint: u_engine.g_lane[4].u_lane.real_product[23]$_DFF_P_
+   Path Group: clk
+   0.0805   slack (MET)
+
+Hold at FF, the same path in ``func`` and in ``shift``::
+
+   Startpoint: reg_wdata_q[6]$_DFF_P_ (rising edge-triggered flip-flop clocked by cfg_clk)
+   Endpoint: u_register_unit.kernel_write_data[38]$_DFF_P_ (rising edge-triggered flip-flop clocked by cfg_clk)
+   0.0101   slack (MET)
+
+The ten worst endpoints by unit are those of run 009: for setup at SS, nine lane product
+registers and one result-unit register (+80.5 to +91.0 ps); for hold at FF, three engine lane
+request registers, three in the point generator, two in the scheduler, one in the register unit
+and one port register (+10.0 to +10.3 ps).
+
 Lane loops
 ----------
 
