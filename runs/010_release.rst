@@ -44,7 +44,8 @@ Hold at FF, the same path in ``func`` and in ``shift``::
    Endpoint: u_register_unit.kernel_write_data[38]$_DFF_P_ (rising edge-triggered flip-flop clocked by cfg_clk)
    0.0101   slack (MET)
 
-The ten worst endpoints by unit are those of run 009: for setup at SS, nine lane product
+`make report-worst-paths` on this build, whose routed DEF equals run 009's byte for byte, gave the
+ten worst endpoints by unit of run 009: for setup at SS, nine lane product
 registers and one result-unit register (+80.5 to +91.0 ps); for hold at FF, three engine lane
 request registers, three in the point generator, two in the scheduler, one in the register unit
 and one port register (+10.0 to +10.3 ps).
