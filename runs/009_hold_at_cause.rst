@@ -64,6 +64,12 @@ the endpoint by the start of its worst hold path and by the clock gate above eac
      - 0
      -
 
+A later trial bounded the tree builder's skew at 15 ps in place of 30, to cut the skew between
+gated and ungated branches at its source. The builder did not meet it (22.6 ps against 21.2 ps
+at SS), latency rose by 31 ps, setup on extraction fell to +57.3 ps, and the hold cells rose to
+940, with 150 between clock gates and 213 on scan jumps. The bound stays at 30 ps, and the
+cells between clock gates and on scan jumps stand as a known weak point.
+
 The router's hold repair also padded endpoints that already met the margin. In a first trial
 of this run the post-route repair had two endpoints below 10 ps and added 1,278 cells. Its
 option to pad only the endpoints that miss the margin is now set in the tool settings
