@@ -24,6 +24,12 @@ and the view checks. It took 27 minutes of wall time. Its design and flow equal 
    views_sdc: PASS, func constraints match the netlist and leave no endpoint unconstrained
    views_sdc: PASS, shift constraints match the netlist and leave no endpoint unconstrained
 
+``signoff run signoff/dgr.toml --release``, whose bars leave nothing open, was then run on
+the build of run 009, whose routed DEF equals this run's byte for byte. It passed with the
+recorded figures compared::
+
+   SIGNOFF PASS dgr: 31 passed; not applicable: frozen, antenna, levels
+
 The goal on die area (at most 22,655 um2) passed with 22,654.3 um2. Every figure of run 009
 (``runs/009_hold_at_cause.rst``) stands for this run.
 
