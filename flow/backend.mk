@@ -13,6 +13,7 @@ LAYOUT_SHIFT_SDC ?= constraints/dgr_shift.sdc
 PYTHON_EXE ?= python3
 BACKEND_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(BACKEND_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
   LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
+  GRADE_SETTINGS=$(GRADE_SETTINGS) \
   LAYOUT_SHIFT_SDC=$(LAYOUT_SHIFT_SDC) VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB)
 
 # The GDS merge reads the same physical views as flow/settings.tcl.
@@ -59,7 +60,7 @@ endef
 # clock tree
 $(LAYOUT_STAMPS)/cts.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)
 $(LAYOUT_STAMPS)/cts.sha: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-  flow/settings.tcl flow/cts.tcl FORCE
+  flow/settings.tcl $(GRADE_SETTINGS) flow/cts.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
@@ -69,7 +70,7 @@ $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
 # routing
 $(LAYOUT_STAMPS)/route.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)
 $(LAYOUT_STAMPS)/route.sha: $(LAYOUT_DIR)/4_cts.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-  flow/settings.tcl flow/route.tcl FORCE
+  flow/settings.tcl $(GRADE_SETTINGS) flow/route.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_STAMPS)/route.sha
@@ -81,7 +82,7 @@ $(LAYOUT_DIR)/5_route.odb: $(LAYOUT_STAMPS)/route.sha
 # fill, final database and timing
 $(LAYOUT_STAMPS)/finish.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)
 $(LAYOUT_STAMPS)/finish.sha: $(LAYOUT_DIR)/5_route.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-  flow/settings.tcl flow/finish.tcl FORCE
+  flow/settings.tcl $(GRADE_SETTINGS) flow/finish.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/6_final.odb: $(LAYOUT_STAMPS)/finish.sha
@@ -98,7 +99,7 @@ define extract_stage
 endef
 
 $(LAYOUT_STAMPS)/final_spef.sha: STAMP_SETTINGS = $(OPENROAD)
-$(LAYOUT_STAMPS)/final_spef.sha: $(LAYOUT_DIR)/6_final.def flow/settings.tcl flow/extract.tcl FORCE
+$(LAYOUT_STAMPS)/final_spef.sha: $(LAYOUT_DIR)/6_final.def flow/settings.tcl $(GRADE_SETTINGS) flow/extract.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/6_final.spef: $(LAYOUT_STAMPS)/final_spef.sha
@@ -119,7 +120,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_STAMPS)/gds.sha
 # The views read one routed database, the frozen flow's or the ECO's, with its GDS beside it.
 $(LAYOUT_STAMPS)/views.sha: STAMP_SETTINGS = $(ROUTER) $(VIEWS_DB)
 $(LAYOUT_STAMPS)/views.sha: $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SPEF) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-  flow/settings.tcl flow/views.tcl FORCE
+  flow/settings.tcl $(GRADE_SETTINGS) flow/views.tcl FORCE
 	$(content_stamp)
 
 # Write the SS views
@@ -159,7 +160,7 @@ $(VIEWS_DIR)/dgr_shift.sdc: $(LAYOUT_SHIFT_SDC)
 # timing ECO on the routed database
 $(LAYOUT_STAMPS)/eco.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)
 $(LAYOUT_STAMPS)/eco.sha: $(LAYOUT_DIR)/6_final.odb $(LAYOUT_DIR)/6_final.spef $(LAYOUT_SDC) \
-  $(LAYOUT_SHIFT_SDC) flow/settings.tcl flow/eco.tcl FORCE
+  $(LAYOUT_SHIFT_SDC) flow/settings.tcl $(GRADE_SETTINGS) flow/eco.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_STAMPS)/eco.sha
@@ -169,7 +170,7 @@ $(LAYOUT_DIR)/6_eco.odb: $(LAYOUT_STAMPS)/eco.sha
 $(LAYOUT_DIR)/6_eco.def $(LAYOUT_DIR)/6_eco.v: $(LAYOUT_DIR)/6_eco.odb ;
 
 $(LAYOUT_STAMPS)/eco_spef.sha: STAMP_SETTINGS = $(OPENROAD)
-$(LAYOUT_STAMPS)/eco_spef.sha: $(LAYOUT_DIR)/6_eco.def flow/settings.tcl flow/extract.tcl FORCE
+$(LAYOUT_STAMPS)/eco_spef.sha: $(LAYOUT_DIR)/6_eco.def flow/settings.tcl $(GRADE_SETTINGS) flow/extract.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/6_eco.spef: $(LAYOUT_STAMPS)/eco_spef.sha

@@ -7,7 +7,8 @@ LAYOUT_NETLIST ?= build/synth/dgr.v
 LAYOUT_SDC ?= constraints/dgr_func.sdc
 OPENROAD ?= openroad
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LAYOUT_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
-  LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)"
+  LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
+  GRADE_SETTINGS=$(GRADE_SETTINGS)
 IMAGE_ENV = QT_QPA_PLATFORM=offscreen
 
 # Equivalence takes the stitched netlist once placement has written it.
@@ -36,7 +37,7 @@ define layout_stage
 endef
 
 $(LAYOUT_STAMPS)/floorplan.sha: STAMP_SETTINGS = $(ROUTER) $(LAYOUT_THREADS) $(HOLD_REPAIR_ARGS)
-$(LAYOUT_STAMPS)/floorplan.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/settings.tcl flow/floorplan.tcl \
+$(LAYOUT_STAMPS)/floorplan.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/settings.tcl $(GRADE_SETTINGS) flow/floorplan.tcl \
   flow/scan_replace.tcl FORCE
 	$(content_stamp)
 
@@ -45,14 +46,14 @@ $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
 	@grep -E '^(core|cell area|replaced|added)' $(LAYOUT_DIR)/1_floorplan.log
 
 $(LAYOUT_STAMPS)/pdn.sha: STAMP_SETTINGS = $(ROUTER) $(LAYOUT_THREADS) $(HOLD_REPAIR_ARGS)
-$(LAYOUT_STAMPS)/pdn.sha: $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl flow/pdn.tcl FORCE
+$(LAYOUT_STAMPS)/pdn.sha: $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl $(GRADE_SETTINGS) flow/pdn.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_STAMPS)/pdn.sha
 	$(call layout_stage,flow/pdn.tcl)
 
 $(LAYOUT_STAMPS)/place.sha: STAMP_SETTINGS = $(ROUTER) $(LAYOUT_THREADS) $(HOLD_REPAIR_ARGS)
-$(LAYOUT_STAMPS)/place.sha: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_SDC) flow/settings.tcl flow/place.tcl \
+$(LAYOUT_STAMPS)/place.sha: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_SDC) flow/settings.tcl $(GRADE_SETTINGS) flow/place.tcl \
   flow/scan_stitch.tcl FORCE
 	$(content_stamp)
 

@@ -204,3 +204,9 @@ proc save_stage {name} {
   write_def $::layout_dir/$name.def
   puts "saved $name"
 }
+
+# Settings of the speed grade
+# GRADE_SETTINGS names a file of settings for the 1,200 MHz grade, sourced last; release 1.0 has none.
+if {[info exists ::env(GRADE_SETTINGS)] && $::env(GRADE_SETTINGS) ne ""} {
+  source [file join $::repository_dir $::env(GRADE_SETTINGS)]
+}

@@ -1,0 +1,1 @@
+# Layout settings of the 1,200 MHz grade
