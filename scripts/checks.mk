@@ -136,11 +136,12 @@ VIEWS_CHECK_DIR = $(CHECKS_DIR)/views
 VIEWS_CHECK_ENV = $(CHECK_ENV) LAYOUT_DIR=$(dir $(VIEWS_DB))
 LIBERTY_CHECK_DIR = $(VIEWS_CHECK_DIR)/liberty
 LIBERTY_TOLERANCE_PS := 5
-PORT_LIMITS := signoff/dgr.limits.toml signoff/dgr.toml
+PORT_LIMITS := signoff/$(NAME).limits.toml signoff/$(NAME).toml
 
-.PHONY: views-check views-check-liberty views-check-lef views-check-netlist views-check-sdc views-selftest
+.PHONY: views-check views-check-liberty views-check-lef views-check-footprint views-check-netlist views-check-sdc \
+  views-selftest
 
-views-check: views-check-liberty views-check-lef views-check-netlist views-check-sdc views-selftest
+views-check: views-check-liberty views-check-lef views-check-footprint views-check-netlist views-check-sdc views-selftest
 
 # Time the flat block and the test top through the model at each corner
 LIBERTY_FLAT = $(VIEWS_CHECK_ENV) LIBERTY_CHECK_DIR=$(LIBERTY_CHECK_DIR) TIMING_DEF=$(VIEWS_DEF) \
@@ -163,6 +164,15 @@ views-check-lef: $(VIEWS_DIR)/dgr.lef
 	$(call logged,views_lef,$(VIEWS_CHECK_ENV) LEF_CHECK_LEF=$(VIEWS_DIR)/dgr.lef LEF_CHECK_DEF=$(VIEWS_DEF) \
 	  $(OPENROAD) -no_init -exit scripts/check_views_lef.tcl)
 
+# Compare the footprint with release 1.0's
+# Both speed grades share one footprint, so the built abstract is compared with the committed
+# release 1.0 abstract whichever grade is built.
+FOOTPRINT_REFERENCE := views/dgr.lef
+
+views-check-footprint: $(VIEWS_DIR)/dgr.lef
+	$(call logged,views_footprint,$(PYTHON) scripts/check_lef_footprint.py --reference $(FOOTPRINT_REFERENCE) \
+	  --lef $(VIEWS_DIR)/dgr.lef --macro dgr)
+
 # Prove the views netlist equal to the RTL with the project's equivalence step
 views-check-netlist: $(VIEWS_DIR)/dgr.v
 	@$(MAKE) --no-print-directory equiv LAST_NETLIST=$(VIEWS_DIR)/dgr.v EQUIV_DIR=$(VIEWS_CHECK_DIR)/equiv
@@ -184,6 +194,9 @@ views-selftest: $(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v
 	  VIEWS_LIB=$(VIEWS_DIR)/dgr_ff.lib $(OPENROAD) -no_init -exit scripts/check_views_liberty.tcl,views_liberty: FAIL)
 	$(call expect_failure,views_lef_moved_pin,$(CHECK_ENV) LEF_CHECK_LEF=tests/cases/views_small_moved_pin.lef \
 	  LEF_CHECK_DEF=tests/cases/timing_small.def $(OPENROAD) -no_init -exit scripts/check_views_lef.tcl,pin req_ready differs)
+	$(call expect_failure,lef_footprint_moved_pin,$(PYTHON) scripts/check_lef_footprint.py \
+	  --reference tests/cases/lef_footprint_reference.lef --lef tests/cases/lef_footprint_moved_pin.lef \
+	  --macro dgr,pin reg_ack shapes differ)
 	$(call expect_failure,views_sdc_unmatched,$(CHECK_ENV) SDC_CHECK_NETLIST=tests/cases/scan_small.v SDC_CHECK_SPEF= \
 	  SDC_CHECK_FILE=tests/cases/views_sdc_unmatched.sdc SDC_CHECK_MODE=func \
 	  $(OPENROAD) -no_init -exit scripts/check_views_sdc.tcl,views_sdc: FAIL)
@@ -198,7 +211,7 @@ views-selftest: $(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v
 # class, and the worst paths with the ten worst endpoints by unit. The shift constraints hold the
 # clock gates' SE pins at 1, which leaves the gated registers untimed here, so shift-mode paths
 # are taken from the sign-off's own reports.
-REPORTS_DIR = build/reports
+REPORTS_DIR = $(BUILD)/reports
 HOLD_CELL_REGEXP = ^hold[0-9]+$$
 
 .PHONY: reports report-hold-classes report-correlation report-worst-paths
@@ -225,10 +238,11 @@ report-worst-paths:
 	@mkdir -p $(REPORTS_DIR)
 	@for case in func:SS:max func:FF:min; do \
 	  mode=$${case%%:*}; rest=$${case#*:}; corner=$${rest%%:*}; delay=$${rest#*:}; \
-	  $(CHECK_ENV) TIMING_DEF=$(FINAL_DEF) TIMING_SPEF=$(FINAL_SPEF) TIMING_SDC=constraints/dgr_$$mode.sdc \
+	  $(CHECK_ENV) TIMING_DEF=$(FINAL_DEF) TIMING_SPEF=$(FINAL_SPEF) TIMING_SDC=$(CHECK_SDC) \
 	    TIMING_CORNER=$$corner TIMING_DELAY=$$delay $(OPENROAD) -no_init -exit scripts/worst_paths.tcl \
 	    > $(REPORTS_DIR)/worst_$${mode}_$${corner}_$$delay.log 2>&1 \
 	    || { tail -5 $(REPORTS_DIR)/worst_$${mode}_$${corner}_$$delay.log; exit 1; }; \
 	  echo "report-worst-paths: $(REPORTS_DIR)/worst_$${mode}_$${corner}_$$delay.log"; \
 	  grep '^worst_paths: unit' $(REPORTS_DIR)/worst_$${mode}_$${corner}_$$delay.log; \
 	done
+
