@@ -214,9 +214,9 @@ views-selftest: $(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v
 REPORTS_DIR = $(BUILD)/reports
 HOLD_CELL_REGEXP = ^hold[0-9]+$$
 
-.PHONY: reports report-hold-classes report-correlation report-worst-paths
+.PHONY: reports report-hold-classes report-correlation report-worst-paths report-classes
 
-reports: report-hold-classes report-correlation report-worst-paths
+reports: report-hold-classes report-correlation report-worst-paths report-classes
 
 report-hold-classes:
 	@mkdir -p $(REPORTS_DIR)
@@ -246,3 +246,14 @@ report-worst-paths:
 	  grep '^worst_paths: unit' $(REPORTS_DIR)/worst_$${mode}_$${corner}_$$delay.log; \
 	done
 
+# Worst path of each class, with its wire, at placement and on the routed block
+report-classes:
+	@mkdir -p $(REPORTS_DIR)
+	@for stage in place routed; do \
+	  if [ $$stage = place ]; then database=$(LAYOUT_DIR)/3_place.odb; else database=$(LAYOUT_DIR)/6_eco.odb; fi; \
+	  $(CHECK_ENV) LAYOUT_DIR=$(REPORTS_DIR) LAYOUT_SDC=$(CHECK_SDC) CLASS_DB=$$database CLASS_STAGE=$$stage \
+	    CLASS_SPEF=$(FINAL_SPEF) $(ROUTER) -exit scripts/path_classes.tcl > $(REPORTS_DIR)/classes_$$stage.log 2>&1 \
+	    || { tail -5 $(REPORTS_DIR)/classes_$$stage.log; exit 1; }; \
+	  echo "report-classes: $(REPORTS_DIR)/classes_$$stage.log"; \
+	  grep '^path_classes: [a-z_]* *worst' $(REPORTS_DIR)/classes_$$stage.log | sed 's/, from .*//'; \
+	done
