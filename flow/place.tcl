@@ -7,9 +7,17 @@ read_db $layout_dir/2_pdn.odb
 read_sdc $sdc_file
 apply_layer_settings
 
+# Guide units where the grade's settings place them
+if {[llength [info procs guide_units]]} {
+  guide_units
+}
+
 # Place globally
 set place_density 0.62
 global_placement -timing_driven -routability_driven -density $place_density
+if {[llength [info procs release_units]]} {
+  release_units
+}
 estimate_parasitics -placement
 report_design_area
 
