@@ -13,6 +13,7 @@ PERIOD_NS := 0.9375
 DESIGN_JSON := design.json
 FUNC_SDC := constraints/dgr_func.sdc
 GRADE_SETTINGS :=
+GRADE_FLOORPLAN_INPUTS :=
 COMMITTED_VIEWS := views
 else ifeq ($(GRADE),1200)
 NAME := dgr_1200
@@ -21,6 +22,8 @@ PERIOD_NS := 0.8333
 DESIGN_JSON := design_1200.json
 FUNC_SDC := constraints/dgr_1200_func.sdc
 GRADE_SETTINGS := flow/grade_1200.tcl
+# The grade's pins are copied from release 1.0's abstract.
+GRADE_FLOORPLAN_INPUTS := views/dgr.lef
 COMMITTED_VIEWS := views/dgr_1200
 else
 $(error GRADE is 1066 or 1200, not $(GRADE))
@@ -224,26 +227,33 @@ signoff: eco views
 	@$(MAKE) --no-print-directory views-check
 
 # Pictures for the README, the integration notes and the run records, drawn from the routed
-# layout and the first global route. Logs go to the build, so that any layout folder can be drawn.
+# layout and the first global route of the chosen grade. The README takes the small picture.
+# Logs go to the build, so that any layout folder can be drawn.
 DOC_IMAGE_DIR := $(BUILD)/doc_images
 DOC_IMAGE_WIDTH := 1100
+DOC_IMAGE_SMALL_WIDTH := 600
 DOC_IMAGE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
   asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+
+# Draw the routed layout at one width
+define draw_layout
+	@LAYOUT_IMAGE_WIDTH=$(1) LAYOUT_IMAGE_DEF=$(LAYOUT_DIR)/6_eco.def LAYOUT_IMAGE=$(CURDIR)/$(2) \
+	  $(LAYOUT_ENV) $(IMAGE_ENV) $(OPENROAD) -exit scripts/layout_image.tcl > $(DOC_IMAGE_DIR)/$(notdir $(2)).log 2>&1 \
+	  || { tail -20 $(DOC_IMAGE_DIR)/$(notdir $(2)).log; exit 1; }
+endef
 
 doc-images: $(LAYOUT_DIR)/6_eco.def $(LAYOUT_DIR)/5_route_congestion.png
 	@mkdir -p doc/images $(DOC_IMAGE_DIR)
 	@echo "doc-images: routed layout from $(LAYOUT_DIR)/6_eco.def"
-	@LAYOUT_IMAGE_WIDTH=$(DOC_IMAGE_WIDTH) LAYOUT_IMAGE_DEF=$(LAYOUT_DIR)/6_eco.def \
-	  LAYOUT_IMAGE=$(CURDIR)/doc/images/dgr_layout.png \
-	  $(LAYOUT_ENV) $(IMAGE_ENV) $(OPENROAD) -exit scripts/layout_image.tcl > $(DOC_IMAGE_DIR)/layout.log 2>&1 \
-	  || { tail -20 $(DOC_IMAGE_DIR)/layout.log; exit 1; }
+	$(call draw_layout,$(DOC_IMAGE_WIDTH),doc/images/$(NAME)_layout.png)
+	$(call draw_layout,$(DOC_IMAGE_SMALL_WIDTH),doc/images/$(NAME)_layout_small.png)
 	@echo "doc-images: units of the placed block from $(LAYOUT_DIR)/6_eco.def"
 	@$(PYTHON_EXE) scripts/unit_image.py --def $(LAYOUT_DIR)/6_eco.def $(addprefix --lef ,$(DOC_IMAGE_LEFS)) \
-	  --width $(DOC_IMAGE_WIDTH) --out doc/images/dgr_placement_units.png > $(DOC_IMAGE_DIR)/units.log 2>&1 \
+	  --width $(DOC_IMAGE_WIDTH) --out doc/images/$(NAME)_placement_units.png > $(DOC_IMAGE_DIR)/units.log 2>&1 \
 	  || { tail -20 $(DOC_IMAGE_DIR)/units.log; exit 1; }
 	@grep -E '^unit_image: [0-9]+ cells' $(DOC_IMAGE_DIR)/units.log
-	@cp $(LAYOUT_DIR)/5_route_congestion.png doc/images/dgr_first_route_congestion.png
-	@echo "doc-images: doc/images/dgr_layout.png, dgr_placement_units.png and dgr_first_route_congestion.png"
+	@cp $(LAYOUT_DIR)/5_route_congestion.png doc/images/$(NAME)_first_route_congestion.png
+	@ls -l doc/images/$(NAME)_*.png | sed 's/^/doc-images: /'
 
 clean:
 	rm -rf $(CLEAN_DIRS)

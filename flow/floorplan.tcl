@@ -172,22 +172,27 @@ foreach pair {{0 1} {2 3}} {
 }
 
 # Place pins
-# Load pins stand on M6 beside the bank array, the only layer that crosses it
-# east to west. Four tracks between pins spread the load bus over most of the
-# array's height, which keeps the M6 crossing of the first bank below its capacity.
-set array_top [expr {$array_bottom + $array_height}]
-set middle [expr {($core_left + $core_right) / 2}]
-set die_right [expr {$core_right + $core_margin}]
-set_io_pin_constraint -pin_names [get_ports ld_*] \
-  -region [format "left:%.3f-%.3f" $array_bottom $array_top]
-set_io_pin_constraint -pin_names [get_ports req_*] \
-  -region [format "top:%.3f-%.3f" $core_left $middle]
-set_io_pin_constraint -pin_names [get_ports res_*] \
-  -region [format "top:%.3f-%.3f" $middle $core_right]
-set_io_pin_constraint -pin_names [get_ports {reg_* clk cfg_clk rst_n cfg_rst_n scan_*}] \
-  -region "bottom:*"
-place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2.0 -min_distance 4 \
-  -min_distance_in_tracks
+# A grade that shares release 1.0's footprint copies its pins.
+if {[llength [info procs place_reference_pins]]} {
+  place_reference_pins
+} else {
+  # Load pins stand on M6 beside the bank array, the only layer that crosses it
+  # east to west. Four tracks between pins spread the load bus over most of the
+  # array's height, which keeps the M6 crossing of the first bank below its capacity.
+  set array_top [expr {$array_bottom + $array_height}]
+  set middle [expr {($core_left + $core_right) / 2}]
+  set die_right [expr {$core_right + $core_margin}]
+  set_io_pin_constraint -pin_names [get_ports ld_*] \
+    -region [format "left:%.3f-%.3f" $array_bottom $array_top]
+  set_io_pin_constraint -pin_names [get_ports req_*] \
+    -region [format "top:%.3f-%.3f" $core_left $middle]
+  set_io_pin_constraint -pin_names [get_ports res_*] \
+    -region [format "top:%.3f-%.3f" $middle $core_right]
+  set_io_pin_constraint -pin_names [get_ports {reg_* clk cfg_clk rst_n cfg_rst_n scan_*}] \
+    -region "bottom:*"
+  place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2.0 -min_distance 4 \
+    -min_distance_in_tracks
+}
 
 # Swap flops for scan flops
 source [file dirname [info script]]/scan_replace.tcl

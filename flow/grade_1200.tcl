@@ -182,3 +182,52 @@ proc release_units {} {
   }
   puts "released $released cells from their regions"
 }
+
+# Place pins where release 1.0 has them
+# Both grades take one place in the chip, so each signal pin is copied, layer and shape, from
+# release 1.0's committed abstract instead of being placed for this netlist. The supply pins
+# come from the power grid, as in release 1.0.
+set pin_reference views/dgr.lef
+
+proc place_reference_pins {} {
+  set lef [file join $::repository_dir $::pin_reference]
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
+  set pin ""
+  set layer ""
+  set count 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set layer ""
+      continue
+    }
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      continue
+    }
+    if {$pin eq "" || $pin in {VDD VSS}} {
+      continue
+    }
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      # Draw the shape exactly, since the pin placer rounds a shape about its centre.
+      set bterm [$block findBTerm $pin]
+      foreach old [$bterm getBPins] {
+        odb::dbBPin_destroy $old
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
+      $bpin setPlacementStatus PLACED
+      incr count
+      set pin ""
+    }
+  }
+  set ports [llength [get_ports *]]
+  if {$count != $ports} {
+    error "placed $count pins from $lef for $ports ports"
+  }
+  puts "placed $count pins from $lef"
+}
