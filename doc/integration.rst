@@ -2,19 +2,154 @@
 Dunegrass-DGR integration notes
 ===============================
 
-The slice is delivered as one flat hard macro, ``dgr``, in ASAP7 at 937.5 ps,
-and the accelerator places 32 copies of it. It contains nine
+The slice is delivered as one flat hard macro, ``dgr``, in ASAP7 at 937.5 ps
+(release 1.0) or at 833.3 ps (the 1,200 MHz grade of release 1.1), and the
+accelerator places 32 copies of it. It contains nine
 ``fakeram_256x64`` SRAMs and needs no other macro. This note lists the views
 you receive and what the chip must provide. The ports and their protocols are
 given in *Dunegrass-DGR interface*, and the function, budgets and floorplan in
 *Dunegrass-DGR specification*.
 
-The figures below come from sign-off run 009 of commit ``6a8a45c``, which
-passed. In that run the flow ends in a post-route repair (``6_eco``) on
+The figures below, outside *Speed grades*, are release 1.0's and come from
+sign-off run 009 of commit ``6a8a45c``, which passed. In that run the flow ends in a post-route repair (``6_eco``) on
 OpenROAD's extraction of the routed block, and the repaired database gives
 every view. Each table names its source: the sign-off report of that run, the
 layout and abstract it was made from, or one of the project's checks
 (``make checks``) run on that layout.
+
+Speed grades
+============
+
+A chip that feeds its slices from 9,600 MT/s LPDDR5X runs the core clock at
+one-eighth of that rate, 1.2 GHz, and takes the 1,200 MHz grade. Choose the
+grade's views when you build the chip. Both grades take the same place in it.
+
+.. list-table:: What the grades share and where they differ
+   :header-rows: 1
+   :widths: 34 33 33
+
+   * - Item
+     - Release 1.0
+     - 1,200 MHz grade
+   * - ``clk`` in ``func``
+     - 937.5 ps
+     - 833.3 ps
+   * - RTL, ports, modes, ``cfg_clk`` (4.0 ns), ``shift`` (10 ns)
+     - the same
+     - the same
+   * - outline, pins, supply pins, abstract
+     - ``views/dgr.lef``
+     - the same file, byte for byte (``views/dgr_1200/dgr.lef``)
+   * - port budgets
+     - in ps, as listed under Port budgets
+     - the same picoseconds
+   * - reset and crossing bounds
+     - one ``clk`` period, 937.5 ps
+     - one ``clk`` period, 833.3 ps
+   * - constraints
+     - ``constraints/dgr_func.sdc``
+     - ``constraints/dgr_1200_func.sdc``, generated from it by
+       ``make constraints``
+   * - netlist, GDS, SPEF, Liberty
+     - ``make views``, in ``build/views``
+     - ``make GRADE=1200 views``, in ``build/dgr_1200/views``; Liberty
+       committed in ``views/dgr_1200``
+   * - placement
+     - lanes placed freely
+     - each lane in a region of its own, in two columns of four about the
+       weight unit
+   * - SRAM power for the drop analysis
+     - 3.0 mW each
+     - 3.4 mW each
+
+The grade's figures come from its release run 012 (``runs/012_release_1_1.rst``)
+of commit ``9b51fa4``, whose layout equals that of run 011 byte for byte.
+
+.. list-table:: 1,200 MHz grade, sign-off figures (run 012)
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - setup slack, ``func`` at SS
+     - +32.9 ps, ``res_ready`` to the result registers
+   * - hold slack at SS and FF, both modes
+     - +18.2 ps and +9.7 ps
+   * - shift setup slack at SS
+     - +7.73 ns
+   * - ``clk`` mean arrival at SS, TT and FF
+     - 279.3, 203.1 and 160.0 ps
+   * - ``cfg_clk`` mean arrival at SS, TT and FF
+     - 164.2, 117.5 and 90.8 ps
+   * - clock skew, port registers farthest from the mean
+     - 36.4 ps, 15.5 ps (limit 41.7 ps)
+   * - power at the workload, TT
+     - 70.5 mW, of which the SRAMs 60.9 mW and leakage 1.2 mW
+   * - supply current at 0.7 V, TT, one copy and 32 copies
+     - 100.6 mA and 3.22 A
+   * - worst static drop
+     - 8.54 mV (1.22 %) on ``VDD`` at bank 7
+   * - placed cells, of them hold cells, SLVT share
+     - 38,011, 826, 5.85 %
+
+Its accumulate loops close with these slacks at SS, from ``make GRADE=1200
+check-lane-loops`` on the routed layout of run 012. Each loop's cell count
+includes its start and end registers, and no loop cell is RVT.
+
+.. list-table:: Worst accumulate loop of each lane at SS, 833.3 ps
+   :header-rows: 1
+   :widths: 16 28 16 20 20
+
+   * - Lane
+     - Slack (ps)
+     - Cells
+     - LVT
+     - SLVT
+   * - 0
+     - +102.8
+     - 20
+     - 5
+     - 15
+   * - 1
+     - +126.1
+     - 18
+     - 6
+     - 12
+   * - 2
+     - +89.5
+     - 20
+     - 6
+     - 14
+   * - 3
+     - +102.1
+     - 20
+     - 5
+     - 15
+   * - 4
+     - +115.0
+     - 20
+     - 5
+     - 15
+   * - 5
+     - +116.0
+     - 20
+     - 5
+     - 15
+   * - 6
+     - +104.4
+     - 18
+     - 7
+     - 11
+   * - 7
+     - +85.0
+     - 20
+     - 4
+     - 16
+
+The grade's limits on the chip are release 1.0's, listed under *What the
+sign-off rests on*, with one difference. Its worst setup path is a port path,
+``res_ready`` into the result registers, which keeps 32.9 ps beyond the
+470 ps budget, so hold the chip's side of that port to its budget.
 
 Views
 =====

@@ -32,7 +32,7 @@ goes straight into a flop.
      - 1
      -
      - south
-     - 937.5 ps period
+     - 937.5 ps period (833.3 ps in the 1,200 MHz grade)
    * - ``cfg_clk``
      - in
      - 1

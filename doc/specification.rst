@@ -13,10 +13,11 @@ lanes (8 in this block, 4 to 8 allowed) work on one group at a time, one tap
 per cycle, so a pass of 64 cycles gives up to ``LANES`` complex results.
 
 The block runs at 937.5 ps (1.0667 GHz) and is hardened in ASAP7 as one flat
-macro, ``dgr``, with nine ``fakeram_256x64`` SRAMs. Its ports, word formats and
-transfer rules are given in *Dunegrass-DGR interface*. This document fixes the
-function bit for bit, the pass control, the resets, and the physical plan with
-its budgets.
+macro, ``dgr``, with nine ``fakeram_256x64`` SRAMs. A second grade of the same
+block runs at 833.3 ps (1.2 GHz), as described under *The 1,200 MHz grade*. Its
+ports, word formats and transfer rules are given in *Dunegrass-DGR interface*.
+This document fixes the function bit for bit, the pass control, the resets, and
+the physical plan with its budgets.
 
 Units
 =====
@@ -697,6 +698,51 @@ rounding goes with the accumulate input. The accumulate (32-bit add and
 saturation) is one cycle and is the critical loop, so its inputs come straight
 from registers. There are 2 x ``LANES`` such loops (16 at ``LANES`` = 8), and
 the run records give the worst path of every lane with its slack and Vt mix.
+The 1,200 MHz grade
+-------------------
+
+A chip that feeds its slices from 9,600 MT/s LPDDR5X runs ``clk`` at 833.3 ps
+(1.2 GHz). The grade is the same RTL, floorplan, pins and supply pins. Its port
+delays stay in picoseconds, so the time left inside the block shrinks by the
+104.2 ps that the period loses, and each crossing and reset bound is one
+period of 833.3 ps. The SRAMs are taken at 3.4 mW each for the drop analysis,
+3 mW scaled with the clock.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Ports or path
+     - Budget (ps)
+     - Left in block (ps)
+     - Left after uncertainty (ps)
+   * - ``req_valid``, ``req_data`` in, ``req_ready`` out
+     - 375
+     - 458.3
+     - 430.3
+   * - ``res_valid``, ``res_data`` out, ``res_ready`` in
+     - 470
+     - 363.3
+     - 335.3
+   * - ``ld_valid``, ``ld_data`` in, ``ld_ready`` out
+     - 420
+     - 413.3
+     - 385.3
+   * - SRAM read data to its register
+     - 240 (derated clock to data)
+     - 593.3
+     - 565.3
+   * - logic to an SRAM input
+     - 55 (derated setup)
+     - 778.3
+     - 750.3
+
+Each register-to-register stage then holds about 500 ps of logic at SS. The
+``res_ready`` path is the tightest, with about 300 ps after the flop's setup for
+the wire from the north edge and the load enable. The accumulate loops close in
+one cycle with the lane loop's cells in SLVT where the repair needs them, and
+no RTL change is made for the grade.
+
 
 Static IR drop
 --------------
