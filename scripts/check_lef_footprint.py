@@ -141,6 +141,16 @@ def read_geometry(reader, context):
         shapes.append((layer, keyword, mask, tuple(coordinates)))
 
 
+def closes(reader, keyword, context, name):
+    # An END must name the block that it closes
+    if keyword != "END":
+        return False
+    closing = reader.next(context)
+    if closing != name:
+        raise LefError(f"{context} closed by END {closing}")
+    return True
+
+
 def read_pin(reader, name):
     context = f"pin {name}"
 
@@ -149,10 +159,7 @@ def read_pin(reader, name):
     while True:
         token = reader.next(context)
         keyword = token.upper()
-        if keyword == "END":
-            closing = reader.next(context)
-            if closing != name:
-                raise LefError(f"{context} closed by END {closing}")
+        if closes(reader, keyword, context, name):
             return pin
         if keyword == "PORT":
             pin["ports"] += 1
@@ -172,10 +179,7 @@ def read_macro(reader, name):
     while True:
         token = reader.next(context)
         keyword = token.upper()
-        if keyword == "END":
-            closing = reader.next(context)
-            if closing != name:
-                raise LefError(f"{context} closed by END {closing}")
+        if closes(reader, keyword, context, name):
             return macro
         if keyword == "PIN":
             pin_name = reader.next(context)
