@@ -2,6 +2,92 @@
 Dunegrass-DGR release notes
 =============================
 
+Release 1.1
+===========
+
+Release 1.1 adds the 1,200 MHz grade of ``dgr``: the same RTL, ports, nine SRAMs, modes,
+die, pins and supply pins as release 1.0, closed at an 833.3 ps core clock for a chip that feeds
+its slices from 9,600 MT/s LPDDR5X. ``make GRADE=1200`` selects it, with its own constraints,
+sign-off configuration (``signoff/dgr_1200.toml``), layout settings and build folder. Release
+1.0 stays the default and still signs off as released.
+
+The grade's release run 012 (``runs/012_release_1_1.rst``) was a whole sign-off from a clean
+checkout of commit ``9b51fa4`` with an empty build folder, ended in SIGNOFF PASS, and every
+project check and view check passed. Release 1.1 is the design and flow of commit ``9b51fa4``.
+The commits after it add records and documents, and one change to the footprint check that
+gives the same results.
+
+Figures of the release runs
+---------------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - 1,200 MHz grade, run 012
+     - release 1.0, run 010
+   * - verdict
+     - SIGNOFF PASS
+     - SIGNOFF PASS
+   * - setup slack, ``func`` at SS
+     - +32.9 ps (833.3 ps clock)
+     - +80.5 ps (937.5 ps clock)
+   * - hold slack at SS and FF, both modes
+     - +18.2 ps and +9.7 ps
+     - +25.7 ps and +10.0 ps
+   * - worst lane accumulate loop at SS
+     - +85.0 ps (lane 7)
+     - +113.6 ps (lane 2)
+   * - clock latency and skew at SS
+     - 279 ps and 36.4 ps
+     - 274 ps and 31.5 ps
+   * - placed cells, of them hold cells
+     - 38,011 and 826
+     - 37,194 and 910
+   * - standard-cell area, final utilization
+     - 6,457 um2, 58.5 %
+     - 6,398 um2, 58.2 %
+   * - power at the workload, TT
+     - 70.5 mW
+     - 62.6 mW
+   * - static IR drop
+     - 8.5 mV (1.22 %)
+     - 8.0 mV (1.15 %)
+   * - SLVT share
+     - 5.85 %
+     - 1.58 %
+   * - sustained workload
+     - 99 % of peak
+     - 99 % of peak
+
+Changes
+-------
+
+- The grade is release 1.0's RTL synthesized against 833.3 ps. No RTL change was needed, so
+  the RTL and release 1.0's netlist are untouched.
+- Its floorplan copies every signal pin, layer and shape, from release 1.0's abstract, and its
+  LEF equals release 1.0's byte for byte. ``make GRADE=1200 views-check`` compares the two
+  footprints and fails on a moved pin.
+- Its lanes are placed in regions of their own, two columns of four about a weight-unit strip,
+  each lane with its crossbar output register. Against free placement with the same pins, the
+  crossbar's wire into the lanes halved, the lane products gained 27 ps and hold cells fell
+  from 1,220 to 826 (``runs/011_1200_closure.rst``).
+- ``make report-classes`` gives the worst path of each class with its wire, at placement and
+  routed, and each unit's place.
+- Each grade's pictures are drawn under its own name by ``make doc-images``, and the README
+  takes a 600 px picture.
+
+Open and weak points
+--------------------
+
+- The grade's worst path is the ``res_ready`` port into the result registers (+32.9 ps). Its
+  window is the 363 ps left by the budget less the spread between its shortest and longest
+  paths, so a clock offset does not widen it.
+- The weight broadcast is longer in the lane regions (mean 45 um against 28 um) and keeps
+  +50 ps routed. The first global route overflows more inside the lane field, and the router's
+  later passes clear it.
+- Release 1.0's open points stand for the grade too.
+
 Release 1.0
 ===========
 
@@ -13,7 +99,7 @@ The block and its flow are those of commit ``6a8a45c``, signed off in run 009
 (``runs/009_hold_at_cause.rst``). The release run 010 (``runs/010_release.rst``) repeated the
 whole sign-off from a clean checkout of commit ``c8721e5`` with an empty build folder, ended in
 SIGNOFF PASS with every project check and view check passing, and wrote the same recorded
-figures. The release commit, tagged ``v1.0``, adds only that record and these documents.
+figures. The release commit is ``6676c85``, which adds only that record and these documents.
 
 Contents
 --------

@@ -112,6 +112,27 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,398
 
+   * - `011 <011_1200_closure.rst>`_
+     - ``253f2ce``
+     - 1,200 MHz grade (833.3 ps), whole sign-off, PASS but for the record not yet written
+     - +32.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,457
+
+   * - `012 <012_release_1_1.rst>`_
+     - ``9b51fa4``
+     - release 1.1: the 1,200 MHz grade from a clean checkout, PASS; release 1.0 again, PASS
+     - +32.9
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,457
+
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
-``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, and which the sign-off command compares
-with every later whole run.
+``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
+and those of run 012 under ``dgr_1200``. The sign-off command compares each grade's whole runs
+with its own rows.
