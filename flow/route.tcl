@@ -13,10 +13,28 @@ set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 # Keep the first route's layer usage and tightest area, and the overflow markers if any remain.
-tee -file $layout_dir/5_route_congestion.rpt {
-  global_route -congestion_iterations 100 -verbose \
-    -congestion_report_file $layout_dir/5_route_overflow.rpt
+# The command is built as a list, because the body of tee is not substituted.
+set overflow_report $layout_dir/5_route_overflow.rpt
+file delete $overflow_report
+tee -file $layout_dir/5_route_congestion.rpt [list global_route -congestion_iterations 100 -verbose \
+  -congestion_report_file $overflow_report]
+
+# Stop on overflow
+# Detailed routing starts only from a global route without overflow, read from the total of the
+# route's final congestion report.
+set report [open $layout_dir/5_route_congestion.rpt]
+set overflow ""
+foreach line [split [read $report] "\n"] {
+  regexp {^Total\s+\d+\s+\d+\s+[0-9.]+%\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $line -> overflow
 }
+close $report
+if {$overflow eq ""} {
+  error "global route: no congestion total in $layout_dir/5_route_congestion.rpt"
+}
+if {$overflow > 0} {
+  error "global route: $overflow tracks of overflow remain (see $overflow_report), detailed routing is not started"
+}
+puts "global route: no overflow"
 
 # Write one chunk of a PNG file
 proc png_chunk {type data} {
