@@ -2,8 +2,8 @@
 
 # Lane field
 # The eight lanes are placed in two columns of four between the bank columns and the kernel
-# SRAM, with the weight unit in a strip down the middle, so that every lane is one lane's width
-# from the weight broadcast and the lanes nearest the banks take the crossbar's outputs first.
+# SRAM, with the weight unit in a strip down the middle, so that every lane borders the weight
+# broadcast and each lane's cells stay together.
 set lane_columns 2
 set lane_rows 4
 set lane_density 0.50
@@ -18,11 +18,10 @@ proc unit_of_name {name} {
   if {[regexp {^u_engine\.g_lane\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
     return lane$lane
   }
-  # Each lane's crossbar output register sits with the lane that it feeds. The weight copies stay
-  # in the weight unit, whose gated clock branch would otherwise spread over the whole field.
-  if {[regexp {^u_engine\.u_crossbar\.g_lane\\?\[([0-9]+)\\?\]\.} $name -> lane]} {
-    return lane$lane
-  }
+  # The weight unit keeps its lane copies, whose gated clock branch would otherwise spread over
+  # the whole field. The crossbar keeps its cells too and gets no region: with each lane's output
+  # register in its lane, the banks' read buses ran into every lane and the first global route
+  # was left short of tracks.
   if {[regexp {^u_engine\.(u_weight|u_crossbar)\.} $name -> unit]} {
     return $unit
   }
