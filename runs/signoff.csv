@@ -16,16 +16,16 @@ dgr,timed_endpoints,35092
 dgr,wire_length_um,272706
 dgr_1200,bench_cycles,8225
 dgr_1200,bench_sustained_pct,99
-dgr_1200,cell_area_um2,6456.51
+dgr_1200,cell_area_um2,6439.97
 dgr_1200,core_area_um2,22003.3
 dgr_1200,die_area_um2,22654.3
 dgr_1200,excepted_endpoints,600
 dgr_1200,exceptions,26
-dgr_1200,hold_slack_ns,0.00965
+dgr_1200,hold_slack_ns,0.010034
 dgr_1200,max_delays_ns,10.8333
 dgr_1200,period_ns,0.8333
-dgr_1200,power_mw,70.4531
-dgr_1200,setup_slack_ns,0.032911
+dgr_1200,power_mw,70.2366
+dgr_1200,setup_slack_ns,0.033097
 dgr_1200,synth_cells,33968
 dgr_1200,timed_endpoints,35092
-dgr_1200,wire_length_um,349768
+dgr_1200,wire_length_um,323374
