@@ -192,7 +192,7 @@ Sign-off of the build
 ``039b69f``) passed 30 checks. The record check failed, because ``runs/signoff.csv`` had no row
 for ``dgr_1200`` yet. The project's checks and the view checks of the same build passed, the
 footprint check among them (``lef_footprint: PASS, 568 pins and the outline equal the
-reference``). The grade's release run is ``012_release_1_1.rst``.
+reference``). Its release run was ``012_release_1_1.rst``.
 
 ::
 
@@ -201,3 +201,7 @@ reference``). The grade's release run is ``012_release_1_1.rst``.
    drop/VDD : 1.2197 % (at most 3), 8.54 mV at u_engine.g_bank[7].u_bank.u_memory.u_memory (83.6, 44.688)
    total : 70.45 mW on the run test=workload, mode func, corner TT
    port_skew/func/SS/clk : 0.015522 ns (at most 0.041665)
+
+This layout's first global route left one track of overflow, which the router cleared only in
+its later passes. Run 013 (``013_1200_route_overflow.rst``) takes the crossbar registers out of
+the lane regions, so that the first route ends clean, and its layout replaces this one.

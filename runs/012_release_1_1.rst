@@ -1,5 +1,9 @@
-Release 1.1
-===========
+Release 1.1, first release run
+==============================
+
+This run declared release 1.1 on run 011's layout. Run 013 then found one track of overflow
+after that layout's first global route, and the release run 014 (``014_release_1_1.rst``)
+replaces this one. The release 1.0 results and the DRC windows below stand.
 
 The release run of the 1,200 MHz grade is a whole sign-off from a clean checkout of commit
 ``9b51fa4``, made with an empty build folder: ``make GRADE=1200 signoff RECORD=1``, which builds
