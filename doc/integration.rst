@@ -62,38 +62,40 @@ grade's views when you build the chip. Both grades take the same place in it.
      - 3.0 mW each
      - 3.4 mW each
 
-The grade's figures come from its release run 012 (``runs/012_release_1_1.rst``)
-of commit ``9b51fa4``, whose layout equals that of run 011 byte for byte.
+The grade's figures come from its release run 014 (``runs/014_release_1_1.rst``)
+of commit ``2c031fb``, whose layout equals that of run 013 byte for byte.
 
-.. list-table:: 1,200 MHz grade, sign-off figures (run 012)
+.. list-table:: 1,200 MHz grade, sign-off figures (run 014)
    :header-rows: 1
    :widths: 60 40
 
    * - Figure
      - Value
    * - setup slack, ``func`` at SS
-     - +32.9 ps, ``res_ready`` to the result registers
+     - +33.1 ps, ``res_ready`` to the result registers
    * - hold slack at SS and FF, both modes
-     - +18.2 ps and +9.7 ps
+     - +23.3 ps and +10.0 ps
    * - shift setup slack at SS
-     - +7.73 ns
+     - +7.72 ns
    * - ``clk`` mean arrival at SS, TT and FF
-     - 279.3, 203.1 and 160.0 ps
+     - 287.9, 210.1 and 165.7 ps
    * - ``cfg_clk`` mean arrival at SS, TT and FF
-     - 164.2, 117.5 and 90.8 ps
+     - 161.9, 116.2 and 89.9 ps
    * - clock skew, port registers farthest from the mean
-     - 36.4 ps, 15.5 ps (limit 41.7 ps)
+     - 28.5 ps, 16.1 ps (limit 41.7 ps)
    * - power at the workload, TT
-     - 70.5 mW, of which the SRAMs 60.9 mW and leakage 1.2 mW
+     - 70.2 mW, of which the SRAMs 60.9 mW and leakage 1.2 mW
    * - supply current at 0.7 V, TT, one copy and 32 copies
-     - 100.6 mA and 3.22 A
+     - 100.3 mA and 3.21 A
    * - worst static drop
-     - 8.54 mV (1.22 %) on ``VDD`` at bank 7
+     - 8.58 mV (1.23 %) on ``VDD`` at bank 7
    * - placed cells, of them hold cells, SLVT share
-     - 38,011, 826, 5.85 %
+     - 37,938, 941, 4.94 %
+   * - wire capacitance in the SPEF
+     - 50.0 pF
 
 Its accumulate loops close with these slacks at SS, from ``make GRADE=1200
-check-lane-loops`` on the routed layout of run 012. Each loop's cell count
+check-lane-loops`` on the routed layout of run 014. Each loop's cell count
 includes its start and end registers, and no loop cell is RVT.
 
 .. list-table:: Worst accumulate loop of each lane at SS, 833.3 ps
@@ -106,49 +108,49 @@ includes its start and end registers, and no loop cell is RVT.
      - LVT
      - SLVT
    * - 0
-     - +102.8
-     - 20
-     - 5
-     - 15
+     - +87.7
+     - 19
+     - 9
+     - 10
    * - 1
-     - +126.1
-     - 18
-     - 6
+     - +126.0
+     - 19
+     - 7
      - 12
    * - 2
-     - +89.5
+     - +107.8
+     - 20
+     - 7
+     - 13
+   * - 3
+     - +88.2
      - 20
      - 6
      - 14
-   * - 3
-     - +102.1
-     - 20
-     - 5
-     - 15
    * - 4
-     - +115.0
+     - +115.9
      - 20
-     - 5
-     - 15
-   * - 5
-     - +116.0
-     - 20
-     - 5
-     - 15
-   * - 6
-     - +104.4
-     - 18
-     - 7
      - 11
-   * - 7
-     - +85.0
+     - 9
+   * - 5
+     - +115.8
      - 20
-     - 4
-     - 16
+     - 6
+     - 14
+   * - 6
+     - +102.1
+     - 17
+     - 7
+     - 10
+   * - 7
+     - +81.2
+     - 20
+     - 9
+     - 11
 
 The grade's limits on the chip are release 1.0's, listed under *What the
 sign-off rests on*, with one difference. Its worst setup path is a port path,
-``res_ready`` into the result registers, which keeps 32.9 ps beyond the
+``res_ready`` into the result registers, which keeps 33.1 ps beyond the
 470 ps budget, so hold the chip's side of that port to its budget.
 
 Views

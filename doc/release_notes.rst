@@ -11,11 +11,11 @@ its slices from 9,600 MT/s LPDDR5X. ``make GRADE=1200`` selects it, with its own
 sign-off configuration (``signoff/dgr_1200.toml``), layout settings and build folder. Release
 1.0 stays the default and still signs off as released.
 
-The grade's release run 012 (``runs/012_release_1_1.rst``) was a whole sign-off from a clean
-checkout of commit ``9b51fa4`` with an empty build folder, ended in SIGNOFF PASS, and every
-project check and view check passed. Release 1.1 is the design and flow of commit ``9b51fa4``.
-The commits after it add records and documents, and one change to the footprint check that
-gives the same results.
+The grade's release run 014 (``runs/014_release_1_1.rst``) was a whole sign-off from a clean
+checkout of commit ``2c031fb`` with an empty build folder, ended in SIGNOFF PASS, and every
+project check and view check passed. Release 1.1 is the design and flow of commit ``2c031fb``,
+and the commits after it add only records and documents. An earlier release run, 012, was made
+on a layout whose first global route left one track of overflow, and run 014 replaces it.
 
 Figures of the release runs
 ---------------------------
@@ -24,37 +24,37 @@ Figures of the release runs
    :header-rows: 1
 
    * - figure
-     - 1,200 MHz grade, run 012
+     - 1,200 MHz grade, run 014
      - release 1.0, run 010
    * - verdict
      - SIGNOFF PASS
      - SIGNOFF PASS
    * - setup slack, ``func`` at SS
-     - +32.9 ps (833.3 ps clock)
+     - +33.1 ps (833.3 ps clock)
      - +80.5 ps (937.5 ps clock)
    * - hold slack at SS and FF, both modes
-     - +18.2 ps and +9.7 ps
+     - +23.3 ps and +10.0 ps
      - +25.7 ps and +10.0 ps
    * - worst lane accumulate loop at SS
-     - +85.0 ps (lane 7)
+     - +81.2 ps (lane 7)
      - +113.6 ps (lane 2)
    * - clock latency and skew at SS
-     - 279 ps and 36.4 ps
+     - 288 ps and 28.5 ps
      - 274 ps and 31.5 ps
    * - placed cells, of them hold cells
-     - 38,011 and 826
+     - 37,938 and 941
      - 37,194 and 910
    * - standard-cell area, final utilization
-     - 6,457 um2, 58.5 %
+     - 6,440 um2, 58.4 %
      - 6,398 um2, 58.2 %
    * - power at the workload, TT
-     - 70.5 mW
+     - 70.2 mW
      - 62.6 mW
    * - static IR drop
-     - 8.5 mV (1.22 %)
+     - 8.6 mV (1.23 %)
      - 8.0 mV (1.15 %)
    * - SLVT share
-     - 5.85 %
+     - 4.94 %
      - 1.58 %
    * - sustained workload
      - 99 % of peak
@@ -68,10 +68,13 @@ Changes
 - Its floorplan copies every signal pin, layer and shape, from release 1.0's abstract, and its
   LEF equals release 1.0's byte for byte. ``make GRADE=1200 views-check`` compares the two
   footprints and fails on a moved pin.
-- Its lanes are placed in regions of their own, two columns of four about a weight-unit strip,
-  each lane with its crossbar output register. Against free placement with the same pins, the
-  crossbar's wire into the lanes halved, the lane products gained 27 ps and hold cells fell
-  from 1,220 to 826 (``runs/011_1200_closure.rst``).
+- Its lanes are placed in regions of their own, two columns of four about a weight-unit strip.
+  Against free placement with the same pins, each lane stays within about 26 x 23 um, hold cells
+  fell from 1,220 to 941 and SLVT from 5.60 % to 4.94 %, and the worst slack stayed about the
+  same. The weight broadcast and crossbar paths gave up slack and keep over 45 ps
+  (``runs/011_1200_closure.rst``, ``runs/013_1200_route_overflow.rst``).
+- The route stage stops when the first global route leaves any overflow, so that detailed
+  routing starts only from a clean global route.
 - ``make report-classes`` gives the worst path of each class with its wire, at placement and
   routed, and each unit's place.
 - Each grade's pictures are drawn under its own name by ``make doc-images``, and the README
@@ -80,12 +83,13 @@ Changes
 Open and weak points
 --------------------
 
-- The grade's worst path is the ``res_ready`` port into the result registers (+32.9 ps). Its
+- The grade's worst path is the ``res_ready`` port into the result registers (+33.1 ps). Its
   window is the 363 ps left by the budget less the spread between its shortest and longest
   paths, so a clock offset does not widen it.
-- The weight broadcast is longer in the lane regions (mean 45 um against 28 um) and keeps
-  +50 ps routed. The first global route overflows more inside the lane field, and the router's
-  later passes clear it.
+- The crossbar stays near the banks while the regions fix the lanes' places, so its wires into
+  the lanes are longer than with free placement (mean 69 against 47 um), with 74.9 ps of
+  slack. Drawing each lane's crossbar register into its lane halved those wires but left the
+  first global route one track short.
 - Release 1.0's open points stand for the grade too.
 
 Release 1.0

@@ -118,21 +118,42 @@ standard-cell area with taps and fill left out.
      - +32.9
      - 0
      - +9.7
-     - 0
+     - 1 (first route)
      - 0
      - 6,457
 
    * - `012 <012_release_1_1.rst>`_
      - ``9b51fa4``
-     - release 1.1: the 1,200 MHz grade from a clean checkout, PASS; release 1.0 again, PASS
+     - first release run of 1.1 from a clean checkout, PASS, replaced by run 014; release 1.0
+       again, PASS; DRC windows of release 1.0
      - +32.9
      - 0
      - +9.7
-     - 0
+     - 1 (first route)
      - 0
      - 6,457
 
+   * - `013 <013_1200_route_overflow.rst>`_
+     - ``2c031fb``
+     - 1,200 MHz grade with the crossbar out of the lane regions, first global route clean
+     - +32.8 (flow)
+     - 0
+     - +10.0 (flow)
+     - 0
+     - 0
+     - 6,440
+
+   * - `014 <014_release_1_1.rst>`_
+     - ``2c031fb``
+     - release 1.1: the 1,200 MHz grade from a clean checkout, PASS; release 1.0 again
+     - +33.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 6,440
+
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
-and those of run 012 under ``dgr_1200``. The sign-off command compares each grade's whole runs
+and those of run 014 under ``dgr_1200``. The sign-off command compares each grade's whole runs
 with its own rows.

@@ -11,8 +11,8 @@ grades with one footprint: release 1.0 at 1.0667 GHz (937.5 ps) and the 1,200 MH
 
 ![Routed layout of the 1,200 MHz grade](doc/images/dgr_1200_layout_small.png)
 
-The picture is drawn by `make GRADE=1200 doc-images` from the routed layout of run 011
-(commit `253f2ce`), which the grade's release run 012 repeated byte for byte. Banks stand as a
+The picture is drawn by `make GRADE=1200 doc-images` from the routed layout of run 013
+(commit `2c031fb`), which the grade's release run 014 repeated byte for byte. Banks stand as a
 2 x 4 array at the west edge, the kernel SRAM at the east edge, and the eight lanes in two
 columns between them.
 `doc/images/dgr_1200_placement_units.png` and `doc/images/dgr_placement_units.png` show each
@@ -21,18 +21,20 @@ layout at full size.
 
 ## Status
 
-Release 1.1 adds the 1,200 MHz grade. It is the design and flow of commit `9b51fa4`. The
-commits after it add records and documents, and one change to the footprint check that gives
-the same results. Its release run 012, a whole
-sign-off of `signoff/dgr_1200.toml` from a clean checkout of commit `9b51fa4`, ended in SIGNOFF
-PASS, and the project's own checks and the hand-off view checks of that build passed. The grade
-is release 1.0's RTL synthesized against 833.3 ps, with release 1.0's pins copied into its
-floorplan and its lanes placed in regions of their own (`runs/011_1200_closure.rst`).
+Release 1.1 adds the 1,200 MHz grade. It is the design and flow of commit `2c031fb`, and the
+commits after it add only records and documents. Its release run 014, a whole sign-off of
+`signoff/dgr_1200.toml` from a clean checkout of commit `2c031fb`, ended in SIGNOFF PASS, and
+the project's own checks and the hand-off view checks of that build passed. The grade is
+release 1.0's RTL synthesized against 833.3 ps, with release 1.0's pins copied into its
+floorplan and its lanes placed in regions of their own (`runs/011_1200_closure.rst`,
+`runs/013_1200_route_overflow.rst`). An earlier release run, 012, was made on run 011's layout,
+whose first global route left one track of overflow. The route stage now stops on any
+overflow, and run 014 replaces it.
 
 Release 1.0 is commit `6676c85`, whose release run 010 signed off the layout of commit
-`c8721e5`. After the grade's changes, `make signoff` on commit `9b51fa4` rebuilt release 1.0's
-routed DEF byte for byte and ended in SIGNOFF PASS with all 17 recorded figures equal
-(`runs/012_release_1_1.rst`). The RTL is frozen at commit `ec2a14a`. `tb/pending`, the list of
+`c8721e5`. After the grade's changes, `make signoff` on commit `2c031fb` rebuilt release 1.0's
+routed DEF byte for byte and ended in SIGNOFF PASS with all 17 recorded figures within their
+bounds, and its project and view checks passed (`runs/014_release_1_1.rst`). The RTL is frozen at commit `ec2a14a`. `tb/pending`, the list of
 open items, holds no row. Release notes are in `doc/release_notes.rst`.
 
 Known weak points, none of them a failed check:
@@ -50,13 +52,17 @@ Known weak points, none of them a failed check:
   runs checked 171 distinct windows, all without a violation. Of the 81 windows never drawn, 20
   lie wholly under an SRAM and 35 partly under one, and the draw favours windows with more
   wiring, so the last four seeds added one window between them (`runs/012_release_1_1.rst`).
-- The grade's worst path is the `res_ready` port into the result registers, with 32.9 ps to
+- The grade's worst path is the `res_ready` port into the result registers, with 33.1 ps to
   spare. The port's window is the 363 ps that the budget leaves less the spread between its
   shortest and longest paths, so a clock offset does not widen it.
-- In the 1,200 MHz grade about 370 hold cells sit on the input ports, whose minimum input
-  delay of 0 at the mean arrival needs one delay cell each, and about 450 on scan jumps between
+- In the 1,200 MHz grade about 400 hold cells sit on the input ports, whose minimum input
+  delay of 0 at the mean arrival needs one delay cell each, and about 530 on scan jumps between
   clock groups and on paths between registers behind different clock gates (release 1.0:
   about 430 each).
+- The grade's lane regions fix the lanes' places while the crossbar stays near the banks, so
+  the crossbar's wires into the lanes are longer than with free placement (mean 69 against
+  47 um), with 74.9 ps of slack. Keeping each lane's crossbar register in its lane drew the
+  banks' read buses into every lane and left the first global route short of tracks.
 - The SRAMs read 3 to 4 ps of hold better on the global-route estimate than after extraction,
   so the post-route repair mends a few dozen endpoints in each run.
 - The SRAMs are black boxes in the GDS and LVS, their timing views are typical only (10 %
@@ -68,23 +74,23 @@ Known weak points, none of them a failed check:
 ## Targets and results
 
 Release 1.0's figures come from its release run 010 of commit `c8721e5`, and the grade's from
-its release run 012 of commit `9b51fa4`, each `make signoff RECORD=1` from a clean checkout,
+its release run 014 of commit `2c031fb`, each `make signoff RECORD=1` from a clean checkout,
 with the project's own checks of the same build. Both rows are recorded in `runs/signoff.csv`.
 
-| target | specification | release 1.0, run 010, `c8721e5` | 1,200 MHz grade, run 012, `9b51fa4` |
+| target | specification | release 1.0, run 010, `c8721e5` | 1,200 MHz grade, run 014, `2c031fb` |
 |---|---|---|---|
-| clock | 937.5 ps or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV, 28 ps setup uncertainty | setup slack +80.5 ps | setup slack +32.9 ps |
-| hold | met at SS and FF, 8 ps uncertainty | +25.7 ps at SS, +10.0 ps at FF | +18.2 ps at SS, +9.7 ps at FF |
-| scan shift | 100 MHz, full scan | +7.72 ns; 10,335 bits shifted from X | +7.73 ns; 10,335 bits shifted from X |
-| port registers | within 5 % of the period of the mean arrival | 12.3 ps (limit 46.9) | 15.5 ps (limit 41.7) |
+| clock | 937.5 ps or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV, 28 ps setup uncertainty | setup slack +80.5 ps | setup slack +33.1 ps |
+| hold | met at SS and FF, 8 ps uncertainty | +25.7 ps at SS, +10.0 ps at FF | +23.3 ps at SS, +10.0 ps at FF |
+| scan shift | 100 MHz, full scan | +7.72 ns; 10,335 bits shifted from X | +7.72 ns; 10,335 bits shifted from X |
+| port registers | within 5 % of the period of the mean arrival | 12.3 ps (limit 46.9) | 16.1 ps (limit 41.7) |
 | port budgets | 420, 375 and 470 ps on `clk`, 2.0 ns on `cfg_clk` | met in every mode and corner | met in every mode and corner |
-| accumulate loops | every lane closes in one cycle | worst lane 2, +113.6 ps | worst lane 7, +85.0 ps |
+| accumulate loops | every lane closes in one cycle | worst lane 2, +113.6 ps | worst lane 7, +81.2 ps |
 | sustained workload | at least 75 % of peak | 99 % | 99 % |
 | outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2 | die 171.234 x 132.300 um, 55.97 % | the same die and pins, 56.53 % |
-| size | about 50,000 placed cells (estimate) | 37,194 cells, 58.2 % final | 38,011 cells, 58.5 % final |
-| power | (reported) | 62.6 mW at the workload, TT | 70.5 mW at the workload, TT |
-| static IR drop | within 3 % per rail, 3 mW or 3.4 mW per SRAM | 1.15 % | 1.22 % |
-| Vt mix | SLVT at most 35 % of cells | 1.58 % | 5.85 % |
+| size | about 50,000 placed cells (estimate) | 37,194 cells, 58.2 % final | 37,938 cells, 58.4 % final |
+| power | (reported) | 62.6 mW at the workload, TT | 70.2 mW at the workload, TT |
+| static IR drop | within 3 % per rail, 3 mW or 3.4 mW per SRAM | 1.15 % | 1.23 % |
+| Vt mix | SLVT at most 35 % of cells | 1.58 % | 4.94 % |
 | layers | signals on M1 to M7, M8 and M9 power only | met | met |
 | DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean (SRAMs as black boxes) | 0 violations, LVS clean (SRAMs as black boxes) |
 | coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 |
