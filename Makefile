@@ -242,18 +242,27 @@ define draw_layout
 	  || { tail -20 $(DOC_IMAGE_DIR)/$(notdir $(2)).log; exit 1; }
 endef
 
+# Draw the placed cells by unit, with the spare clusters marked, at one width
+define draw_units
+	@$(PYTHON_EXE) scripts/unit_image.py --def $(LAYOUT_DIR)/6_eco.def $(addprefix --lef ,$(DOC_IMAGE_LEFS)) \
+	  --width $(1) --out $(2) > $(DOC_IMAGE_DIR)/$(notdir $(2)).log 2>&1 \
+	  || { tail -20 $(DOC_IMAGE_DIR)/$(notdir $(2)).log; exit 1; }
+	@grep -E '^unit_image: [0-9]+ (cells|spare)' $(DOC_IMAGE_DIR)/$(notdir $(2)).log
+endef
+
 doc-images: $(LAYOUT_DIR)/6_eco.def $(LAYOUT_DIR)/5_route_congestion.png
 	@mkdir -p doc/images $(DOC_IMAGE_DIR)
 	@echo "doc-images: routed layout from $(LAYOUT_DIR)/6_eco.def"
 	$(call draw_layout,$(DOC_IMAGE_WIDTH),doc/images/$(NAME)_layout.png)
 	$(call draw_layout,$(DOC_IMAGE_SMALL_WIDTH),doc/images/$(NAME)_layout_small.png)
-	@echo "doc-images: units of the placed block from $(LAYOUT_DIR)/6_eco.def"
-	@$(PYTHON_EXE) scripts/unit_image.py --def $(LAYOUT_DIR)/6_eco.def $(addprefix --lef ,$(DOC_IMAGE_LEFS)) \
-	  --width $(DOC_IMAGE_WIDTH) --out doc/images/$(NAME)_placement_units.png > $(DOC_IMAGE_DIR)/units.log 2>&1 \
-	  || { tail -20 $(DOC_IMAGE_DIR)/units.log; exit 1; }
-	@grep -E '^unit_image: [0-9]+ cells' $(DOC_IMAGE_DIR)/units.log
+	@echo "doc-images: units and spare cells of the placed block from $(LAYOUT_DIR)/6_eco.def"
+	$(call draw_units,$(DOC_IMAGE_WIDTH),doc/images/$(NAME)_placement_units.png)
+	$(call draw_units,$(DOC_IMAGE_SMALL_WIDTH),doc/images/$(NAME)_placement_units_small.png)
 	@cp $(LAYOUT_DIR)/5_route_congestion.png doc/images/$(NAME)_first_route_congestion.png
 	@ls -l doc/images/$(NAME)_*.png | sed 's/^/doc-images: /'
 
 clean:
 	rm -rf $(CLEAN_DIRS)
+
+# Metal-only change
+-include eco/eco.mk

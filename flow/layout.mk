@@ -54,12 +54,12 @@ $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_STAMPS)/pdn.sha
 
 $(LAYOUT_STAMPS)/place.sha: STAMP_SETTINGS = $(ROUTER) $(LAYOUT_THREADS) $(HOLD_REPAIR_ARGS)
 $(LAYOUT_STAMPS)/place.sha: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_SDC) flow/settings.tcl $(GRADE_SETTINGS) flow/place.tcl \
-  flow/scan_stitch.tcl FORCE
+  flow/spares.tcl flow/scan_stitch.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_STAMPS)/place.sha
 	$(call layout_stage,flow/place.tcl)
-	@grep -E '^(chain|scan enable|worst slack|tns|Design area)' $(LAYOUT_DIR)/3_place.log
+	@grep -E '^(spares|chain|scan enable|worst slack|tns|Design area)' $(LAYOUT_DIR)/3_place.log
 
 $(LAYOUT_DIR)/1_floorplan.def: $(LAYOUT_DIR)/1_floorplan.odb ;
 $(LAYOUT_DIR)/2_pdn.def: $(LAYOUT_DIR)/2_pdn.odb ;

@@ -18,6 +18,10 @@ global_placement -timing_driven -routability_driven -density $place_density
 if {[llength [info procs release_units]]} {
   release_units
 }
+
+# Add spare cells
+source [file dirname [info script]]/spares.tcl
+
 estimate_parasitics -placement
 report_design_area
 
@@ -35,6 +39,17 @@ repair_design
 detailed_placement
 check_placement -verbose
 optimize_mirroring
+
+# Hold the spares where they are
+# A FIRM cell counts as fixed for every later legalization, so no stage moves a spare.
+set spare_count 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus FIRM
+    incr spare_count
+  }
+}
+puts "spares: $spare_count cells held FIRM"
 
 # Report
 estimate_parasitics -placement

@@ -218,11 +218,24 @@ dict for {clock indices} $clock_chains {
     set south [lindex [lsort -real -index 2 $members] 0 2]
     set order [group_order $members [list [lindex $members 0 1] $south]]
 
-    # Keep a synchroniser's first stage off the chain end
-    for {set last [expr {[llength $order] - 1}]} {$last >= 0} {incr last -1} {
-      if {![dict exists $first_stages [lindex $order $last]]} {
+    # Keep spare flops off both chain ends, and a synchroniser's first stage off the end
+    # A spare flop may later be used as a synchroniser's first stage, and the scan ports keep the
+    # flops that they have in the base, whatever a metal fix uses.
+    for {set first 0} {$first < [llength $order]} {incr first} {
+      if {![string match spare_* [[lindex $order $first] getName]]} {
         break
       }
+    }
+    set head [lindex $order $first]
+    set order [concat [list $head] [lreplace $order $first $first]]
+    for {set last [expr {[llength $order] - 1}]} {$last > 0} {incr last -1} {
+      set inst [lindex $order $last]
+      if {![dict exists $first_stages $inst] && ![string match spare_* [$inst getName]]} {
+        break
+      }
+    }
+    if {$last == 0} {
+      error "chain [lindex $indices $k] has no flop that may end it"
     }
     set tail [lindex $order $last]
     set order [concat [lreplace $order $last $last] [list $tail]]
@@ -274,8 +287,9 @@ dict for {index order} $chains {
       incr runs
     }
   }
-  puts [format "chain %d: %d flops in %d clock group runs, from %s to %s" $index [llength $order] \
-    $runs [[lindex $order 0] getName] [[lindex $order end] getName]]
+  set spare_flops [llength [lsearch -all -glob [lmap inst $order {$inst getName}] spare_*]]
+  puts [format "chain %d: %d flops (%d spare) in %d clock group runs, from %s to %s" $index [llength $order] \
+    $spare_flops $runs [[lindex $order 0] getName] [[lindex $order end] getName]]
 }
 
 # Build the scan enable tree

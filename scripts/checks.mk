@@ -29,9 +29,9 @@ SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --liberty $(LIBS) --first-stage '
   --simulator '$(NETLIST_SIM)' --kit-models $(CELL_VERILOG) --kit-vt R --models $(CHECK_MODELS)
 
 .PHONY: checks check-scan check-xcheck check-utilization check-utilization-start check-utilization-final check-vt-mix check-clocks check-lane-loops \
-  checks-selftest
+  spare-report checks-selftest
 
-checks: check-scan check-xcheck check-utilization check-vt-mix check-clocks check-lane-loops
+checks: check-scan check-xcheck check-utilization check-vt-mix check-clocks check-lane-loops spare-report
 
 # Run a check with its output on screen and in a log, and keep its exit status
 define logged
@@ -79,6 +79,17 @@ check-clocks:
 check-lane-loops:
 	$(call logged,lane_loops,$(TIMING_ENV) LANES=$(CHECK_LANES) $(OPENROAD) -no_init -exit scripts/lane_loops.tcl)
 
+# Spare cells of every stage
+# The report counts the spares of each stage's DEF by type and region and fails where a spare of
+# the placed block is missing, moved, resized or rewired in a later stage, or ends a scan chain.
+SPARE_DIR ?= $(dir $(CHECKS_DIR))spares
+SPARE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209.lef \
+  $(foreach flavour,L R SL SRAM,asap7sc7p5t_28_$(flavour)_1x_220121a.lef) fakeram_256x64.lef)
+SPARE_REPORT = $(PYTHON) scripts/spare_report.py $(addprefix --lef ,$(SPARE_LEFS))
+
+spare-report:
+	$(call logged,spares,$(SPARE_REPORT) --layout $(LAYOUT_DIR) --out $(SPARE_DIR))
+
 # Self test
 # Each check runs on a small bad input from tests/cases and must fail with the expected
 # message. The small good scan netlist must pass, so that a broken simulation shows.
@@ -124,6 +135,17 @@ checks-selftest:
 	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl,port registers of clk are outside the limit)
 	$(call expect_failure,lane_loops,$(SMALL_TIMING) TIMING_SDC=tests/cases/timing_small_30ps.sdc \
 	  $(OPENROAD) -no_init -exit scripts/lane_loops.tcl,lanes miss timing)
+	@echo "selftest: spares_kept"
+	@$(SPARE_REPORT) --def 3_place=tests/cases/spares_place.def --def 4_cts=tests/cases/spares_place.def \
+	  --out $(SELFTEST_DIR)/spares_kept > $(SELFTEST_DIR)/spares_kept.log 2>&1 \
+	  || { tail -5 $(SELFTEST_DIR)/spares_kept.log; exit 1; }
+	@echo "selftest: spares_kept passes"
+	$(call expect_failure,spares_moved,$(SPARE_REPORT) --def 3_place=tests/cases/spares_place.def \
+	  --def 4_cts=tests/cases/spares_moved_resized.def --out $(SELFTEST_DIR)/spares_moved,spare_lane01_nand2 moved in 4_cts)
+	$(call expect_failure,spares_resized,$(SPARE_REPORT) --def 3_place=tests/cases/spares_place.def \
+	  --def 4_cts=tests/cases/spares_moved_resized.def --out $(SELFTEST_DIR)/spares_resized,spare_lane01_inv resized in 4_cts)
+	$(call expect_failure,spares_chain_end,$(SPARE_REPORT) --def 3_place=tests/cases/spares_chain_end.def \
+	  --out $(SELFTEST_DIR)/spares_chain_end,spare_lane01_flop is the last flop of the chain)
 	@echo "selftest: every check fails on its bad input"
 
 # Hand-off views

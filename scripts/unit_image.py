@@ -32,9 +32,16 @@ UNITS = [
     ("register", "register unit and synchronisers", 0x8C564B,
      [r"^u_register_unit\.", r"^u_\w+_sync\.", r"^reg_"]),
 ]
+# Legend texts of the small picture
+SHORT_TEXTS = {"banks": "banks", "load": "load port", "crossbar": "crossbar", "weight": "weight",
+               "kernel": "kernel", "pass": "pass control", "request": "requests", "result": "results",
+               "register": "registers", "support": "buffers, taps"}
 LANE_COLOURS = [0x1B5E20, 0x9CCC65, 0x00796B, 0xC0CA33, 0x004D40, 0x66BB6A, 0x827717, 0xE6EE9C]
 LANE_PATTERN = re.compile(r"^u_engine\.g_lane\[(\d+)\]\.")
 SUPPORT_COLOUR = 0xB4B4B4
+
+# Spare cells, drawn as one marked square for each cluster
+SPARE_PATTERN = re.compile(r"^spare_([a-z]+\d+)_")
 
 # Cells drawn grey, whatever logic they sit in, and logic that reaches no unit
 SUPPORT_PATTERNS = [r"^clkbuf_", r"^sram_clock_buffer_", r"^hold\d+$", r"^scan_en_", r"^scan_out_buffer_"]
@@ -167,7 +174,7 @@ def classify(design, masters):
     components = design["components"]
     units = {}
     for name in components:
-        units[name] = name_unit(name)
+        units[name] = None if SPARE_PATTERN.match(name) else name_unit(name)
     for name in design["pins"]:
         units["PIN " + name] = name_unit(name)
 
@@ -183,7 +190,7 @@ def classify(design, masters):
                 is_input = design["pins"].get(pin, {}).get("direction") == "INPUT"
                 (net_drivers if is_input else net_sinks).append("PIN " + pin)
                 continue
-            if pin in IGNORED_PINS or instance not in components:
+            if pin in IGNORED_PINS or instance not in components or SPARE_PATTERN.match(instance):
                 continue
             master = masters.get(components[instance][0])
             direction = master["pins"].get(pin, {}).get("direction", "INPUT") if master else "INPUT"
@@ -242,6 +249,12 @@ def main():
         return 1
     units, by_name, by_connection = classify(design, masters)
 
+    # Scale the type for a small picture
+    # Below 800 px the legend takes short texts and every label grows, and each cell is drawn a
+    # little larger, so that the units read as solid areas.
+    compact = arguments.width < 800
+    text_scale = max(1.0, 1000.0 / arguments.width)
+
     layout = db.Layout()
     dbu = design["units"]
     layout.dbu = 1.0 / dbu
@@ -260,6 +273,7 @@ def main():
     colours["support"] = SUPPORT_COLOUR
     for index, key in enumerate(order):
         layers[key] = layout.layer(index + 1, 0)
+    spare_layer = layout.layer(99, 0)
     macro_layer = layout.layer(100, 0)
     ink_layer = layout.layer(101, 0)
     outline_layer = layout.layer(102, 0)
@@ -268,6 +282,8 @@ def main():
     counts = collections.Counter()
     macros = []
     lane_cells = collections.defaultdict(list)
+    spare_clusters = collections.defaultdict(db.Box)
+    grow = round(0.2 * dbu) if compact else 0
     for name, (master_name, location, orientation) in design["components"].items():
         master = masters.get(master_name)
         if master is None:
@@ -280,12 +296,17 @@ def main():
         if master["class"].startswith("BLOCK"):
             macros.append((name, box, transform, master))
             continue
+        spare = SPARE_PATTERN.match(name)
+        if spare:
+            spare_clusters[spare.group(1)] += box
+            counts["spare"] += 1
+            continue
         if master["class"].startswith("CORE WELLTAP") or any(re.match(pattern, name) for pattern in SUPPORT_PATTERNS):
             key = "support"
         else:
             key = units.get(name) or "support"
         counts[key] += 1
-        top.shapes(layers[key]).insert(box)
+        top.shapes(layers[key]).insert(box.enlarged(grow, grow))
         if key.startswith("lane"):
             lane_cells[key].append(box.center())
     print("unit_image: %d cells named by unit, %d more given the unit of their connections, %d grey" % (
@@ -293,13 +314,21 @@ def main():
     for key in order:
         print("unit_image:   %-10s %6d cells" % (key, counts[key]))
 
+    # Mark each spare cluster with a white square in a black frame
+    spare_half = round(1.1 * dbu)
+    for cluster, box in sorted(spare_clusters.items()):
+        centre = box.center()
+        top.shapes(spare_layer).insert(db.Box(centre.x - spare_half, centre.y - spare_half,
+                                              centre.x + spare_half, centre.y + spare_half))
+    print("unit_image: %d spare cells in %d clusters" % (counts["spare"], len(spare_clusters)))
+
     # Name each lane at the median of its cells
     label_layer = layout.layer(103, 0)
     for key, centres in sorted(lane_cells.items()):
         x = sorted(point.x for point in centres)[len(centres) // 2]
         y = sorted(point.y for point in centres)[len(centres) // 2]
         label = "L" + key[4:]
-        height = round(3.0 * dbu)
+        height = round(3.0 * text_scale * dbu)
         region = db.TextGenerator.default_generator().text(label, 1.0 / dbu, 1.0)
         width = round(region.bbox().width() * height / region.bbox().height())
         top.shapes(label_layer).insert(db.Box(x - width // 2, y - height // 2, x + width // 2, y + height // 2)
@@ -321,7 +350,7 @@ def main():
                 pins += db.Box(round(left * dbu), round(bottom * dbu), round(right * dbu), round(upper * dbu))
             edge = (transform * pins).enlarged(round(0.8 * dbu), 0 if pins.height() > pins.width() else round(0.8 * dbu))
             top.shapes(ink_layer).insert(edge & box)
-        height = 4 * dbu
+        height = 4 * text_scale * dbu
         region = db.TextGenerator.default_generator().text(label, 1.0 / dbu, 1.0)
         scale = height / max(region.bbox().height(), 1)
         width = region.bbox().width() * scale
@@ -349,17 +378,20 @@ def main():
         top.shapes(layers[key]).insert(mark)
 
     # Legend below the die, in as many columns as its widest entry allows
-    text_height = round(2.2 * dbu)
-    swatch = round(2.8 * dbu)
-    row_height = round(4.0 * dbu)
+    text_height = round(2.2 * text_scale * dbu)
+    swatch = round(2.8 * text_scale * dbu)
+    row_height = round(4.0 * text_scale * dbu)
     gap = round(1.0 * dbu)
     entries = []
     for key, text, _, _ in UNITS:
-        entries.append(([key], text))
+        entries.append(([key], SHORT_TEXTS[key] if compact else text))
         if key == "crossbar":
-            entries.append((["lane%d" % lane for lane in range(len(LANE_COLOURS))], "lanes 0 to 7 (L0 to L7)"))
-    entries.append((["support"], "clock, hold and scan buffers, taps"))
-    entries.append(([None], "SRAM, its pin edge in black"))
+            entries.append((["lane%d" % lane for lane in range(len(LANE_COLOURS))],
+                            "lanes L0 to L7" if compact else "lanes 0 to 7 (L0 to L7)"))
+    entries.append((["support"], SHORT_TEXTS["support"] if compact else "clock, hold and scan buffers, taps"))
+    entries.append(([None], "SRAM" if compact else "SRAM, its pin edge in black"))
+    if spare_clusters:
+        entries.append((["spare"], "spare cells" if compact else "spare cells, one square a cluster"))
     widest = 0
     for keys, text in entries:
         region = db.TextGenerator.default_generator().text(text, 1.0 / dbu, 1.0)
@@ -379,6 +411,8 @@ def main():
             if key is None:
                 top.shapes(macro_layer).insert(db.Box(x, y, x + swatch, y + swatch))
                 top.shapes(ink_layer).insert(db.Box(x, y, x + swatch // 4, y + swatch))
+            elif key == "spare":
+                top.shapes(spare_layer).insert(db.Box(x, y, x + swatch, y + swatch))
             else:
                 top.shapes(layers[key]).insert(db.Box(x + offset * step, y, x + (offset + 1) * step, y + swatch))
         draw_text(top.shapes(ink_layer), text, x + step * len(keys) + gap, y + (swatch - text_height) // 2,
@@ -401,7 +435,8 @@ def main():
         properties.dither_pattern = 0
         properties.width = 1
         view.insert_layer(view.end_layers(), properties)
-    for layer, fill, frame, width, dither in ((macro_layer, 0xF4F4F4, 0x000000, 3, 0),
+    for layer, fill, frame, width, dither in ((spare_layer, 0xFFFFFF, 0x000000, 2, 0),
+                                               (macro_layer, 0xF4F4F4, 0x000000, 3, 0),
                                                (label_layer, 0xFFFFFF, 0x000000, 1, 0),
                                                (outline_layer, 0x000000, 0x000000, 1, 0),
                                                (ink_layer, 0x000000, 0x000000, 1, 0)):
