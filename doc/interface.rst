@@ -331,7 +331,8 @@ Addresses are word addresses on ``reg_addr``.
    * - 0x00
      - ``ID``
      - RO
-     - 32'h4447_5201
+     - 32'h4447_5201 in the base (``dgr``, ``dgr_1200``), 32'h4447_5202 in
+       revision 1 of the metal-only change (``dgr_eco1``, ``dgr_1200_eco1``)
    * - 0x01
      - ``STATUS``
      - RO
@@ -344,7 +345,8 @@ Addresses are word addresses on ``reg_addr``.
      - ``ERROR``
      - RO
      - [0] channel range error (first + count > 16), sticky, cleared only by a
-       core reset, other bits 0
+       core reset, [1] weight saturation in revision 1 of the metal-only change
+       (see Weight saturation flag) and 0 in the base, other bits 0
    * - 0x03
      - ``KADDR``
      - RW
@@ -376,6 +378,31 @@ every word, ``KDATA_LO`` followed by ``KDATA_HI``. To read it back, you read
 ``KDATA_LO`` followed by ``KDATA_HI`` for every word. The kernel layout is
 given in *Dunegrass-DGR specification*, section Kernel layout.
 
+Weight saturation flag
+----------------------
+
+Revision 1 of the metal-only change adds ``ERROR[1]``, and its ``ID`` tells
+you that the bit is there. In the base the bit always reads 0.
+
+``ERROR[1]`` is set by every pass that computes a saturated tap weight, that
+is a product wu[j] x wv[k] that rounds to more than 32767 (see *Dunegrass-DGR
+specification*, section Weights). This happens only when both taps are -1.0
+(16'h8000), so a pass sets the bit exactly when its phase pu has a tap of
+16'h8000 and its phase pv has one too. A pass computes all 64 weights of its
+phase pair, whether or not its taps lie inside the tile and whatever the cells
+hold, so every channel that is computed on such a pair sets the bit. A request
+with a count of 0 starts no pass, and channels above 15 are not computed, so
+neither sets the bit.
+
+The bit is sticky. Only a core reset clears it, and it reads 0 after a core
+reset until a later pass computes a saturated weight. A register reset leaves
+it as it is. The core sets the bit before the first result of the pass reaches
+the result port, and the bit reaches the register unit through the same
+two-flop synchroniser as ``ERROR[0]``. It therefore lags the core exactly as
+``ERROR[0]`` does, and no closer timing is specified. A read that you start
+three ``cfg_clk`` cycles or more after a result of the pass has left the result
+port returns ``ERROR[1]`` = 1.
+
 Order and shared resources
 ==========================
 
@@ -401,7 +428,8 @@ outcome.
    * - kernel write against passes in flight
      - A pass uses a kernel read at one time, all of it older or all of it
        newer than any one write. Requests in flight when a write is made may
-       see the old or the new word, and the order is free.
+       see the old or the new word, and the order is free. In revision 1 of the
+       metal-only change, ``ERROR[1]`` follows the words that each pass used.
    * - kernel write against a cached phase pair
      - A write invalidates any cached phase pair, so the next group reads its
        kernel again. If you write the kernel while the core is idle
@@ -466,8 +494,8 @@ Core reset
    * - ``STATUS``, ``ERROR``
      - ``STATUS[3]`` reads 1 while the register unit's copy of the core reset
        is asserted, and bits [2:0] carry no meaning then. After the reset,
-       ``STATUS[2]`` and ``ERROR[0]`` read 0, and ``STATUS[0]`` reads 1 until
-       a request or a load arrives.
+       ``STATUS[2]``, ``ERROR[0]`` and ``ERROR[1]`` read 0, and ``STATUS[0]``
+       reads 1 until a request or a load arrives.
    * - ``ID``, ``KADDR``, ``KDATA_LO`` write, ``KDATA_HI`` read
      - served as usual
    * - ``KDATA_LO`` read, ``KDATA_HI`` write

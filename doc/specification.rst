@@ -17,7 +17,9 @@ macro, ``dgr``, with nine ``fakeram_256x64`` SRAMs. A second grade of the same
 block runs at 833.3 ps (1.2 GHz), as described under *The 1,200 MHz grade*. Its
 ports, word formats and transfer rules are given in *Dunegrass-DGR interface*.
 This document fixes the function bit for bit, the pass control, the resets, and
-the physical plan with its budgets.
+the physical plan with its budgets. Release 1.2 adds a revision of each grade
+that is wired in metal from spare cells, as described under *Revision 1 of the
+metal-only change*.
 
 Units
 =====
@@ -363,11 +365,13 @@ interface*, section Register map.
    * - Register
      - Purpose
    * - ``ID``
-     - constant identification
+     - constant identification, which tells the base from revision 1 of the
+       metal-only change
    * - ``STATUS``
      - core idle, load in progress, tile loaded, core in reset, ``LANES``
    * - ``ERROR``
-     - sticky channel range error
+     - sticky channel range error, and in revision 1 of the metal-only change
+       sticky weight saturation
    * - ``KADDR``
      - kernel word address, incremented after each ``KDATA_HI`` access
    * - ``KDATA_LO``
@@ -396,7 +400,8 @@ Errors and limits
    * - point far outside the tile
      - Every tap reads zero and the result is zero.
    * - weight (-32768) x (-32768)
-     - saturates to 32767
+     - saturates to 32767, and in revision 1 of the metal-only change sets
+       ``ERROR[1]``
    * - accumulator overflow
      - cannot occur (see Accumulator headroom)
    * - request before the first tile load
@@ -473,7 +478,7 @@ Core reset alone
 
 ``rst_n`` clears the request queue, the point generator, the window, the pass
 control, the lanes, the holding registers, the result FIFO and output
-register, the load beat counter, the error flag and the status. The kernel SRAM
+register, the load beat counter, the error flags and the status. The kernel SRAM
 and the cube banks keep their contents. A tile interrupted mid-load is
 incomplete, and the next beat is beat 0.
 
@@ -866,3 +871,42 @@ the west, north and south edges are clocked within 47 ps (5 % of the period)
 of their mean arrival, because the port budgets assume they share one clock
 time. ``cfg_clk`` has a small tree of its own for the register unit near the
 south edge.
+
+Revision 1 of the metal-only change
+===================================
+
+Release 1.2 puts spare cells into the base of both grades and takes one change
+request through them as a metal-only change. The base, ``dgr`` and
+``dgr_1200``, is built from the RTL that this document describes and keeps its
+function. The revisions ``dgr_eco1`` (937.5 ps) and ``dgr_1200_eco1``
+(833.3 ps) are wired from spare cells on the routed base of each grade, so
+their base layers, placement, clock tree, pins and outline are the base's. They
+differ from the base in two registers only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 30 50
+
+   * - Register
+     - Base
+     - Revision 1 of the metal-only change
+   * - ``ID``
+     - 32'h4447_5201
+     - 32'h4447_5202
+   * - ``ERROR[1]``
+     - reads 0
+     - sticky weight saturation
+
+The rule for ``ERROR[1]`` is given in *Dunegrass-DGR interface*, section Weight
+saturation flag. The flag watches the weights rather than the accumulators,
+because the accumulators cannot saturate (see Accumulator headroom).
+
+The weight unit forms the flag beside its product register. A flop
+(``clip_q``) is set for one cycle by each valid weight whose rounded product is
+above 32767, which is bit 16 clear and bit 15 set in the 17-bit rounded value,
+and a sticky flop (``clipped_q``) ORs it in one cycle later. Both flops run on
+the ungated ``clk`` and are cleared by ``core_reset`` alone. ``clipped_q``
+crosses to ``cfg_clk`` as the fifth bit of the status synchroniser, beside the
+range error, and the register unit returns it as ``ERROR[1]``. The flag is
+registered next to its source, so that every new path is short enough to be
+closed in metal, where no base cell can be resized or buffered.
