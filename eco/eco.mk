@@ -81,3 +81,91 @@ $(ECO1_SYNTH_NETLIST): $(STAMPS)/eco1_synth.sha | $(ECO1_SOURCE)/applied
 	@$(SYNTH) $(@D) $(THREADS) $(LANES) $(FUNC_SDC) '$(LIBS)' $(ECO1_RTL) > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep '^synth:' $(@D)/synth.log
 	@cat $(@D)/summary.txt
+
+# Metal-only layout of the change on the routed base
+ECO1_DIR := $(BUILD)/eco1
+ECO1_CUT := $(ECO1_DIR)/cut.tcl
+ECO1_FUNC_SDC := $(ECO1_DIR)/dgr_func.sdc
+ECO1_SHIFT_SDC := $(ECO1_DIR)/dgr_shift.sdc
+ECO1_CELL_LIBS := $(LIB_DIR)/asap7sc7p5t_*VT_SS_*
+ECO1_ENV = ECO_CUT=$(ECO1_CUT) ECO_FUNC_SDC=$(ECO1_FUNC_SDC) ECO_SHIFT_SDC=$(ECO1_SHIFT_SDC)
+
+.PHONY: eco1 eco1-views eco1-equiv eco1-signoff
+
+eco1: $(LAYOUT_DIR)/7_eco1.gds $(LAYOUT_DIR)/7_eco1.spef
+
+# Find the cut nets in the routed base
+$(STAMPS)/eco1_cut.sha: $(LAYOUT_DIR)/6_eco.v scripts/eco_cut.py FORCE
+	$(content_stamp)
+
+$(ECO1_CUT): $(STAMPS)/eco1_cut.sha
+	@mkdir -p $(@D)
+	@$(PYTHON_EXE) scripts/eco_cut.py --netlist $(LAYOUT_DIR)/6_eco.v --liberty '$(ECO1_CELL_LIBS)' --out $@
+
+# Add the change's constraints to each mode
+$(ECO1_FUNC_SDC): $(FUNC_SDC) eco/eco1.sdc
+	@mkdir -p $(@D)
+	@cat $^ > $@
+
+$(ECO1_SHIFT_SDC): constraints/dgr_shift.sdc eco/eco1.sdc
+	@mkdir -p $(@D)
+	@cat $^ > $@
+
+# Wire the patch from spares
+$(LAYOUT_STAMPS)/eco1.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS)
+$(LAYOUT_STAMPS)/eco1.sha: $(LAYOUT_DIR)/6_eco.odb $(LAYOUT_DIR)/6_eco.spef $(ECO1_CUT) $(ECO1_FUNC_SDC) \
+  $(ECO1_SHIFT_SDC) eco/eco1_patch.tcl flow/settings.tcl $(GRADE_SETTINGS) flow/eco1.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/7_eco1.odb: $(LAYOUT_STAMPS)/eco1.sha
+	@mkdir -p $(LAYOUT_DIR)
+	@echo "layout: 7_eco1 on $(BACKEND_THREADS) threads, log in $(LAYOUT_DIR)/7_eco1.log"
+	@$(BACKEND_ENV) $(ECO1_ENV) $(ROUTER) -exit flow/eco1.tcl > $(LAYOUT_DIR)/7_eco1.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/7_eco1.log; exit 1; }
+	@grep -E '^ECO: ([0-9]+ |budget|hold)' $(LAYOUT_DIR)/7_eco1.log
+
+$(LAYOUT_DIR)/7_eco1.def $(LAYOUT_DIR)/7_eco1.v: $(LAYOUT_DIR)/7_eco1.odb ;
+
+$(LAYOUT_STAMPS)/eco1_spef.sha: STAMP_SETTINGS = $(OPENROAD)
+$(LAYOUT_STAMPS)/eco1_spef.sha: $(LAYOUT_DIR)/7_eco1.def flow/settings.tcl $(GRADE_SETTINGS) flow/extract.tcl FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/7_eco1.spef: $(LAYOUT_STAMPS)/eco1_spef.sha
+	$(call extract_stage,$(LAYOUT_DIR)/7_eco1.def,$@)
+
+$(LAYOUT_STAMPS)/eco1_gds.sha: STAMP_SETTINGS = $(MERGE_GDS)
+$(LAYOUT_STAMPS)/eco1_gds.sha: $(LAYOUT_DIR)/7_eco1.def scripts/merge_gds.py FORCE
+	$(content_stamp)
+
+$(LAYOUT_DIR)/7_eco1.gds: $(LAYOUT_STAMPS)/eco1_gds.sha
+	@echo "gds: $@"
+	@$(MERGE_GDS) --def $(LAYOUT_DIR)/7_eco1.def --out $@ > $(LAYOUT_DIR)/7_eco1_gds.log 2>&1 \
+	  || { tail -20 $(LAYOUT_DIR)/7_eco1_gds.log; exit 1; }
+	@grep '^merge_gds' $(LAYOUT_DIR)/7_eco1_gds.log
+
+# Hand-off views of the change
+ECO1_VIEWS_DIR := $(ECO1_DIR)/views
+ECO1_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_DB=$(LAYOUT_DIR)/7_eco1.odb VIEWS_DIR=$(ECO1_VIEWS_DIR) \
+  VIEWS_STAMP=$(ECO1_DIR)/views.sha LAYOUT_SDC=$(ECO1_FUNC_SDC) LAYOUT_SHIFT_SDC=$(ECO1_SHIFT_SDC) \
+  COMMITTED_VIEWS=views/$(NAME)_eco1 VIEWS_CHECK_DIR=$(ECO1_DIR)/views_check CHECKS_DIR=$(ECO1_DIR)/checks
+
+eco1-views: eco1
+	@$(ECO1_VIEWS_MAKE) views
+
+# Prove the changed netlist equal to the patched RTL with the project's equivalence step
+eco1-equiv: $(LAYOUT_DIR)/7_eco1.v $(ECO1_SYNTH_NETLIST)
+	@mkdir -p $(ECO1_DIR)/equiv
+	@echo "eco1-equiv: $(LAYOUT_DIR)/7_eco1.v against the patched RTL"
+	@$(EQUIV) $(LAYOUT_DIR)/7_eco1.v $(ECO1_SYNTH_DIR)/stages $(ECO1_DIR)/equiv $(THREADS) $(LANES) '$(LIBS)' $(ECO1_RTL)
+
+# Whole sign-off of the change, then the project's checks on its layout
+ECO1_SIGNOFF_CONFIG := signoff/$(NAME)_eco1.toml
+
+eco1-signoff: eco1-views $(ECO1_SYNTH_NETLIST) eco-source
+	@echo "eco1-signoff: whole run, report in $(CI_DIR)/$(NAME)_eco1"
+	signoff run $(ECO1_SIGNOFF_CONFIG) --out $(CI_DIR)/$(NAME)_eco1 $(if $(RECORD),--record)
+	@echo "eco1-signoff: project checks"
+	@$(MAKE) --no-print-directory eco1-equiv
+	@$(ECO1_VIEWS_MAKE) check-scan spare-report SCAN_NETLIST=$(LAYOUT_DIR)/7_eco1.v
+	@echo "eco1-signoff: hand-off view checks"
+	@$(ECO1_VIEWS_MAKE) views-check-liberty views-check-lef views-check-footprint

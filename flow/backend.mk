@@ -2,6 +2,7 @@
 
 BACKEND_THREADS := $(THREADS)
 VIEWS_DIR ?= build/views
+VIEWS_STAMP ?= $(LAYOUT_STAMPS)/views.sha
 # routed database of the hand-off views
 VIEWS_DB ?= $(LAYOUT_DIR)/6_eco.odb
 VIEWS_GDS = $(VIEWS_DB:.odb=.gds)
@@ -118,14 +119,14 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_STAMPS)/gds.sha
 
 # hand-off views
 # The views read one routed database, the frozen flow's or the ECO's, with its GDS beside it.
-$(LAYOUT_STAMPS)/views.sha: STAMP_SETTINGS = $(ROUTER) $(VIEWS_DB)
-$(LAYOUT_STAMPS)/views.sha: $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SPEF) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+$(VIEWS_STAMP): STAMP_SETTINGS = $(ROUTER) $(VIEWS_DB)
+$(VIEWS_STAMP): $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SPEF) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
   flow/settings.tcl $(GRADE_SETTINGS) flow/views.tcl FORCE
 	$(content_stamp)
 
 # Write the SS views
 # The SS session writes the abstract and the netlist as well.
-$(VIEWS_DIR)/dgr_ss.lib: $(LAYOUT_STAMPS)/views.sha
+$(VIEWS_DIR)/dgr_ss.lib: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: SS from $(VIEWS_DB), log in $(VIEWS_DIR)/views_ss.log"
 	@$(BACKEND_ENV) VIEW_CORNER=SS VIEW_SPEF=$(VIEWS_SPEF) $(ROUTER) -exit flow/views.tcl \
@@ -141,11 +142,11 @@ $(VIEWS_DIR)/dgr_ff.lib: $(VIEWS_DIR)/dgr_ss.lib
 
 # Copy the extraction for each corner
 # The kit's extraction rules hold one process corner, so both files carry the same extraction.
-$(VIEWS_DIR)/dgr_ss.spef $(VIEWS_DIR)/dgr_ff.spef: $(LAYOUT_STAMPS)/views.sha
+$(VIEWS_DIR)/dgr_ss.spef $(VIEWS_DIR)/dgr_ff.spef: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	@cp $(VIEWS_SPEF) $@
 
-$(VIEWS_DIR)/dgr.gds: $(LAYOUT_STAMPS)/views.sha
+$(VIEWS_DIR)/dgr.gds: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	@cp $(VIEWS_GDS) $@
 
