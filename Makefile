@@ -225,6 +225,8 @@ signoff: eco views
 	@$(MAKE) --no-print-directory checks
 	@echo "signoff: hand-off view checks"
 	@$(MAKE) --no-print-directory views-check
+	@echo "signoff: metal-only change 1 on this base"
+	@$(MAKE) --no-print-directory eco1-signoff
 
 # Pictures for the README, the integration notes and the run records, drawn from the routed
 # layout and the first global route of the chosen grade. The README takes the small picture.

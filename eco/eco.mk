@@ -146,7 +146,8 @@ $(LAYOUT_DIR)/7_eco1.gds: $(LAYOUT_STAMPS)/eco1_gds.sha
 # Hand-off views of the change
 ECO1_VIEWS_DIR := $(ECO1_DIR)/views
 ECO1_VIEWS_MAKE = $(MAKE) --no-print-directory VIEWS_DB=$(LAYOUT_DIR)/7_eco1.odb VIEWS_DIR=$(ECO1_VIEWS_DIR) \
-  VIEWS_STAMP=$(ECO1_DIR)/views.sha LAYOUT_SDC=$(ECO1_FUNC_SDC) LAYOUT_SHIFT_SDC=$(ECO1_SHIFT_SDC) \
+  VIEWS_STAMP=$(ECO1_DIR)/views.sha VIEWS_SDC=$(ECO1_FUNC_SDC) VIEWS_SHIFT_SDC=$(ECO1_SHIFT_SDC) \
+  CHECK_SDC=$(ECO1_FUNC_SDC) \
   COMMITTED_VIEWS=views/$(NAME)_eco1 VIEWS_CHECK_DIR=$(ECO1_DIR)/views_check CHECKS_DIR=$(ECO1_DIR)/checks
 
 eco1-views: eco1
@@ -165,7 +166,19 @@ eco1-signoff: eco1-views $(ECO1_SYNTH_NETLIST) eco-source
 	@echo "eco1-signoff: whole run, report in $(CI_DIR)/$(NAME)_eco1"
 	signoff run $(ECO1_SIGNOFF_CONFIG) --out $(CI_DIR)/$(NAME)_eco1 $(if $(RECORD),--record)
 	@echo "eco1-signoff: project checks"
-	@$(MAKE) --no-print-directory eco1-equiv
-	@$(ECO1_VIEWS_MAKE) check-scan spare-report SCAN_NETLIST=$(LAYOUT_DIR)/7_eco1.v
+	@$(ECO1_VIEWS_MAKE) check-scan spare-report eco1-paths SCAN_NETLIST=$(LAYOUT_DIR)/7_eco1.v
+	@$(ECO1_VIEWS_MAKE) check-lane-loops FINAL_DEF=$(LAYOUT_DIR)/7_eco1.def FINAL_SPEF=$(LAYOUT_DIR)/7_eco1.spef
 	@echo "eco1-signoff: hand-off view checks"
 	@$(ECO1_VIEWS_MAKE) views-check-liberty views-check-lef views-check-footprint
+	@echo "eco1-signoff: equivalence of the changed netlist with the patched RTL"
+	@$(MAKE) --no-print-directory eco1-equiv
+
+# Slack of every path that the change wired, at both corners
+ECO1_TIMING = $(CHECK_ENV) TIMING_DEF=$(LAYOUT_DIR)/7_eco1.def TIMING_SPEF=$(LAYOUT_DIR)/7_eco1.spef \
+  TIMING_SDC=$(ECO1_FUNC_SDC)
+
+.PHONY: eco1-paths
+
+eco1-paths: $(LAYOUT_DIR)/7_eco1.spef $(ECO1_FUNC_SDC)
+	$(call logged,eco1_paths_ss,$(ECO1_TIMING) TIMING_CORNER=SS $(OPENROAD) -no_init -exit scripts/eco_paths.tcl)
+	$(call logged,eco1_paths_ff,$(ECO1_TIMING) TIMING_CORNER=FF $(OPENROAD) -no_init -exit scripts/eco_paths.tcl)

@@ -3,6 +3,9 @@
 BACKEND_THREADS := $(THREADS)
 VIEWS_DIR ?= build/views
 VIEWS_STAMP ?= $(LAYOUT_STAMPS)/views.sha
+# constraints that the views are timed with and carry; a change may add its own
+VIEWS_SDC ?= $(LAYOUT_SDC)
+VIEWS_SHIFT_SDC ?= $(LAYOUT_SHIFT_SDC)
 # routed database of the hand-off views
 VIEWS_DB ?= $(LAYOUT_DIR)/6_eco.odb
 VIEWS_GDS = $(VIEWS_DB:.odb=.gds)
@@ -120,7 +123,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_STAMPS)/gds.sha
 # hand-off views
 # The views read one routed database, the frozen flow's or the ECO's, with its GDS beside it.
 $(VIEWS_STAMP): STAMP_SETTINGS = $(ROUTER) $(VIEWS_DB)
-$(VIEWS_STAMP): $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SPEF) $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
+$(VIEWS_STAMP): $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_SHIFT_SDC) \
   flow/settings.tcl $(GRADE_SETTINGS) flow/views.tcl FORCE
 	$(content_stamp)
 
@@ -129,7 +132,8 @@ $(VIEWS_STAMP): $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SPEF) $(LAYOUT_SDC) $(LAYOUT_SH
 $(VIEWS_DIR)/dgr_ss.lib: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: SS from $(VIEWS_DB), log in $(VIEWS_DIR)/views_ss.log"
-	@$(BACKEND_ENV) VIEW_CORNER=SS VIEW_SPEF=$(VIEWS_SPEF) $(ROUTER) -exit flow/views.tcl \
+	@$(BACKEND_ENV) LAYOUT_SDC=$(VIEWS_SDC) LAYOUT_SHIFT_SDC=$(VIEWS_SHIFT_SDC) VIEW_CORNER=SS \
+	  VIEW_SPEF=$(VIEWS_SPEF) $(ROUTER) -exit flow/views.tcl \
 	  > $(VIEWS_DIR)/views_ss.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_ss.log; exit 1; }
 
 $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v: $(VIEWS_DIR)/dgr_ss.lib ;
@@ -137,7 +141,8 @@ $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v: $(VIEWS_DIR)/dgr_ss.lib ;
 # Write the FF views
 $(VIEWS_DIR)/dgr_ff.lib: $(VIEWS_DIR)/dgr_ss.lib
 	@echo "views: FF from $(VIEWS_DB), log in $(VIEWS_DIR)/views_ff.log"
-	@$(BACKEND_ENV) VIEW_CORNER=FF VIEW_SPEF=$(VIEWS_SPEF) $(ROUTER) -exit flow/views.tcl \
+	@$(BACKEND_ENV) LAYOUT_SDC=$(VIEWS_SDC) LAYOUT_SHIFT_SDC=$(VIEWS_SHIFT_SDC) VIEW_CORNER=FF \
+	  VIEW_SPEF=$(VIEWS_SPEF) $(ROUTER) -exit flow/views.tcl \
 	  > $(VIEWS_DIR)/views_ff.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_ff.log; exit 1; }
 
 # Copy the extraction for each corner
@@ -150,11 +155,11 @@ $(VIEWS_DIR)/dgr.gds: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	@cp $(VIEWS_GDS) $@
 
-$(VIEWS_DIR)/dgr_func.sdc: $(LAYOUT_SDC)
+$(VIEWS_DIR)/dgr_func.sdc: $(VIEWS_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	@cp $< $@
 
-$(VIEWS_DIR)/dgr_shift.sdc: $(LAYOUT_SHIFT_SDC)
+$(VIEWS_DIR)/dgr_shift.sdc: $(VIEWS_SHIFT_SDC)
 	@mkdir -p $(VIEWS_DIR)
 	@cp $< $@
 

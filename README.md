@@ -116,13 +116,23 @@ products go to `build/dgr_1200/`.
 | `make eco` | extraction and the repair on the routed block, its extraction and merged GDS |
 | `make views` | hand-off views in `build/views/` from the repaired block: GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC by mode |
 | `make views-check` | each view checked against the routed block, the footprint against release 1.0's LEF, and each check against its bad input |
-| `make signoff` | everything above, the whole sign-off run, the project's own checks and the view checks |
+| `make signoff` | everything above, the whole sign-off run, the project's own checks and the view checks, then the same for change 1 on this base (`make eco1-signoff`) |
+| `make spare-report` | spare cells by type and region after each stage; fails on a missing, moved or resized spare |
+| `make eco-source eco-sim eco-synth` | change 1's patches from `eco/` applied to a copy in `build/eco1/source`, its testbench runs and its synthesis |
+| `make eco1` | change 1 wired from spares on the routed base (`flow/eco1.tcl`), its extraction and GDS |
+| `make eco1-views` | change 1's hand-off views in `build/eco1/views` (the grade's in `build/dgr_1200/eco1/views`) |
+| `make eco1-signoff` | change 1's whole sign-off (`signoff/dgr_eco1.toml`, `signoff/dgr_1200_eco1.toml`), equivalence with the patched RTL, scan, spare, new-path and lane-loop checks, and its view checks |
 | `make sim` | the testbench in the simulator |
 | `make sim-random` | every bench run on the RTL from three random start states and from all ones |
 | `make reports` | hold cells by class, the estimate against extraction, the worst paths by unit, and the worst path of each class at placement and routed |
 | `make checks` | scan shift and reset from X in four states, utilization, Vt mix, clock and lane-loop checks |
 | `make constraints` | writes the grade's constraints from release 1.0's (`make constraints-check` compares them) |
 | `make doc-images` | the grade's pictures in `doc/images/` |
+
+Releases 1.0 and 1.1 have no spare cells. To rebuild one of them, check out its release
+commit into a folder of its own and run its sign-off there: `git checkout 6676c85` and
+`make signoff` for release 1.0, or `git checkout 2c031fb` and `make GRADE=1200 signoff` for
+release 1.1.
 
 `build/` holds every product and is never committed. Point it at a cache folder with a
 symbolic link if you like, so that a clean checkout starts empty.
