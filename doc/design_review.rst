@@ -5,7 +5,8 @@ Dunegrass-DGR design review
 The plan of the block was reviewed before any design work, from the
 requirements and the plan alone, by working concrete cases through it. Cases
 R1 to R9 come from the first round. A second round on the revised plan gave
-cases S1 to S4. Every fix below is part of *Dunegrass-DGR specification*, and
+cases S1 to S4, and the review of the spare-cell and metal-only change plan of release 1.2
+gave cases E1 to E6. Every fix below is part of *Dunegrass-DGR specification*, and
 a change to the architecture is reviewed the same way.
 
 Cases
@@ -148,6 +149,52 @@ Cases
      - ``kernel_read_data`` has no reset, and its gate enable is left out of
        the reset OR, so it keeps the word through a core reset.
      - ``+test=resets``, ``+test=kernel``
+   * - E1
+     - high
+     - The planned status bit flagged saturation of the lanes' accumulators,
+       which never saturate, so no stimulus could set it and a mutant tying
+       it to 0 would survive.
+     - ``ERROR[1]`` flags a tap weight above 32767, which two taps of -1.0
+       give; ``ID`` moves to 32'h4447_5202.
+     - ``+test=saturation`` and the end-of-run check of the patched bench;
+       coverage and mutants on the patched copy (``runs/016_change_1.rst``)
+   * - E2
+     - high
+     - A patch copied as whole fan-in cones of the new registers ran to
+       hundreds of gates, and sweeping dead base gates removed cells.
+     - The patch is cut at base registers and at two nets that equal the
+       patched RTL's, 23 gates, and dead gates stay.
+     - ``frozen`` in ``signoff/dgr_eco1.toml`` and
+       ``signoff/dgr_1200_eco1.toml`` with no cell added, removed, moved or
+       resized; ``equiv`` and ``rtl`` on the patched design
+   * - E3
+     - high
+     - A new path that taps a critical net and crosses the die to one flag
+       flop cannot be closed in metal.
+     - The flag is registered beside the weight unit's rounding and gathered
+       into the sticky flop one cycle later; every new endpoint is budgeted
+       before routing.
+     - ``make eco1-paths`` at SS and FF; slack and lane loops in the change's
+       sign-off
+   * - E4
+     - medium
+     - Spare flops set dont_touch stop the clock tree build.
+     - Only logic spares are dont_touch; spare flops take the ungated root
+       of their clock, and spares are held FIRM.
+     - ``make spare-report`` after every stage (``runs/015_spare_cells.rst``)
+   * - E5
+     - high
+     - An ECO that reused the repair recipe added and moved cells and fill.
+     - The change's stage runs no repair, filler removal or refill; delay
+       would come only from spare delay cells.
+     - hold at FF in both modes and ``frozen`` in the change's sign-off
+   * - E6
+     - low
+     - A spare flop at a chain's end, later used as a synchroniser's first
+       stage, would end a chain on a first stage.
+     - Spare flops are stitched away from both chain ends.
+     - the spare report's chain check and ``make check-scan`` on the base
+       and the change
 
 Checks
 ======

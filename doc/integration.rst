@@ -17,6 +17,41 @@ every view. Each table names its source: the sign-off report of that run, the
 layout and abstract it was made from, or one of the project's checks
 (``make checks``) run on that layout.
 
+Spare cells and change 1
+========================
+
+From release 1.2 each grade's base holds spare cells, and change 1 is delivered as a revision of
+each base: ``dgr_eco1`` and ``dgr_1200_eco1``. The revision changes nothing that you integrate
+against but the register map. Its outline, pins, supply pins and abstract are release 1.0's
+(``views/dgr_eco1/dgr.lef`` and ``views/dgr_1200_eco1/dgr.lef`` equal ``views/dgr.lef`` byte for
+byte), and its port timing, modes and clocks are those of its grade.
+
+.. list-table:: What change 1 changes for integration
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - Base (releases 1.0 to 1.2)
+     - Change 1
+   * - ``ID`` (0x00)
+     - 32'h4447_5201
+     - 32'h4447_5202
+   * - ``ERROR`` (0x02)
+     - bit 0, channel range error
+     - bit 0 as before; bit 1, a tap weight saturated since the last core reset
+   * - views
+     - ``views/``, ``views/dgr_1200/``
+     - ``views/dgr_eco1/``, ``views/dgr_1200_eco1/``; ``make eco1-views`` writes the rest
+   * - constraints
+     - ``constraints/dgr_func.sdc``, ``constraints/dgr_shift.sdc``
+     - the same, followed by ``eco/eco1.sdc``, which bounds the new status crossing
+   * - sign-off
+     - ``signoff/dgr.toml``, ``signoff/dgr_1200.toml``
+     - ``signoff/dgr_eco1.toml``, ``signoff/dgr_1200_eco1.toml``
+
+Software can tell the revisions apart by ``ID``. Read *Dunegrass-DGR interface*, section Weight
+saturation flag, for the behaviour of ``ERROR[1]``.
+
 Speed grades
 ============
 

@@ -2,6 +2,57 @@
 Dunegrass-DGR release notes
 =============================
 
+Release 1.2
+===========
+
+Release 1.2 puts spare cells into the base of both grades and carries the first change request
+through them as a metal-only ECO. The bases are ``dgr`` and ``dgr_1200`` as before, from the same
+RTL and synthesis, with about 2 % of the standard-cell area in spare clusters
+(``runs/015_spare_cells.rst``). Their die, pins, supply pins and LEF are release 1.0's. Change 1
+(``runs/016_change_1.rst``) adds ``ERROR[1]``, set once a tap weight has saturated since the last
+core reset, and moves ``ID`` to 32'h4447_5202. It is wired from 23 spares on each routed base,
+with no cell added, removed, moved or resized, and its revisions are ``dgr_eco1`` and
+``dgr_1200_eco1`` with views in ``views/dgr_eco1`` and ``views/dgr_1200_eco1``.
+
+All four sign-offs ended in SIGNOFF PASS in the working build (the bases of commit ``4495379``,
+the changes of commit ``5da7203``); none was repeated from a clean checkout. Two project checks
+miss and are listed in ``tb/pending``: the Liberty view check's ``res_ready`` figure, 7.1 ps
+(1.0) and 10.6 ps (1,200 MHz) off the flat block on the pessimistic side, and the project's own
+equivalence step on the changed netlists, which ends without a proof while the sign-off's
+``equiv`` and ``rtl`` checks pass.
+
+.. list-table:: Figures of release 1.2
+   :header-rows: 1
+
+   * - figure
+     - 1.0 base
+     - 1.0 change 1
+     - 1,200 MHz base
+     - 1,200 MHz change 1
+   * - setup slack
+     - +47.8 ps
+     - +48.0 ps
+     - +36.0 ps
+     - +35.5 ps
+   * - hold slack at FF
+     - +9.8 ps
+     - +10.1 ps
+     - +10.1 ps
+     - +10.0 ps
+   * - spares (used)
+     - 1,089 (0)
+     - 1,089 (23)
+     - 1,067 (0)
+     - 1,067 (23)
+   * - nets rerouted by the change
+     - 
+     - 48
+     - 
+     - 49
+
+Release 1.0 is commit ``6676c85`` and release 1.1 commit ``2c031fb``; each still builds and signs
+off from its own checkout, without spares.
+
 Release 1.1
 ===========
 

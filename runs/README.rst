@@ -153,7 +153,28 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,440
 
+   * - `015 <015_spare_cells.rst>`_
+     - ``4495379``
+     - spare cells in both bases: 1.0 PASS; 1,200 MHz PASS
+     - +47.8; +36.0
+     - 0
+     - +9.8; +10.1
+     - 0
+     - 0
+     - 6,523; 6,577
+
+   * - `016 <016_change_1.rst>`_
+     - ``5da7203``
+     - change 1 as a metal-only ECO on both bases: 1.0 PASS; 1,200 MHz PASS
+     - +48.0; +35.5
+     - 0
+     - +10.1; +10.0
+     - 0
+     - 0
+     - 6,523; 6,577
+
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
-and those of run 014 under ``dgr_1200``. The sign-off command compares each grade's whole runs
+and those of run 014 under ``dgr_1200``; runs 015 and 016 renewed the ``dgr`` and ``dgr_1200`` rows
+and added ``dgr_eco1`` and ``dgr_1200_eco1``. The sign-off command compares each grade's whole runs
 with its own rows.

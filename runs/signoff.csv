@@ -29,6 +29,21 @@ dgr_1200,setup_slack_ns,0.036008
 dgr_1200,synth_cells,33968
 dgr_1200,timed_endpoints,35286
 dgr_1200,wire_length_um,325577
+dgr_1200_eco1,bench_cycles,8225
+dgr_1200_eco1,bench_sustained_pct,99
+dgr_1200_eco1,cell_area_um2,6576.97
+dgr_1200_eco1,core_area_um2,22003.3
+dgr_1200_eco1,die_area_um2,22654.3
+dgr_1200_eco1,excepted_endpoints,604
+dgr_1200_eco1,exceptions,28
+dgr_1200_eco1,hold_slack_ns,0.010041
+dgr_1200_eco1,max_delays_ns,10.8333
+dgr_1200_eco1,period_ns,0.8333
+dgr_1200_eco1,power_mw,70.4939
+dgr_1200_eco1,setup_slack_ns,0.035474
+dgr_1200_eco1,synth_cells,33913
+dgr_1200_eco1,timed_endpoints,35294
+dgr_1200_eco1,wire_length_um,326108
 dgr_eco1,bench_cycles,8225
 dgr_eco1,bench_sustained_pct,99
 dgr_eco1,cell_area_um2,6522.81

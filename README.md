@@ -9,35 +9,42 @@ ASAP7 with nine 256x64 SRAMs, eight cube banks and one kernel memory. It comes i
 grades with one footprint: release 1.0 at 1.0667 GHz (937.5 ps) and the 1,200 MHz grade
 (833.3 ps) of release 1.1.
 
-![Routed layout of the 1,200 MHz grade](doc/images/dgr_1200_layout_small.png)
+![Placed cells of release 1.0 by unit, spare clusters marked](doc/images/dgr_placement_units_small.png)
 
-The picture is drawn by `make GRADE=1200 doc-images` from the routed layout of run 013
-(commit `2c031fb`), which the grade's release run 014 repeated byte for byte. Banks stand as a
-2 x 4 array at the west edge, the kernel SRAM at the east edge, and the eight lanes in two
-columns between them.
-`doc/images/dgr_1200_placement_units.png` and `doc/images/dgr_placement_units.png` show each
-grade's placed cells coloured by unit, and `doc/images/dgr_layout.png` release 1.0's routed
-layout at full size.
+The picture is drawn by `make doc-images` from release 1.2's 1.0 base (commit `4495379`): the
+eight cube banks stand as a 2 x 4 array at the west edge and the kernel SRAM at the east edge,
+the lanes fill the field between them with the weight unit at its centre, and the marked squares
+are the spare clusters. `doc/images/dgr_1200_placement_units_small.png` shows the 1,200 MHz
+grade, and `doc/images/dgr_layout.png` and `doc/images/dgr_1200_layout.png` the routed layouts.
 
 ## Status
 
-Release 1.1 adds the 1,200 MHz grade. It is the design and flow of commit `2c031fb`, and the
-commits after it add only records and documents. Its release run 014, a whole sign-off of
-`signoff/dgr_1200.toml` from a clean checkout of commit `2c031fb`, ended in SIGNOFF PASS, and
-the project's own checks and the hand-off view checks of that build passed. The grade is
-release 1.0's RTL synthesized against 833.3 ps, with release 1.0's pins copied into its
-floorplan and its lanes placed in regions of their own (`runs/011_1200_closure.rst`,
-`runs/013_1200_route_overflow.rst`). An earlier release run, 012, was made on run 011's layout,
-whose first global route left one track of overflow. The route stage now stops on any
-overflow, and run 014 replaces it.
+Release 1.2 puts spare cells into the base of both grades (`runs/015_spare_cells.rst`) and
+carries change 1, `ERROR[1]` and `ID` 32'h4447_5202, through them as a metal-only ECO on each
+routed base (`runs/016_change_1.rst`). The four sign-offs, the 1.0 base, its change, the
+1,200 MHz base and its change, ended in SIGNOFF PASS in the working build; they were not
+repeated from a clean checkout. Two project checks miss and stand in `tb/pending`: the Liberty
+view check on one `res_ready` figure in each grade, and the project's own equivalence step on
+the changed netlists (the sign-off's `equiv` and `rtl` checks pass there). Release notes are in
+`doc/release_notes.rst`.
 
-Release 1.0 is commit `6676c85`, whose release run 010 signed off the layout of commit
-`c8721e5`. After the grade's changes, `make signoff` on commit `2c031fb` rebuilt release 1.0's
-routed DEF byte for byte and ended in SIGNOFF PASS with all 17 recorded figures within their
-bounds, and its project and view checks passed (`runs/014_release_1_1.rst`). The RTL is frozen at commit `ec2a14a`. `tb/pending`, the list of
-open items, holds no row. Release notes are in `doc/release_notes.rst`.
+Release 1.1 (the 1,200 MHz grade) is commit `2c031fb` and release 1.0 commit `6676c85`; both
+have no spares and still build from their own checkouts, as described under Using the
+repository.
 
 Known weak points, none of them a failed check:
+
+- Spares cost release 1.0 setup margin: +80.5 ps in release 1.0, +47.8 ps with spares. The
+  result-ready port path is now the worst, and a run without spares and a slightly different
+  placement density lost as much, so it is the post-route repair's spread rather than the
+  spares' load (`runs/015_spare_cells.rst`).
+- The 1,200 MHz grade's first global route is clean with the 23 um spare grid, but 1 to 5
+  tracks of overflow came back over bank 3's top edge with most other spare layouts. A later
+  change of placement there can tip it again.
+- The change's layout stage found its two cut nets by simulation, and the whole changed netlist
+  is proved by the sign-off's `equiv` and `rtl` checks; each grade's sign-off configuration names
+  the spare flop that carries the sticky flag, so a rebuilt base with other spares needs that
+  entry renewed.
 
 - The sign-off's equivalence check of release 1.0 proves 25,825 of its 25,826 compare points and
   rests the last, `u_scheduler.rank_q[13][1]`, on 20,000 random cycles in 64 runs. Its solver
@@ -73,27 +80,29 @@ Known weak points, none of them a failed check:
 
 ## Targets and results
 
-Release 1.0's figures come from its release run 010 of commit `c8721e5`, and the grade's from
-its release run 014 of commit `2c031fb`, each `make signoff RECORD=1` from a clean checkout,
-with the project's own checks of the same build. Both rows are recorded in `runs/signoff.csv`.
+Release 1.2's figures come from whole sign-offs in the working build: the bases of commit
+`4495379` (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1`, run 015) and the changes
+of commit `5da7203` (`make eco1-signoff RECORD=1` for each grade, run 016), with the project's
+own checks of the same builds. All four are recorded in `runs/signoff.csv`. Releases 1.0 and 1.1
+are in `doc/release_notes.rst`.
 
-| target | specification | release 1.0, run 010, `c8721e5` | 1,200 MHz grade, run 014, `2c031fb` |
-|---|---|---|---|
-| clock | 937.5 ps or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV, 28 ps setup uncertainty | setup slack +80.5 ps | setup slack +33.1 ps |
-| hold | met at SS and FF, 8 ps uncertainty | +25.7 ps at SS, +10.0 ps at FF | +23.3 ps at SS, +10.0 ps at FF |
-| scan shift | 100 MHz, full scan | +7.72 ns; 10,335 bits shifted from X | +7.72 ns; 10,335 bits shifted from X |
-| port registers | within 5 % of the period of the mean arrival | 12.3 ps (limit 46.9) | 16.1 ps (limit 41.7) |
-| port budgets | 420, 375 and 470 ps on `clk`, 2.0 ns on `cfg_clk` | met in every mode and corner | met in every mode and corner |
-| accumulate loops | every lane closes in one cycle | worst lane 2, +113.6 ps | worst lane 7, +81.2 ps |
-| sustained workload | at least 75 % of peak | 99 % | 99 % |
-| outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2 | die 171.234 x 132.300 um, 55.97 % | the same die and pins, 56.53 % |
-| size | about 50,000 placed cells (estimate) | 37,194 cells, 58.2 % final | 37,938 cells, 58.4 % final |
-| power | (reported) | 62.6 mW at the workload, TT | 70.2 mW at the workload, TT |
-| static IR drop | within 3 % per rail, 3 mW or 3.4 mW per SRAM | 1.15 % | 1.23 % |
-| Vt mix | SLVT at most 35 % of cells | 1.58 % | 4.94 % |
-| layers | signals on M1 to M7, M8 and M9 power only | met | met |
-| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean (SRAMs as black boxes) | 0 violations, LVS clean (SRAMs as black boxes) |
-| coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 |
+| target | specification | 1.0 base, run 015 | 1.0 change 1, run 016 | 1,200 MHz base, run 015 | 1,200 MHz change 1, run 016 |
+|---|---|---|---|---|---|
+| clock | 937.5 ps (1.0) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +47.8 ps | setup +48.0 ps | setup +36.0 ps | setup +35.5 ps |
+| hold | met at SS and FF | +24.0 ps SS, +9.8 ps FF | +24.0 ps SS, +10.1 ps FF | +26.4 ps SS, +10.1 ps FF | +26.3 ps SS, +10.0 ps FF |
+| scan shift | 100 MHz, full scan, every chain | passes, 8 chains | passes | passes | passes |
+| port registers | within 5 % of the period of the mean arrival | 12.5 ps (limit 46.9) | 12.5 ps | 12.2 ps (limit 41.7) | 12.2 ps |
+| accumulate loops | every lane closes in one cycle | worst lane 7, +83.6 ps | worst lane 7, +83.6 ps | worst lane 7, +84.4 ps | worst lane 7, +84.4 ps |
+| sustained workload | at least 75 % of peak | 99 % | 99 % | 99 % | 99 % |
+| outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2 | 56.39 %, release 1.0's die and pins | the same | 56.53 %, the same die and pins | the same |
+| size | about 50,000 placed cells (estimate) | 38,345 cells, 58.8 % final | the same cells | 39,146 cells, 59.0 % final | the same cells |
+| spares | about 2 % of the cell area, every stage | 1,089, 1.97 % | 23 used | 1,067, 1.91 % | 23 used |
+| change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 48 nets rerouted | | 0, 0, 0, 0; 49 nets rerouted |
+| power | (reported) | 62.8 mW at the workload, TT | 62.8 mW | 70.5 mW | 70.5 mW |
+| static IR drop | within 3 % per rail | 1.10 % | 1.10 % | 1.24 % | 1.24 % |
+| Vt mix | SLVT at most 35 % of cells | 1.18 % | 1.18 % | 5.11 % | 5.11 % |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0, clean | 0, clean | 0, clean |
+| coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | the patched copy: 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 | the patched copy, as 1.0 |
 
 ## Using the repository
 
