@@ -37,6 +37,8 @@ ROUTER = laypnr
 # The router's hold repair also pads ends that meet the margin narrowly, which cost over a
 # thousand buffers in a post-route pass that had two ends to mend.
 HOLD_REPAIR_ARGS = -hold_missed_only
+# timing settings of the session that writes the hand-off views' timing models
+VIEWS_TIMING := tools/views_timing.tcl
 
 # versions that stamp each stage
 SYNTH_VERSION := $(shell gatesyn --version 2>&1 | head -1)
