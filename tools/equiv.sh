@@ -43,6 +43,39 @@ if grep -q 'output .*scan_out' "$work/in/net.v"; then
   echo "equiv: scan_out is still an output of the netlist copy" >&2
   exit 1
 fi
+
+# Name registers that sit in cells of other names
+# EQUIV_REGISTERS lists lines 'INSTANCE REGISTER': a cell of the netlist, such as a spare flop,
+# and the RTL register that it carries. The copy gives the cell the name that the register has in
+# EQUIV_REGISTER_NETLIST, the synthesis of the same RTL, so that eqcheck pairs the two by name.
+if [ -n "${EQUIV_REGISTERS:-}" ]; then
+  python3 - "$EQUIV_REGISTERS" "${EQUIV_REGISTER_NETLIST:-}" "$work/in/net.v" <<'PYTHON'
+import re
+import sys
+
+map_file, names_file, copy_file = sys.argv[1:]
+if not names_file:
+    sys.exit("equiv: EQUIV_REGISTERS needs EQUIV_REGISTER_NETLIST")
+names = open(names_file).read()
+text = open(copy_file).read()
+pairs = [line.split() for line in open(map_file) if line.strip()]
+if not pairs:
+    sys.exit(f"equiv: {map_file} names no register")
+for pair in pairs:
+    if len(pair) != 2:
+        sys.exit(f"equiv: {map_file}: unparsed line {' '.join(pair)}")
+    instance, register = pair
+    found = sorted(set(re.findall(r"\\" + re.escape(register) + r"\$\S*(?=\s)", names)))
+    if len(found) != 1:
+        sys.exit(f"equiv: {register} names {len(found)} registers in {names_file}")
+    cell = re.compile(r"(?<=\s)" + re.escape(instance) + r"(?=\s*\()")
+    text, count = cell.subn(lambda match: found[0] + " ", text)
+    if count != 1:
+        sys.exit(f"equiv: {instance} is {count} cells of the netlist")
+    print(f"equiv: {instance} carries {found[0]}")
+open(copy_file, "w").write(text)
+PYTHON
+fi
 cp -r "$(realpath "$stages")" "$work/in/stages"
 
 # job
