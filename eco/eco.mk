@@ -124,7 +124,7 @@ $(LAYOUT_DIR)/7_eco1.odb: $(LAYOUT_STAMPS)/eco1.sha
 	  || { tail -20 $(LAYOUT_DIR)/7_eco1.log; exit 1; }
 	@grep -E '^ECO: ([0-9]+ |budget|hold)' $(LAYOUT_DIR)/7_eco1.log
 
-$(LAYOUT_DIR)/7_eco1.def $(LAYOUT_DIR)/7_eco1.v: $(LAYOUT_DIR)/7_eco1.odb ;
+$(LAYOUT_DIR)/7_eco1.def $(LAYOUT_DIR)/7_eco1.v $(LAYOUT_DIR)/7_eco1_registers.txt: $(LAYOUT_DIR)/7_eco1.odb ;
 
 $(LAYOUT_STAMPS)/eco1_spef.sha: STAMP_SETTINGS = $(OPENROAD)
 $(LAYOUT_STAMPS)/eco1_spef.sha: $(LAYOUT_DIR)/7_eco1.def flow/settings.tcl $(GRADE_SETTINGS) flow/extract.tcl FORCE
@@ -154,10 +154,13 @@ eco1-views: eco1
 	@$(ECO1_VIEWS_MAKE) views
 
 # Prove the changed netlist equal to the patched RTL with the project's equivalence step
-eco1-equiv: $(LAYOUT_DIR)/7_eco1.v $(ECO1_SYNTH_NETLIST)
+# The spare flops that carry the change's registers take those registers' names from the patched
+# RTL's synthesis, in the step's copy of the netlist, so that the registers pair by name.
+eco1-equiv: $(LAYOUT_DIR)/7_eco1.v $(LAYOUT_DIR)/7_eco1_registers.txt $(ECO1_SYNTH_NETLIST)
 	@mkdir -p $(ECO1_DIR)/equiv
 	@echo "eco1-equiv: $(LAYOUT_DIR)/7_eco1.v against the patched RTL"
-	@$(EQUIV) $(LAYOUT_DIR)/7_eco1.v $(ECO1_SYNTH_DIR)/stages $(ECO1_DIR)/equiv $(THREADS) $(LANES) '$(LIBS)' $(ECO1_RTL)
+	@EQUIV_REGISTERS=$(LAYOUT_DIR)/7_eco1_registers.txt EQUIV_REGISTER_NETLIST=$(ECO1_SYNTH_NETLIST) \
+	  $(EQUIV) $(LAYOUT_DIR)/7_eco1.v $(ECO1_SYNTH_DIR)/stages $(ECO1_DIR)/equiv $(THREADS) $(LANES) '$(LIBS)' $(ECO1_RTL)
 
 # Whole sign-off of the change, then the project's checks on its layout
 ECO1_SIGNOFF_CONFIG := signoff/$(NAME)_eco1.toml

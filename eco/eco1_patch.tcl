@@ -36,3 +36,13 @@ set eco_rewires {
   u_register_unit.rdata_q[0] D id_low
   u_register_unit.rdata_q[1] D id_high
 }
+
+# Registers of the patched RTL that the patch's flops carry
+# The flops take spare cells with spare names, so the equivalence step is told which register
+# each one stands for, and pairs the two by that name.
+set eco_registers {
+  clip       u_engine.u_weight.clip_q
+  clipped    u_engine.u_weight.clipped_q
+  clip_first {u_status_sync.first_stage[4]}
+  clip_sync  {u_status_sync.q[4]}
+}

@@ -124,7 +124,7 @@ $(LAYOUT_DIR)/6_final.gds: $(LAYOUT_STAMPS)/gds.sha
 # The views read one routed database, the frozen flow's or the ECO's, with its GDS beside it.
 $(VIEWS_STAMP): STAMP_SETTINGS = $(ROUTER) $(VIEWS_DB)
 $(VIEWS_STAMP): $(VIEWS_DB) $(VIEWS_GDS) $(VIEWS_SPEF) $(VIEWS_SDC) $(VIEWS_SHIFT_SDC) \
-  flow/settings.tcl $(GRADE_SETTINGS) flow/views.tcl FORCE
+  flow/settings.tcl $(GRADE_SETTINGS) flow/views.tcl $(VIEWS_TIMING) FORCE
 	$(content_stamp)
 
 # Write the SS views
@@ -133,7 +133,7 @@ $(VIEWS_DIR)/dgr_ss.lib: $(VIEWS_STAMP)
 	@mkdir -p $(VIEWS_DIR)
 	@echo "views: SS from $(VIEWS_DB), log in $(VIEWS_DIR)/views_ss.log"
 	@$(BACKEND_ENV) LAYOUT_SDC=$(VIEWS_SDC) LAYOUT_SHIFT_SDC=$(VIEWS_SHIFT_SDC) VIEW_CORNER=SS \
-	  VIEW_SPEF=$(VIEWS_SPEF) $(ROUTER) -exit flow/views.tcl \
+	  VIEW_SPEF=$(VIEWS_SPEF) VIEW_TIMING_TCL=$(VIEWS_TIMING) $(ROUTER) -exit flow/views.tcl \
 	  > $(VIEWS_DIR)/views_ss.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_ss.log; exit 1; }
 
 $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v: $(VIEWS_DIR)/dgr_ss.lib ;
@@ -142,7 +142,7 @@ $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v: $(VIEWS_DIR)/dgr_ss.lib ;
 $(VIEWS_DIR)/dgr_ff.lib: $(VIEWS_DIR)/dgr_ss.lib
 	@echo "views: FF from $(VIEWS_DB), log in $(VIEWS_DIR)/views_ff.log"
 	@$(BACKEND_ENV) LAYOUT_SDC=$(VIEWS_SDC) LAYOUT_SHIFT_SDC=$(VIEWS_SHIFT_SDC) VIEW_CORNER=FF \
-	  VIEW_SPEF=$(VIEWS_SPEF) $(ROUTER) -exit flow/views.tcl \
+	  VIEW_SPEF=$(VIEWS_SPEF) VIEW_TIMING_TCL=$(VIEWS_TIMING) $(ROUTER) -exit flow/views.tcl \
 	  > $(VIEWS_DIR)/views_ff.log 2>&1 || { tail -20 $(VIEWS_DIR)/views_ff.log; exit 1; }
 
 # Copy the extraction for each corner

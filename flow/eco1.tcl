@@ -248,6 +248,10 @@ foreach net [$block getNets] {
 global_route -start_incremental
 set touched [dict create]
 set cell_of [dict create]
+set eco_gates_by_name [dict create]
+foreach {name function inputs clock} $eco_gates {
+  dict set eco_gates_by_name $name [list $function $inputs $clock]
+}
 set output_of [dict create]
 puts "ECO: gate, function, spare, place (um), distance from its estimate (um)"
 foreach {name function inputs clock} $eco_gates {
@@ -269,6 +273,19 @@ foreach {name function inputs clock} $eco_gates {
   dict set output_of $name $net
   dict set touched [$net getName] 1
 }
+
+# Write which register of the patched RTL each flop carries
+# The equivalence step pairs the registers of the two netlists by these names.
+set stream [open $layout_dir/7_eco1_registers.txt w]
+foreach {name register} $eco_registers {
+  if {![dict exists $cell_of $name] || [lindex [dict get $eco_gates_by_name $name] 0] ne "flop"} {
+    puts "ECO: $name carries $register, but it is no flop of the patch"
+    exit 1
+  }
+  puts $stream "[[dict get $cell_of $name] getName] $register"
+  puts "ECO: [[dict get $cell_of $name] getName] carries $register"
+}
+close $stream
 
 # Connect the inputs
 foreach {name function inputs clock} $eco_gates {

@@ -74,6 +74,15 @@ read_sdc $view_sdc
 set_propagated_clock [all_clocks]
 file delete $view_sdc
 
+# Time the block as sign-off does
+# The tool include names the timer's settings that make the model agree with sign-off's flat
+# timing. Without them the models were seen to differ from it by up to 10.6 ps.
+if {![info exists ::env(VIEW_TIMING_TCL)] || ![file exists $::env(VIEW_TIMING_TCL)]} {
+  puts "views: VIEW_TIMING_TCL names no file"
+  exit 1
+}
+source $::env(VIEW_TIMING_TCL)
+
 # Write the timing model
 write_timing_model -library_name dgr_$corner_name $views_dir/dgr_$corner_name.lib
 drop_header $views_dir/dgr_$corner_name.lib
