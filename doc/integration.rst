@@ -901,5 +901,11 @@ The block also has these known weak points, none of them a failed check:
   corners.
 * The Liberty models do not carry the one-period bound of ``rst_n`` and
   ``cfg_rst_n``, so the chip must time the reset pins itself.
+* The Liberty models are written with each input of a gate timed alone, as
+  the sign-off's timer times it, and agree with the block's flat timing within
+  0.6 ps in every port group at SS and FF (release 1.2). A timer that counts
+  inputs switching together reads some paths slower: on the 1.0 base's worst
+  ``res_ready`` path one OA332x1 took 6.8 ps more, and a model written that way
+  gave that port 7.1 ps less setup slack.
 * Only the ``N`` orientation was signed off. The mirrored orientations were
   not checked.

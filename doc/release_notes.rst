@@ -14,12 +14,15 @@ core reset, and moves ``ID`` to 32'h4447_5202. It is wired from 23 spares on eac
 with no cell added, removed, moved or resized, and its revisions are ``dgr_eco1`` and
 ``dgr_1200_eco1`` with views in ``views/dgr_eco1`` and ``views/dgr_1200_eco1``.
 
-All four sign-offs ended in SIGNOFF PASS in the working build (the bases of commit ``4495379``,
-the changes of commit ``5da7203``); none was repeated from a clean checkout. Two project checks
-miss and are listed in ``tb/pending``: the Liberty view check's ``res_ready`` figure, 7.1 ps
-(1.0) and 10.6 ps (1,200 MHz) off the flat block on the pessimistic side, and the project's own
-equivalence step on the changed netlists, which ends without a proof while the sign-off's
-``equiv`` and ``rtl`` checks pass.
+All four sign-offs end in SIGNOFF PASS from a clean checkout of commit ``cad9534``
+(``runs/017_release_1_2_clean.rst``), with the project's checks and view checks passing in both
+grades; the figures below are theirs, and equal those of the working builds before. Two project
+checks that had missed in the working builds were mended for that run: the timing models are now
+written with each input of a gate timed alone, as sign-off's timer times it, so that the Liberty
+view check's ``res_ready`` figure (7.1 ps off at 1.0 and 10.6 ps at 1,200 MHz) agrees with the
+flat block; and the project's equivalence step is told which patched-RTL register each of change
+1's four spare flops carries, so that it proves both changed netlists equal where it had ended
+with no answer.
 
 .. list-table:: Figures of release 1.2
    :header-rows: 1

@@ -27,7 +27,8 @@ The model is the pessimistic side in both. The row stands in ``tb/pending``. The
 that figure, so its FF half was not reached in these runs. The other view checks (abstract,
 footprint, netlist equivalence, SDC and their self-tests) were run separately on the same builds
 and passed, and so did every project check (scan shift, reset from X, utilization, Vt mix,
-clocks, lane loops and the spare report).
+clocks, lane loops and the spare report). Run 017
+mends the miss and repeats the sign-offs from a clean checkout.
 
 What the spares cost
 --------------------

@@ -30,7 +30,8 @@ wires and cuts V7 and V8 of the base; ``equiv`` (against the patched RTL's synth
 (against the patched RTL) passed. The project's own equivalence step (``make eco1-equiv``) ended
 without a proof: it pairs no register of the patched RTL with the spare flops that carry them.
 That row stands in ``tb/pending``, with the Liberty view check's ``res_ready`` figure that the
-base already misses.
+base already misses. Run 017 mends both misses and
+repeats the sign-offs from a clean checkout.
 
 The patch
 ---------

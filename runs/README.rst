@@ -173,8 +173,19 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,523; 6,577
 
+   * - `017 <017_release_1_2_clean.rst>`_
+     - ``cad9534``
+     - release 1.2 from a clean checkout, bases and changes: all four PASS
+     - +47.8, +48.0; +36.0, +35.5
+     - 0
+     - +9.8, +10.1; +10.1, +10.0
+     - 0
+     - 0
+     - 6,523; 6,577
+
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
 and those of run 014 under ``dgr_1200``; runs 015 and 016 renewed the ``dgr`` and ``dgr_1200`` rows
-and added ``dgr_eco1`` and ``dgr_1200_eco1``. The sign-off command compares each grade's whole runs
+and added ``dgr_eco1`` and ``dgr_1200_eco1``, and run 017 wrote all four again with the same
+figures. The sign-off command compares each grade's whole runs
 with its own rows.

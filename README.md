@@ -21,12 +21,10 @@ grade, and `doc/images/dgr_layout.png` and `doc/images/dgr_1200_layout.png` the 
 
 Release 1.2 puts spare cells into the base of both grades (`runs/015_spare_cells.rst`) and
 carries change 1, `ERROR[1]` and `ID` 32'h4447_5202, through them as a metal-only ECO on each
-routed base (`runs/016_change_1.rst`). The four sign-offs, the 1.0 base, its change, the
-1,200 MHz base and its change, ended in SIGNOFF PASS in the working build; they were not
-repeated from a clean checkout. Two project checks miss and stand in `tb/pending`: the Liberty
-view check on one `res_ready` figure in each grade, and the project's own equivalence step on
-the changed netlists (the sign-off's `equiv` and `rtl` checks pass there). Release notes are in
-`doc/release_notes.rst`.
+routed base (`runs/016_change_1.rst`). All four sign-offs, the 1.0 base, its change, the
+1,200 MHz base and its change, end in SIGNOFF PASS from a clean checkout of commit `cad9534`
+(`runs/017_release_1_2_clean.rst`), with every project check and view check passing and nothing
+in `tb/pending`. Release notes are in `doc/release_notes.rst`.
 
 Release 1.1 (the 1,200 MHz grade) is commit `2c031fb` and release 1.0 commit `6676c85`; both
 have no spares and still build from their own checkouts, as described under Using the
@@ -42,9 +40,14 @@ Known weak points, none of them a failed check:
   tracks of overflow came back over bank 3's top edge with most other spare layouts. A later
   change of placement there can tip it again.
 - The change's layout stage found its two cut nets by simulation, and the whole changed netlist
-  is proved by the sign-off's `equiv` and `rtl` checks; each grade's sign-off configuration names
-  the spare flop that carries the sticky flag, so a rebuilt base with other spares needs that
-  entry renewed.
+  is proved by the sign-off's `equiv` and `rtl` checks and by the project's equivalence step,
+  which is told which patched-RTL register each spare flop carries. Each grade's sign-off
+  configuration names the spare flop that carries the sticky flag, so a rebuilt base with other
+  spares needs that entry renewed.
+- The timing models are written with each input of a gate timed alone, as sign-off times it.
+  The router's own timer counts inputs that switch together and was 6.8 ps slower on one
+  OA332x1 of the 1.0 base's worst port path, so a top timed with that timer reads the block
+  slightly slower than the models say (`runs/017_release_1_2_clean.rst`).
 
 - The sign-off's equivalence check of release 1.0 proves 25,825 of its 25,826 compare points and
   rests the last, `u_scheduler.rank_q[13][1]`, on 20,000 random cycles in 64 runs. Its solver
@@ -80,11 +83,11 @@ Known weak points, none of them a failed check:
 
 ## Targets and results
 
-Release 1.2's figures come from whole sign-offs in the working build: the bases of commit
-`4495379` (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1`, run 015) and the changes
-of commit `5da7203` (`make eco1-signoff RECORD=1` for each grade, run 016), with the project's
-own checks of the same builds. All four are recorded in `runs/signoff.csv`. Releases 1.0 and 1.1
-are in `doc/release_notes.rst`.
+Release 1.2's figures come from whole sign-offs from a clean checkout of commit `cad9534`
+(`make signoff RECORD=1` and `make GRADE=1200 signoff RECORD=1`, run 017), each of which signs
+off the grade's base and change 1 and runs the project's own checks on both. Their figures equal
+those of the working-build runs 015 (bases) and 016 (changes), whose tables the columns cite. All
+four are recorded in `runs/signoff.csv`. Releases 1.0 and 1.1 are in `doc/release_notes.rst`.
 
 | target | specification | 1.0 base, run 015 | 1.0 change 1, run 016 | 1,200 MHz base, run 015 | 1,200 MHz change 1, run 016 |
 |---|---|---|---|---|---|
@@ -110,8 +113,9 @@ The block is described in `doc/specification.rst` (the specification, with the f
 and clocking), `doc/interface.rst` (ports, registers and transfer rules), `doc/integration.rst`
 (hand-off views, the speed grades and integration notes) and `doc/design_review.rst` (review
 cases and the tests that cover them). Run records are in `runs/`, and the committed LEF and
-Liberty views, which sign-off holds equal to the built ones, in `views/` (release 1.0) and
-`views/dgr_1200/` (the 1,200 MHz grade).
+Liberty views, which sign-off holds equal to the built ones, in `views/` (the 1.0 base),
+`views/dgr_1200/` (the 1,200 MHz base), `views/dgr_eco1/` and `views/dgr_1200_eco1/` (change 1 on
+each).
 
 Every target takes `GRADE=1066` (release 1.0, the default) or `GRADE=1200`. The grade's
 products go to `build/dgr_1200/`.
