@@ -12,6 +12,8 @@ module dgr_tb;
   localparam int REGISTER_TIMEOUT = 4000;
   localparam int ENTRY_LATENCY = 8;
   localparam real CFG_PERIOD = 4.0;
+  // Cycles from a request's transfer, or from a tap's issue, within which its error flag is set
+  localparam int FLAG_DEPTH = 8;
 
   // Register addresses
   localparam logic [7:0] ADDRESS_ID = 8'h00;
@@ -20,7 +22,7 @@ module dgr_tb;
   localparam logic [7:0] ADDRESS_KADDR = 8'h03;
   localparam logic [7:0] ADDRESS_KDATA_LO = 8'h04;
   localparam logic [7:0] ADDRESS_KDATA_HI = 8'h05;
-  localparam logic [31:0] IDENTITY = 32'h4447_5201;
+  localparam logic [31:0] IDENTITY = 32'h4447_5202;
 
   // Result ready modes
   localparam int READY_HIGH = 0;
@@ -81,6 +83,8 @@ module dgr_tb;
     logic [63:0] value;
     logic [63:0] other;
     bit          either;
+    bit          saturates;
+    bit          other_saturates;
   } slot_t;
 
   class request_record;
@@ -133,6 +137,24 @@ module dgr_tb;
   longint first_accept_cycle;
   bit     measure_armed;
   longint accepted_requests;
+
+  // Tap weight saturation since the last core reset, as ERROR[1] should show it
+  bit     saturation_expected;
+  bit     saturation_unknown;
+  int     saturating_results;
+
+  // Times of the last register access and of the requests and results of a lag trial
+  real    register_raise_time;
+  real    register_sample_time;
+  real    accept_time_of[int];
+  real    first_arrival_time_of[int];
+
+  // ERROR reads of a lag trial
+  bit     poll_stop;
+  bit     poll_running;
+  real    poll_raise[$];
+  real    poll_sample[$];
+  logic [31:0] poll_value[$];
 
   // Kernel word that may be old or new for requests in flight
   bit          kernel_either;
@@ -303,11 +325,8 @@ module dgr_tb;
   end
 
   // Run selection
-  initial begin
-    initialize();
-    note($sformatf("run %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period));
-    model_self_test();
-    case (test_name)
+  task automatic run_test(string name);
+    case (name)
       "workload": test_workload();
       "random":   test_random();
       "loads":    test_loads();
@@ -319,8 +338,23 @@ module dgr_tb;
       "gap":      test_gap();
       "window":   test_window();
       "handover": test_handover();
-      default:    fail($sformatf("unknown run %s", test_name));
+      "saturation": test_saturation();
+      default:    fail($sformatf("unknown run %s", name));
     endcase
+  endtask
+
+  initial begin
+    string next_test;
+    initialize();
+    note($sformatf("run %s, seed %0d, clk period %0.4f ns", test_name, seed, clk_period));
+    model_self_test();
+    run_test(test_name);
+    // Follow with the test named by +then=
+    if ($value$plusargs("then=%s", next_test)) begin
+      wait_results(200000, {"end of ", test_name});
+      note($sformatf("run %s follows", next_test));
+      run_test(next_test);
+    end
     finish_run();
   end
 

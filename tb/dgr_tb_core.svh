@@ -35,6 +35,9 @@
     ld_valid = 1'b0;
     held_valid = 0;
     burst_start = -1;
+    saturation_expected = 0;
+    saturation_unknown = 0;
+    saturating_results = 0;
   endfunction
 
   // Port rules of the core domain
@@ -154,6 +157,8 @@
     bit other_error;
     request_record record;
     logic [63:0] saved;
+    bit saturates[$];
+    bit other_saturates[$];
     int key;
     int pair;
     bit seen[int];
@@ -163,10 +168,15 @@
       measure_armed = 0;
     end
     items = model.expand(word, range_error);
+    foreach (items[i])
+      saturates.push_back(pair_saturates(items[i].phase_u, items[i].phase_v));
+    other_saturates = saturates;
     if (kernel_either) begin
       saved = model.kernel_word[kernel_either_index];
       model.kernel_word[kernel_either_index] = kernel_either_value;
       others = model.expand(word, other_error);
+      foreach (items[i])
+        other_saturates[i] = pair_saturates(items[i].phase_u, items[i].phase_v);
       model.kernel_word[kernel_either_index] = saved;
     end
     if (range_error || word[104:100] == 0)
@@ -175,6 +185,8 @@
     record.word = word;
     record.tag = word[116:105];
     record.accept_cycle = cycle;
+    // The transfer happens at the rising edge after this falling edge
+    accept_time_of[int'(record.tag)] = $realtime + clk_period / 2.0;
     record.first_arrival = -1;
     record.expected_count = items.size();
     record.received = 0;
@@ -195,6 +207,8 @@
       expected[key].value = items[i].value;
       expected[key].other = kernel_either ? others[i].value : items[i].value;
       expected[key].either = kernel_either;
+      expected[key].saturates = saturates[i];
+      expected[key].other_saturates = other_saturates[i];
       if (delivered.exists(key))
         delivered.delete(key);
     end
@@ -233,10 +247,39 @@
         if (expected.exists(key) && !expected[key].either) begin
           expected[key].other = others[i].value;
           expected[key].either = 1;
+          expected[key].other_saturates = pair_saturates(others[i].phase_u, others[i].phase_v);
         end
       end
     end
     model.kernel_word[index] = saved;
+  endfunction
+
+  // Tap weight saturation of a phase pair under the model's kernel
+  function automatic bit pair_saturates(int phase_u, int phase_v);
+    for (int k = 0; k < 8; k++)
+      for (int j = 0; j < 8; j++)
+        if (model.tap(phase_u, j) == -32768 && model.tap(phase_v, k) == -32768)
+          return 1;
+    return 0;
+  endfunction
+
+  // A result shows that its pass ran; with either kernel word possible, its data tells which
+  function automatic void note_saturation(slot_t slot, logic [63:0] data);
+    bit ran_saturated;
+    bit known;
+    known = 1;
+    if (!slot.either || slot.saturates == slot.other_saturates)
+      ran_saturated = slot.saturates;
+    else if (slot.value === slot.other)
+      known = 0;
+    else
+      ran_saturated = (data === slot.value) ? slot.saturates : slot.other_saturates;
+    if (!known) begin
+      saturation_unknown = 1;
+    end else if (ran_saturated) begin
+      saturation_expected = 1;
+      saturating_results++;
+    end
   endfunction
 
   function automatic void mark_shared(request_record other, int pair);
@@ -271,6 +314,7 @@
                      slot.either ? $sformatf(" (or re %h im %h)", slot.other[31:0], slot.other[63:32]) : "",
                      data[31:0], data[63:32]));
     judge_gap_start();
+    note_saturation(slot, data[63:0]);
     arrival_of[key] = cycle;
     position_of[key] = results_received;
     expected.delete(key);
@@ -279,8 +323,11 @@
     last_result_cycle = cycle;
     if (requests.exists(int'(tag))) begin
       record = requests[int'(tag)];
-      if (record.first_arrival < 0)
+      if (record.first_arrival < 0) begin
         record.first_arrival = cycle;
+        // With res_ready high, res_valid rose at the rising edge before this falling edge
+        first_arrival_time_of[int'(tag)] = $realtime - clk_period / 2.0;
+      end
       record.received++;
       record.order.push_back(int'(data[67:64]));
       record.arrival.push_back(cycle);

@@ -48,6 +48,7 @@
         reg_wdata = register_data;
         register_raised = 1;
         register_waited = 0;
+        register_raise_time = $realtime;
       end
       return;
     end
@@ -56,6 +57,7 @@
       reg_req = 1'b0;
     end else if (reg_req && reg_ack === 1'b1) begin
       register_result = reg_rdata;
+      register_sample_time = $realtime;
       register_completed = 1;
       reg_req = 1'b0;
     end else if (reg_req) begin

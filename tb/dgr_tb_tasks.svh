@@ -46,6 +46,13 @@
     first_accept_cycle = 0;
     measure_armed = 0;
     accepted_requests = 0;
+    saturation_expected = 0;
+    saturation_unknown = 0;
+    saturating_results = 0;
+    register_raise_time = 0.0;
+    register_sample_time = 0.0;
+    poll_stop = 0;
+    poll_running = 0;
     kernel_either = 0;
     kernel_either_index = 0;
     kernel_either_value = '0;
@@ -326,6 +333,14 @@
     wait_cycles(300);
     if (expected.size() > 0)
       fail($sformatf("%0d results never arrived", expected.size()));
+    // Judge ERROR[1] against the passes that ran since the last core reset
+    if (saturation_unknown) begin
+      note("ERROR[1] not judged at the end of the run: a pass may have used either kernel word");
+    end else begin
+      register_expect(ADDRESS_ERROR, 32'h2, saturation_expected ? 32'h2 : 32'h0, "ERROR[1] at the end of the run");
+      note($sformatf("ERROR[1] judged at the end of the run, %0d results of saturating passes since the last core reset",
+                     saturating_results));
+    end
     note($sformatf("%0d requests, %0d results, %0d gap checks, %0d pass-count checks, %0d order checks",
                    accepted_requests, results_received, gap_checks, two_pass_checks, order_checks));
     if (errors == 0) begin
