@@ -28,7 +28,10 @@ set_design_rules -same_polarity -no_loops
 read_sdc -read_dir /opt/signoff $sdc
 
 # Keep every instantiated clock gate, also one whose enable is constant.
-set gates [get_cells -hierarchical -filter "ref_name == ICGx1_ASAP7_75t_L" *]
+set gates {}
+foreach gate_cell {ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L} {
+  lappend gates {*}[get_cells -hierarchical -filter "ref_name == $gate_cell" *]
+}
 puts "synth: [llength $gates] clock gates in the source"
 set_dont_touch $gates
 

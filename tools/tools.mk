@@ -11,7 +11,7 @@ SRAM_LIB := $(LIB_DIR)/fakeram_256x64.lib
 LIBS := $(CELL_LIBS) $(SRAM_LIB)
 
 # kit cells that the RTL instantiates, declared by the simulation models
-KIT_CELLS := ICGx1_ASAP7_75t_L fakeram_256x64
+KIT_CELLS := ICGx1_ASAP7_75t_L ICGx4_ASAP7_75t_L fakeram_256x64
 
 # lint
 LINT = gatesyn lint --top dgr --rules chip --no-latches --no-async --rising-only --no-three-state \
