@@ -20,7 +20,7 @@
       "+test=random +seed=1",
       "+test=random +seed=2",
       "+test=loads",
-      "+test=malformed",
+      "+test=malformed +then=saturation",
       "+test=extremes",
       "+test=kernel",
       "+test=resets",

@@ -7,19 +7,30 @@ read_scenes $layout_dir/3_place.odb
 
 set block [ord::get_db_block]
 
-# Take the SRAM clock pins off
-# The tree builder would give the SRAMs a macro tree of their own, clocked well before the
-# registers that they talk to. They are hung on the register tree once it stands.
-set sram_clocks {}
+# Take the SRAM clock gates off the tree
+# Each SRAM is clocked through a clock gate of its own, which drives nothing else. The tree builder
+# would give the gates a macro tree of their own, clocked well before the registers that the SRAMs
+# talk to, so each gate's clock pin is taken off and hung on the register tree once it stands.
+set sram_gates {}
 foreach inst [$block getInsts] {
   if {![[$inst getMaster] isBlock]} continue
-  set pin [$inst findITerm clk]
-  set net [$pin getNet]
-  if {$net eq "NULL"} continue
-  lappend sram_clocks [list $inst [$net getName]]
-  $pin disconnect
+  set gated_net [[$inst findITerm clk] getNet]
+  set gate {}
+  if {$gated_net ne "NULL"} {
+    foreach iterm [$gated_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set gate [$iterm getInst]
+      }
+    }
+  }
+  if {$gate eq "" || ![string match ICGx4* [[$gate getMaster] getName]]} {
+    error "cts: [$inst getName] clk is not driven by an SRAM clock gate"
+  }
+  set gate_clock [$gate findITerm CLK]
+  lappend sram_gates [list $inst $gate [[$gate_clock getNet] getName]]
+  $gate_clock disconnect
 }
-puts "took [llength $sram_clocks] SRAM clock pins off their nets"
+puts "took [llength $sram_gates] SRAM clock gates off their nets"
 
 # Build the trees
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
@@ -57,15 +68,15 @@ proc register_leaf_buffers {root} {
   return $leaves
 }
 
-# Hang the SRAMs on the register tree
-# Each SRAM gets a buffer of its own, fed from a net two buffer stages above the branch of the
-# nearest leaf buffer below its old clock net. Its inputs need 50 ps of hold and have hundreds of
-# ps of setup to spare, and its read data gains what its clock leads by. One stage gave a lead of
-# only 15 ps at FF. Its 25 fF clock pin would slow a whole leaf if it joined one.
+# Hang the SRAM clock gates on the register tree
+# Each gate is fed from a net two buffer stages above the branch of the nearest leaf buffer below
+# its old clock net, and stands beside its SRAM's clock pin. The SRAM inputs need 50 ps of hold and
+# have hundreds of ps of setup to spare, and the read data gains what the clock leads by. One stage
+# gave a lead of only 15 ps at FF. The gate checks its enable at its own clock pin, which is early,
+# but the enable comes from registers with a few gates between and has hundreds of ps to spare.
 set sram_clock_lead_stages 2
-set index 0
-foreach entry $sram_clocks {
-  lassign $entry inst net_name
+foreach entry $sram_gates {
+  lassign $entry inst gate net_name
   set pin [$inst findITerm clk]
   set root [$block findNet $net_name]
   set pin_box [$pin getBBox]
@@ -82,9 +93,7 @@ foreach entry $sram_clocks {
     }
   }
   if {$nearest eq ""} {
-    $pin connect $root
-    puts "[$inst getName] clk back on $net_name, which has no register tree"
-    continue
+    error "cts: $net_name, the clock of [$gate getName], has no register tree"
   }
   set branch {}
   foreach iterm [$nearest getITerms] {
@@ -109,22 +118,11 @@ foreach entry $sram_clocks {
     if {$upper eq ""} break
     set branch $upper
   }
-  set buffer [odb::dbInst_create $block [$nearest getMaster] sram_clock_buffer_$index]
-  set net [odb::dbNet_create $block sram_clock_$index]
-  $net setSigType CLOCK
-  foreach iterm [$buffer getITerms] {
-    if {[$iterm isInputSignal]} {
-      $iterm connect $branch
-    } elseif {[$iterm isOutputSignal]} {
-      $iterm connect $net
-    }
-  }
-  $pin connect $net
-  $buffer setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $buffer setPlacementStatus PLACED
-  puts [format "%s clk on %s (%s) from %s, beside %s" [$inst getName] [$net getName] \
-    [[$nearest getMaster] getName] [$branch getName] [$nearest getName]]
-  incr index
+  [$gate findITerm CLK] connect $branch
+  $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $gate setPlacementStatus PLACED
+  puts [format "%s clock gate %s on %s, beside %s (%s)" [$inst getName] [$gate getName] \
+    [$branch getName] [$nearest getName] [[$nearest getMaster] getName]]
 }
 detailed_placement
 
@@ -214,9 +212,82 @@ proc report_port_register_spread {scenes} {
   }
 }
 
+# Find the registers that launch an SRAM's inputs
+# The walk goes back from every input but the clock through logic to the registers, which set the
+# hold that the SRAM's clock lead is for.
+proc sram_input_registers {inst} {
+  set found {}
+  set seen {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[$driver findITerm CLK] ne "NULL" && ![string match ICG* [[$driver getMaster] getName]]} {
+        lappend found [$driver getName]
+      } elseif {![[$driver getMaster] isBlock]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Mean of the early and late clock arrival at a pin, in ps, or nothing for another clock
+proc clock_pin_arrival {pin scene clock} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Report each SRAM's clock lead over the registers that launch its inputs
+# Registers of the register port's clock, whose data the kernel memory takes as a held crossing,
+# are left out.
+proc report_sram_clock_leads {scenes} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set registers [sram_input_registers $inst]
+    foreach scene $scenes {
+      set memory [clock_pin_arrival [$inst getName]/clk $scene clk]
+      if {$memory eq ""} {
+        error "cts: no arrival of clk at [$inst getName]/clk in $scene"
+      }
+      set arrivals {}
+      foreach name $registers {
+        set arrival [clock_pin_arrival $name/CLK $scene clk]
+        if {$arrival ne ""} {
+          lappend arrivals $arrival
+        }
+      }
+      if {![llength $arrivals]} {
+        error "cts: no register of clk launches the inputs of [$inst getName]"
+      }
+      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+      set earliest [tcl::mathfunc::min {*}$arrivals]
+      puts [format "SRAM clock lead of %s at %s: %.1f ps over the mean of its %d input registers, %.1f ps over the earliest" \
+        [$inst getName] $scene [expr {$mean - $memory}] [llength $arrivals] [expr {$earliest - $memory}]]
+    }
+  }
+}
+
 # Report
 estimate_parasitics -placement
 report_port_register_spread {func_ss func_ff}
+report_sram_clock_leads {func_ss func_ff}
 foreach scene {func_ss func_ff shift_ss shift_ff} {
   puts "== $scene"
   report_checks -path_delay max -scenes $scene -format end -group_path_count 3

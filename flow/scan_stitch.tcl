@@ -324,8 +324,8 @@ proc buffer_groups {loads fanout prefix} {
 }
 
 # Take down buffers that placement put on the enable
-# Placement may have rebuilt the enable with inverter pairs, so every leaf must
-# sit behind an even number of inverters.
+# Placement may have rebuilt the enable with inverter pairs, clock inverters among
+# them, so every leaf must sit behind an even number of inverters.
 set scan_enable [[$block findBTerm scan_en] getNet]
 set nets [list [list $scan_enable 0]]
 set loads {}
@@ -338,7 +338,7 @@ for {set i 0} {$i < [llength $nets]} {incr i} {
     }
     set inst [$iterm getInst]
     set master_name [[$inst getMaster] getName]
-    if {[regexp {^(BUF|INV)} $master_name -> kind]} {
+    if {[regexp {^(?:CK)?(BUF|INV)} $master_name -> kind]} {
       lappend nets [list [[$inst findITerm Y] getNet] [expr {$kind eq "INV" ? !$inverted : $inverted}]]
       lappend old_buffers $inst
     } elseif {$inverted} {

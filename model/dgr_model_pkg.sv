@@ -1,12 +1,17 @@
 // Degridder reference model
 package dgr_model_pkg;
 
+  // ID register value of this revision
+  parameter logic [31:0] IDENTIFIER = 32'h4447_5202;
+
+  // A channel is clipped when a tap weight of its phase pair saturates, which sets ERROR[1].
   typedef struct {
     logic [15:0] tag;
     logic [63:0] value;
     int          channel;
     int          phase_u;
     int          phase_v;
+    bit          clipped;
   } expected_t;
 
   typedef expected_t expected_queue_t[$];
@@ -174,6 +179,17 @@ package dgr_model_pkg;
       return {acc_im[31:0], acc_re[31:0]};
     endfunction
 
+    // Find a saturated weight of a phase pair
+    // The rounding is repeated here rather than taken from weight(), so that the
+    // coverage counts stay those of the results.
+    function bit clips(int phase_u, int phase_v);
+      for (int k = 0; k < 8; k++)
+        for (int j = 0; j < 8; j++)
+          if (rne(tap(phase_u, j) * tap(phase_v, k), 15) > 32767)
+            return 1;
+      return 0;
+    endfunction
+
     // Expected results of one request word
     function expected_queue_t expand(logic [127:0] request, output bit range_error);
       expected_queue_t results;
@@ -197,6 +213,7 @@ package dgr_model_pkg;
         item.channel = channel;
         item.phase_u = phase(u);
         item.phase_v = phase(v);
+        item.clipped = clips(item.phase_u, item.phase_v);
         results.push_back(item);
       end
       return results;

@@ -249,13 +249,14 @@ module dgr #(
   );
 
   // status crossing
-  logic [3:0] status_sync;
+  logic       weight_clipped;
+  logic [4:0] status_sync;
 
   dgr_sync #(
-    .WIDTH (4)
+    .WIDTH (5)
   ) u_status_sync (
     .clk (cfg_clk),
-    .d   ({range_error, status_tile_loaded, status_loading, status_idle}),
+    .d   ({weight_clipped, range_error, status_tile_loaded, status_loading, status_idle}),
     .q   (status_sync)
   );
 
@@ -276,6 +277,7 @@ module dgr #(
     .status_loading          (status_sync[1]),
     .status_tile_loaded      (status_sync[2]),
     .status_error            (status_sync[3]),
+    .status_clipped          (status_sync[4]),
     .kernel_request          (kernel_request),
     .kernel_write            (kernel_write),
     .kernel_address          (kernel_address),
@@ -318,7 +320,8 @@ module dgr #(
     .res_valid           (res_valid),
     .res_ready           (res_ready),
     .res_data            (res_data),
-    .results_pending     (results_pending)
+    .results_pending     (results_pending),
+    .weight_clipped      (weight_clipped)
   );
 
   assign scan_out = '0;

@@ -92,12 +92,13 @@ module dgr_bank_unit (
   logic [63:0] memory_read_data;
 
   dgr_sram_256x64 u_memory (
-    .clk   (clk),
-    .ce    (read_enable | write_enable),
-    .we    (write_enable),
-    .addr  (write_enable ? write_address : read_address),
-    .wdata (write_data),
-    .rdata (memory_read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (read_enable | write_enable),
+    .we      (write_enable),
+    .addr    (write_enable ? write_address : read_address),
+    .wdata   (write_data),
+    .rdata   (memory_read_data)
   );
 
   // Data stage selects

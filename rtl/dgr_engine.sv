@@ -32,7 +32,8 @@ module dgr_engine #(
   output logic                    res_valid,
   input  logic                    res_ready,
   output logic [79:0]             res_data,
-  output logic                    results_pending
+  output logic                    results_pending,
+  output logic                    weight_clipped
 );
 
   localparam int BANKS = 8;
@@ -163,7 +164,8 @@ module dgr_engine #(
     .tap_valid  (tap_active),
     .tap_column (tap_count[2:0]),
     .tap_row    (tap_count[5:3]),
-    .weight     (weight)
+    .weight     (weight),
+    .clipped    (weight_clipped)
   );
 
   // Cube banks

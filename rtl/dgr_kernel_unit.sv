@@ -139,12 +139,13 @@ module dgr_kernel_unit (
 
   // Kernel memory
   dgr_sram_256x64 u_memory (
-    .clk   (clk),
-    .ce    (memory_enable),
-    .we    (memory_write),
-    .addr  (memory_address),
-    .wdata (kernel_write_data),
-    .rdata (memory_read_data)
+    .clk     (clk),
+    .scan_en (scan_en),
+    .ce      (memory_enable),
+    .we      (memory_write),
+    .addr    (memory_address),
+    .wdata   (kernel_write_data),
+    .rdata   (memory_read_data)
   );
 
   // Shadow phase pair

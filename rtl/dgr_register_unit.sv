@@ -16,6 +16,7 @@ module dgr_register_unit #(
   input  logic        status_loading,
   input  logic        status_tile_loaded,
   input  logic        status_error,
+  input  logic        status_clipped,
   output logic        kernel_request,
   output logic        kernel_write,
   output logic [7:0]  kernel_address,
@@ -24,7 +25,7 @@ module dgr_register_unit #(
   input  logic [63:0] kernel_read_data
 );
 
-  localparam logic [31:0] IDENTIFIER = 32'h4447_5201;
+  localparam logic [31:0] IDENTIFIER = 32'h4447_5202;
 
   typedef enum logic [1:0] {
     IDLE,
@@ -178,7 +179,7 @@ module dgr_register_unit #(
       case (address)
         8'h00: read_value = IDENTIFIER;
         8'h01: read_value = {20'd0, 4'(LANES), 4'd0, core_reset_cfg, status_tile_loaded, status_loading, status_idle};
-        8'h02: read_value = {31'd0, status_error};
+        8'h02: read_value = {30'd0, status_clipped, status_error};
         8'h03: read_value = {24'd0, kaddr_q};
         8'h05: read_value = high_stage_q;
         default: read_value = '0;

@@ -9,7 +9,8 @@ module dgr_weight_unit #(
   input  logic                   tap_valid,
   input  logic [2:0]             tap_column,
   input  logic [2:0]             tap_row,
-  output logic [LANES-1:0][15:0] weight
+  output logic [LANES-1:0][15:0] weight,
+  output logic                   clipped
 );
 
   // Stage flags
@@ -107,6 +108,24 @@ module dgr_weight_unit #(
       saturated = rounded[15:0];
     end
   end
+
+  // Flag a saturated weight until core reset
+  // Both flops take the ungated clock: behind a gate that follows round_valid, a saturation on the
+  // last tap of a pass would never be sampled, or would wait for the next pass.
+  logic clip_q;
+  logic clipped_q;
+
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      clip_q <= 1'b0;
+      clipped_q <= 1'b0;
+    end else begin
+      clip_q <= round_valid & ~rounded[16] & rounded[15];
+      clipped_q <= clipped_q | clip_q;
+    end
+  end
+
+  assign clipped = clipped_q;
 
   // Weight copies, one for each lane
   for (genvar lane = 0; lane < LANES; lane++) begin : g_copy

@@ -40,6 +40,11 @@ reason = "scan flops are swapped in after the floorplan and chains are stitched 
 mode = "func"
 workload = "test=workload"
 
+# Power at the workload, at least 20 % below the base of release 1.2 (70.5 mW)
+[[goal]]
+figure = "power_mw"
+max = 56.4
+
 # Clocks, resets and scan enable: drivers and loads only
 [[timing.port]]
 name = "*clk"
