@@ -41,6 +41,7 @@ include tools/tools.mk
 -include flow/layout.mk
 -include flow/backend.mk
 -include scripts/checks.mk
+-include scripts/power.mk
 
 LANES := 8
 STAMPS := $(BUILD)/stamps
@@ -225,8 +226,6 @@ signoff: eco views
 	@$(MAKE) --no-print-directory checks
 	@echo "signoff: hand-off view checks"
 	@$(MAKE) --no-print-directory views-check
-	@echo "signoff: metal-only change 1 on this base"
-	@$(MAKE) --no-print-directory eco1-signoff
 
 # Pictures for the README, the integration notes and the run records, drawn from the routed
 # layout and the first global route of the chosen grade. The README takes the small picture.
@@ -265,6 +264,3 @@ doc-images: $(LAYOUT_DIR)/6_eco.def $(LAYOUT_DIR)/5_route_congestion.png
 
 clean:
 	rm -rf $(CLEAN_DIRS)
-
-# Metal-only change
--include eco/eco.mk

@@ -6,9 +6,10 @@ import os
 import re
 import sys
 
-STAGES = ["3_place", "4_cts", "5_route", "6_final", "6_eco", "7_eco1"]
-# The metal-only change may use spares; every stage before it must leave them free.
-CHANGE_STAGES = {"7_eco1"}
+STAGES = ["3_place", "4_cts", "5_route", "6_final", "6_eco"]
+# A metal-only change on the routed base is a stage 7_NAME, which may use spares; every stage
+# before it must leave them free.
+CHANGE_STAGE = re.compile(r"^7_[a-z0-9_]+$")
 REGIONS = [("lane", "lane field"), ("weight", "weight unit"), ("result", "result unit"),
            ("register", "register unit"), ("field", "rest")]
 # Functions in cluster order; AO22 stands in for the two-input mux that the library lacks.
@@ -192,7 +193,7 @@ def compare(stage, reference, spares):
         if spare["place"] != base["place"]:
             faults.append("%s moved in %s from %s to %s" % (name, stage, place_text(base["place"]),
                                                             place_text(spare["place"])))
-        if stage in CHANGE_STAGES:
+        if CHANGE_STAGE.match(stage):
             continue
         if spare["used"]:
             faults.append("%s used in %s, before the metal-only change" % (name, stage))
@@ -295,7 +296,9 @@ def main():
             stage, _, path = entry.partition("=")
             stages.append((stage, path))
     elif arguments.layout:
-        for stage in STAGES:
+        changes = sorted(name[:-4] for name in os.listdir(arguments.layout)
+                         if name.endswith(".def") and CHANGE_STAGE.match(name[:-4]))
+        for stage in STAGES + changes:
             path = os.path.join(arguments.layout, stage + ".def")
             if os.path.isfile(path):
                 stages.append((stage, path))

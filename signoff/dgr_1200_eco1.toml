@@ -1,179 +1,0 @@
-# Dunegrass-DGR slice, 1,200 MHz grade, metal-only change 1: sign-off configuration
-include = "signoff/dgr_1200.limits.toml"
-design = "eco/design_1200_eco1.json"
-patience = 3
-
-# The patched RTL's synthesis, and the change on the base's routed database
-[files]
-synth = "build/dgr_1200/eco1/synth/dgr.v"
-def = "build/dgr_1200/layout/7_eco1.def"
-gds = "build/dgr_1200/layout/7_eco1.gds"
-
-# Metal-only change
-# The base layers, placement, clock tree, pins and outline are the base's, and so are the supply
-# layers M8 and M9 with the cuts above M7.
-[frozen]
-start = "build/dgr_1200/layout/6_eco.def"
-keep = ["base_layers", "placement", "clock_tree", "pins", "ports", "outline"]
-layers = ["M8", "M9", "V7", "V8"]
-reason = "the change is wired from spare cells of the base, in metal below M8"
-
-[[goal]]
-figure = "cells_added"
-max = 0
-
-[[goal]]
-figure = "cells_removed"
-max = 0
-
-[[goal]]
-figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_resized"
-max = 0
-
-[[macro]]
-name = "fakeram_256x64"
-model = ["tb/models/fakeram_256x64.v"]
-
-[[mode]]
-name = "func"
-sdc = ["constraints/dgr_1200_func.sdc", "eco/eco1.sdc"]
-
-[[mode]]
-name = "shift"
-sdc = ["constraints/dgr_shift.sdc", "eco/eco1.sdc"]
-
-# Hand-off views, written by make views from the routed database
-[[rebuilt]]
-committed = "views/dgr_1200_eco1/*.lef"
-built = "build/dgr_1200/eco1/views/*.lef"
-
-[[rebuilt]]
-committed = "views/dgr_1200_eco1/*.lib"
-built = "build/dgr_1200/eco1/views/*.lib"
-
-# Scan is stitched after placement
-[[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
-stage = "layout"
-reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
-
-[power]
-mode = "func"
-workload = "test=workload"
-
-# Clocks, resets and scan enable: drivers and loads only
-[[timing.port]]
-name = "*clk"
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
-
-[[timing.port]]
-name = "*rst_n"
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
-
-[[timing.port]]
-name = "scan_en"
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
-
-# Functional ports keep their budgets in shift
-[[timing.port]]
-name = "ld_*"
-modes = ["shift"]
-input_ns = [0.0, 0.42]
-output_ns = [0.0, 0.42]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
-
-[[timing.port]]
-name = "req_*"
-modes = ["shift"]
-input_ns = [0.0, 0.375]
-output_ns = [0.0, 0.375]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
-
-[[timing.port]]
-name = "res_*"
-modes = ["shift"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
-
-[[timing.port]]
-name = "reg_*"
-modes = ["shift"]
-input_ns = [0.0, 2.0]
-output_ns = [0.0, 2.0]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
-
-# Scan ports in func sit on the result-port budget of clk
-[[timing.port]]
-name = "scan_*"
-modes = ["func"]
-input_ns = [0.0, 0.47]
-output_ns = [0.0, 0.47]
-driver = "BUFx2_ASAP7_75t_L"
-load_ff = 5.0
-
-# Reserved request bits
-[[allow]]
-what = "unread_input"
-names = ["req_data[117]", "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]", "req_data[122]",
-         "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]"]
-reason = "bits 127 to 117 of the request word are reserved and ignored, so they are not registered"
-
-# Resets
-[[crossing]]
-scheme = "reset"
-from = ["rst_n", "cfg_rst_n"]
-modes = ["func"]
-reason = "each reset pin is synchronised into both clock domains by two flops and used as a synchronous reset"
-
-# Kernel handshake and status
-[[crossing]]
-scheme = "synchroniser"
-from = ["u_register_unit.kernel_request_q", "u_engine.u_kernel.kernel_acknowledge",
-        "u_load_control.idle_q", "u_load_control.loading_q", "u_load_control.tile_loaded_q",
-        "u_point_generator.error_q"]
-reason = "the kernel request and acknowledge are four-phase handshake levels; the status and error bits are quasi-static levels read by the register port"
-
-# Saturation flag of the change
-# The layout stage maps the sticky flag onto this spare flop, nearest to its loads, and
-# prints the choice in its log.
-[[crossing]]
-scheme = "synchroniser"
-from = ["spare_lane12_flop"]
-reason = "the saturation flag is a sticky level, cleared only by core reset, read through its own two-flop synchroniser"
-
-# Held data of the kernel handshake
-[[crossing]]
-scheme = "qualified"
-from = ["u_engine.u_kernel.kernel_read_data"]
-reason = "read data is held from the acknowledge until the next read, and the register unit takes it only after the synchronised acknowledge"
-
-[[crossing]]
-scheme = "qualified"
-from = ["u_register_unit.kernel_write", "u_register_unit.kernel_address", "u_register_unit.kernel_write_data"]
-reason = "the access words are held from before the request rises until the acknowledge has fallen, and the kernel unit uses them only after the synchronised request"
-
-# Coverage
-[[coverage.exclude]]
-module = "dgr_load_control"
-text = ["default: begin"]
-reason = "the state register holds one of its three codes from reset on, so the fourth code never occurs"
-
-# Kernel request withdrawal
-# The ports cannot show the withdrawal, so only the register unit's kernel_withdrawal assertion catches its loss.
-[[fault]]
-patch = "tests/faults/kernel_withdrawal.patch"
-build = "make eco-source"
-fails = "bench:run/test=resets"
