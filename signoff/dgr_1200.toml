@@ -122,8 +122,8 @@ reason = "each reset pin is synchronised into both clock domains by two flops an
 scheme = "synchroniser"
 from = ["u_register_unit.kernel_request_q", "u_engine.u_kernel.kernel_acknowledge",
         "u_load_control.idle_q", "u_load_control.loading_q", "u_load_control.tile_loaded_q",
-        "u_point_generator.error_q"]
-reason = "the kernel request and acknowledge are four-phase handshake levels; the status and error bits are quasi-static levels read by the register port"
+        "u_point_generator.error_q", "u_engine.u_weight.clipped_q"]
+reason = "the kernel request and acknowledge are four-phase handshake levels; the status, error and saturation bits are quasi-static levels read by the register port"
 
 # Held data of the kernel handshake
 [[crossing]]
