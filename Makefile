@@ -13,7 +13,6 @@ PERIOD_NS := 0.9375
 DESIGN_JSON := design.json
 FUNC_SDC := constraints/dgr_func.sdc
 GRADE_SETTINGS :=
-GRADE_FLOORPLAN_INPUTS :=
 COMMITTED_VIEWS := views
 else ifeq ($(GRADE),1200)
 NAME := dgr_1200
@@ -22,8 +21,6 @@ PERIOD_NS := 0.8333
 DESIGN_JSON := design_1200.json
 FUNC_SDC := constraints/dgr_1200_func.sdc
 GRADE_SETTINGS := flow/grade_1200.tcl
-# The grade's pins are copied from release 1.0's abstract.
-GRADE_FLOORPLAN_INPUTS := views/dgr.lef
 COMMITTED_VIEWS := views/dgr_1200
 else
 $(error GRADE is 1066 or 1200, not $(GRADE))

@@ -68,6 +68,99 @@ proc register_leaf_buffers {root} {
   return $leaves
 }
 
+# Find the registers that launch an SRAM's inputs
+# The walk goes back from every input but the clock through logic to the registers, which set the
+# hold that the SRAM's clock lead is for.
+proc sram_input_registers {inst} {
+  set found {}
+  set seen {}
+  set pending {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
+      lappend pending [$iterm getNet]
+    }
+  }
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {[dict exists $seen [$net getName]]} continue
+    dict set seen [$net getName] 1
+    foreach iterm [$net getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      set driver [$iterm getInst]
+      if {[$driver findITerm CLK] ne "NULL" && ![string match ICG* [[$driver getMaster] getName]]} {
+        lappend found [$driver getName]
+      } elseif {![[$driver getMaster] isBlock]} {
+        foreach input [$driver getITerms] {
+          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+            lappend pending [$input getNet]
+          }
+        }
+      }
+    }
+  }
+  return [lsort -unique $found]
+}
+
+# Mean of the early and late clock arrival at a pin, in ps, or nothing for another clock
+proc clock_pin_arrival {pin scene clock} {
+  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
+  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
+    return ""
+  }
+  return [expr {($early + $late) / 2}]
+}
+
+# Clock lead of an SRAM over the clk registers that launch its inputs, mean and earliest
+# Registers of the register port's clock, whose data the kernel memory takes as a held crossing,
+# are left out.
+proc sram_clock_lead {inst registers scene} {
+  set memory [clock_pin_arrival [$inst getName]/clk $scene clk]
+  if {$memory eq ""} {
+    error "cts: no arrival of clk at [$inst getName]/clk in $scene"
+  }
+  set arrivals {}
+  foreach name $registers {
+    set arrival [clock_pin_arrival $name/CLK $scene clk]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
+    }
+  }
+  if {![llength $arrivals]} {
+    error "cts: no register of clk launches the inputs of [$inst getName]"
+  }
+  set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+  set earliest [tcl::mathfunc::min {*}$arrivals]
+  return [list [expr {$mean - $memory}] [expr {$earliest - $memory}] [llength $arrivals]]
+}
+
+# Report each SRAM's clock lead
+proc report_sram_clock_leads {scenes} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set registers [sram_input_registers $inst]
+    foreach scene $scenes {
+      lassign [sram_clock_lead $inst $registers $scene] mean earliest count
+      puts [format "SRAM clock lead of %s at %s: %.1f ps over the mean of its %d input registers, %.1f ps over the earliest" \
+        [$inst getName] $scene $mean $count $earliest]
+    }
+  }
+}
+
+# Net one buffer stage above a clock net, or nothing at the root
+proc tree_net_above {net} {
+  foreach iterm [$net getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
+      foreach input [$driver getITerms] {
+        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
+          return [$input getNet]
+        }
+      }
+    }
+  }
+  return ""
+}
+
 # Hang the SRAM clock gates on the register tree
 # Each gate is fed from a net two buffer stages above the branch of the nearest leaf buffer below
 # its old clock net, and stands beside its SRAM's clock pin. The SRAM inputs need 50 ps of hold and
@@ -104,17 +197,7 @@ foreach entry $sram_gates {
 
   # Step up the tree where a buffer drives the net
   for {set stage 0} {$stage < $sram_clock_lead_stages} {incr stage} {
-    set upper {}
-    foreach iterm [$branch getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            set upper [$input getNet]
-          }
-        }
-      }
-    }
+    set upper [tree_net_above $branch]
     if {$upper eq ""} break
     set branch $upper
   }
@@ -130,6 +213,67 @@ detailed_placement
 estimate_parasitics -placement
 set ::clock_tree_built 1
 read_constraints_again
+estimate_parasitics -placement
+
+# Trim each SRAM's clock lead
+# The tree's stages take 35 to 40 ps each at FF, so two stages can leave an SRAM leading its input
+# registers by well under the 50 ps of input hold that it asks, and three by 75 ps or more. A gate
+# whose lead is short is tried one stage up, alone and behind a buffer of its own that takes back
+# part of the step, and of the leads of at least 45 ps the one nearest to 50 ps stands.
+set sram_clock_lead_target 50.0
+set sram_clock_lead_low 45.0
+set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
+set index 0
+foreach entry $sram_gates {
+  lassign $entry inst gate
+  set registers [sram_input_registers $inst]
+  set clock_pin [$gate findITerm CLK]
+  set branch [$clock_pin getNet]
+  set lead [lindex [sram_clock_lead $inst $registers func_ff] 0]
+  set upper [tree_net_above $branch]
+  if {$lead >= $sram_clock_lead_low || $upper eq ""} {
+    puts [format "%s clock gate on %s: lead at FF %.1f ps" [$inst getName] [$branch getName] $lead]
+    continue
+  }
+  $clock_pin disconnect
+  $clock_pin connect $upper
+  estimate_parasitics -placement
+  set raised [lindex [sram_clock_lead $inst $registers func_ff] 0]
+
+  set buffer [odb::dbInst_create $block $trim_master sram_clock_trim_$index]
+  set trim_net [odb::dbNet_create $block sram_clock_trim_$index]
+  $trim_net setSigType CLOCK
+  [$buffer findITerm A] connect $upper
+  [$buffer findITerm Y] connect $trim_net
+  $clock_pin disconnect
+  $clock_pin connect $trim_net
+  lassign [$gate getLocation] x y
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  estimate_parasitics -placement
+  set trimmed [lindex [sram_clock_lead $inst $registers func_ff] 0]
+
+  set best trimmed
+  foreach name {raised lead} {
+    set value [set $name]
+    if {$value >= $sram_clock_lead_low &&
+        abs($value - $sram_clock_lead_target) < abs([set $best] - $sram_clock_lead_target)} {
+      set best $name
+    }
+  }
+  if {$best ne "trimmed"} {
+    $clock_pin disconnect
+    $clock_pin connect [expr {$best eq "raised" ? $upper : $branch}]
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $trim_net
+    estimate_parasitics -placement
+  } else {
+    incr index
+  }
+  puts [format "%s clock gate: lead at FF %.1f ps on %s, %.1f ps on %s, %.1f ps behind a trim buffer; %s kept" \
+    [$inst getName] $lead [$branch getName] $raised [$upper getName] $trimmed [dict get {trimmed trimmed raised raised lead branch} $best]]
+}
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -setup
 report_clock_skew -hold
@@ -208,78 +352,6 @@ proc report_port_register_spread {scenes} {
       set verdict [expr {abs($farthest) <= $limit ? "within" : "BEYOND"}]
       puts [format "port registers of %s at %s: %d, mean arrival %.1f ps, farthest %+.1f ps (%s), %s the %.1f ps limit" \
         $clock $scene $timed $mean $farthest $farthest_name $verdict $limit]
-    }
-  }
-}
-
-# Find the registers that launch an SRAM's inputs
-# The walk goes back from every input but the clock through logic to the registers, which set the
-# hold that the SRAM's clock lead is for.
-proc sram_input_registers {inst} {
-  set found {}
-  set seen {}
-  set pending {}
-  foreach iterm [$inst getITerms] {
-    if {[$iterm isInputSignal] && [[$iterm getMTerm] getName] ne "clk" && [$iterm getNet] ne "NULL"} {
-      lappend pending [$iterm getNet]
-    }
-  }
-  while {[llength $pending]} {
-    set pending [lassign $pending net]
-    if {[dict exists $seen [$net getName]]} continue
-    dict set seen [$net getName] 1
-    foreach iterm [$net getITerms] {
-      if {![$iterm isOutputSignal]} continue
-      set driver [$iterm getInst]
-      if {[$driver findITerm CLK] ne "NULL" && ![string match ICG* [[$driver getMaster] getName]]} {
-        lappend found [$driver getName]
-      } elseif {![[$driver getMaster] isBlock]} {
-        foreach input [$driver getITerms] {
-          if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-            lappend pending [$input getNet]
-          }
-        }
-      }
-    }
-  }
-  return [lsort -unique $found]
-}
-
-# Mean of the early and late clock arrival at a pin, in ps, or nothing for another clock
-proc clock_pin_arrival {pin scene clock} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return ""
-  }
-  return [expr {($early + $late) / 2}]
-}
-
-# Report each SRAM's clock lead over the registers that launch its inputs
-# Registers of the register port's clock, whose data the kernel memory takes as a held crossing,
-# are left out.
-proc report_sram_clock_leads {scenes} {
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![[$inst getMaster] isBlock]} continue
-    set registers [sram_input_registers $inst]
-    foreach scene $scenes {
-      set memory [clock_pin_arrival [$inst getName]/clk $scene clk]
-      if {$memory eq ""} {
-        error "cts: no arrival of clk at [$inst getName]/clk in $scene"
-      }
-      set arrivals {}
-      foreach name $registers {
-        set arrival [clock_pin_arrival $name/CLK $scene clk]
-        if {$arrival ne ""} {
-          lappend arrivals $arrival
-        }
-      }
-      if {![llength $arrivals]} {
-        error "cts: no register of clk launches the inputs of [$inst getName]"
-      }
-      set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-      set earliest [tcl::mathfunc::min {*}$arrivals]
-      puts [format "SRAM clock lead of %s at %s: %.1f ps over the mean of its %d input registers, %.1f ps over the earliest" \
-        [$inst getName] $scene [expr {$mean - $memory}] [llength $arrivals] [expr {$earliest - $memory}]]
     }
   }
 }

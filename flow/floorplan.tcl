@@ -171,28 +171,56 @@ foreach pair {{0 1} {2 3}} {
   add_blockage $left [expr {$bottom - $mouth_depth}] $right $bottom 1
 }
 
-# Place pins
-# A grade that shares release 1.0's footprint copies its pins.
-if {[llength [info procs place_reference_pins]]} {
-  place_reference_pins
-} else {
-  # Load pins stand on M6 beside the bank array, the only layer that crosses it
-  # east to west. Four tracks between pins spread the load bus over most of the
-  # array's height, which keeps the M6 crossing of the first bank below its capacity.
-  set array_top [expr {$array_bottom + $array_height}]
-  set middle [expr {($core_left + $core_right) / 2}]
-  set die_right [expr {$core_right + $core_margin}]
-  set_io_pin_constraint -pin_names [get_ports ld_*] \
-    -region [format "left:%.3f-%.3f" $array_bottom $array_top]
-  set_io_pin_constraint -pin_names [get_ports req_*] \
-    -region [format "top:%.3f-%.3f" $core_left $middle]
-  set_io_pin_constraint -pin_names [get_ports res_*] \
-    -region [format "top:%.3f-%.3f" $middle $core_right]
-  set_io_pin_constraint -pin_names [get_ports {reg_* clk cfg_clk rst_n cfg_rst_n scan_*}] \
-    -region "bottom:*"
-  place_pins -hor_layers M6 -ver_layers M5 -corner_avoidance 2.0 -min_distance 4 \
-    -min_distance_in_tracks
+# Place pins where release 1.0 has them
+# Every base and grade takes one place in the chip, so each signal pin is copied, layer and
+# shape, from release 1.0's committed abstract instead of being placed for this netlist: loads
+# on M6 beside the bank array, requests and results on the north edge, the register port,
+# clocks, resets and scan on the south edge. The supply pins come from the power grid.
+set pin_reference views/dgr.lef
+
+proc place_reference_pins {} {
+  set lef [file join $::repository_dir $::pin_reference]
+  set file [open $lef]
+  set lines [split [read $file] "\n"]
+  close $file
+  set block [ord::get_db_block]
+  set tech [ord::get_db_tech]
+  set units [$block getDbUnitsPerMicron]
+  set pin ""
+  set layer ""
+  set count 0
+  foreach line $lines {
+    if {[regexp {^\s*PIN\s+(\S+)} $line -> pin]} {
+      set layer ""
+      continue
+    }
+    if {[regexp {^\s*LAYER\s+(\S+)\s*;} $line -> layer]} {
+      continue
+    }
+    if {$pin eq "" || $pin in {VDD VSS}} {
+      continue
+    }
+    if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      # Draw the shape exactly, since the pin placer rounds a shape about its centre.
+      set bterm [$block findBTerm $pin]
+      foreach old [$bterm getBPins] {
+        odb::dbBPin_destroy $old
+      }
+      set bpin [odb::dbBPin_create $bterm]
+      odb::dbBox_create $bpin [$tech findLayer $layer] [expr {round($x0 * $units)}] [expr {round($y0 * $units)}] \
+        [expr {round($x1 * $units)}] [expr {round($y1 * $units)}]
+      $bpin setPlacementStatus PLACED
+      incr count
+      set pin ""
+    }
+  }
+  set ports [llength [get_ports *]]
+  if {$count != $ports} {
+    error "placed $count pins from $lef for $ports ports"
+  }
+  puts "placed $count pins from $lef"
 }
+place_reference_pins
 
 # Swap flops for scan flops
 source [file dirname [info script]]/scan_replace.tcl

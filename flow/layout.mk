@@ -38,7 +38,7 @@ endef
 
 $(LAYOUT_STAMPS)/floorplan.sha: STAMP_SETTINGS = $(ROUTER) $(LAYOUT_THREADS) $(HOLD_REPAIR_ARGS)
 $(LAYOUT_STAMPS)/floorplan.sha: $(LAYOUT_NETLIST) $(LAYOUT_SDC) flow/settings.tcl $(GRADE_SETTINGS) flow/floorplan.tcl \
-  flow/scan_replace.tcl $(GRADE_FLOORPLAN_INPUTS) FORCE
+  flow/scan_replace.tcl views/dgr.lef FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/1_floorplan.odb: $(LAYOUT_STAMPS)/floorplan.sha
