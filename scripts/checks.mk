@@ -95,6 +95,8 @@ spare-report:
 # message. The small good scan netlist must pass, so that a broken simulation shows.
 SELFTEST_DIR = $(CHECKS_DIR)/selftest
 SMALL_TIMING = $(CHECK_ENV) TIMING_DEF=tests/cases/timing_small.def TIMING_SPEF=
+SMALL_SRAM_TIMING = $(CHECK_ENV) TIMING_DEF=tests/cases/sram_small.def TIMING_SPEF= TIMING_CORNER=FF \
+  SRAM_INSTANCES=u_engine.u_kernel.u_memory.u_memory
 
 define expect_failure
 	@echo "selftest: $(1)"
@@ -135,6 +137,15 @@ checks-selftest:
 	  $(OPENROAD) -no_init -exit scripts/clock_report.tcl,port registers of clk are outside the limit)
 	$(call expect_failure,lane_loops,$(SMALL_TIMING) TIMING_SDC=tests/cases/timing_small_30ps.sdc \
 	  $(OPENROAD) -no_init -exit scripts/lane_loops.tcl,lanes miss timing)
+	@echo "selftest: sram_small"
+	@mkdir -p $(SELFTEST_DIR)
+	@$(SMALL_SRAM_TIMING) TIMING_SDC=tests/cases/sram_small.sdc $(OPENROAD) -no_init -exit scripts/sram_report.tcl \
+	  > $(SELFTEST_DIR)/sram_small.log 2>&1 || { tail -5 $(SELFTEST_DIR)/sram_small.log; exit 1; }
+	@echo "selftest: sram_small passes"
+	$(call expect_failure,sram_unclocked,$(SMALL_SRAM_TIMING) TIMING_SDC=tests/cases/sram_small_unclocked.sdc \
+	  $(OPENROAD) -no_init -exit scripts/sram_report.tcl,clk does not reach the clk pin of)
+	$(call expect_failure,sram_no_spef,$(SMALL_SRAM_TIMING) TIMING_SDC=tests/cases/sram_small.sdc \
+	  TIMING_SPEF=$(SELFTEST_DIR)/missing.spef $(OPENROAD) -no_init -exit scripts/sram_report.tcl,TIMING_SPEF names no file)
 	@echo "selftest: spares_kept"
 	@$(SPARE_REPORT) --def 3_place=tests/cases/spares_place.def --def 4_cts=tests/cases/spares_place.def \
 	  --out $(SELFTEST_DIR)/spares_kept > $(SELFTEST_DIR)/spares_kept.log 2>&1 \
@@ -236,9 +247,9 @@ views-selftest: $(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v
 REPORTS_DIR = $(BUILD)/reports
 HOLD_CELL_REGEXP = ^hold[0-9]+$$
 
-.PHONY: reports report-hold-classes report-correlation report-worst-paths report-classes
+.PHONY: reports report-hold-classes report-correlation report-worst-paths report-classes report-srams
 
-reports: report-hold-classes report-correlation report-worst-paths report-classes
+reports: report-hold-classes report-correlation report-worst-paths report-classes report-srams
 
 report-hold-classes:
 	@mkdir -p $(REPORTS_DIR)
@@ -278,4 +289,20 @@ report-classes:
 	    || { tail -5 $(REPORTS_DIR)/classes_$$stage.log; exit 1; }; \
 	  echo "report-classes: $(REPORTS_DIR)/classes_$$stage.log"; \
 	  grep '^path_classes: [a-z_]* *worst' $(REPORTS_DIR)/classes_$$stage.log | sed 's/, from .*//'; \
+	done
+
+# SRAM pins, clock gate enables and clock leads, at SS and FF
+# The report fails where a pin or gate enable is untimed or an SRAM is missing. On release 1.2's
+# bases, which clock each SRAM through a buffer, the gate rows read absent.
+report-srams:
+	@mkdir -p $(REPORTS_DIR)
+	@for corner in SS FF; do \
+	  echo "report-srams: $$corner from $(FINAL_DEF)"; \
+	  $(TIMING_ENV) TIMING_CORNER=$$corner $(OPENROAD) -no_init -exit scripts/sram_report.tcl \
+	    > $(REPORTS_DIR)/srams_$$corner.log 2>&1 \
+	    || { grep 'FAIL' $(REPORTS_DIR)/srams_$$corner.log; tail -3 $(REPORTS_DIR)/srams_$$corner.log; exit 1; }; \
+	  grep -q '^sram_report: PASS' $(REPORTS_DIR)/srams_$$corner.log \
+	    || { echo "report-srams: no pass line in $(REPORTS_DIR)/srams_$$corner.log"; exit 1; }; \
+	  echo "report-srams: tables in $(REPORTS_DIR)/srams_$$corner.log"; \
+	  grep -E '^FIGURE|gate_enable.*absent' $(REPORTS_DIR)/srams_$$corner.log; \
 	done
