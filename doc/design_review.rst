@@ -5,9 +5,13 @@ Dunegrass-DGR design review
 The plan of the block was reviewed before any design work, from the
 requirements and the plan alone, by working concrete cases through it. Cases
 R1 to R9 come from the first round. A second round on the revised plan gave
-cases S1 to S4, and the review of the spare-cell and metal-only change plan of release 1.2
-gave cases E1 to E6. Every fix below is part of *Dunegrass-DGR specification*, and
-a change to the architecture is reviewed the same way.
+cases S1 to S4, and the review of the spare-cell and metal-only change plan of
+release 1.2 gave cases E1 to E6. The review of the second base of release 1.3,
+which takes change 1 into the RTL and gates the SRAM clocks, gave cases F1 to
+F3. It also recomputed the power estimate, the hold of the gate enables, the
+capture of read data, the resets and the change from shift to functional mode,
+and found no fault in them. Every fix below is part of *Dunegrass-DGR
+specification*, and a change to the architecture is reviewed the same way.
 
 Cases
 =====
@@ -156,17 +160,21 @@ Cases
        it to 0 would survive.
      - ``ERROR[1]`` flags a tap weight above 32767, which two taps of -1.0
        give; ``ID`` moves to 32'h4447_5202.
-     - ``+test=saturation`` and the end-of-run check of the patched bench;
-       coverage and mutants on the patched copy (``runs/016_change_1.rst``)
+     - the saturation test (``+test=malformed +then=saturation``) and the
+       end-of-run check of the testbench, with coverage and mutants. Change 1
+       is now in the RTL of the second base, so these run on the base's
+       bench.
    * - E2
      - high
      - A patch copied as whole fan-in cones of the new registers ran to
        hundreds of gates, and sweeping dead base gates removed cells.
      - The patch is cut at base registers and at two nets that equal the
        patched RTL's, 23 gates, and dead gates stay.
-     - ``frozen`` in ``signoff/dgr_eco1.toml`` and
-       ``signoff/dgr_1200_eco1.toml`` with no cell added, removed, moved or
-       resized; ``equiv`` and ``rtl`` on the patched design
+     - In release 1.2, ``frozen`` in the sign-off of both metal-only
+       revisions with no cell added, removed, moved or resized, and
+       ``equiv`` and ``rtl`` on the patched design. The second base holds the
+       change in its RTL and needs no patch. Release 1.2's commit still
+       builds it.
    * - E3
      - high
      - A new path that taps a critical net and crosses the die to one flag
@@ -174,8 +182,10 @@ Cases
      - The flag is registered beside the weight unit's rounding and gathered
        into the sticky flop one cycle later; every new endpoint is budgeted
        before routing.
-     - ``make eco1-paths`` at SS and FF; slack and lane loops in the change's
-       sign-off
+     - In release 1.2, the change's new-path report at SS and FF and the
+       slack and lane loops in its sign-off. In the second base the flag is
+       part of the RTL and is timed with the rest of the block in both
+       grades.
    * - E4
      - medium
      - Spare flops set dont_touch stop the clock tree build.
@@ -187,14 +197,60 @@ Cases
      - An ECO that reused the repair recipe added and moved cells and fill.
      - The change's stage runs no repair, filler removal or refill; delay
        would come only from spare delay cells.
-     - hold at FF in both modes and ``frozen`` in the change's sign-off
+     - In release 1.2, hold at FF in both modes and ``frozen`` in the
+       change's sign-off. The second base has no metal-change stage.
    * - E6
      - low
      - A spare flop at a chain's end, later used as a synchroniser's first
        stage, would end a chain on a first stage.
      - Spare flops are stitched away from both chain ends.
-     - the spare report's chain check and ``make check-scan`` on the base
-       and the change
+     - the spare report's chain check and ``make check-scan`` on the base of
+       both grades
+   * - F1
+     - high
+     - With the register gates' ``ICGx1_ASAP7_75t_L`` as SRAM clock gates,
+       the gate would take 159 ps at SS and 72 ps at FF into the 25 fF SRAM
+       clock pin, with about 325 ps of output slew. The SRAM's clock lead at FF
+       would fall from about 50 ps to 1 to 13 ps, and the SRAM input hold
+       would need the roughly 600 hold cells of run 008 again. The tree stage,
+       which took the SRAM clock pins off before the build, would also leave
+       the gate as an ordinary sink.
+     - The SRAM gates are ``ICGx4_ASAP7_75t_L`` behind
+       ``dgr_sram_clock_gate`` (about 62 ps at SS and 31 ps at FF, 86 ps
+       slew). The tree stage takes each gate's clock pin off before the build,
+       hangs it where the SRAM's buffer hung, and reports the lead of every
+       SRAM at SS and FF.
+     - the tree stage's lead report for all nine SRAMs at SS and FF, held
+       near 50 ps at FF; hold at FF on the SRAM input pins
+       (``make report-srams``) and hold cells by class
+       (``make report-hold-classes``) in both grades against release 1.2, in
+       run 018 (1.0 grade) and run 019 (1,200 MHz grade)
+   * - F2
+     - medium
+     - Change 1's flag flops on the weight unit's gated clocks miss a
+       saturation on the last tap of a pass. A kernel holds 0x8000 only at
+       tap 7 of phase 99 and one request uses phase pair (99, 99), so only tap
+       63 saturates. After the pass ``round_valid`` falls and the gate gives
+       no more edges, so behind the product gate ``clip_q`` never samples tap
+       63, and behind the copy gate ``clipped_q`` waits for the next pass. The
+       testbench's last-tap lag trial on channel 15 fails, with ``ERROR[1]``
+       never read as 1.
+     - ``clip_q`` and ``clipped_q`` run on the ungated ``clk``.
+     - the saturation test with its last-tap lag trial, on the RTL and on the
+       netlists of both grades (sign-off's ``bench`` and ``gatesim``)
+   * - F3
+     - low
+     - Registering each bank's write enable a cycle earlier, to feed its gate
+       straight from a flop, needs flops that sample the ``ld_valid`` pin
+       through an AND, up to eight of them over the bank array. They sit on
+       the 420 ps input budget, need hold padding, and fall outside the check
+       of the port registers' clock spread.
+     - The write term of each gate's enable comes through the bank-select
+       gate from the load control's existing registers, with about 400 ps to
+       spare at 833.3 ps.
+     - setup and hold of every SRAM gate's enable in the sign-off timing of
+       both grades, listed in run 018 (1.0 grade) and run 019 (1,200 MHz
+       grade)
 
 Checks
 ======
@@ -220,9 +276,14 @@ all ones.
    * - ``+test=loads``
      - tiles back to back with ``ld_valid`` held high, random gaps, requests
        around a load, a core reset in mid-load and a full reload
-   * - ``+test=malformed``
+   * - ``+test=malformed +then=saturation``
      - count 0, first + count > 16, the wrap case, far points and supports
-       partly outside the tile
+       partly outside the tile; then the saturation test: ``ID`` and
+       ``ERROR`` after both resets, kernels with -1.0 in u only, in v only and
+       in both, ``ERROR[1]`` kept across passes, tile loads, kernel writes and
+       a register reset and cleared only by a core reset, and the read lag of
+       ``ERROR[1]`` against ``ERROR[0]`` on channel 15, with the saturating
+       tap first or last in its pass
    * - ``+test=extremes``
      - full-scale and -1.0 kernel taps and cells, saturated weights and
        rounding ties
@@ -251,6 +312,15 @@ all ones.
    * - ``scripts/check_floorplan.tcl`` (``make floorplan-check``)
      - macro placement and orientation, halos, pin sides and layers, routing
        layers and scan chains
+   * - lead report of the clock tree stage (``make cts``)
+     - the clock lead of every SRAM over the registers that launch its
+       inputs, at SS and FF
+   * - ``make report-srams``
+     - setup and hold at every SRAM's input pins, at the registers that
+       capture its read data and at every SRAM clock gate's enable, on the
+       routed block at SS and FF
+   * - ``make report-hold-classes``
+     - hold cells sorted by the class of endpoint that they serve
    * - run records in ``runs/``
      - reports of synthesis, placement, routing and timing
 

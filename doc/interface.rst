@@ -331,8 +331,9 @@ Addresses are word addresses on ``reg_addr``.
    * - 0x00
      - ``ID``
      - RO
-     - 32'h4447_5201 in the base (``dgr``, ``dgr_1200``), 32'h4447_5202 in
-       revision 1 of the metal-only change (``dgr_eco1``, ``dgr_1200_eco1``)
+     - 32'h4447_5202 in the second base (``dgr``, ``dgr_1200`` of release
+       1.3) and in the metal-only revisions of release 1.2 (``dgr_eco1``,
+       ``dgr_1200_eco1``), 32'h4447_5201 in the bases of releases 1.0 to 1.2
    * - 0x01
      - ``STATUS``
      - RO
@@ -344,9 +345,9 @@ Addresses are word addresses on ``reg_addr``.
    * - 0x02
      - ``ERROR``
      - RO
-     - [0] channel range error (first + count > 16), sticky, cleared only by a
-       core reset, [1] weight saturation in revision 1 of the metal-only change
-       (see Weight saturation flag) and 0 in the base, other bits 0
+     - [0] channel range error (first + count > 16), [1] weight saturation
+       (see Weight saturation flag), both sticky and cleared only by a core
+       reset, other bits 0
    * - 0x03
      - ``KADDR``
      - RW
@@ -381,8 +382,8 @@ given in *Dunegrass-DGR specification*, section Kernel layout.
 Weight saturation flag
 ----------------------
 
-Revision 1 of the metal-only change adds ``ERROR[1]``, and its ``ID`` tells
-you that the bit is there. In the base the bit always reads 0.
+An ``ID`` of 32'h4447_5202 tells you that ``ERROR[1]`` is there. In the bases
+of releases 1.0 to 1.2, which read 32'h4447_5201, the bit always reads 0.
 
 ``ERROR[1]`` is set by every pass that computes a saturated tap weight, that
 is a product wu[j] x wv[k] that rounds to more than 32767 (see *Dunegrass-DGR
@@ -428,8 +429,8 @@ outcome.
    * - kernel write against passes in flight
      - A pass uses a kernel read at one time, all of it older or all of it
        newer than any one write. Requests in flight when a write is made may
-       see the old or the new word, and the order is free. In revision 1 of the
-       metal-only change, ``ERROR[1]`` follows the words that each pass used.
+       see the old or the new word, and the order is free. ``ERROR[1]``
+       follows the words that each pass used.
    * - kernel write against a cached phase pair
      - A write invalidates any cached phase pair, so the next group reads its
        kernel again. If you write the kernel while the core is idle

@@ -17,9 +17,10 @@ macro, ``dgr``, with nine ``fakeram_256x64`` SRAMs. A second grade of the same
 block runs at 833.3 ps (1.2 GHz), as described under *The 1,200 MHz grade*. Its
 ports, word formats and transfer rules are given in *Dunegrass-DGR interface*.
 This document fixes the function bit for bit, the pass control, the resets, and
-the physical plan with its budgets. Release 1.2 adds a revision of each grade
-that is wired in metal from spare cells, as described under *Revision 1 of the
-metal-only change*.
+the physical plan with its budgets. It describes the second base of both
+grades (release 1.3), which holds the weight saturation flag in its RTL and
+gates the clock of every SRAM. *Releases* tells it from the earlier bases and
+from the metal-only revisions of release 1.2.
 
 Units
 =====
@@ -41,8 +42,8 @@ Units
      - Owns the kernel SRAM, fills the shadow kernel register with four reads,
        and serves register-port accesses between these fetches.
    * - weight unit
-     - Forms one tap weight a cycle from the active kernel register and
-       broadcasts it to every lane.
+     - Forms one tap weight a cycle from the active kernel register,
+       broadcasts it to every lane, and flags a saturated weight.
    * - bank units (8)
      - Write the load stream into the cube banks, address them from each
        channel's origin and the tap counter, mask taps outside the tile, and
@@ -135,7 +136,8 @@ that order. The weight of tap t is::
    w = sat16(rne(wu[j] * wv[k], 15))
 
 The product is 32 bits. Only (-32768) * (-32768) rounds to 32768, which
-saturates to 32767.
+saturates to 32767 and sets the sticky flag ``ERROR[1]`` (see Weight
+saturation flag).
 
 Lanes
 -----
@@ -160,6 +162,26 @@ and pi is at most 2^22 at every tap, and that of each accumulator at most
 64 x 2^22 = 2^28, a factor of 8 below 2^31.
 Saturation can therefore never act, whatever the tile and kernel hold. It is
 built as specified, and its branch is excluded from coverage for this reason.
+
+Weight saturation flag
+----------------------
+
+``ERROR[1]`` records that a tap weight has saturated since the last core
+reset. It watches the weights rather than the accumulators, because the
+accumulators cannot saturate (see Accumulator headroom). The rule as you see it
+at the register port is given in *Dunegrass-DGR interface*, section Weight
+saturation flag.
+
+The weight unit forms the flag beside its product register. ``clip_q`` is set
+for one cycle by each valid weight whose rounded product is above 32767, which
+is bit 16 clear and bit 15 set in the 17-bit rounded value, and the sticky
+``clipped_q`` takes it in one cycle later. Both flops run on the ungated
+``clk`` and are cleared by ``core_reset`` alone. Behind a gate that follows
+``round_valid``, a saturation on the last tap of a pass would never be
+sampled, or would wait for the next pass (see *Dunegrass-DGR design review*,
+case F2). ``clipped_q`` crosses to ``cfg_clk`` as the fifth bit of the status
+synchroniser, beside the range error, and the register unit returns it as
+``ERROR[1]``.
 
 Pass control
 ============
@@ -365,13 +387,12 @@ interface*, section Register map.
    * - Register
      - Purpose
    * - ``ID``
-     - constant identification, which tells the base from revision 1 of the
-       metal-only change
+     - constant identification, which tells a revision with ``ERROR[1]``
+       from one without (see Releases)
    * - ``STATUS``
      - core idle, load in progress, tile loaded, core in reset, ``LANES``
    * - ``ERROR``
-     - sticky channel range error, and in revision 1 of the metal-only change
-       sticky weight saturation
+     - sticky channel range error and sticky weight saturation
    * - ``KADDR``
      - kernel word address, incremented after each ``KDATA_HI`` access
    * - ``KDATA_LO``
@@ -400,8 +421,8 @@ Errors and limits
    * - point far outside the tile
      - Every tap reads zero and the result is zero.
    * - weight (-32768) x (-32768)
-     - saturates to 32767, and in revision 1 of the metal-only change sets
-       ``ERROR[1]``
+     - saturates to 32767 and sets ``ERROR[1]``, which stays set until a core
+       reset
    * - accumulator overflow
      - cannot occur (see Accumulator headroom)
    * - request before the first tile load
@@ -468,10 +489,12 @@ synchronous reset, because the ASAP7 scan flops have no asynchronous reset.
      - ``cfg_reset``
 
 Every clock gate's enable is ORed with its domain's reset, so the reset
-reaches registers behind closed gates. The one exception is
+reaches registers behind closed gates. The one register exception is
 ``kernel_read_data``, which has no reset and whose gate enable is not ORed
 with the reset. It keeps its value through a core reset, because a read's
-acknowledge may still be crossing when the reset comes.
+acknowledge may still be crossing when the reset comes. The SRAM clock gates
+are not ORed with the reset either, because the SRAMs have no reset state and
+their gates follow their accesses alone.
 
 Core reset alone
 ----------------
@@ -562,7 +585,8 @@ The RTL is frozen at commit ``ec2a14a``, and the outline with it: a core of
 169.074 x 130.140 um (22,003 um2) at 55.97 % and a die of 171.234 x 132.300 um
 (22,654 um2). The floorplan script keeps these figures whatever a later
 synthesis gives. A later RTL change needs a reason from a report, a review or a
-failing test.
+failing test. The second base changes the RTL for the reasons given under
+Weight saturation flag and SRAM clocks, and keeps this outline.
 
 The specification allows at most 100,000 cells and at most eight lanes.
 ``LANES`` stays at 8. The plan's 50,000 placed cells was an estimate, and the
@@ -703,6 +727,7 @@ rounding goes with the accumulate input. The accumulate (32-bit add and
 saturation) is one cycle and is the critical loop, so its inputs come straight
 from registers. There are 2 x ``LANES`` such loops (16 at ``LANES`` = 8), and
 the run records give the worst path of every lane with its slack and Vt mix.
+
 The 1,200 MHz grade
 -------------------
 
@@ -763,7 +788,39 @@ Vt mix
 
 LVT cells are used without limit. SLVT cells may make up at most 35 % of the
 cells and are meant for the accumulate loops and the ``res_ready`` path. The
-clock gates are the LVT ``ICGx1_ASAP7_75t_L``.
+register clock gates are the LVT ``ICGx1_ASAP7_75t_L`` and the SRAM clock gates
+the LVT ``ICGx4_ASAP7_75t_L``.
+
+Power
+-----
+
+Power is measured by sign-off's power check on the final netlist with its
+parasitics, over the testbench's workload run (``+test=workload``), and adds
+the specification's allowance of 3.0 mW for each SRAM. The second base must
+draw at most 50.2 mW in the 1.0 grade (937.5 ps) and 56.4 mW in the
+1,200 MHz grade, 20 % below the 62.8 mW and 70.5 mW of release 1.2's bases.
+The bounds are goals on ``power_mw`` in the sign-off configuration of each
+grade. Every power figure rests on the SRAM's typical-only view and is an
+estimate.
+
+The saving has to come from the SRAM clocks. The SRAM's Liberty view charges
+1.345 pJ on every edge of its clock, rising and falling, whatever ``ce_in``
+holds. In release 1.2 each of the nine clock pins therefore drew
+2 x 1.345 pJ x 1,066.7 MHz = 2.87 mW (3.23 mW at 1,200 MHz), about 26 mW of
+the 62.8 mW. About 60 to 70 % of the banks' clock-pin energy and over 95 % of
+the kernel memory's falls in cycles with no access, so gating each SRAM's
+clock with its access (see SRAM clocks) is expected to save some 16 to 19 mW
+in the 1.0 grade and 18 to 22 mW in the 1,200 MHz grade, against the 12.6 mW
+and 14.1 mW that the bounds ask. The measured figures of the second base are
+in run 018 (1.0 grade) and run 019 (1,200 MHz grade). Other power is recovered
+only where the report by unit and kind shows it, and never at the cost of a
+timing target.
+
+``make power-report`` divides each grade's power at the workload into its
+phases (kernel load, tile load, compute and waiting), from time windows of the
+same simulation, with each phase's share of the cycles, its mean power and its
+energy, so that the accelerator can budget 32 slices that are not always
+computing. It also gives the power by unit and kind.
 
 Floorplan
 =========
@@ -863,50 +920,97 @@ Clock plan
 
 The ``clk`` tree enters at the south edge and is gated throughout. Each
 enabled register group has its own clock gate behind ``dgr_clock_gate``, whose
-test enable is ``scan_en``. The SRAM clock pins hang on the register tree a
-buffer stage ahead of the registers that drive and capture them. The early
-clock gives the SRAM's 50 ps input hold room, and takes its time from input
-setup, which has over 200 ps to spare at SS, while the read path gains it. The port registers at
-the west, north and south edges are clocked within 47 ps (5 % of the period)
-of their mean arrival, because the port budgets assume they share one clock
-time. ``cfg_clk`` has a small tree of its own for the register unit near the
-south edge.
+test enable is ``scan_en``. Each SRAM has a gate of its own, hung on the
+register tree ahead of the registers that drive and capture the SRAM, as
+described under SRAM clocks. The port registers at the west, north and south
+edges are clocked within 47 ps (5 % of the period) of their mean arrival,
+because the port budgets assume they share one clock time. ``cfg_clk`` has a
+small tree of its own for the register unit near the south edge.
 
-Revision 1 of the metal-only change
-===================================
+SRAM clocks
+-----------
 
-Release 1.2 puts spare cells into the base of both grades and takes one change
-request through them as a metal-only change. The base, ``dgr`` and
-``dgr_1200``, is built from the RTL that this document describes and keeps its
-function. The revisions ``dgr_eco1`` (937.5 ps) and ``dgr_1200_eco1``
-(833.3 ps) are wired from spare cells on the routed base of each grade, so
-their base layers, placement, clock tree, pins and outline are the base's. They
-differ from the base in two registers only.
+Each SRAM is clocked through its own gate, ``dgr_sram_clock_gate`` inside
+``dgr_sram_256x64``, which is enabled in exactly the cycles in which the macro
+is accessed. The enable is the macro's ``ce``. In a bank it is the registered
+read enable or the write enable, which comes from the load control's registered
+beat through the bank-select gate, and in the kernel unit it is
+``memory_enable``. The macro keeps ``ce_in`` as well. The test enable is
+``scan_en``, so that every macro clock runs in ``shift``. Read data is taken
+only in the cycle after an access, and the macro's outputs hold between
+accesses whether its clock stops or not, so the gates change the power and not
+the function.
+
+The gate is an ``ICGx4_ASAP7_75t_L``. The register gates' ``ICGx1_ASAP7_75t_L``
+would take about 159 ps at SS and 72 ps at FF into the SRAM's 25 fF clock pin,
+with about 325 ps of output slew, beyond the range in which the SRAM's view is
+characterised. The x4 takes about 62 ps and 31 ps with 86 ps of slew, within
+about 10 ps of the clock buffer that it replaces. These delays rest on the
+typical-only SRAM view and are estimates.
+
+The clock tree stage takes each gate's clock pin off before the tree is built.
+It then hangs the pin two buffer stages above the branch of the nearest leaf
+buffer, where the SRAM's own buffer hung in release 1.2, and places the gate
+beside the SRAM's clock pin. A tree stage takes 35 to 40 ps at FF, so two
+stages can leave the SRAM leading the registers that launch its inputs by less
+than the 50 ps of input hold that it asks, and three by 75 ps or more. Where
+the lead at FF is under 45 ps, the stage tries the gate one stage higher, alone
+and behind a trim buffer (``sram_clock_trim_N``), and keeps the lead of at
+least 45 ps that lies nearest to 50 ps.
+The lead comes out of input setup, which has over 200 ps to spare at SS, and
+the read path gains it. The stage reports the lead of every SRAM at SS and FF.
+
+The gate checks its enable at its own clock pin, which is early. The enable
+comes from registers with only a few gates between, and has about 400 ps to
+spare at 833.3 ps. No new register samples the ``ld_`` pins for it (see
+*Dunegrass-DGR design review*, case F3).
+
+Releases
+========
+
+Release 1.0 was the first base of the 1.0 grade (``dgr``) and release 1.1 added
+the 1,200 MHz grade (``dgr_1200``) on the same footprint. Release 1.2 put spare
+cells into the base of both grades and carried change 1, ``ERROR[1]`` with
+``ID`` 32'h4447_5202, as a metal-only revision of each grade (``dgr_eco1`` and
+``dgr_1200_eco1``), wired from spare cells on the routed base. Release 1.3 has
+no metal-change stage, so those revisions are built from release 1.2's commit
+(``cad9534``).
+
+Release 1.3 is the second base of both grades, built from one RTL that holds
+change 1 in its RTL and model and gates the clock of every SRAM. Its function
+and register map are those of the metal-only revisions, so it reads the same
+``ID``. It keeps release 1.0's die, pins, supply pins and LEF footprint, every
+target of both grades and the spare cells.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 30 50
+   :widths: 30 22 18 30
 
-   * - Register
-     - Base
-     - Revision 1 of the metal-only change
-   * - ``ID``
+   * - Release
+     - ``ID``
+     - ``ERROR[1]``
+     - SRAM clocks
+   * - 1.0 to 1.2, bases
      - 32'h4447_5201
-     - 32'h4447_5202
-   * - ``ERROR[1]``
      - reads 0
-     - sticky weight saturation
+     - buffered
+   * - 1.2, metal-only revisions
+     - 32'h4447_5202
+     - weight saturation
+     - buffered
+   * - 1.3, second base
+     - 32'h4447_5202
+     - weight saturation
+     - gated
 
-The rule for ``ERROR[1]`` is given in *Dunegrass-DGR interface*, section Weight
-saturation flag. The flag watches the weights rather than the accumulators,
-because the accumulators cannot saturate (see Accumulator headroom).
+Spare cells
+-----------
 
-The weight unit forms the flag beside its product register. A flop
-(``clip_q``) is set for one cycle by each valid weight whose rounded product is
-above 32767, which is bit 16 clear and bit 15 set in the 17-bit rounded value,
-and a sticky flop (``clipped_q``) ORs it in one cycle later. Both flops run on
-the ungated ``clk`` and are cleared by ``core_reset`` alone. ``clipped_q``
-crosses to ``cfg_clk`` as the fifth bit of the status synchroniser, beside the
-range error, and the register unit returns it as ``ERROR[1]``. The flag is
-registered next to its source, so that every new path is short enough to be
-closed in metal, where no base cell can be resized or buffered.
+The spare cells stay in both grades, so that the second base can be mended in
+metal as well. They take about 2 % of the standard-cell area, in small
+clusters on a regular grid that is denser over the lanes, the weight unit, the
+result unit and the register unit. Their inputs are tied and their outputs
+open. Logic spares are kept from optimization by every later stage. Spare flops
+take the ungated root of their clock and sit in the scan chains away from both
+ends, so that using one changes neither a clock tree nor a chain.
+``make spare-report`` counts the spares by type and place after each stage.
