@@ -25,6 +25,17 @@ COMMITTED_VIEWS := views/dgr_1200
 else
 $(error GRADE is 1066 or 1200, not $(GRADE))
 endif
+
+# Spare cells
+# SPARES=0 leaves the spare stage out and builds into a folder of its own, so that what the spares
+# cost can be measured on the same netlist. Such a layout has no spare report and takes no
+# metal-only change.
+SPARES ?= 1
+ifeq ($(SPARES),0)
+BUILD := $(BUILD)/no_spares
+else ifneq ($(SPARES),1)
+$(error SPARES is 1 or 0, not $(SPARES))
+endif
 SIGNOFF_CONFIG := signoff/$(NAME).toml
 LAYOUT_DIR := $(BUILD)/layout
 LAYOUT_STAMPS := $(BUILD)/stamps

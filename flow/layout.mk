@@ -6,9 +6,10 @@ LAYOUT_THREADS := 6
 LAYOUT_NETLIST ?= build/synth/dgr.v
 LAYOUT_SDC ?= constraints/dgr_func.sdc
 OPENROAD ?= openroad
+SPARES ?= 1
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LAYOUT_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
   LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
-  GRADE_SETTINGS=$(GRADE_SETTINGS)
+  GRADE_SETTINGS=$(GRADE_SETTINGS) SPARES=$(SPARES)
 IMAGE_ENV = QT_QPA_PLATFORM=offscreen
 
 # Equivalence takes the stitched netlist once placement has written it.
@@ -52,7 +53,7 @@ $(LAYOUT_STAMPS)/pdn.sha: $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl $(GRAD
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_STAMPS)/pdn.sha
 	$(call layout_stage,flow/pdn.tcl)
 
-$(LAYOUT_STAMPS)/place.sha: STAMP_SETTINGS = $(ROUTER) $(LAYOUT_THREADS) $(HOLD_REPAIR_ARGS)
+$(LAYOUT_STAMPS)/place.sha: STAMP_SETTINGS = $(ROUTER) $(LAYOUT_THREADS) $(HOLD_REPAIR_ARGS) SPARES=$(SPARES)
 $(LAYOUT_STAMPS)/place.sha: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_SDC) flow/settings.tcl $(GRADE_SETTINGS) flow/place.tcl \
   flow/spares.tcl flow/scan_stitch.tcl FORCE
 	$(content_stamp)

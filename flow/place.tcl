@@ -20,7 +20,13 @@ if {[llength [info procs release_units]]} {
 }
 
 # Add spare cells
-source [file dirname [info script]]/spares.tcl
+# A layout built with SPARES=0 leaves them out, to measure what they cost.
+set with_spares [expr {![info exists ::env(SPARES)] || $::env(SPARES) ne "0"}]
+if {$with_spares} {
+  source [file dirname [info script]]/spares.tcl
+} else {
+  puts "spares: left out, SPARES=0"
+}
 
 estimate_parasitics -placement
 report_design_area
@@ -42,14 +48,16 @@ optimize_mirroring
 
 # Hold the spares where they are
 # A FIRM cell counts as fixed for every later legalization, so no stage moves a spare.
-set spare_count 0
-foreach inst [[ord::get_db_block] getInsts] {
-  if {[string match spare_* [$inst getName]]} {
-    $inst setPlacementStatus FIRM
-    incr spare_count
+if {$with_spares} {
+  set spare_count 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[string match spare_* [$inst getName]]} {
+      $inst setPlacementStatus FIRM
+      incr spare_count
+    }
   }
+  puts "spares: $spare_count cells held FIRM"
 }
-puts "spares: $spare_count cells held FIRM"
 
 # Report
 estimate_parasitics -placement

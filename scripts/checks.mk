@@ -88,7 +88,11 @@ SPARE_LEFS := $(addprefix $(FLOW_HOME)/platforms/asap7/lef/,asap7_tech_1x_201209
 SPARE_REPORT = $(PYTHON) scripts/spare_report.py $(addprefix --lef ,$(SPARE_LEFS))
 
 spare-report:
+ifeq ($(SPARES),0)
+	@echo "spare-report: FAIL, $(LAYOUT_DIR) was built with SPARES=0 and holds no spares"; exit 1
+else
 	$(call logged,spares,$(SPARE_REPORT) --layout $(LAYOUT_DIR) --out $(SPARE_DIR))
+endif
 
 # Self test
 # Each check runs on a small bad input from tests/cases and must fail with the expected
@@ -247,9 +251,10 @@ views-selftest: $(VIEWS_DIR)/dgr_ff.lib $(VIEWS_DIR)/dgr.lef $(VIEWS_DIR)/dgr.v
 REPORTS_DIR = $(BUILD)/reports
 HOLD_CELL_REGEXP = ^hold[0-9]+$$
 
-.PHONY: reports report-hold-classes report-correlation report-worst-paths report-classes report-srams
+.PHONY: reports report-hold-classes report-correlation report-worst-paths report-classes report-srams \
+  report-lanes
 
-reports: report-hold-classes report-correlation report-worst-paths report-classes report-srams
+reports: report-hold-classes report-correlation report-worst-paths report-classes report-srams report-lanes
 
 report-hold-classes:
 	@mkdir -p $(REPORTS_DIR)
@@ -305,4 +310,17 @@ report-srams:
 	    || { echo "report-srams: no pass line in $(REPORTS_DIR)/srams_$$corner.log"; exit 1; }; \
 	  echo "report-srams: tables in $(REPORTS_DIR)/srams_$$corner.log"; \
 	  grep -E '^FIGURE|gate_enable.*absent' $(REPORTS_DIR)/srams_$$corner.log; \
+	done
+
+# Place of each lane and its accumulate loop, and the spares among them, at placement and routed
+LANE_LEFS := $(SPARE_LEFS)
+
+report-lanes:
+	@mkdir -p $(REPORTS_DIR)
+	@for stage in 3_place 6_eco; do \
+	  $(PYTHON_EXE) scripts/lane_geometry.py --def $(LAYOUT_DIR)/$$stage.def $(addprefix --lef ,$(LANE_LEFS)) \
+	    --lanes $(CHECK_LANES) --out $(REPORTS_DIR)/lanes_$$stage.tsv > $(REPORTS_DIR)/lanes_$$stage.log 2>&1 \
+	    || { tail -5 $(REPORTS_DIR)/lanes_$$stage.log; exit 1; }; \
+	  echo "report-lanes: $(REPORTS_DIR)/lanes_$$stage.log"; \
+	  sed -n 's/^lane_geometry: //p' $(REPORTS_DIR)/lanes_$$stage.log | sed -n '/^lane cells/,/^mean/p'; \
 	done
