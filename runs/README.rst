@@ -183,6 +183,16 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,523; 6,577
 
+   * - `018 <018_spares_and_lane_loops.rst>`_
+     - ``ff5c4c3``
+     - post-route repair with and without spares, both grades (no sign-off)
+     - +54.6; +25.8
+     - 0
+     - +10.1; +10.0
+     - 0
+     - 0
+     - 6,528; 6,565
+
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
 and those of run 014 under ``dgr_1200``; runs 015 and 016 renewed the ``dgr`` and ``dgr_1200`` rows
