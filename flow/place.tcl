@@ -12,9 +12,18 @@ if {[llength [info procs guide_units]]} {
   guide_units
 }
 
+# Pad the crossbar's select cells
+# The crossbar's selects map onto OA331 and OA332 cells, seven and eight pins in five sites, and
+# packed side by side they left M2 too few tracks for pin access in the first global route.
+set_placement_padding -masters {OA331x1_ASAP7_75t_L OA331x1_ASAP7_75t_SL OA332x1_ASAP7_75t_L \
+  OA332x1_ASAP7_75t_SL} -left 1 -right 1
+
 # Place globally
+# Cells swell where the estimated routes fill more than 90 % of the tracks, so that the first
+# global route is clean with some room to spare, not only with a lucky spare grid.
 set place_density 0.62
-global_placement -timing_driven -routability_driven -density $place_density
+global_placement -timing_driven -routability_driven -density $place_density \
+  -routability_target_rc_metric 0.9
 if {[llength [info procs release_units]]} {
   release_units
 }

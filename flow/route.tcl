@@ -19,6 +19,9 @@ file delete $overflow_report
 tee -file $layout_dir/5_route_congestion.rpt [list global_route -congestion_iterations 100 -verbose \
   -congestion_report_file $overflow_report]
 
+# Report the corridor over bank 3 and the tightest window by layer and net class
+source $repository_dir/scripts/route_corridor.tcl
+
 # Stop on overflow
 # Detailed routing starts only from a global route without overflow, read from the total of the
 # route's final congestion report.
