@@ -29,6 +29,9 @@ SIM = poppy sim --threads $(THREADS) --seed 1
 # gate-level simulation from X with the kit's cell models: the sources follow
 NETLIST_SIM = poppy sim --threads $(THREADS) --seed 1 -nospecify
 
+# option of the simulator that dumps every net of the design to the file that follows
+SIM_DUMP = -vcd
+
 # simulation from a start state of the design drawn with seed N, or of all ones for N = ones
 SIM_START = $(SIM) --two-state-module dgr --two-state=$(if $(filter ones,$(1)),1,random:$(1))
 
