@@ -241,7 +241,7 @@ foreach entry $sram_gates {
   set raised [lindex [sram_clock_lead $inst $registers func_ff] 0]
 
   set buffer [odb::dbInst_create $block $trim_master sram_clock_trim_$index]
-  set trim_net [odb::dbNet_create $block sram_clock_trim_$index]
+  set trim_net [odb::dbNet_create $block sram_clock_trim_net_$index]
   $trim_net setSigType CLOCK
   [$buffer findITerm A] connect $upper
   [$buffer findITerm Y] connect $trim_net
