@@ -193,9 +193,40 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,528; 6,565
 
+   * - `019 <019_first_route_room.rst>`_
+     - ``c36f7c7``
+     - first global route with 21, 23 and 25 um spare grids, both grades, and detailed route at 23 um
+     - +55.1; +29.5
+     - 0
+     - +10.1; +10.1
+     - 0
+     - 0
+     - 6,529; 6,577
+
+   * - `020 <020_second_base_1066.rst>`_
+     - ``6e198dc``
+     - whole sign-off from a clean checkout, SIGNOFF PASS (1.0 grade, release 1.3)
+     - +57.6
+     - 0
+     - +9.6
+     - 0
+     - 0
+     - 6,529
+
+   * - `021 <021_second_base_1200.rst>`_
+     - ``6e198dc``
+     - whole sign-off from a clean checkout, SIGNOFF PASS (1,200 MHz grade, release 1.3)
+     - +29.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,577
+
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
 and those of run 014 under ``dgr_1200``; runs 015 and 016 renewed the ``dgr`` and ``dgr_1200`` rows
 and added ``dgr_eco1`` and ``dgr_1200_eco1``, and run 017 wrote all four again with the same
-figures. The sign-off command compares each grade's whole runs
-with its own rows.
+figures. Runs 020 and 021 renewed the ``dgr`` and ``dgr_1200`` rows for release 1.3, whose head
+has no metal-only change, so the ``dgr_eco1`` and ``dgr_1200_eco1`` rows stand in release 1.2's
+commit only. The sign-off command compares each grade's whole runs with its own rows.
