@@ -224,7 +224,7 @@ Cases
        near 50 ps at FF; hold at FF on the SRAM input pins
        (``make report-srams``) and hold cells by class
        (``make report-hold-classes``) in both grades against release 1.2, in
-       run 018 (1.0 grade) and run 019 (1,200 MHz grade)
+       run 020 (1.0 grade) and run 021 (1,200 MHz grade)
    * - F2
      - medium
      - Change 1's flag flops on the weight unit's gated clocks miss a
@@ -246,10 +246,12 @@ Cases
        the 420 ps input budget, need hold padding, and fall outside the check
        of the port registers' clock spread.
      - The write term of each gate's enable comes through the bank-select
-       gate from the load control's existing registers, with about 400 ps to
-       spare at 833.3 ps.
+       gate from the load control's existing registers. Its clock-gating
+       check keeps 192.5 ps of setup at SS and 467.5 ps at FF at 833.3 ps
+       (run 021), less than the 400 ps first estimated, because the gate
+       checks at its early clock pin.
      - setup and hold of every SRAM gate's enable in the sign-off timing of
-       both grades, listed in run 018 (1.0 grade) and run 019 (1,200 MHz
+       both grades, listed in run 020 (1.0 grade) and run 021 (1,200 MHz
        grade)
 
 Checks

@@ -4,7 +4,8 @@ Dunegrass-DGR integration notes
 
 The slice is delivered as one flat hard macro, ``dgr``, in ASAP7 at 937.5 ps
 (release 1.0) or at 833.3 ps (the 1,200 MHz grade of release 1.1), and the
-accelerator places 32 copies of it. It contains nine
+accelerator places 32 copies of it. Release 1.3 is the second base of both
+grades (see Release 1.3). It contains nine
 ``fakeram_256x64`` SRAMs and needs no other macro. This note lists the views
 you receive and what the chip must provide. The ports and their protocols are
 given in *Dunegrass-DGR interface*, and the function, budgets and floorplan in
@@ -17,40 +18,76 @@ every view. Each table names its source: the sign-off report of that run, the
 layout and abstract it was made from, or one of the project's checks
 (``make checks``) run on that layout.
 
-Spare cells and change 1
-========================
+Release 1.3
+===========
 
-From release 1.2 each grade's base holds spare cells, and change 1 is delivered as a revision of
-each base: ``dgr_eco1`` and ``dgr_1200_eco1``. The revision changes nothing that you integrate
-against but the register map. Its outline, pins, supply pins and abstract are release 1.0's
-(``views/dgr_eco1/dgr.lef`` and ``views/dgr_1200_eco1/dgr.lef`` equal ``views/dgr.lef`` byte for
-byte), and its port timing, modes and clocks are those of its grade.
+Release 1.3 is the second base of each grade. It changes nothing that you integrate against but
+the register map and the power. Its outline, pins, supply pins and abstract are release 1.0's
+(``views/dgr.lef`` and ``views/dgr_1200/dgr.lef`` are those of release 1.0 byte for byte), and
+its port timing, modes and clocks are those of its grade. The Liberty views are renewed in the
+same folders.
 
-.. list-table:: What change 1 changes for integration
+.. list-table:: What release 1.3 changes for integration
    :header-rows: 1
    :widths: 30 35 35
 
    * - Item
-     - Base (releases 1.0 to 1.2)
-     - Change 1
+     - Bases of releases 1.0 to 1.2
+     - Release 1.3
    * - ``ID`` (0x00)
      - 32'h4447_5201
-     - 32'h4447_5202
+     - 32'h4447_5202, as release 1.2's metal-only revisions
    * - ``ERROR`` (0x02)
      - bit 0, channel range error
      - bit 0 as before; bit 1, a tap weight saturated since the last core reset
-   * - views
+   * - SRAM clocks
+     - a clock buffer for each SRAM
+     - a clock gate for each SRAM, open only in the macro's access cycles and in ``shift``
+   * - power at the workload, TT
+     - 62.8 mW (1.0 grade), 70.5 mW (1,200 MHz grade)
+     - 43.6 mW and 48.4 mW
+   * - views, constraints, sign-off
      - ``views/``, ``views/dgr_1200/``
-     - ``views/dgr_eco1/``, ``views/dgr_1200_eco1/``; ``make eco1-views`` writes the rest
-   * - constraints
-     - ``constraints/dgr_func.sdc``, ``constraints/dgr_shift.sdc``
-     - the same, followed by ``eco/eco1.sdc``, which bounds the new status crossing
-   * - sign-off
-     - ``signoff/dgr.toml``, ``signoff/dgr_1200.toml``
-     - ``signoff/dgr_eco1.toml``, ``signoff/dgr_1200_eco1.toml``
+     - the same files, renewed
 
 Software can tell the revisions apart by ``ID``. Read *Dunegrass-DGR interface*, section Weight
 saturation flag, for the behaviour of ``ERROR[1]``.
+
+Power by phase
+--------------
+
+The accelerator's 32 slices do not all compute at once, so budget each slice by what it is
+doing. The table gives the mean power of each phase of the testbench's workload, from time
+windows of one simulation of the final netlist with its extracted parasitics (``make
+power-report``, runs 020 and 021). Each figure includes the specification's allowance for the
+nine SRAMs, 27.0 mW in the 1.0 grade and 30.6 mW in the 1,200 MHz grade, which does not follow
+the SRAMs' activity, and so dominates the idle phases. The figures rest on the SRAM's
+typical-only view and are estimates.
+
+.. list-table:: Mean power by phase at TT, mW
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Grade
+     - Kernel load
+     - Tile load
+     - Compute
+     - Waiting
+   * - 1.0 grade (937.5 ps)
+     - 30.5
+     - 43.7
+     - 64.2
+     - 32.1
+   * - 1,200 MHz grade (833.3 ps)
+     - 34.5
+     - 49.4
+     - 72.6
+     - 36.5
+
+Kernel load is the register port's writes of the kernel memory, tile load the load stream's
+beats, compute the passes, and waiting every other cycle. For example, 32 slices of the 1.0 grade
+of which 8 compute and 24 wait draw about 8 x 64.2 + 24 x 32.1 = 1,284 mW, against 2,054 mW if all
+computed.
 
 Speed grades
 ============
@@ -554,7 +591,9 @@ lie above the sign-off's means.
 
 Each SRAM has a clock buffer of its own, fed from the ``clk`` tree two stages
 above the branch that clocks the registers around it, so that its clock leads
-theirs and its inputs get the 50 ps of hold that the SRAM needs. The ``clk`` tree has 692 buffers in up to
+theirs and its inputs get the 50 ps of hold that the SRAM needs. From release
+1.3 a clock gate takes the buffer's place, behind a trim buffer a stage higher
+where two stages lead by too little. The ``clk`` tree has 692 buffers in up to
 eight levels besides the nine SRAM clock buffers, and the ``cfg_clk`` tree 35
 buffers in up to four, as built in run 009.
 

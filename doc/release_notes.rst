@@ -2,6 +2,67 @@
 Dunegrass-DGR release notes
 =============================
 
+Release 1.3
+===========
+
+Release 1.3 is the second base of both grades, ``dgr`` and ``dgr_1200``, from one RTL. Change 1
+is in the RTL and the model: ``ERROR[1]`` is set once a tap weight has saturated since the last
+core reset, its two flops run on the ungated clock, and ``ID`` reads 32'h4447_5202. The
+testbench is change 1's bench. Each of the nine SRAMs is clocked through its own
+``ICGx4_ASAP7_75t_L``, enabled in exactly the cycles in which the macro is accessed, with
+``scan_en`` as test enable. The clock tree stage hangs each gate where release 1.2's SRAM clock
+buffer hung and, where that leaves a lead under 45 ps at FF, a stage higher behind a trim buffer,
+so that every SRAM leads the registers that launch its inputs by 46 to 63 ps at FF in both grades
+and no hold cell sits on an SRAM input.
+
+The change-1 metal stage, its patches, configurations and views have left the head; release
+1.2's commit ``cad9534`` still builds them. The spare stage and spare report stay in both bases.
+The placement now pads the crossbar's select cells and aims its routability at 90 % of the
+tracks, so that the first global route is clean with every spare grid tried in both grades
+(``runs/019_first_route_room.rst``). Run 018 (``runs/018_spares_and_lane_loops.rst``) showed that
+the spares push no lane cell apart.
+
+Both grades end in SIGNOFF PASS from a clean checkout of commit ``6e198dc``
+(``runs/020_second_base_1066.rst``, ``runs/021_second_base_1200.rst``), with every project check
+and view check passing and nothing pending. The abstracts equal release 1.0's byte for byte.
+
+.. list-table:: Figures of release 1.3
+   :header-rows: 1
+
+   * - figure
+     - 1.0 grade
+     - 1,200 MHz grade
+   * - setup slack
+     - +57.6 ps (1.2: +47.8)
+     - +29.1 ps (1.2: +36.0)
+   * - hold slack SS / FF
+     - +18.9 / +9.6 ps
+     - +24.5 / +10.1 ps
+   * - power at the workload, TT
+     - 43.6 mW (1.2: 62.8, goal at most 50.2)
+     - 48.4 mW (1.2: 70.5, goal at most 56.4)
+   * - power by phase: kernel load, tile load, compute, waiting
+     - 30.5, 43.7, 64.2, 32.1 mW
+     - 34.5, 49.4, 72.6, 36.5 mW
+   * - SRAM clock pins
+     - 6.6 mW (1.2: 25.8)
+     - 6.9 mW (1.2: 29.1)
+   * - worst lane loop
+     - lane 7, +104.2 ps
+     - lane 6, +95.4 ps
+   * - placed cells, hold cells
+     - 38,189, 751
+     - 38,953, 1,091
+   * - static IR drop
+     - 0.92 %
+     - 0.81 %
+   * - SLVT share, final utilization
+     - 1.40 %, 58.8 %
+     - 4.96 %, 59.0 %
+   * - spares
+     - 1,056, 1.98 %
+     - 1,078, 2.02 %
+
 Release 1.2
 ===========
 

@@ -812,7 +812,7 @@ the kernel memory's falls in cycles with no access, so gating each SRAM's
 clock with its access (see SRAM clocks) is expected to save some 16 to 19 mW
 in the 1.0 grade and 18 to 22 mW in the 1,200 MHz grade, against the 12.6 mW
 and 14.1 mW that the bounds ask. The measured figures of the second base are
-in run 018 (1.0 grade) and run 019 (1,200 MHz grade). Other power is recovered
+in run 020 (1.0 grade) and run 021 (1,200 MHz grade). Other power is recovered
 only where the report by unit and kind shows it, and never at the cost of a
 timing target.
 
@@ -957,12 +957,13 @@ than the 50 ps of input hold that it asks, and three by 75 ps or more. Where
 the lead at FF is under 45 ps, the stage tries the gate one stage higher, alone
 and behind a trim buffer (``sram_clock_trim_N``), and keeps the lead of at
 least 45 ps that lies nearest to 50 ps.
-The lead comes out of input setup, which has over 200 ps to spare at SS, and
-the read path gains it. The stage reports the lead of every SRAM at SS and FF.
+The lead comes out of input setup, which keeps over 190 ps at SS, and the
+read path gains it. The stage reports the lead of every SRAM at SS and FF.
 
-The gate checks its enable at its own clock pin, which is early. The enable
-comes from registers with only a few gates between, and has about 400 ps to
-spare at 833.3 ps. No new register samples the ``ld_`` pins for it (see
+The gate checks its enable at its own clock pin, which is early, the more so
+where a trim buffer feeds it from a stage higher. The enable comes from
+registers with only a few gates between, and keeps about 190 ps of setup at
+SS at 833.3 ps. No new register samples the ``ld_`` pins for it (see
 *Dunegrass-DGR design review*, case F3).
 
 Releases

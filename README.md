@@ -7,11 +7,13 @@ channel's 8x8 neighbourhood of a loaded 16x16-cell tile with a separable kernel.
 lanes give eight complex visibilities per 64-cycle pass. The block is one flat macro in
 ASAP7 with nine 256x64 SRAMs, eight cube banks and one kernel memory. It comes in two speed
 grades with one footprint: release 1.0 at 1.0667 GHz (937.5 ps) and the 1,200 MHz grade
-(833.3 ps) of release 1.1.
+(833.3 ps) of release 1.1. Release 1.3 is the second base of both grades: the weight saturation
+flag (`ERROR[1]`, `ID` 32'h4447_5202) is in its RTL, and every SRAM's clock runs only in the
+cycles in which the SRAM is accessed.
 
 ![Placed cells of release 1.0 by unit, spare clusters marked](doc/images/dgr_placement_units_small.png)
 
-The picture is drawn by `make doc-images` from release 1.2's 1.0 base (commit `4495379`): the
+The picture is drawn by `make doc-images` from release 1.3's 1.0 grade (commit `6e198dc`): the
 eight cube banks stand as a 2 x 4 array at the west edge and the kernel SRAM at the east edge,
 the lanes fill the field between them with the weight unit at its centre, and the marked squares
 are the spare clusters. `doc/images/dgr_1200_placement_units_small.png` shows the 1,200 MHz
@@ -19,31 +21,34 @@ grade, and `doc/images/dgr_layout.png` and `doc/images/dgr_1200_layout.png` the 
 
 ## Status
 
-Release 1.2 puts spare cells into the base of both grades (`runs/015_spare_cells.rst`) and
-carries change 1, `ERROR[1]` and `ID` 32'h4447_5202, through them as a metal-only ECO on each
-routed base (`runs/016_change_1.rst`). All four sign-offs, the 1.0 base, its change, the
-1,200 MHz base and its change, end in SIGNOFF PASS from a clean checkout of commit `cad9534`
-(`runs/017_release_1_2_clean.rst`), with every project check and view check passing and nothing
-in `tb/pending`. Release notes are in `doc/release_notes.rst`.
+Release 1.3 is the second base of both grades, from one RTL. Change 1, which release 1.2 carried
+only as a metal-only revision, is in the RTL and the model, and the testbench is change 1's bench.
+Each of the nine SRAMs has its own clock gate (an `ICGx4_ASAP7_75t_L` enabled by the macro's
+access), which the clock tree stage hangs where release 1.2's SRAM clock buffer hung and trims to
+a lead of about 50 ps at FF. Power at the workload falls from 62.8 to 43.6 mW in the 1.0 grade and
+from 70.5 to 48.4 mW in the 1,200 MHz grade, within the goals of 50.2 and 56.4 mW. Both grades end
+in SIGNOFF PASS from a clean checkout of commit `6e198dc`, with every project check and view check
+passing and nothing in `tb/pending` (`runs/020_second_base_1066.rst`,
+`runs/021_second_base_1200.rst`). The spare cells and the spare report stay in both bases, the
+die, pins, supply pins and abstract are release 1.0's, and the first global route is clean with
+room in both grades (`runs/019_first_route_room.rst`). Release notes are in
+`doc/release_notes.rst`.
 
-Release 1.1 (the 1,200 MHz grade) is commit `2c031fb` and release 1.0 commit `6676c85`; both
-have no spares and still build from their own checkouts, as described under Using the
-repository.
+Release 1.2 (commit `cad9534`) holds the metal-only revisions of change 1, release 1.1 (the
+1,200 MHz grade) is commit `2c031fb` and release 1.0 commit `6676c85`. Each still builds from its
+own checkout, as described under Using the repository.
 
 Known weak points, none of them a failed check:
 
-- Spares cost release 1.0 setup margin: +80.5 ps in release 1.0, +47.8 ps with spares. The
-  result-ready port path is now the worst, and a run without spares and a slightly different
-  placement density lost as much, so it is the post-route repair's spread rather than the
-  spares' load (`runs/015_spare_cells.rst`).
-- The 1,200 MHz grade's first global route is clean with the 23 um spare grid, but 1 to 5
-  tracks of overflow came back over bank 3's top edge with most other spare layouts. A later
-  change of placement there can tip it again.
-- The change's layout stage found its two cut nets by simulation, and the whole changed netlist
-  is proved by the sign-off's `equiv` and `rtl` checks and by the project's equivalence step,
-  which is told which patched-RTL register each spare flop carries. Each grade's sign-off
-  configuration names the spare flop that carries the sticky flag, so a rebuilt base with other
-  spares needs that entry renewed.
+- The lane loops and the worst setup path move by tens of ps with any change of the tree
+  stage's input, even one that moves no cell, because its setup repair then sizes every lane
+  differently (`runs/018_spares_and_lane_loops.rst`). The spares push no lane cell apart.
+- In the 1,200 MHz grade the banks' read buses fill M3, M5 and M7 to 93 to 97 % in the tightest
+  window of the channel between bank columns 2 and 3. The first route is clean with every spare
+  grid tried, but that channel has the least room left (`runs/019_first_route_room.rst`).
+- The SRAM clock gates check their enables at their own early clock pins, so the enable's setup
+  slack is 192.5 ps at SS in the 1,200 MHz grade, not the 400 ps first estimated. Its hold slack
+  is over 120 ps at FF.
 - The timing models are written with each input of a gate timed alone, as sign-off times it.
   The router's own timer counts inputs that switch together and was 6.8 ps slower on one
   OA332x1 of the 1.0 base's worst port path, so a top timed with that timer reads the block
@@ -62,13 +67,13 @@ Known weak points, none of them a failed check:
   runs checked 171 distinct windows, all without a violation. Of the 81 windows never drawn, 20
   lie wholly under an SRAM and 35 partly under one, and the draw favours windows with more
   wiring, so the last four seeds added one window between them (`runs/012_release_1_1.rst`).
-- The grade's worst path is the `res_ready` port into the result registers, with 33.1 ps to
-  spare. The port's window is the 363 ps that the budget leaves less the spread between its
-  shortest and longest paths, so a clock offset does not widen it.
-- In the 1,200 MHz grade about 400 hold cells sit on the input ports, whose minimum input
+- The 1,200 MHz grade's worst path is the `res_ready` port into the result registers, with
+  29.1 ps to spare. The port's window is the 363 ps that the budget leaves less the spread
+  between its shortest and longest paths, so a clock offset does not widen it.
+- In the 1,200 MHz grade about 450 hold cells sit on the input ports, whose minimum input
   delay of 0 at the mean arrival needs one delay cell each, and about 530 on scan jumps between
-  clock groups and on paths between registers behind different clock gates (release 1.0:
-  about 430 each).
+  clock groups and on paths between registers behind different clock gates (1.0 grade: 424 on
+  ports, 250 on the others).
 - The grade's lane regions fix the lanes' places while the crossbar stays near the banks, so
   the crossbar's wires into the lanes are longer than with free placement (mean 69 against
   47 um), with 74.9 ps of slack. Keeping each lane's crossbar register in its lane drew the
@@ -83,29 +88,31 @@ Known weak points, none of them a failed check:
 
 ## Targets and results
 
-Release 1.2's figures come from whole sign-offs from a clean checkout of commit `cad9534`
-(`make signoff RECORD=1` and `make GRADE=1200 signoff RECORD=1`, run 017), each of which signs
-off the grade's base and change 1 and runs the project's own checks on both. Their figures equal
-those of the working-build runs 015 (bases) and 016 (changes), whose tables the columns cite. All
-four are recorded in `runs/signoff.csv`. Releases 1.0 and 1.1 are in `doc/release_notes.rst`.
+Release 1.3's figures come from whole sign-offs from a clean checkout of commit `6e198dc`
+(`make signoff RECORD=1` and `make GRADE=1200 signoff RECORD=1`), runs 020 and 021, which
+compare each grade with its release 1.2 base. Both are recorded in `runs/signoff.csv`. Earlier
+releases are in `doc/release_notes.rst`.
 
-| target | specification | 1.0 base, run 015 | 1.0 change 1, run 016 | 1,200 MHz base, run 015 | 1,200 MHz change 1, run 016 |
-|---|---|---|---|---|---|
-| clock | 937.5 ps (1.0) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +47.8 ps | setup +48.0 ps | setup +36.0 ps | setup +35.5 ps |
-| hold | met at SS and FF | +24.0 ps SS, +9.8 ps FF | +24.0 ps SS, +10.1 ps FF | +26.4 ps SS, +10.1 ps FF | +26.3 ps SS, +10.0 ps FF |
-| scan shift | 100 MHz, full scan, every chain | passes, 8 chains | passes | passes | passes |
-| port registers | within 5 % of the period of the mean arrival | 12.5 ps (limit 46.9) | 12.5 ps | 12.2 ps (limit 41.7) | 12.2 ps |
-| accumulate loops | every lane closes in one cycle | worst lane 7, +83.6 ps | worst lane 7, +83.6 ps | worst lane 7, +84.4 ps | worst lane 7, +84.4 ps |
-| sustained workload | at least 75 % of peak | 99 % | 99 % | 99 % | 99 % |
-| outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2 | 56.39 %, release 1.0's die and pins | the same | 56.53 %, the same die and pins | the same |
-| size | about 50,000 placed cells (estimate) | 38,345 cells, 58.8 % final | the same cells | 39,146 cells, 59.0 % final | the same cells |
-| spares | about 2 % of the cell area, every stage | 1,089, 1.97 % | 23 used | 1,067, 1.91 % | 23 used |
-| change | no cell added, removed, moved or resized | | 0, 0, 0, 0; 48 nets rerouted | | 0, 0, 0, 0; 49 nets rerouted |
-| power | (reported) | 62.8 mW at the workload, TT | 62.8 mW | 70.5 mW | 70.5 mW |
-| static IR drop | within 3 % per rail | 1.10 % | 1.10 % | 1.24 % | 1.24 % |
-| Vt mix | SLVT at most 35 % of cells | 1.18 % | 1.18 % | 5.11 % | 5.11 % |
-| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0, clean | 0, clean | 0, clean |
-| coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | the patched copy: 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 | the patched copy, as 1.0 |
+| target | specification | 1.0 grade, release 1.3, run 020 | 1,200 MHz grade, release 1.3, run 021 |
+|---|---|---|---|
+| clock | 937.5 ps (1.0) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +57.6 ps | setup +29.1 ps |
+| hold | met at SS and FF | +18.9 ps SS, +9.6 ps FF | +24.5 ps SS, +10.1 ps FF |
+| scan shift | 100 MHz, full scan, every chain | passes, 8 chains | passes, 8 chains |
+| port registers | within 5 % of the period of the mean arrival | 12.2 ps (limit 46.9) | 12.7 ps (limit 41.7) |
+| accumulate loops | every lane closes in one cycle | worst lane 7, +104.2 ps | worst lane 6, +95.4 ps |
+| sustained workload | at least 75 % of peak | 99 % | 99 % |
+| power | at most 50.2 mW (1.0) and 56.4 mW at the workload, with 3.0 and 3.4 mW for each SRAM | 43.6 mW | 48.4 mW |
+| outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2 | 56.42 %, release 1.0's die and pins | 56.52 %, the same die and pins |
+| size | about 50,000 placed cells (estimate) | 38,189 cells, 58.8 % final | 38,953 cells, 59.0 % final |
+| spares | about 2 % of the cell area, every stage | 1,056, 1.98 % | 1,078, 2.02 % |
+| static IR drop | within 3 % per rail | 0.92 % | 0.81 % |
+| Vt mix | SLVT at most 35 % of cells | 1.40 % | 4.96 % |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0, clean |
+| coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 |
+
+Power by phase of the workload (`make power-report`, mW): 30.5 in the kernel load, 43.7 in a tile
+load, 64.2 in compute and 32.1 while waiting in the 1.0 grade; 34.5, 49.4, 72.6 and 36.5 mW in
+the 1,200 MHz grade. Each figure includes the SRAMs' allowance (27.0 and 30.6 mW).
 
 ## Using the repository
 
@@ -113,9 +120,8 @@ The block is described in `doc/specification.rst` (the specification, with the f
 and clocking), `doc/interface.rst` (ports, registers and transfer rules), `doc/integration.rst`
 (hand-off views, the speed grades and integration notes) and `doc/design_review.rst` (review
 cases and the tests that cover them). Run records are in `runs/`, and the committed LEF and
-Liberty views, which sign-off holds equal to the built ones, in `views/` (the 1.0 base),
-`views/dgr_1200/` (the 1,200 MHz base), `views/dgr_eco1/` and `views/dgr_1200_eco1/` (change 1 on
-each).
+Liberty views, which sign-off holds equal to the built ones, in `views/` (the 1.0 grade) and
+`views/dgr_1200/` (the 1,200 MHz grade).
 
 Every target takes `GRADE=1066` (release 1.0, the default) or `GRADE=1200`. The grade's
 products go to `build/dgr_1200/`.
@@ -129,23 +135,26 @@ products go to `build/dgr_1200/`.
 | `make eco` | extraction and the repair on the routed block, its extraction and merged GDS |
 | `make views` | hand-off views in `build/views/` from the repaired block: GDS, LEF, Liberty at SS and FF, netlist, SPEF at SS and FF, SDC by mode |
 | `make views-check` | each view checked against the routed block, the footprint against release 1.0's LEF, and each check against its bad input |
-| `make signoff` | everything above, the whole sign-off run, the project's own checks and the view checks, then the same for change 1 on this base (`make eco1-signoff`) |
+| `make signoff` | everything above, the whole sign-off run, the project's own checks and the view checks |
 | `make spare-report` | spare cells by type and region after each stage; fails on a missing, moved or resized spare |
-| `make eco-source eco-sim eco-synth` | change 1's patches from `eco/` applied to a copy in `build/eco1/source`, its testbench runs and its synthesis |
-| `make eco1` | change 1 wired from spares on the routed base (`flow/eco1.tcl`), its extraction and GDS |
-| `make eco1-views` | change 1's hand-off views in `build/eco1/views` (the grade's in `build/dgr_1200/eco1/views`) |
-| `make eco1-signoff` | change 1's whole sign-off (`signoff/dgr_eco1.toml`, `signoff/dgr_1200_eco1.toml`), equivalence with the patched RTL, scan, spare, new-path and lane-loop checks, and its view checks |
+| `make SPARES=0 eco` | the layout without the spare stage, in `build/no_spares/`, to measure what the spares cost |
+| `make power-report` | power at the workload by phase (kernel load, tile load, compute, waiting) and by unit and kind, from one simulation of the final netlist with its parasitics, in `build/power/` (`make power-report-selftest` sees it fail on a missing SPEF and on a dump without a kernel load) |
 | `make sim` | the testbench in the simulator |
 | `make sim-random` | every bench run on the RTL from three random start states and from all ones |
-| `make reports` | hold cells by class, the estimate against extraction, the worst paths by unit, and the worst path of each class at placement and routed |
+| `make reports` | hold cells by class, the estimate against extraction, the worst paths by unit, the worst path of each class at placement and routed, timing at every SRAM pin and SRAM clock gate with each SRAM's clock lead (`report-srams`), and each lane's place (`report-lanes`) |
 | `make checks` | scan shift and reset from X in four states, utilization, Vt mix, clock and lane-loop checks |
 | `make constraints` | writes the grade's constraints from release 1.0's (`make constraints-check` compares them) |
 | `make doc-images` | the grade's pictures in `doc/images/` |
 
-Releases 1.0 and 1.1 have no spare cells. To rebuild one of them, check out its release
-commit into a folder of its own and run its sign-off there: `git checkout 6676c85` and
-`make signoff` for release 1.0, or `git checkout 2c031fb` and `make GRADE=1200 signoff` for
-release 1.1.
+To rebuild an earlier release, check out its commit into a folder of its own and run its
+sign-off there. Release 1.2 is commit `cad9534`: `make signoff` and `make GRADE=1200 signoff`
+rebuild each grade's base with spares and then change 1 as a metal-only revision on it
+(`dgr_eco1`, `dgr_1200_eco1`), each with its own sign-off. Release 1.1 is commit `2c031fb`
+(`make GRADE=1200 signoff`) and release 1.0 commit `6676c85` (`make signoff`); neither has spare
+cells. Each checkout needs its own `build/`. The lock check of such a sign-off compares the
+checkout's testbench with today's locked one, which is change 1's bench, so it fails for the bases
+of releases 1.0 to 1.2 (seen with `signoff lock` on `b949517`); their other checks are as
+released.
 
 `build/` holds every product and is never committed. Point it at a cache folder with a
 symbolic link if you like, so that a clean checkout starts empty.
