@@ -2,9 +2,10 @@
 
 # Speed grade
 # GRADE=1066 is release 1.0 at 937.5 ps and the default; GRADE=1200 is the 1,200 MHz grade at
-# 833.3 ps in the same outline. Each grade has its own sign-off configuration, design description,
-# functional constraints, layout settings and build folder, so that one grade's run never empties
-# or reuses the other's products.
+# 833.3 ps in the same outline. GRADE=compact is the compact derivative of the 1.0 grade: the
+# same RTL, clock and constraints in an outline at 62 % starting utilization. Each has its own
+# sign-off configuration, layout settings, build folder and views, so that one run never empties
+# or reuses another's products.
 GRADE ?= 1066
 ifeq ($(GRADE),1066)
 NAME := dgr
@@ -22,8 +23,18 @@ DESIGN_JSON := design_1200.json
 FUNC_SDC := constraints/dgr_1200_func.sdc
 GRADE_SETTINGS := flow/grade_1200.tcl
 COMMITTED_VIEWS := views/dgr_1200
+else ifeq ($(GRADE),compact)
+NAME := dgr_compact
+BUILD := build/dgr_compact
+PERIOD_NS := 0.9375
+DESIGN_JSON := design.json
+FUNC_SDC := constraints/dgr_func.sdc
+GRADE_SETTINGS := flow/compact.tcl
+COMMITTED_VIEWS := views/dgr_compact
+UTIL_TARGET_PCT := 62
+FOOTPRINT_REFERENCE := views/dgr_compact/dgr.lef
 else
-$(error GRADE is 1066 or 1200, not $(GRADE))
+$(error GRADE is 1066, 1200 or compact, not $(GRADE))
 endif
 
 # Spare cells
@@ -119,12 +130,25 @@ constraints:
 	@grep -q '^set clk_period 833.3$$' constraints/dgr_1200_func.sdc || { echo "constraints: no period line"; exit 1; }
 	@echo "constraints: constraints/dgr_1200_func.sdc written"
 
+# The compact derivative is timed with the 1.0 grade's constraints in every mode, and its layout
+# is built with them. The check must fail on a configuration that names others.
+COMPACT_SDC = $(shell $(MAKE) --no-print-directory -s GRADE=compact print-FUNC_SDC)
+CHECK_MODES = python3 scripts/check_mode_constraints.py --reference signoff/dgr.toml
+
 constraints-check:
 	@mkdir -p build/constraints
 	@$(GRADE_SDC_GENERATOR) constraints/dgr_func.sdc > build/constraints/dgr_1200_func.sdc
 	@cmp -s build/constraints/dgr_1200_func.sdc constraints/dgr_1200_func.sdc \
 	  || { echo "constraints-check: FAIL, constraints/dgr_1200_func.sdc is not what make constraints writes"; exit 1; }
 	@echo "constraints-check: PASS, constraints/dgr_1200_func.sdc is current"
+	@$(CHECK_MODES) --config signoff/dgr_compact.toml --layout-sdc $(COMPACT_SDC)
+	@if $(CHECK_MODES) --config tests/cases/compact_other_constraints.toml --layout-sdc $(COMPACT_SDC) \
+	    > build/constraints/compact_other_constraints.log 2>&1; then \
+	  echo "constraints-check: FAIL, a configuration with other constraints passed"; exit 1; \
+	else echo "constraints-check: a configuration with other constraints fails as it must"; fi
+
+print-%:
+	@echo $($*)
 
 # lint
 lint: $(BUILD)/lint/passed
@@ -197,7 +221,8 @@ bench:
 # Continuous integration: bench, mutants and coverage on the RTL, the flow through
 # placement with early sign-off, equivalence of the placed netlist, and the floorplan,
 # scan and start checks, each also seen to fail on its bad input; then the 1,200 MHz grade's
-# constraints, bench and flow through placement with early sign-off
+# constraints, bench and flow through placement with early sign-off, and the compact
+# derivative's flow through placement with early sign-off and its floorplan checks
 CI_DIR := $(BUILD)/signoff
 
 ci:
@@ -217,7 +242,10 @@ ci:
 	@echo "ci: 1,200 MHz grade"
 	@$(MAKE) --no-print-directory constraints-check
 	@$(MAKE) --no-print-directory GRADE=1200 bench synth floorplan pdn place early
-	@echo "ci: 7 passed, 0 failed"
+	@echo "ci: compact derivative through placement with early sign-off, floorplan and start checks"
+	@$(MAKE) --no-print-directory GRADE=compact synth floorplan pdn place early
+	@$(MAKE) --no-print-directory GRADE=compact floorplan-check check-utilization-start
+	@echo "ci: 8 passed, 0 failed"
 
 # Early sign-off of the placed layout
 early:

@@ -52,7 +52,8 @@ set core_target [expr {($cell_area + $macro_area) / $core_utilization}]
 set core_width [expr {sqrt($core_target * $core_aspect)}]
 set core_width [expr {round($core_width / $site_width) * $site_width}]
 set core_height [expr {round($core_target / $core_width / $row_height) * $row_height}]
-puts [format "core for 56 %% at 1.3:1 from this netlist: %.3f x %.3f um" $core_width $core_height]
+puts [format "core for %.0f %% at %.1f:1 from this netlist: %.3f x %.3f um" [expr {100 * $core_utilization}] \
+  $core_aspect $core_width $core_height]
 if {[info exists frozen_core_size]} {
   lassign $frozen_core_size core_width core_height
   puts [format "core frozen at %.3f x %.3f um" $core_width $core_height]
@@ -103,6 +104,9 @@ set bank_row_gap [expr {$bank_row_gap_rows * $row_height}]
 set array_height [expr {2 * $macro_height + $bank_row_gap}]
 set array_bottom [expr {$core_bottom + \
   round(($core_height - $array_height) / 2 / $row_height) * $row_height}]
+if {[info exists bank_array_bottom_rows]} {
+  set array_bottom [expr {$core_bottom + $bank_array_bottom_rows * $row_height}]
+}
 set column_x {}
 set x $core_left
 for {set column 0} {$column < 4} {incr column} {
@@ -125,6 +129,9 @@ dict for {index inst} $banks {
 # It keeps its own orientation at the east edge, so its pins face west.
 set kernel_y [expr {$core_bottom + \
   round(($core_height - $macro_height) / 2 / $row_height) * $row_height}]
+if {[info exists kernel_bottom_rows]} {
+  set kernel_y [expr {$core_bottom + $kernel_bottom_rows * $row_height}]
+}
 set kernel_x [expr {$core_left + \
   floor(($core_right - $macro_width - $core_left) / $site_width) * $site_width}]
 place_macro -macro_name [$kernel_sram getName] \
@@ -158,13 +165,12 @@ foreach inst $macros {
 # Soften the channel mouths
 # The placer would pack the channel ends with logic from above and below and
 # leave the channel's own wires no way out.
-set mouth_depth 6.0
 foreach pair {{0 1} {2 3}} {
   set west_box [[dict get $banks [lindex $pair 0]] getBBox]
   set east_box [[dict get $banks [lindex $pair 1]] getBBox]
   set lower_box [[dict get $banks [expr {[lindex $pair 0] + 4}]] getBBox]
-  set left [um [$west_box xMax]]
-  set right [um [$east_box xMin]]
+  set left [expr {[um [$west_box xMax]] - $mouth_overhang}]
+  set right [expr {[um [$east_box xMin]] + $mouth_overhang}]
   set top [um [$west_box yMax]]
   set bottom [um [$lower_box yMin]]
   add_blockage $left $top $right [expr {$top + $mouth_depth}] 1
@@ -201,6 +207,9 @@ proc place_reference_pins {} {
       continue
     }
     if {[regexp {^\s*RECT\s+(\S+)\s+(\S+)\s+(\S+)\s+(\S+)\s*;} $line -> x0 y0 x1 y1]} {
+      if {[llength [info procs move_reference_pin]]} {
+        lassign [move_reference_pin $layer $x0 $y0 $x1 $y1] x0 y0 x1 y1
+      }
       # Draw the shape exactly, since the pin placer rounds a shape about its centre.
       set bterm [$block findBTerm $pin]
       foreach old [$bterm getBPins] {

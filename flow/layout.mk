@@ -5,6 +5,7 @@ LAYOUT_STAMPS ?= build/stamps
 LAYOUT_THREADS := 6
 LAYOUT_NETLIST ?= build/synth/dgr.v
 LAYOUT_SDC ?= constraints/dgr_func.sdc
+LAYOUT_LIMITS ?= signoff/$(if $(NAME),$(NAME),dgr).limits.toml
 OPENROAD ?= openroad
 SPARES ?= 1
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LAYOUT_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
@@ -76,7 +77,7 @@ $(LAYOUT_DIR)/3_place.png: $(LAYOUT_DIR)/3_place.def scripts/layout_image.tcl
 
 # Floorplan and scan check
 floorplan-check: $(LAYOUT_DIR)/3_place.def $(LAYOUT_DIR)/1_floorplan.def
-	@$(LAYOUT_ENV) $(OPENROAD) -exit scripts/check_floorplan.tcl
+	@$(LAYOUT_ENV) CHECK_LIMITS=$(LAYOUT_LIMITS) $(OPENROAD) -exit scripts/check_floorplan.tcl
 
 # The check must fail on a floorplan that breaks its rules.
 floorplan-check-bad:

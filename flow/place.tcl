@@ -19,11 +19,10 @@ set_placement_padding -masters {OA331x1_ASAP7_75t_L OA331x1_ASAP7_75t_SL OA332x1
   OA332x1_ASAP7_75t_SL} -left 1 -right 1
 
 # Place globally
-# Cells swell where the estimated routes fill more than 90 % of the tracks, so that the first
-# global route is clean with some room to spare, not only with a lucky spare grid.
-set place_density 0.62
+# Cells swell where the estimated routes fill more than the target share of the tracks, so that
+# the first global route is clean with some room to spare, not only with a lucky spare grid.
 global_placement -timing_driven -routability_driven -density $place_density \
-  -routability_target_rc_metric 0.9
+  -routability_target_rc_metric $routability_target
 if {[llength [info procs release_units]]} {
   release_units
 }

@@ -80,7 +80,13 @@ set frozen_core_size {169.074 130.140}
 set bank_channel_width 12.0
 set bank_row_gap_rows 4
 set macro_halo 1.0
+set mouth_depth 6.0
+set mouth_overhang 0.0
 set core_margin 1.08
+
+# Placement density and routability target
+set place_density 0.62
+set routability_target 0.9
 
 # Routing layers
 set signal_layers M2-M7

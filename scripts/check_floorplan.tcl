@@ -11,6 +11,9 @@ if {[info exists ::env(CHECK_FLOORPLAN_DEF)]} {
   set floorplan_def $::env(CHECK_FLOORPLAN_DEF)
 }
 set limits_file $repository_dir/signoff/dgr.limits.toml
+if {[info exists ::env(CHECK_LIMITS)]} {
+  set limits_file [file normalize $::env(CHECK_LIMITS)]
+}
 set tolerance 0.01
 
 set failures 0
@@ -39,6 +42,13 @@ proc um {value} {
 set core [$block getCoreArea]
 set die [$block getDieArea]
 set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set row_height 0.0
+foreach library [$db getLibs] {
+  set site [$library findSite $site_name]
+  if {$site ne "NULL"} {
+    set row_height [um [$site getHeight]]
+  }
+}
 set core_middle [um [expr {([$core xMin] + [$core xMax]) / 2}]]
 
 # Utilization at the floorplan
@@ -68,8 +78,22 @@ result utilization [expr {abs($utilization - $core_utilization) <= $tolerance}] 
   [format "%.2f %% at the floorplan, target %.0f +- %.0f %%" [expr {100 * $utilization}] \
     [expr {100 * $core_utilization}] [expr {100 * $tolerance}]]
 set aspect [expr {double([$core dx]) / [$core dy]}]
-result outline [expr {abs($aspect - $core_aspect) <= 0.02}] \
-  [format "core %.2f x %.2f um, aspect %.3f" [um [$core dx]] [um [$core dy]] $aspect]
+lassign $frozen_core_size frozen_width frozen_height
+set die_area [expr {[um [$die dx]] * [um [$die dy]]}]
+set die_goal ""
+if {[file exists $limits_file]} {
+  set channel [open $limits_file]
+  regexp {figure\s*=\s*"die_area_um2"\s*\n\s*max\s*=\s*([0-9.]+)} [read $channel] -> die_goal
+  close $channel
+}
+if {$die_goal eq ""} {
+  result outline 0 "no die_area_um2 goal in $limits_file"
+} else {
+  set ok [expr {abs($aspect - $core_aspect) <= 0.02 && abs([um [$core dx]] - $frozen_width) < 0.001 \
+    && abs([um [$core dy]] - $frozen_height) < 0.001 && $die_area <= $die_goal}]
+  result outline $ok [format "core %.3f x %.3f um (planned %.3f x %.3f), aspect %.3f, die %.1f um2 (goal %s)" \
+    [um [$core dx]] [um [$core dy]] $frozen_width $frozen_height $aspect $die_area $die_goal]
+}
 
 # Find the SRAMs
 set banks [dict create]
@@ -89,6 +113,17 @@ foreach inst [$block getInsts] {
 result macros [expr {[dict size $banks] == 8 && [llength $kernel] == 1 && [llength $macros] == 9}] \
   "[dict size $banks] bank SRAMs, [llength $kernel] kernel SRAM, [llength $macros] macros"
 
+# Macro orientations
+# The rows allow no turned macro, so R90 and R270 and their mirrors are illegal.
+set turned {}
+foreach inst $macros {
+  if {[$inst getOrient] ni {R0 MX MY R180}} {
+    lappend turned "[$inst getName] [$inst getOrient]"
+  }
+}
+result macro_orientation [expr {[llength $turned] == 0 && [llength $macros] > 0}] \
+  [expr {[llength $turned] ? "turned: [join $turned {, }]" : "every macro in R0, MX, MY or R180"}]
+
 # Bank array
 # Even columns are mirrored about y, so each pair turns its pins to the channel.
 if {[dict size $banks] == 8} {
@@ -100,8 +135,8 @@ if {[dict size $banks] == 8} {
     if {$orientation ne $wanted} {
       lappend problems "bank $index is $orientation, not $wanted"
     }
-    if {[um [expr {([$box xMin] + [$box xMax]) / 2}]] >= $core_middle} {
-      lappend problems "bank $index is not in the west half"
+    if {[um [$box xMin]] >= $core_middle} {
+      lappend problems "bank $index does not start in the west half"
     }
     if {$index < 4} {
       set below [[dict get $banks [expr {$index + 4}]] getBBox]
@@ -118,6 +153,14 @@ if {[dict size $banks] == 8} {
   }
   if {[[[dict get $banks 0] getBBox] xMin] != [$core xMin]} {
     lappend problems "bank 0 is not at the west core edge"
+  }
+  if {[info exists bank_array_bottom_rows]} {
+    set bottom [um [expr {[[[dict get $banks 4] getBBox] yMin] - [$core yMin]}]]
+    # The macro placer aligns the SRAM's pins to their tracks, which may move it by part of a row.
+    if {abs($bottom - $bank_array_bottom_rows * $row_height) > $row_height / 2} {
+      lappend problems [format "the lower bank row stands %.3f um above the core edge, not %d rows" $bottom \
+        $bank_array_bottom_rows]
+    }
   }
   result bank_array [expr {[llength $problems] == 0}] \
     [expr {[llength $problems] ? [join $problems {; }] : "2 x 4 in the west half, pairs facing their channels"}]

@@ -19,7 +19,8 @@ CHECK_SDC ?= constraints/dgr_func.sdc
 CHECK_LANES ?= $(if $(LANES),$(LANES),8)
 
 # Targets of the specification
-UTIL_TARGET_PCT := 56
+# The compact derivative starts at 62 % in its own outline.
+UTIL_TARGET_PCT ?= 56
 UTIL_TOLERANCE_PCT := 1
 VT_SLVT_MAX_PCT := 35
 PORT_SKEW_LIMIT_PCT := 5
@@ -161,6 +162,10 @@ checks-selftest:
 	  --def 4_cts=tests/cases/spares_moved_resized.def --out $(SELFTEST_DIR)/spares_resized,spare_lane01_inv resized in 4_cts)
 	$(call expect_failure,spares_chain_end,$(SPARE_REPORT) --def 3_place=tests/cases/spares_chain_end.def \
 	  --out $(SELFTEST_DIR)/spares_chain_end,spare_lane01_flop is the last flop of the chain)
+	$(call expect_failure,fields_no_srams,$(PYTHON_EXE) scripts/field_report.py --def tests/cases/timing_small.def \
+	  $(addprefix --lef ,$(SPARE_LEFS)),found 0 bank SRAMs)
+	$(call expect_failure,wires_unrouted,$(CHECK_ENV) WIRE_DEF=tests/cases/timing_small.def \
+	  WIRE_OUT=$(SELFTEST_DIR)/wires_unrouted.log $(OPENROAD) -no_init -exit scripts/wire_classes.tcl,holds no routed net)
 	@echo "selftest: every check fails on its bad input"
 
 # Hand-off views
@@ -203,8 +208,8 @@ views-check-lef: $(VIEWS_DIR)/dgr.lef
 
 # Compare the footprint with release 1.0's
 # Both speed grades share one footprint, so the built abstract is compared with the committed
-# release 1.0 abstract whichever grade is built.
-FOOTPRINT_REFERENCE := views/dgr.lef
+# release 1.0 abstract whichever grade is built. The compact derivative has its own.
+FOOTPRINT_REFERENCE ?= views/dgr.lef
 
 views-check-footprint: $(VIEWS_DIR)/dgr.lef
 	$(call logged,views_footprint,$(PYTHON) scripts/check_lef_footprint.py --reference $(FOOTPRINT_REFERENCE) \
@@ -252,9 +257,10 @@ REPORTS_DIR = $(BUILD)/reports
 HOLD_CELL_REGEXP = ^hold[0-9]+$$
 
 .PHONY: reports report-hold-classes report-correlation report-worst-paths report-classes report-srams \
-  report-lanes
+  report-lanes report-fields report-wires
 
-reports: report-hold-classes report-correlation report-worst-paths report-classes report-srams report-lanes
+reports: report-hold-classes report-correlation report-worst-paths report-classes report-srams report-lanes \
+  report-fields report-wires
 
 report-hold-classes:
 	@mkdir -p $(REPORTS_DIR)
@@ -324,3 +330,24 @@ report-lanes:
 	  echo "report-lanes: $(REPORTS_DIR)/lanes_$$stage.log"; \
 	  sed -n 's/^lane_geometry: //p' $(REPORTS_DIR)/lanes_$$stage.log | sed -n '/^lane cells/,/^mean/p'; \
 	done
+
+# Cell area and density by floorplan field, at the floorplan's placement and routed
+report-fields:
+	@mkdir -p $(REPORTS_DIR)
+	@for stage in 3_place 6_eco; do \
+	  $(PYTHON_EXE) scripts/field_report.py --def $(LAYOUT_DIR)/$$stage.def $(addprefix --lef ,$(LANE_LEFS)) \
+	    --out $(REPORTS_DIR)/fields_$$stage.tsv > $(REPORTS_DIR)/fields_$$stage.log 2>&1 \
+	    || { tail -5 $(REPORTS_DIR)/fields_$$stage.log; exit 1; }; \
+	  echo "report-fields: $(REPORTS_DIR)/fields_$$stage.log"; \
+	  sed -n 's/^field_report: //p' $(REPORTS_DIR)/fields_$$stage.log | sed -n '/^field /,/^whole core/p' | head -8; \
+	done
+
+# Routed wire length by net class
+report-wires:
+	@mkdir -p $(REPORTS_DIR)
+	@$(CHECK_ENV) WIRE_DEF=$(FINAL_DEF) WIRE_OUT=$(REPORTS_DIR)/wire_classes.log $(OPENROAD) -no_init -exit \
+	  scripts/wire_classes.tcl > $(REPORTS_DIR)/wire_classes.log 2>&1 || { tail -5 $(REPORTS_DIR)/wire_classes.log; exit 1; }
+	@grep -q '^wire_classes: total' $(REPORTS_DIR)/wire_classes.log \
+	  || { echo "report-wires: no total in $(REPORTS_DIR)/wire_classes.log"; exit 1; }
+	@sed -n 's/^wire_classes: //p' $(REPORTS_DIR)/wire_classes.log
+

@@ -112,35 +112,72 @@ for {set column 0} {$column < $grid_columns} {incr column} {
   }
 }
 set window 4
-set best_score -1.0
-set best_window {}
-for {set column 0} {$column + $window <= $grid_columns} {incr column} {
-  for {set line 0} {$line + $window <= $grid_lines} {incr line} {
-    set capacity 0
-    set usage 0
-    set open 1
-    for {set i 0} {$i < $window} {incr i} {
-      for {set j 0} {$j < $window} {incr j} {
-        lassign $sums([expr {$column + $i}],[expr {$line + $j}]) cell_capacity cell_usage
-        if {$cell_capacity == 0} {
-          set open 0
+proc tightest_window {x0 y0 x1 y1} {
+  set grid_x $::grid_x
+  set grid_y $::grid_y
+  set window $::window
+  set best_score -1.0
+  set best_window {}
+  for {set column 0} {$column + $window <= $::grid_columns} {incr column} {
+    if {[lindex $grid_x $column] < $x0 || [lindex $grid_x [expr {$column + $window - 1}]] + $::gcell_height > $x1} continue
+    for {set line 0} {$line + $window <= $::grid_lines} {incr line} {
+      if {[lindex $grid_y $line] < $y0 || [lindex $grid_y [expr {$line + $window - 1}]] + $::gcell_height > $y1} continue
+      set capacity 0
+      set usage 0
+      set open 1
+      for {set i 0} {$i < $window} {incr i} {
+        for {set j 0} {$j < $window} {incr j} {
+          lassign $::sums([expr {$column + $i}],[expr {$line + $j}]) cell_capacity cell_usage
+          if {$cell_capacity == 0} {
+            set open 0
+          }
+          incr capacity $cell_capacity
+          incr usage $cell_usage
         }
-        incr capacity $cell_capacity
-        incr usage $cell_usage
+      }
+      if {!$open} continue
+      set score [expr {double($usage) / $capacity}]
+      if {$score > $best_score} {
+        set best_score $score
+        set best_window [list $column $line]
       }
     }
-    if {!$open} continue
-    set score [expr {double($usage) / $capacity}]
-    if {$score > $best_score} {
-      set best_score $score
-      set best_window [list $column $line]
-    }
+  }
+  if {$best_window eq ""} {
+    error "route corridor: no open window of $window x $window gcells in ($x0, $y0) to ($x1, $y1)"
+  }
+  lassign $best_window column line
+  return [list [lindex $grid_x $column] [lindex $grid_y $line] \
+    [expr {[lindex $grid_x $column] + $window * $::gcell_height}] \
+    [expr {[lindex $grid_y $line] + $window * $::gcell_height}]]
+}
+set die [$block getDieArea]
+set tight_box [tightest_window [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+
+# Draw the lane column and the request band
+# The lane column lies between the bank array and the kernel SRAM over the core's height, and the
+# request band north of the array.
+set core [$block getCoreArea]
+set array_box {}
+set kernel_box {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set box [$inst getBBox]
+  if {[string match *u_kernel* [$inst getName]]} {
+    set kernel_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } elseif {$array_box eq ""} {
+    set array_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  } else {
+    lassign $array_box left bottom right top
+    set array_box [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+      [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
   }
 }
-lassign $best_window column line
-set tight_box [list [lindex $grid_x $column] [lindex $grid_y $line] \
-  [expr {[lindex $grid_x $column] + $window * $gcell_height}] \
-  [expr {[lindex $grid_y $line] + $window * $gcell_height}]]
+if {$kernel_box eq "" || $array_box eq ""} {
+  error "route corridor: no kernel SRAM or no bank array"
+}
+set lane_box [tightest_window [lindex $array_box 2] [$core yMin] [lindex $kernel_box 0] [$core yMax]]
+set request_box [tightest_window [$core xMin] [lindex $array_box 3] [lindex $array_box 2] [$core yMax]]
 
 # Draw the channel between bank columns 2 and 3
 set channel_box {}
@@ -156,124 +193,8 @@ foreach inst [$block getInsts] {
   }
 }
 
-# Name the unit of an instance
-proc unit_name {name} {
-  foreach {pattern unit} {
-    {^u_engine\.g_bank\\?\[}       bank
-    {^u_engine\.u_crossbar\.}      crossbar
-    {^u_engine\.g_lane\\?\[}       lane
-    {^u_engine\.u_weight\.}        weight
-    {^u_engine\.u_kernel\.}        kernel
-    {^u_engine\.u_result\.}        result
-    {^u_engine\.}                  engine
-    {^(ld_|u_load_control\.)}      load
-    {^(req_|u_request_queue\.)}    request
-    {^u_point_generator\.}         request
-    {^u_scheduler\.}               scheduler
-    {^(reg_|u_register_unit\.)}    register
-    {^(res_)}                      result
-    {^spare_}                      spare
-  } {
-    if {[regexp $pattern $name]} {
-      return $unit
-    }
-  }
-  return other
-}
-
-# Find the units at the ends of a net
-# The walk goes through gates to the registers, SRAMs and ports that the net connects, since
-# synthesis numbers the gates and only these keep a unit's name.
-proc end_units {net direction} {
-  set units [dict create]
-  set nets [list $net]
-  set seen [dict create $net 1]
-  set steps 0
-  while {[llength $nets] > 0 && $steps < 400} {
-    set next {}
-    foreach current $nets {
-      incr steps
-      foreach bterm [$current getBTerms] {
-        dict set units [unit_name [$bterm getName]] 1
-      }
-      foreach iterm [$current getITerms] {
-        set wanted [expr {$direction eq "sinks" ? [$iterm isInputSignal] : [$iterm isOutputSignal]}]
-        if {!$wanted} continue
-        set inst [$iterm getInst]
-        set master [$inst getMaster]
-        if {[$master isBlock] || [$master isSequential] || [$master getType] ne "CORE"} {
-          dict set units [unit_name [$inst getName]] 1
-          continue
-        }
-        foreach other [$inst getITerms] {
-          set follow [expr {$direction eq "sinks" ? [$other isOutputSignal] : [$other isInputSignal]}]
-          if {!$follow || [$other isSpecial]} continue
-          set other_net [$other getNet]
-          if {$other_net eq "NULL" || [dict exists $seen $other_net]} continue
-          dict set seen $other_net 1
-          lappend next $other_net
-        }
-      }
-    }
-    set nets $next
-  }
-  return [dict keys $units]
-}
-
-# Sort a net into its class
-proc net_class {net} {
-  if {[$net getSigType] eq "CLOCK"} {
-    return clock
-  }
-  # A net whose every sink is a scan input or scan enable carries scan only.
-  set scan_sinks 0
-  set other_sinks 0
-  foreach iterm [$net getITerms] {
-    set mterm [$iterm getMTerm]
-    if {[$mterm getSigType] eq "CLOCK"} {
-      return clock
-    }
-    if {![$iterm isInputSignal]} continue
-    if {[$mterm getName] in {SI SE}} {
-      incr scan_sinks
-    } else {
-      incr other_sinks
-    }
-  }
-  if {$scan_sinks > 0 && $other_sinks == 0} {
-    return scan
-  }
-  if {[string match spare_* [$net getName]]} {
-    return "spare ties"
-  }
-  set sources [end_units $net drivers]
-  set sinks [end_units $net sinks]
-  if {"load" in $sources} {
-    return "load stream"
-  }
-  if {"bank" in $sources && "crossbar" in $sinks} {
-    return "bank read buses"
-  }
-  if {"crossbar" in $sources && "lane" in $sinks} {
-    return "crossbar to lanes"
-  }
-  if {"crossbar" in $sinks} {
-    return "crossbar selects"
-  }
-  if {"bank" in $sources && "bank" in $sinks} {
-    return "bank units"
-  }
-  if {"bank" in $sinks} {
-    return "bank addresses"
-  }
-  if {"lane" in $sinks || "weight" in $sinks} {
-    return lanes
-  }
-  if {"scheduler" in $sources || "request" in $sources} {
-    return "requests and scheduler"
-  }
-  return other
-}
+# Net classes
+source [file join [file dirname [info script]] net_classes.tcl]
 
 # Count each class's gcells in a box from the wire guides
 # A guide of one gcell is a via landing and takes no track.
@@ -368,5 +289,7 @@ puts $stream ""
 write_window $stream "corridor over bank 3's top edge" $corridor_box
 write_window $stream "channel between bank columns 2 and 3" $channel_box
 write_window $stream [format "tightest window of %d x %d gcells" $window $window] $tight_box
+write_window $stream [format "tightest window of %d x %d gcells in the lane column" $window $window] $lane_box
+write_window $stream [format "tightest window of %d x %d gcells in the request band" $window $window] $request_box
 close $stream
 puts "route corridor: wrote $corridor_file"

@@ -1,0 +1,149 @@
+# Dunegrass-DGR slice, compact derivative of the 1.0 grade: sign-off configuration
+include = "signoff/dgr_compact.limits.toml"
+design = "design.json"
+patience = 3
+
+[files]
+synth = "build/dgr_compact/synth/dgr.v"
+def = "build/dgr_compact/layout/6_eco.def"
+gds = "build/dgr_compact/layout/6_eco.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["tb/models/fakeram_256x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["constraints/dgr_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/dgr_shift.sdc"]
+
+# Hand-off views, written by make views from the routed database
+[[rebuilt]]
+committed = "views/dgr_compact/*.lef"
+built = "build/dgr_compact/views/*.lef"
+
+[[rebuilt]]
+committed = "views/dgr_compact/*.lib"
+built = "build/dgr_compact/views/*.lib"
+
+# Scan is stitched after placement
+[[inserted]]
+hold = { scan_en = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped in after the floorplan and chains are stitched by location after global placement"
+
+[power]
+mode = "func"
+workload = "test=workload"
+
+# Power at the workload, within 1 % of release 1.3's 1.0 grade (43.6 mW)
+[[goal]]
+figure = "power_mw"
+max = 44.0
+
+# Clocks, resets and scan enable: drivers and loads only
+[[timing.port]]
+name = "*clk"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*rst_n"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "scan_en"
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# Functional ports keep their budgets in shift
+[[timing.port]]
+name = "ld_*"
+modes = ["shift"]
+input_ns = [0.0, 0.42]
+output_ns = [0.0, 0.42]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "req_*"
+modes = ["shift"]
+input_ns = [0.0, 0.375]
+output_ns = [0.0, 0.375]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "res_*"
+modes = ["shift"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+[[timing.port]]
+name = "reg_*"
+modes = ["shift"]
+input_ns = [0.0, 2.0]
+output_ns = [0.0, 2.0]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# Scan ports in func sit on the result-port budget of clk
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.47]
+output_ns = [0.0, 0.47]
+driver = "BUFx2_ASAP7_75t_L"
+load_ff = 5.0
+
+# Reserved request bits
+[[allow]]
+what = "unread_input"
+names = ["req_data[117]", "req_data[118]", "req_data[119]", "req_data[120]", "req_data[121]", "req_data[122]",
+         "req_data[123]", "req_data[124]", "req_data[125]", "req_data[126]", "req_data[127]"]
+reason = "bits 127 to 117 of the request word are reserved and ignored, so they are not registered"
+
+# Resets
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "cfg_rst_n"]
+modes = ["func"]
+reason = "each reset pin is synchronised into both clock domains by two flops and used as a synchronous reset"
+
+# Kernel handshake and status
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_register_unit.kernel_request_q", "u_engine.u_kernel.kernel_acknowledge",
+        "u_load_control.idle_q", "u_load_control.loading_q", "u_load_control.tile_loaded_q",
+        "u_point_generator.error_q", "u_engine.u_weight.clipped_q"]
+reason = "the kernel request and acknowledge are four-phase handshake levels; the status, error and saturation bits are quasi-static levels read by the register port"
+
+# Held data of the kernel handshake
+[[crossing]]
+scheme = "qualified"
+from = ["u_engine.u_kernel.kernel_read_data"]
+reason = "read data is held from the acknowledge until the next read, and the register unit takes it only after the synchronised acknowledge"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_register_unit.kernel_write", "u_register_unit.kernel_address", "u_register_unit.kernel_write_data"]
+reason = "the access words are held from before the request rises until the acknowledge has fallen, and the kernel unit uses them only after the synchronised request"
+
+# Coverage
+[[coverage.exclude]]
+module = "dgr_load_control"
+text = ["default: begin"]
+reason = "the state register holds one of its three codes from reset on, so the fourth code never occurs"
+
+# Kernel request withdrawal
+# The ports cannot show the withdrawal, so only the register unit's kernel_withdrawal assertion catches its loss.
+[[fault]]
+patch = "tests/faults/kernel_withdrawal.patch"
+fails = "bench:run/test=resets"
