@@ -25,7 +25,7 @@ UTIL_TOLERANCE_PCT := 1
 VT_SLVT_MAX_PCT := 35
 PORT_SKEW_LIMIT_PCT := 5
 
-CHECK_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CHECK_THREADS)
+CHECK_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CHECK_THREADS) GRADE_SETTINGS=$(GRADE_SETTINGS)
 SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --liberty $(LIBS) --first-stage 'first_stage' \
   --simulator '$(NETLIST_SIM)' --kit-models $(CELL_VERILOG) --kit-vt R --models $(CHECK_MODELS)
 
