@@ -13,6 +13,11 @@ capture of read data, the resets and the change from shift to functional mode,
 and found no fault in them. Every fix below is part of *Dunegrass-DGR
 specification*, and a change to the architecture is reviewed the same way.
 
+The review of the compact derivative of the 1.0 grade (release 1.4) gave cases
+G1 to G5. It moved the derivative's target from the 65 % first planned to
+62 %, and recomputed the outline, the area beside the macros, the power goal,
+the pins per edge and the M6 tracks over the array.
+
 Cases
 =====
 
@@ -253,6 +258,65 @@ Cases
      - setup and hold of every SRAM gate's enable in the sign-off timing of
        both grades, listed in run 020 (1.0 grade) and run 021 (1,200 MHz
        grade)
+   * - G1
+     - high
+     - The outline of the statement of work is fixed at 56 % and the slice is
+       accepted from it. A derivative at another outline would break that
+       target, and the floorplan check, which holds utilization to 56 %, would
+       fail on it.
+     - The bases keep the statement's outline, unchanged, and stay the
+       product. The derivative is a configuration of its own
+       (``GRADE=compact``) with its outline goal in its limits and its own
+       targets in the floorplan, utilization and footprint checks.
+     - both bases' sign-off and floorplan check at the head; the derivative's
+       floorplan check against its own core, die goal and array row, in
+       ``make ci`` and in run 023
+   * - G2
+     - high
+     - At 65 % the column between the array and the kernel SRAM would hold
+       about 4,100 um2 of cells in 5,960 um2 (68 %), and a centred array would
+       leave the request band 17.8 um high. Scaling run 019's tightest window
+       (85.7 %) with that density gives about 109 %, so no clean first route,
+       while about 1,470 um2 beside the kernel SRAM stay empty.
+     - Target 62 % (die 20,492 um2). The array stands 56 rows above the core
+       edge, so the request band keeps its height, the channel mouths are
+       kept clear 3 um past each side, and the register unit, its
+       synchronisers and the kernel unit are guided below the kernel SRAM.
+       About 460 um2, not 1,000, stand beside the kernel SRAM, because every
+       larger unit tried there left a hot spot (run 022).
+     - ``make report-fields`` at placement and routed, and the corridor
+       report's tightest windows in the lane column (79.3 %) and the request
+       band (85.8 %) at the first global route, in runs 022 and 023
+   * - G3
+     - medium
+     - An array turned so that its channels run east-west needs R90 or R270
+       macros, which the rows forbid, and would turn the macros' M4 supply
+       pins parallel to the M5 straps that reach them.
+     - Only R0, MX, MY and R180 are used. The alternatives tried were the
+       kernel SRAM at the north or south edge (run 022); both lost setup and
+       left overflow, so the bases' arrangement stays.
+     - the floorplan check's macro orientation item, and sign-off's grid
+       check of the M5 straps over every macro
+   * - G4
+     - low
+     - The plan's core of 2,907 sites did not follow the grade's rounding, and
+       the array is 85.06 um high, not 86.
+     - Recomputed by the rule at 62 %: 2,976 sites by 458 rows, 160.704 x
+       123.660 um, die 162.864 x 125.820 um.
+     - the floorplan check's outline item and the die-area goal of the
+       derivative's limits
+   * - G5
+     - medium
+     - The bases copy their pins from ``views/dgr.lef`` and check
+       ``views/*.lef`` against their build, so a derivative abstract written
+       there, or a shared script change, would move the bases' pins or fail
+       their view check.
+     - The derivative's settings stand in ``flow/compact.tcl``, its products
+       in ``build/dgr_compact`` and its views in ``views/dgr_compact``. Every
+       shared setting keeps the bases' value as its default.
+     - both bases rebuilt from the head with their final DEF and GDS equal to
+       release 1.3's byte for byte, and both bases' sign-off with their view
+       and footprint checks (run 023)
 
 Checks
 ======

@@ -630,6 +630,19 @@ after clock-tree synthesis, hold repair and port buffering.
    * - tap cells
      - 3,140
 
+Outline of the compact derivative
+---------------------------------
+
+The compact derivative (``dgr_compact``, release 1.4) follows the same rule at
+62 % instead of 56 %. From the frozen RTL's first synthesis, 5,995 um2 of
+standard cells after scan and 6,320 um2 of macros give a core of 2,976 sites by
+458 rows, 160.704 x 123.660 um (19,873 um2, 61.97 %, 1.300 : 1), and with the
+same 1.08 um margin a die of 162.864 x 125.820 um (20,492 um2), 9.5 % below
+the bases' die. Its limits hold the die to at most 20,492 um2. The macros do
+not shrink, so the standard cells lose 14 % of the area that the macros leave
+them: 12,835 um2 of free core (outside the macros and their halos) against
+14,965 um2 in the bases.
+
 Port budgets
 ------------
 
@@ -872,6 +885,68 @@ weight unit against its pin edge.
 Every macro keeps a halo of placement blockage, and the mouths of the channels
 get soft blockage where the placer would crowd them.
 
+Floorplan of the compact derivative
+-----------------------------------
+
+The compact derivative keeps the bases' arrangement and orientations: the 2 x 4
+bank array at the west edge, its pairs facing their 12 um channels, and the
+kernel SRAM at the middle of the east edge. Three things differ, each planned
+by field from the bases' placed cell area by unit (``make report-fields``):
+
+* The array stands 56 rows (15.1 um) above the core edge instead of being
+  centred, so that the request band north of it is 23.5 um high, about as in
+  the bases (22.6 um), and the band under the array, which holds two lanes and
+  part of the crossbar, takes the whole loss of height (15.1 um against
+  22.4 um).
+* The soft blockages at the channel mouths reach 3 um past each side of the
+  channel, where the read buses turn out of it under the corner of the bank.
+* The register unit, its synchronisers and the kernel unit are guided into the
+  field below the kernel SRAM, over the register port, during global
+  placement.
+
+.. list-table:: Cell area and density by field after placement, 1.0 grade
+   (release 1.3) against the compact derivative
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - Field
+     - Free area, base / compact (um2)
+     - Cells, base (um2)
+     - Cells, compact (um2)
+   * - request band, north of the array
+     - 1,987 / 2,061
+     - 961 (48 %)
+     - 1,072 (52 %)
+   * - band under the array
+     - 1,969 / 1,305
+     - 660 (34 %)
+     - 488 (37 %)
+   * - bank channels
+     - 1,701 / 1,701
+     - 699 (41 %)
+     - 718 (42 %)
+   * - lane column, between the array and the kernel SRAM
+     - 7,867 / 6,433
+     - 4,021 (51 %)
+     - 3,601 (56 %)
+   * - above and below the kernel SRAM
+     - 1,442 / 1,334
+     - 74 (5 %)
+     - 462 (35 %)
+   * - whole core
+     - 14,965 / 12,835
+     - 6,415 (43 %)
+     - 6,342 (49 %)
+
+About 460 um2 of cells stand beside the kernel SRAM, not the 1,000 um2 first
+planned. The result queue, half of it, a lane or the result unit's output stage
+guided into the field above the SRAM each left a hot spot in the first global
+route or cost setup, while the lane column at 56 % keeps its tightest window
+(79 % of the tracks over all layers) below the request band's (86 %). The
+pins keep release 1.0's layers, shapes and order: those on the north and south
+edges move with the die's width, and the ``ld_`` pins keep their place beside
+the array. The attempts are recorded in ``runs/022_compact_floorplan.rst``.
+
 Routing layers
 --------------
 
@@ -1003,6 +1078,11 @@ target of both grades and the spare cells.
      - 32'h4447_5202
      - weight saturation
      - gated
+
+Release 1.4 adds the compact derivative of the 1.0 grade (``dgr_compact``):
+release 1.3's RTL, clock, ports, modes and constraints in the smaller outline
+given under Outline of the compact derivative, with its own abstract and
+timing models. The two bases of release 1.3 are unchanged.
 
 Spare cells
 -----------
