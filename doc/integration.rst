@@ -5,7 +5,8 @@ Dunegrass-DGR integration notes
 The slice is delivered as one flat hard macro, ``dgr``, in ASAP7 at 937.5 ps
 (release 1.0) or at 833.3 ps (the 1,200 MHz grade of release 1.1), and the
 accelerator places 32 copies of it. Release 1.3 is the second base of both
-grades (see Release 1.3). It contains nine
+grades (see Release 1.3), and release 1.4 adds a compact derivative of the
+1.0 grade with an outline of its own (see Release 1.4). It contains nine
 ``fakeram_256x64`` SRAMs and needs no other macro. This note lists the views
 you receive and what the chip must provide. The ports and their protocols are
 given in *Dunegrass-DGR interface*, and the function, budgets and floorplan in
@@ -88,6 +89,100 @@ Kernel load is the register port's writes of the kernel memory, tile load the lo
 beats, compute the passes, and waiting every other cycle. For example, 32 slices of the 1.0 grade
 of which 8 compute and 24 wait draw about 8 x 64.2 + 24 x 32.1 = 1,284 mW, against 2,054 mW if all
 computed.
+
+Release 1.4
+===========
+
+Release 1.4 adds ``dgr_compact``, the compact derivative of the 1.0 grade, for a chip that
+would rather pay less area for each of its 32 slices. It is built from release 1.3's RTL and
+behaves exactly as the 1.0 grade of release 1.3: the same ports, protocols, register map
+(``ID`` 32'h4447_5202), clocks, modes, port budgets and constraints (``views/dgr_func.sdc`` and
+``views/dgr_shift.sdc`` of the 1.0 grade serve it unchanged). Only the outline, the pin
+positions and the timing models differ, so it is not a drop-in replacement for a base: a chip
+takes either the bases' footprint or the derivative's.
+
+.. list-table:: The compact derivative against the 1.0 grade of release 1.3
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Item
+     - 1.0 grade, release 1.3
+     - ``dgr_compact``, release 1.4
+   * - die (um)
+     - 171.234 x 132.300 (22,654 um2)
+     - 162.864 x 125.820 (20,492 um2)
+   * - core, margin
+     - 169.074 x 130.140 um, 1.08 um
+     - 160.704 x 123.660 um, 1.08 um
+   * - 32 copies, before spacing
+     - 0.725 mm2
+     - 0.656 mm2
+   * - abstract and timing models
+     - ``views/dgr.lef``, ``views/dgr_ss.lib``, ``views/dgr_ff.lib``
+     - ``views/dgr_compact/dgr.lef``, ``dgr_ss.lib``, ``dgr_ff.lib``
+   * - setup, hold SS / FF (sign-off)
+     - +57.6 ps, +18.9 / +9.6 ps
+     - +54.3 ps, +21.6 / +10.1 ps
+   * - power at the workload, TT
+     - 43.6 mW
+     - 43.5 mW
+   * - power by phase: kernel load, tile load, compute, waiting
+     - 30.5, 43.7, 64.2, 32.1 mW
+     - 30.5, 43.7, 64.0, 32.1 mW
+
+Its pins stand on the same edges and layers and in the same order as the bases'. The north and
+south pins move with the shorter die width, so that each lies at about 95 % of its x in the
+bases, rounded to its M5 track, and the ``ld_`` pins keep their place beside the bank array,
+7.3 um lower than in the bases because the array stands lower. Neighbouring pins stand three or
+four M5 tracks apart (0.144 or 0.192 um). The supply pins are the same M9 straps at the same x,
+ending 6.5 um lower.
+
+.. list-table:: Pins of ``dgr_compact`` by port group, coordinates along the edge in um
+   (``views/dgr_compact/dgr.lef``)
+   :header-rows: 1
+   :widths: 40 10 8 42
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position
+   * - ``ld_data[255:0]``, ``ld_valid``, ``ld_ready``
+     - west
+     - M6
+     - y = 16.272 to 101.264, beside the bank array
+   * - ``req_data[127:0]``, ``req_ready``, ``req_valid``
+     - north
+     - M5
+     - x = 1.932 to 51.420; 51.804, 52.716
+   * - ``res_valid``, ``res_ready``, ``res_data[79:0]``
+     - north
+     - M5
+     - x = 98.364, 103.836; 104.748 to 129.756
+   * - ``scan_in[7:0]``, ``scan_out[7:0]``
+     - south
+     - M5
+     - x = 1.932 to 160.812; 60.924 to 63.276
+   * - ``clk``, ``scan_en``
+     - south
+     - M5
+     - x = 67.116, 93.804
+   * - ``rst_n``, ``cfg_rst_n``, ``cfg_clk``
+     - south
+     - M5
+     - x = 124.284, 125.004, 133.404
+   * - ``reg_req``, ``reg_we``, ``reg_addr[7:0]``, ``reg_wdata[31:0]``,
+       ``reg_ack``, ``reg_rdata[31:0]``
+     - south
+     - M5
+     - x = 125.724 to 147.084
+   * - ``VDD``, ``VSS``
+     - top
+     - M9
+     - straps 1.6 um wide at the bases' x (8.68 + 21.6 k and 5.08 + 21.6 k),
+       y = 1.071 to 124.749
+
+The figures come from run 023 (``runs/023_compact_release.rst``), which passed, and the floorplan
+is described in *Dunegrass-DGR specification*, section Floorplan of the compact derivative.
 
 Speed grades
 ============
@@ -233,7 +328,9 @@ database, named by the make variable ``VIEWS_DB`` (by default ``6_eco.odb``,
 the database of the post-route repair, with the GDS and SPEF of the same name
 beside it). ``make views-check`` then checks each view against that
 database. The LEF and the two Liberty models are also kept in ``views/``, and
-the sign-off compares them with the ones just built.
+the sign-off compares them with the ones just built. ``make GRADE=compact views``
+writes the compact derivative's views into ``build/dgr_compact/views/`` in the
+same way, and its LEF and Liberty models are kept in ``views/dgr_compact/``.
 
 .. list-table::
    :header-rows: 1

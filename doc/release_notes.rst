@@ -2,6 +2,31 @@
 Dunegrass-DGR release notes
 =============================
 
+Release 1.4
+===========
+
+Release 1.4 adds ``dgr_compact``, the compact derivative of the 1.0 grade, built with
+``make GRADE=compact``. It is release 1.3's RTL with the 1.0 grade's clock, ports, modes,
+constraints and every bar of its limits, in a core of 160.704 x 123.660 um at 62 % starting
+utilization and a die of 162.864 x 125.820 um (20,492 um2, 9.5 % below the bases'). Its bank
+array stands 56 rows above the core edge, so that the request band keeps its height, its channel
+mouths are kept clear 3 um past each side, and its register unit, synchronisers and kernel unit
+are guided into the field below the kernel SRAM (``runs/022_compact_floorplan.rst``). Its pins
+keep release 1.0's order, layers and shapes along the shorter edges, and its abstract and timing
+models are in ``views/dgr_compact/``.
+
+The derivative ends in SIGNOFF PASS from a clean checkout of commit ``d82a1b3``, with every
+project check and view check passing (``runs/023_compact_release.rst``): setup +54.3 ps, hold
++21.6 ps at SS and +10.1 ps at FF, 43.5 mW at the workload against its goal of 44.0 mW, worst lane
+loop +77.1 ps, static IR drop 0.85 %, 1.52 % SLVT, 968 spares (1.76 % of the cell area) and a
+clean first global route whose tightest window is as full as the 1.0 grade's.
+
+The two bases of release 1.3 are the product and are unchanged: rebuilt from the same commit,
+their final DEF and GDS equal release 1.3's byte for byte. New reports serve all three
+configurations: ``make report-fields`` (cell area and density by floorplan field) and
+``make report-wires`` (routed wire by net class), and the route stage's corridor report gives the
+tightest window in the lane column and in the request band.
+
 Release 1.3
 ===========
 

@@ -223,10 +223,31 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,577
 
+   * - `022 <022_compact_floorplan.rst>`_
+     - ``c0f23d4``
+     - compact derivative's floorplan, 17 trials to the first global route, three routed
+     - +41.2 to +65.1 (placement)
+     - 0
+     - 
+     - 0 to 224; 0 chosen
+     - 0
+     - 6,342 (placed)
+
+   * - `023 <023_compact_release.rst>`_
+     - ``d82a1b3``
+     - whole sign-off from a clean checkout, SIGNOFF PASS (compact derivative, release 1.4); both bases rebuilt equal to release 1.3
+     - +54.3
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,502
+
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
 and those of run 014 under ``dgr_1200``; runs 015 and 016 renewed the ``dgr`` and ``dgr_1200`` rows
 and added ``dgr_eco1`` and ``dgr_1200_eco1``, and run 017 wrote all four again with the same
 figures. Runs 020 and 021 renewed the ``dgr`` and ``dgr_1200`` rows for release 1.3, whose head
 has no metal-only change, so the ``dgr_eco1`` and ``dgr_1200_eco1`` rows stand in release 1.2's
-commit only. The sign-off command compares each grade's whole runs with its own rows.
+commit only. Run 023 added the ``dgr_compact`` row for the compact derivative of release 1.4.
+The sign-off command compares each configuration's whole runs with its own rows.

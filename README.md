@@ -9,7 +9,8 @@ ASAP7 with nine 256x64 SRAMs, eight cube banks and one kernel memory. It comes i
 grades with one footprint: release 1.0 at 1.0667 GHz (937.5 ps) and the 1,200 MHz grade
 (833.3 ps) of release 1.1. Release 1.3 is the second base of both grades: the weight saturation
 flag (`ERROR[1]`, `ID` 32'h4447_5202) is in its RTL, and every SRAM's clock runs only in the
-cycles in which the SRAM is accessed.
+cycles in which the SRAM is accessed. Release 1.4 adds `dgr_compact`, the compact derivative of
+the 1.0 grade: the same RTL, clock and constraints in a die 9.5 % smaller.
 
 ![Placed cells of release 1.0 by unit, spare clusters marked](doc/images/dgr_placement_units_small.png)
 
@@ -17,7 +18,9 @@ The picture is drawn by `make doc-images` from release 1.3's 1.0 grade (commit `
 eight cube banks stand as a 2 x 4 array at the west edge and the kernel SRAM at the east edge,
 the lanes fill the field between them with the weight unit at its centre, and the marked squares
 are the spare clusters. `doc/images/dgr_1200_placement_units_small.png` shows the 1,200 MHz
-grade, and `doc/images/dgr_layout.png` and `doc/images/dgr_1200_layout.png` the routed layouts.
+grade, `doc/images/dgr_compact_placement_units_small.png` the compact derivative, and
+`doc/images/dgr_layout.png`, `doc/images/dgr_1200_layout.png` and
+`doc/images/dgr_compact_layout.png` the routed layouts.
 
 ## Status
 
@@ -34,11 +37,38 @@ die, pins, supply pins and abstract are release 1.0's, and the first global rout
 room in both grades (`runs/019_first_route_room.rst`). Release notes are in
 `doc/release_notes.rst`.
 
+Release 1.4 adds the compact derivative of the 1.0 grade (`make GRADE=compact`), for a chip that
+pays for each slice's area 32 times. It takes release 1.3's RTL, the 1.0 grade's clock, ports,
+modes and constraints and every bar of its limits into a core of 160.704 x 123.660 um at 62 %
+starting utilization (die 162.864 x 125.820 um, 20,492 um2, against 22,654 um2), with its own
+pins, abstract and timing models in `views/dgr_compact/`. The bank array stands lower than in the
+bases so that the request band keeps its height, the channel mouths are kept clear a little
+wider, and the register unit and kernel unit are guided beside the kernel SRAM
+(`runs/022_compact_floorplan.rst`). It ends in SIGNOFF PASS from a clean checkout with every
+project and view check passing, at +54.3 ps of setup and 43.5 mW at the workload (goal 44.0 mW),
+and both bases rebuild from the same commit to release 1.3's DEF and GDS byte for byte
+(`runs/023_compact_release.rst`). The bases of release 1.3 stay the product.
+
 Release 1.2 (commit `cad9534`) holds the metal-only revisions of change 1, release 1.1 (the
 1,200 MHz grade) is commit `2c031fb` and release 1.0 commit `6676c85`. Each still builds from its
 own checkout, as described under Using the repository.
 
 Known weak points, none of them a failed check:
+
+- The compact derivative's routed wire is 4.2 % longer than the 1.0 grade's (291,066 against
+  279,386 um), mostly in the lanes (+16 %) and the request field (+11 %), whose cells spread into
+  the band under the array and beside the kernel SRAM. Its power at the workload is still
+  0.1 mW lower. Only 462 um2 of cells stand beside the kernel SRAM, not the 1,000 um2 planned,
+  because every larger unit tried there left a hot spot in the first global route
+  (`runs/022_compact_floorplan.rst`).
+- The compact derivative's worst lane loop keeps +77.1 ps (lane 7), against +104.2 ps in the
+  1.0 grade, and its hold cells between clock gates are 114 against 38
+  (`runs/023_compact_release.rst`).
+- The compact derivative's pins keep release 1.0's order, layers and shapes, but where scaling
+  to the shorter edges rounds two neighbours together they stand three routing tracks apart
+  (0.144 um on M5) instead of four. Its spares take 1.76 % of the cell area against 1.98 %,
+  because the flow's 23 um grid rounds the shorter core to five rows of tiles instead of six
+  (24.7 um apart instead of 21.7 um).
 
 - The lane loops and the worst setup path move by tens of ps with any change of the tree
   stage's input, even one that moves no cell, because its setup repair then sizes every lane
@@ -90,29 +120,32 @@ Known weak points, none of them a failed check:
 
 Release 1.3's figures come from whole sign-offs from a clean checkout of commit `6e198dc`
 (`make signoff RECORD=1` and `make GRADE=1200 signoff RECORD=1`), runs 020 and 021, which
-compare each grade with its release 1.2 base. Both are recorded in `runs/signoff.csv`. Earlier
-releases are in `doc/release_notes.rst`.
+compare each grade with its release 1.2 base. The compact derivative's come from
+`make GRADE=compact signoff RECORD=1` in a clean checkout of commit `d82a1b3`, run 023, which
+compares it with the 1.0 grade. All three are recorded in `runs/signoff.csv`. Earlier releases
+are in `doc/release_notes.rst`.
 
-| target | specification | 1.0 grade, release 1.3, run 020 | 1,200 MHz grade, release 1.3, run 021 |
-|---|---|---|---|
-| clock | 937.5 ps (1.0) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +57.6 ps | setup +29.1 ps |
-| hold | met at SS and FF | +18.9 ps SS, +9.6 ps FF | +24.5 ps SS, +10.1 ps FF |
-| scan shift | 100 MHz, full scan, every chain | passes, 8 chains | passes, 8 chains |
-| port registers | within 5 % of the period of the mean arrival | 12.2 ps (limit 46.9) | 12.7 ps (limit 41.7) |
-| accumulate loops | every lane closes in one cycle | worst lane 7, +104.2 ps | worst lane 6, +95.4 ps |
-| sustained workload | at least 75 % of peak | 99 % | 99 % |
-| power | at most 50.2 mW (1.0) and 56.4 mW at the workload, with 3.0 and 3.4 mW for each SRAM | 43.6 mW | 48.4 mW |
-| outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2 | 56.42 %, release 1.0's die and pins | 56.52 %, the same die and pins |
-| size | about 50,000 placed cells (estimate) | 38,189 cells, 58.8 % final | 38,953 cells, 59.0 % final |
-| spares | about 2 % of the cell area, every stage | 1,056, 1.98 % | 1,078, 2.02 % |
-| static IR drop | within 3 % per rail | 0.92 % | 0.81 % |
-| Vt mix | SLVT at most 35 % of cells | 1.40 % | 4.96 % |
-| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0, clean |
-| coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 |
+| target | specification | 1.0 grade, release 1.3, run 020 | 1,200 MHz grade, release 1.3, run 021 | compact derivative, release 1.4, run 023 |
+|---|---|---|---|---|
+| clock | 937.5 ps (1.0 and compact) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +57.6 ps | setup +29.1 ps | setup +54.3 ps |
+| hold | met at SS and FF | +18.9 ps SS, +9.6 ps FF | +24.5 ps SS, +10.1 ps FF | +21.6 ps SS, +10.1 ps FF |
+| scan shift | 100 MHz, full scan, every chain | passes, 8 chains | passes, 8 chains | passes, 8 chains |
+| port registers | within 5 % of the period of the mean arrival | 12.2 ps (limit 46.9) | 12.7 ps (limit 41.7) | 13.4 ps (limit 46.9) |
+| accumulate loops | every lane closes in one cycle | worst lane 7, +104.2 ps | worst lane 6, +95.4 ps | worst lane 7, +77.1 ps |
+| sustained workload | at least 75 % of peak | 99 % | 99 % | 99 % |
+| power | at most 50.2 mW (1.0), 56.4 mW (1,200 MHz) and 44.0 mW (compact) at the workload, with 3.0 and 3.4 mW for each SRAM | 43.6 mW | 48.4 mW | 43.5 mW |
+| outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2; compact 62 %, at most 20,492 um2 | 56.42 %, release 1.0's die and pins | 56.52 %, the same die and pins | 62.44 %, 20,492 um2, its own pins |
+| size | about 50,000 placed cells (estimate) | 38,189 cells, 58.8 % final | 38,953 cells, 59.0 % final | 38,095 cells, 65.0 % final |
+| spares | about 2 % of the cell area, every stage | 1,056, 1.98 % | 1,078, 2.02 % | 968, 1.76 % |
+| static IR drop | within 3 % per rail | 0.92 % | 0.81 % | 0.85 % |
+| Vt mix | SLVT at most 35 % of cells | 1.40 % | 4.96 % | 1.52 % |
+| DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0, clean | 0, clean |
+| coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 |
 
 Power by phase of the workload (`make power-report`, mW): 30.5 in the kernel load, 43.7 in a tile
 load, 64.2 in compute and 32.1 while waiting in the 1.0 grade; 34.5, 49.4, 72.6 and 36.5 mW in
-the 1,200 MHz grade. Each figure includes the SRAMs' allowance (27.0 and 30.6 mW).
+the 1,200 MHz grade; 30.5, 43.7, 64.0 and 32.1 mW in the compact derivative. Each figure
+includes the SRAMs' allowance (27.0 and 30.6 mW).
 
 ## Using the repository
 
@@ -120,15 +153,16 @@ The block is described in `doc/specification.rst` (the specification, with the f
 and clocking), `doc/interface.rst` (ports, registers and transfer rules), `doc/integration.rst`
 (hand-off views, the speed grades and integration notes) and `doc/design_review.rst` (review
 cases and the tests that cover them). Run records are in `runs/`, and the committed LEF and
-Liberty views, which sign-off holds equal to the built ones, in `views/` (the 1.0 grade) and
-`views/dgr_1200/` (the 1,200 MHz grade).
+Liberty views, which sign-off holds equal to the built ones, in `views/` (the 1.0 grade),
+`views/dgr_1200/` (the 1,200 MHz grade) and `views/dgr_compact/` (the compact derivative).
 
-Every target takes `GRADE=1066` (release 1.0, the default) or `GRADE=1200`. The grade's
-products go to `build/dgr_1200/`.
+Every target takes `GRADE=1066` (release 1.0, the default), `GRADE=1200` or `GRADE=compact`
+(the compact derivative of release 1.4). Their products go to `build/`, `build/dgr_1200/` and
+`build/dgr_compact/`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement with early sign-off, equivalence of the placed netlist, the floorplan, scan and start checks, and the 1,200 MHz grade's constraints, bench and flow through placement with early sign-off |
+| `make ci` | the test command: bench, coverage and mutants on the RTL, the flow through placement with early sign-off, equivalence of the placed netlist, the floorplan, scan and start checks, the 1,200 MHz grade's constraints, bench and flow through placement with early sign-off, and the compact derivative's constraints, flow through placement with early sign-off and floorplan and start checks |
 | `make synth` | synthesis into `build/synth/dgr.v` |
 | `make floorplan pdn place` | floorplan, power grid and placement with scan stitching |
 | `make cts route finish` | clock tree, routing and finishing |
@@ -141,9 +175,9 @@ products go to `build/dgr_1200/`.
 | `make power-report` | power at the workload by phase (kernel load, tile load, compute, waiting) and by unit and kind, from one simulation of the final netlist with its parasitics, in `build/power/` (`make power-report-selftest` sees it fail on a missing SPEF and on a dump without a kernel load) |
 | `make sim` | the testbench in the simulator |
 | `make sim-random` | every bench run on the RTL from three random start states and from all ones |
-| `make reports` | hold cells by class, the estimate against extraction, the worst paths by unit, the worst path of each class at placement and routed, timing at every SRAM pin and SRAM clock gate with each SRAM's clock lead (`report-srams`), and each lane's place (`report-lanes`) |
+| `make reports` | hold cells by class, the estimate against extraction, the worst paths by unit, the worst path of each class at placement and routed, timing at every SRAM pin and SRAM clock gate with each SRAM's clock lead (`report-srams`), each lane's place (`report-lanes`), cell area and density by floorplan field (`report-fields`) and routed wire length by net class (`report-wires`) |
 | `make checks` | scan shift and reset from X in four states, utilization, Vt mix, clock and lane-loop checks |
-| `make constraints` | writes the grade's constraints from release 1.0's (`make constraints-check` compares them) |
+| `make constraints` | writes the 1,200 MHz grade's constraints from release 1.0's (`make constraints-check` compares them, and checks that the compact derivative is timed with the 1.0 grade's) |
 | `make doc-images` | the grade's pictures in `doc/images/` |
 
 To rebuild an earlier release, check out its commit into a folder of its own and run its
@@ -162,7 +196,7 @@ symbolic link if you like, so that a clean checkout starts empty.
 ## Tools
 
 The project needs these installed commands: `signoff` (the sign-off command, which runs the
-checks named in `signoff/dgr.toml` and `signoff/dgr_1200.toml`), OpenROAD, KLayout with its
+checks named in `signoff/dgr.toml`, `signoff/dgr_1200.toml` and `signoff/dgr_compact.toml`), OpenROAD, KLayout with its
 Python module, Verilator, Python 3, GNU make, and the synthesis, layout, simulation and
 equivalence tools listed with their versions in `tools/README.rst`. Everything that names those
 four tools lives in `tools/`.
