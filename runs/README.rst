@@ -243,6 +243,16 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,502
 
+   * - `024 <024_rtl_proof.rst>`_
+     - ``28ecee7``
+     - the sign-off's ``rtl`` check alone on each configuration's final netlist from a clean build (the 1,200 MHz grade three times), and on releases 1.0 and 1.1; no layout changed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
 and those of run 014 under ``dgr_1200``; runs 015 and 016 renewed the ``dgr`` and ``dgr_1200`` rows
@@ -250,4 +260,5 @@ and added ``dgr_eco1`` and ``dgr_1200_eco1``, and run 017 wrote all four again w
 figures. Runs 020 and 021 renewed the ``dgr`` and ``dgr_1200`` rows for release 1.3, whose head
 has no metal-only change, so the ``dgr_eco1`` and ``dgr_1200_eco1`` rows stand in release 1.2's
 commit only. Run 023 added the ``dgr_compact`` row for the compact derivative of release 1.4.
-The sign-off command compares each configuration's whole runs with its own rows.
+Run 024 ran single checks only and wrote no row. The sign-off command compares each
+configuration's whole runs with its own rows.
