@@ -27,6 +27,25 @@ configurations: ``make report-fields`` (cell area and density by floorplan field
 ``make report-wires`` (routed wire by net class), and the route stage's corridor report gives the
 tightest window in the lane column and in the request band.
 
+The RTL-to-netlist proof
+------------------------
+
+Run 024 (``runs/024_rtl_proof.rst``) ran the sign-off's ``rtl`` check alone on the final
+netlists of a clean checkout of commit ``28ecee7``, which are those of runs 020, 021 and 023. It
+proves every register of the 1.0 grade (8,404) and of the compact derivative (8,407), and 8,410 of
+the 1,200 MHz grade's 8,411: ``u_scheduler.rank_q[11][1]`` rests on 64 random runs of 20,000
+cycles, the same in three runs from the same solver input. The README's weak points say what
+the check proves for each configuration.
+
+A candidate for a later release: the rank of each slot is written in the RTL as a chain of
+sixteen additions of one bit, and synthesis builds it as a tree of full adders; the solver, which
+stops each call at 3,000 conflicts, then finds no equal point inside the sum. Writing the rank in
+the RTL as the same tree, eleven full adders over the fifteen terms in slot order, was tried in a
+scratch copy of ``28ecee7`` outside the repository. Synthesis built the same tree from it, the
+check proved every register of both grades, and the twelve bench runs passed; the 1.0 grade's
+synthesis netlist grew by 941 cells, and no other sign-off check was run on it. It is not in
+this release, whose RTL is frozen.
+
 Release 1.3
 ===========
 
@@ -230,6 +249,13 @@ Open and weak points
   the lanes are longer than with free placement (mean 69 against 47 um), with 74.9 ps of
   slack. Drawing each lane's crossbar register into its lane halved those wires but left the
   first global route one track short.
+- The sign-off's ``rtl`` check proved all 8,345 registers of the grade (run 014, and again in run
+  024 on a clean checkout of ``2c031fb``).
+- The sign-off's DRC deck runs on 51 of the die's 252 windows in each run. On release 1.0's
+  layout it was run with seeds 1 to 14 besides the default draw, and the 15 runs checked 171
+  distinct windows, all without a violation. Of the 81 windows never drawn, 20 lie wholly under
+  an SRAM and 35 partly under one, and the draw favours windows with more wiring, so the last
+  four seeds added one window between them (``runs/012_release_1_1.rst``).
 - Release 1.0's open points stand for the grade too.
 
 Release 1.0
@@ -323,3 +349,12 @@ Open and weak points
 - The Liberty models carry neither the reset pins' one-period bound nor the OCV derate. The
   SPEF at SS and FF is one extraction, because the kit's rules hold one corner.
 - Mirrored orientations of the macro are not checked.
+- The sign-off's ``rtl`` check proves 25,825 of the 25,826 compare points and rests the last,
+  ``u_scheduler.rank_q[13][1]``, on 20,000 random cycles in 64 runs: 8,344 of 8,345 registers,
+  116 of 116 outputs and 675 of 675 macro inputs (run 024, on a clean checkout of ``6676c85``).
+  Its solver stops at a fixed effort on that bit, whose netlist adds the same 30 registers as
+  the RTL but in a tree of ten full adders instead of the RTL's chain, so no reachable-state
+  invariant is missing. A separate proof of that one cone over every value of its registers was
+  reported as passed, outside the project, when release 1.1 was declared; no run record holds
+  it. The project's own equivalence step (``make equiv``) proves the netlist equal at its
+  outputs and SRAM pins with registers free, so it names no single register.

@@ -75,41 +75,54 @@ Known weak points, none of them a failed check:
   differently (`runs/018_spares_and_lane_loops.rst`). The spares push no lane cell apart.
 - In the 1,200 MHz grade the banks' read buses fill M3, M5 and M7 to 93 to 97 % in the tightest
   window of the channel between bank columns 2 and 3. The first route is clean with every spare
-  grid tried, but that channel has the least room left (`runs/019_first_route_room.rst`).
+  grid tried, but that channel has the least room left (`runs/019_first_route_room.rst`; release
+  1.3's route stage gives the same 96.8, 92.6 and 94.4 %, run 024). The 1.0 grade's and the
+  compact derivative's tightest windows lie in the request band at 85.7 and 85.8 %
+  (`runs/023_compact_release.rst`).
 - The SRAM clock gates check their enables at their own early clock pins, so the enable's setup
-  slack is 192.5 ps at SS in the 1,200 MHz grade, not the 400 ps first estimated. Its hold slack
-  is over 120 ps at FF.
+  slack at SS is 192.5 ps in the 1,200 MHz grade (`runs/021_second_base_1200.rst`), 206.6 ps in
+  the 1.0 grade and 145.9 ps in the compact derivative (`runs/023_compact_release.rst`), not the
+  400 ps first estimated. Its hold slack is over 120 ps at FF in all three.
 - The timing models are written with each input of a gate timed alone, as sign-off times it.
   The router's own timer counts inputs that switch together and was 6.8 ps slower on one
-  OA332x1 of the 1.0 base's worst port path, so a top timed with that timer reads the block
-  slightly slower than the models say (`runs/017_release_1_2_clean.rst`).
+  OA332x1 of the worst port path of release 1.2's 1.0 base, so a top timed with that timer reads
+  the block slightly slower than the models say (`runs/017_release_1_2_clean.rst`). The gap was
+  not measured again on the layouts of releases 1.3 and 1.4.
 
-- The sign-off's equivalence check of release 1.0 proves 25,825 of its 25,826 compare points and
-  rests the last, `u_scheduler.rank_q[13][1]`, on 20,000 random cycles in 64 runs. Its solver
-  stops at a fixed effort on that bit, whose netlist adds the same 30 registers as the RTL but in
-  a tree of ten full adders instead of a chain, so no reachable-state invariant is missing. A
-  separate proof of that one cone over every value of its registers passed, outside the
-  project. The project's own equivalence step (`make equiv`) proves the netlist equal at its
-  outputs and SRAM pins with registers free, so it names no single register. In the grade's
-  sign-off the check proved all 8,345 registers.
-- The sign-off's DRC deck runs on a sample of the die: 51 of its 252 windows in each run.
-  On release 1.0's layout it was run with seeds 1 to 14 besides the default draw, and the 15
-  runs checked 171 distinct windows, all without a violation. Of the 81 windows never drawn, 20
-  lie wholly under an SRAM and 35 partly under one, and the draw favours windows with more
-  wiring, so the last four seeds added one window between them (`runs/012_release_1_1.rst`).
+- The sign-off's `rtl` check, which compares the final netlist with the RTL, proves every
+  register, output and SRAM input of the 1.0 grade (8,404 registers) and of the compact
+  derivative (8,407). In the 1,200 MHz grade it proves 8,410 of 8,411 registers and rests the
+  last, `u_scheduler.rank_q[11][1]`, on 64 random runs of 20,000 cycles, without a difference,
+  under the note "not a full proof". Three runs on the same netlist gave the same outcome from
+  the same solver input. The solver stops each call at 3,000 conflicts, and that bit's netlist
+  is the tree of ten full adders over 30 registers that every slot's rank has in all three
+  configurations, against the RTL's chain of additions, with only the adders' pins taken in
+  another order (`runs/024_rtl_proof.rst`, run on a clean checkout of `28ecee7`). The
+  project's own equivalence step (`make equiv`) proves the netlist equal at its outputs and
+  SRAM pins with registers free, so it names no single register. Release 1.0's open point and
+  a candidate change of the rank logic are in `doc/release_notes.rst`.
+- The sign-off's DRC deck runs on a sample of the die: 51 of its 252 windows in each run of
+  the bases, 45 of 221 in the compact derivative (the sign-off reports of run 023). The layouts
+  of releases 1.3 and 1.4 were checked with the default draw only; release 1.0's was checked
+  with fourteen more draws (`doc/release_notes.rst`, release 1.1).
 - The 1,200 MHz grade's worst path is the `res_ready` port into the result registers, with
   29.1 ps to spare. The port's window is the 363 ps that the budget leaves less the spread
   between its shortest and longest paths, so a clock offset does not widen it.
 - In the 1,200 MHz grade about 450 hold cells sit on the input ports, whose minimum input
   delay of 0 at the mean arrival needs one delay cell each, and about 530 on scan jumps between
-  clock groups and on paths between registers behind different clock gates (1.0 grade: 424 on
-  ports, 250 on the others).
-- The grade's lane regions fix the lanes' places while the crossbar stays near the banks, so
-  the crossbar's wires into the lanes are longer than with free placement (mean 69 against
-  47 um), with 74.9 ps of slack. Keeping each lane's crossbar register in its lane drew the
-  banks' read buses into every lane and left the first global route short of tracks.
-- The SRAMs read 3 to 4 ps of hold better on the global-route estimate than after extraction,
-  so the post-route repair mends a few dozen endpoints in each run.
+  clock groups and on paths between registers behind different clock gates
+  (`runs/021_second_base_1200.rst`; 1.0 grade: 424 on ports, 250 on the others, run 020;
+  compact derivative: 367 and 298, run 023).
+- The 1,200 MHz grade's lane regions fix the lanes' places while the crossbar stays near the
+  banks, so the crossbar's wires into the lanes are longer than with free placement: a path wire
+  mean of 67 um with 76.1 ps of slack in release 1.3 (`make GRADE=1200 report-classes`, run 024),
+  against 47 um with free placement in `runs/013_1200_route_overflow.rst`. Keeping each lane's
+  crossbar register in its lane drew the banks' read buses into every lane and left the first
+  global route short of tracks (run 013).
+- The SRAM inputs read more hold slack on the global-route estimate than after extraction: on
+  average 7 to 10 ps more at SS and FF in the bases and 3 to 4 ps in the compact derivative
+  (`make report-correlation`, run 024). The repair on the extracted routed block therefore
+  changes a few dozen cells in each run (26 to 36).
 - The SRAMs are black boxes in the GDS and LVS, their timing views are typical only (10 %
   derate, estimates), and the kit has no antenna rules and no LVS device extraction.
 - The Liberty models carry neither the reset pins' one-period bound nor the OCV derate, and
@@ -123,7 +136,9 @@ Release 1.3's figures come from whole sign-offs from a clean checkout of commit 
 compare each grade with its release 1.2 base. The compact derivative's come from
 `make GRADE=compact signoff RECORD=1` in a clean checkout of commit `d82a1b3`, run 023, which
 compares it with the 1.0 grade. All three are recorded in `runs/signoff.csv`. Earlier releases
-are in `doc/release_notes.rst`.
+are in `doc/release_notes.rst`. The figures under the weak points name their runs; those of
+run 024 come from a clean checkout of commit `28ecee7`, whose routed DEF and GDS equal those of
+runs 020, 021 and 023 byte for byte.
 
 | target | specification | 1.0 grade, release 1.3, run 020 | 1,200 MHz grade, release 1.3, run 021 | compact derivative, release 1.4, run 023 |
 |---|---|---|---|---|
