@@ -110,7 +110,8 @@ Cases
      - M6 is the only east-west layer over the array and keeps stock strap
        density there. The ``ld_`` pins are on M6 and the load port registers
        sit in the first bank channel.
-     - the congestion map of the first global route in the run records,
+     - the congestion maps of the first global route in the run records
+       ``runs/021_second_base_1200.rst`` and ``runs/023_compact_release.rst``,
        ``scripts/check_floorplan.tcl`` (pin sides and layers)
    * - R9
      - medium

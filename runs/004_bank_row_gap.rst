@@ -34,7 +34,6 @@ finished clean.
 
 The first global route overflowed by 8,947 tracks before its congestion iterations, and the
 tightest gcell stands at 103 % of what detailed routing can fill, north of the kernel SRAM.
-``make doc-images`` draws the congestion map of the first route of the latest run into
-``doc/images/dgr_first_route_congestion.png``.
+No picture of this run's first route was kept.
 Clock-tree synthesis and hold repair added about 8,000 cells, mostly hold buffers on the
 short scan paths between neighbouring flops in shift mode.

@@ -296,6 +296,27 @@ Slack of each lane's accumulate loop at SS (``make GRADE=1200 check-lane-loops``
      - 95.4
      - 112.1
 
+First global route
+------------------
+
+The first global route left no overflow. Its tightest window is the channel between bank columns
+2 and 3, the bright column left of centre, where the read buses fill M3, M5 and M7 to 96.8, 92.6
+and 94.4 % (``5_route_corridor.rpt``, the figures of run 019). The band along the north edge is
+the request field over the bank array.
+
+.. figure:: ../doc/images/dgr_1200_first_route_congestion.png
+   :width: 600
+
+   The 1,200 MHz grade of release 1.3, first global route of the route stage (after the router's
+   congestion passes, before the repair on global routes and detailed routing), 301 x 233 gcells.
+   The route stage draws it and ``make GRADE=1200 doc-images`` copies it; the same picture, byte
+   for byte, came from this run's clean build of commit ``6e198dc`` and from run 024's of
+   ``28ecee7``. Each block of pixels is one gcell of 0.57 um; its colour is the share of the
+   gcell's M2 to M7 tracks that the routing guides of the nets running through it take: blue for
+   none, grey for a quarter, yellow for half and red for all. Guides that stay within one gcell
+   to reach a pin are not counted, and tracks under blockages count as free, so the SRAMs read
+   blue and the map reads lower than the usage of the route stage's corridor report.
+
 Not checked
 -----------
 

@@ -172,6 +172,36 @@ field's 11 %. Two lanes lie in the 15 um band under the array and stretch along 
 placement picture shows, and the lane column is denser. The total is 4.2 % longer, and the wire
 capacitance 5.3 % higher.
 
+First global route
+------------------
+
+Both first global routes are clean. Their tightest windows lie in the request band along the
+north edge, 85.7 % full over all layers in the 1.0 grade and 85.8 % in the derivative
+(``5_route_corridor.rpt``); the derivative's band shows a few orange gcells there. The tightest
+window in the lane column is 83.8 % full in the 1.0 grade and 79.3 % in the derivative
+(``runs/022_compact_floorplan.rst``).
+
+.. figure:: ../doc/images/dgr_first_route_congestion.png
+   :width: 600
+
+   The 1.0 grade of release 1.3, first global route of the route stage (after the router's
+   congestion passes, before the repair on global routes and detailed routing), 301 x 233 gcells.
+   The route stage draws it and ``make doc-images`` copies it; the same picture, byte for byte,
+   came from the clean builds of commits ``6e198dc`` (run 020), ``d82a1b3`` (this run) and
+   ``28ecee7`` (run 024). Each block of pixels is one gcell of 0.57 um; its colour is the share
+   of the gcell's M2 to M7 tracks that the routing guides of the nets running through it take:
+   blue for none, grey for a quarter, yellow for half and red for all. Guides that stay within
+   one gcell to reach a pin are not counted, and tracks under blockages count as free, so the
+   SRAMs read blue and the map reads lower than the usage of the route stage's corridor report.
+
+.. figure:: ../doc/images/dgr_compact_first_route_congestion.png
+   :width: 600
+
+   The compact derivative, first global route of the route stage, 286 x 221 gcells, copied by
+   ``make GRADE=compact doc-images``; the same picture came from this run's clean build of commit
+   ``d82a1b3``, from run 022's trial q2 and from run 024's build of ``28ecee7``. Colours as
+   above.
+
 Lane loops
 ----------
 
