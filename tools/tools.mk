@@ -23,6 +23,10 @@ SYNTH = gatesyn tools/synth.tcl
 # equivalence: NETLIST STAGES OUT_DIR THREADS LANES "LIBERTY FILES" SOURCES..
 EQUIV = tools/equiv.sh
 
+# register-by-register equivalence of two versions of the scheduler:
+# OUT_DIR THREADS "LIBERTY FILES" REFERENCE_DIR CANDIDATE_DIR
+EQUIV_SCHEDULER = tools/equiv_scheduler.sh
+
 # simulation: the top and its sources follow
 SIM = poppy sim --threads $(THREADS) --seed 1
 
