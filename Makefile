@@ -176,6 +176,46 @@ $(EQUIV_DIR)/passed: $(STAMPS)/equiv.sha
 	@echo "equiv: $(LAST_NETLIST) against the RTL"
 	@$(EQUIV) $(LAST_NETLIST) $(SYNTH_DIR)/stages $(EQUIV_DIR) $(THREADS) $(LANES) '$(LIBS)' $(RTL)
 
+# Register-by-register equivalence of the scheduler with release 1.4's
+# Release 1.5 writes each slot's rank as a tree of full adders where release 1.4 (commit 28ecee7)
+# wrote a chain of additions. Release 1.4's scheduler and clock gate are taken from the
+# repository's history, so the step needs a clone that holds that commit. Each version is
+# synthesized alone and every register of one is paired with its namesake in the other. The
+# self-test gives the rank's last adder the term before its last in place of the last, so that one
+# slot is counted twice and another not at all, and must see the proof find a difference, not
+# merely end without an answer.
+SCHEDULER_REFERENCE := 28ecee7
+SCHEDULER_EQUIV_DIR := build/equiv_scheduler
+
+.PHONY: equiv-scheduler equiv-scheduler-selftest
+equiv-scheduler:
+	@rm -rf $(SCHEDULER_EQUIV_DIR)/reference_rtl $(SCHEDULER_EQUIV_DIR)/candidate_rtl
+	@mkdir -p $(SCHEDULER_EQUIV_DIR)/reference_rtl $(SCHEDULER_EQUIV_DIR)/candidate_rtl
+	@git rev-parse --verify --quiet $(SCHEDULER_REFERENCE)^{commit} > /dev/null \
+	  || { echo "equiv-scheduler: FAIL, this clone lacks release 1.4's commit $(SCHEDULER_REFERENCE)"; exit 1; }
+	@for file in dgr_scheduler.sv dgr_clock_gate.sv; do \
+	  git show $(SCHEDULER_REFERENCE):rtl/$$file > $(SCHEDULER_EQUIV_DIR)/reference_rtl/$$file || exit 1; \
+	  cp rtl/$$file $(SCHEDULER_EQUIV_DIR)/candidate_rtl/$$file; \
+	done
+	@echo "equiv-scheduler: rtl/dgr_scheduler.sv against release 1.4's (commit $(SCHEDULER_REFERENCE))"
+	@$(EQUIV_SCHEDULER) $(SCHEDULER_EQUIV_DIR)/proof $(THREADS) '$(LIBS)' \
+	  $(SCHEDULER_EQUIV_DIR)/reference_rtl $(SCHEDULER_EQUIV_DIR)/candidate_rtl
+
+SCHEDULER_WRONG_RANK := s/term\[3 \* k + 2\]);/(k == 4 ? term[13] : term[3 * k + 2]));/
+
+equiv-scheduler-selftest: equiv-scheduler
+	@rm -rf $(SCHEDULER_EQUIV_DIR)/wrong_rtl
+	@mkdir -p $(SCHEDULER_EQUIV_DIR)/wrong_rtl
+	@cp rtl/dgr_clock_gate.sv $(SCHEDULER_EQUIV_DIR)/wrong_rtl/
+	@sed -e '$(SCHEDULER_WRONG_RANK)' rtl/dgr_scheduler.sv > $(SCHEDULER_EQUIV_DIR)/wrong_rtl/dgr_scheduler.sv
+	@if cmp -s rtl/dgr_scheduler.sv $(SCHEDULER_EQUIV_DIR)/wrong_rtl/dgr_scheduler.sv; then \
+	  echo "equiv-scheduler-selftest: FAIL, the wrong rank could not be written into the scheduler"; exit 1; fi
+	@echo "equiv-scheduler-selftest: a rank that counts one slot twice and another not at all, against release 1.4's scheduler"
+	@status=0; $(EQUIV_SCHEDULER) $(SCHEDULER_EQUIV_DIR)/wrong $(THREADS) '$(LIBS)' \
+	  $(SCHEDULER_EQUIV_DIR)/reference_rtl $(SCHEDULER_EQUIV_DIR)/wrong_rtl || status=$$?; \
+	if [ $$status -eq 1 ]; then echo "equiv-scheduler-selftest: PASS, the proof found the difference"; \
+	else echo "equiv-scheduler-selftest: FAIL, exit $$status where a difference (exit 1) was due"; exit 1; fi
+
 # testbench, one run for each set of plusargs
 sim: $(SIM_DIR)/passed
 

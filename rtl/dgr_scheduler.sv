@@ -239,12 +239,44 @@ module dgr_scheduler #(
     end
   end
 
+  // A slot's rank counts the older first members of the group: one term for each other slot,
+  // fifteen in slot order. A tree of full adders sums them, the tree that synthesis builds, so
+  // that the netlist's adders each have an equal point in the RTL. Five adders take the terms
+  // three at a time. One adds the sums of the upper three and one that sum and the lower two
+  // sums, which gives bit 0. One adds the carries of the upper three, one the first sum's carry
+  // and the lower two carries, one more their sums and the carry of bit 0, which gives bit 1, and
+  // the last its carry and the two others, which gives bits 2 and 3.
+  function automatic logic [1:0] full_add(input logic a, input logic b, input logic c);
+    return {(a & b) | (a & c) | (b & c), a ^ b ^ c};
+  endfunction
+
+  function automatic logic [RANK_WIDTH-1:0] count_terms(input logic [SLOTS-2:0] term);
+    logic [1:0] leaf [5];
+    logic [1:0] sum_upper;
+    logic [1:0] sum_all;
+    logic [1:0] carry_upper;
+    logic [1:0] carry_lower;
+    logic [1:0] twos;
+    logic [1:0] fours;
+    for (int k = 0; k < 5; k++) begin
+      leaf[k] = full_add(term[3 * k], term[3 * k + 1], term[3 * k + 2]);
+    end
+    sum_upper = full_add(leaf[2][0], leaf[3][0], leaf[4][0]);
+    sum_all = full_add(sum_upper[0], leaf[0][0], leaf[1][0]);
+    carry_upper = full_add(leaf[2][1], leaf[3][1], leaf[4][1]);
+    carry_lower = full_add(sum_upper[1], leaf[0][1], leaf[1][1]);
+    twos = full_add(carry_lower[0], carry_upper[0], sum_all[1]);
+    fours = full_add(carry_lower[1], carry_upper[1], twos[1]);
+    return {fours, twos[0], sum_all[0]};
+  endfunction
+
   always_comb begin
     for (int i = 0; i < SLOTS; i++) begin
-      rank[i] = '0;
-      for (int j = 0; j < SLOTS; j++) begin
-        rank[i] = rank[i] + {{(RANK_WIDTH-1){1'b0}}, first_q[j] & older[j][i]};
+      logic [SLOTS-2:0] term;
+      for (int k = 0; k < SLOTS - 1; k++) begin
+        term[k] = k < i ? first_q[k] & older[k][i] : first_q[k + 1] & older[k + 1][i];
       end
+      rank[i] = count_terms(term);
     end
   end
 
