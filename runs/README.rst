@@ -252,6 +252,15 @@ standard-cell area with taps and fill left out.
      - 
      - 
      - 
+   * - `025 <025_rank_tree.rst>`_
+     - ``f26d93c``
+     - three forms of the scheduler's rank taken through layout in all three configurations; the adder tree taken, and whole sign-offs from clean checkouts, SIGNOFF PASS in all three (release 1.5); row: the 1.0 grade, the others in the record
+     - +71.7
+     - 0
+     - +9.7
+     - 0
+     - 0
+     - 6,559
 
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
@@ -260,5 +269,6 @@ and added ``dgr_eco1`` and ``dgr_1200_eco1``, and run 017 wrote all four again w
 figures. Runs 020 and 021 renewed the ``dgr`` and ``dgr_1200`` rows for release 1.3, whose head
 has no metal-only change, so the ``dgr_eco1`` and ``dgr_1200_eco1`` rows stand in release 1.2's
 commit only. Run 023 added the ``dgr_compact`` row for the compact derivative of release 1.4.
-Run 024 ran single checks only and wrote no row. The sign-off command compares each
+Run 024 ran single checks only and wrote no row. Run 025 renewed the ``dgr``, ``dgr_1200`` and
+``dgr_compact`` rows for release 1.5. The sign-off command compares each
 configuration's whole runs with its own rows.
