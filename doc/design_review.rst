@@ -18,6 +18,11 @@ G1 to G5. It moved the derivative's target from the 65 % first planned to
 62 %, and recomputed the outline, the area beside the macros, the power goal,
 the pins per edge and the M6 tracks over the array.
 
+Release 1.5 changes the RTL after the freeze for one finding of a sign-off
+report, case H1: the rank of each scheduler slot is written as the tree of full
+adders that synthesis builds. Its review compared the new rank with the old
+one register by register and judged three forms of it (run 025).
+
 Cases
 =====
 
@@ -318,6 +323,24 @@ Cases
      - both bases rebuilt from the head with their final DEF and GDS equal to
        release 1.3's byte for byte, and both bases' sign-off with their view
        and footprint checks (run 023)
+   * - H1
+     - medium
+     - The sign-off's ``rtl`` check proved 8,410 of the 1,200 MHz grade's
+       8,411 registers and rested ``u_scheduler.rank_q[11][1]`` on random
+       cycles. The RTL summed each rank as a chain of one-bit additions and
+       synthesis built a tree of full adders, so the check's miter had no
+       equal point inside the sum and its solver stopped at 3,000 conflicts
+       (run 024). A netlist that is not proven equal to its RTL at every
+       register is not ready to hand off.
+     - Each slot's rank is written as the tree of eleven full adders that
+       synthesis builds. Function, ports, outline, pins, constraints and
+       limits are unchanged. Of three forms judged, only this one closed the
+       proof of every configuration and routed the 1,200 MHz grade without
+       overflow.
+     - ``make equiv-scheduler`` (every register of the scheduler paired with
+       release 1.4's and proved equal) and its self-test on a wrong rank; the
+       ``rtl`` check of the whole sign-off of each configuration, with no
+       point resting on random cycles (run 025)
 
 Checks
 ======
@@ -388,6 +411,10 @@ all ones.
        routed block at SS and FF
    * - ``make report-hold-classes``
      - hold cells sorted by the class of endpoint that they serve
+   * - ``make equiv-scheduler`` and ``make equiv-scheduler-selftest``
+     - the scheduler against release 1.4's, register by register, and the
+       same proof against a rank that counts one slot twice and another not
+       at all, which must end in a difference
    * - run records in ``runs/``
      - reports of synthesis, placement, routing and timing
 

@@ -5,8 +5,10 @@ Dunegrass-DGR integration notes
 The slice is delivered as one flat hard macro, ``dgr``, in ASAP7 at 937.5 ps
 (release 1.0) or at 833.3 ps (the 1,200 MHz grade of release 1.1), and the
 accelerator places 32 copies of it. Release 1.3 is the second base of both
-grades (see Release 1.3), and release 1.4 adds a compact derivative of the
-1.0 grade with an outline of its own (see Release 1.4). It contains nine
+grades (see Release 1.3), release 1.4 adds a compact derivative of the
+1.0 grade with an outline of its own (see Release 1.4), and release 1.5
+renews the netlists, layouts and timing models of all three from one changed
+RTL (see Release 1.5). It contains nine
 ``fakeram_256x64`` SRAMs and needs no other macro. This note lists the views
 you receive and what the chip must provide. The ports and their protocols are
 given in *Dunegrass-DGR interface*, and the function, budgets and floorplan in
@@ -18,6 +20,44 @@ OpenROAD's extraction of the routed block, and the repaired database gives
 every view. Each table names its source: the sign-off report of that run, the
 layout and abstract it was made from, or one of the project's checks
 (``make checks``) run on that layout.
+
+Release 1.5
+===========
+
+Release 1.5 changes nothing that you integrate against. Its RTL writes the scheduler's rank as a
+tree of full adders, so that sign-off proves the final netlist equal to the RTL at every
+register; the scheduler is proven equal to release 1.4's register by register
+(``runs/025_rank_tree.rst``). Function, ports, protocols, register map (``ID``
+32'h4447_5202), clocks, modes, port budgets and constraints are release 1.4's. The abstracts are
+unchanged: ``views/dgr.lef`` and ``views/dgr_1200/dgr.lef`` are release 1.0's byte for byte and
+``views/dgr_compact/dgr.lef`` is release 1.4's. The Liberty views of all three configurations are
+renewed in the same folders, since the layouts are new; each passed the view checks against its
+flat routed block within 5 ps for every port group at SS and FF.
+
+.. list-table:: Release 1.5 beside releases 1.3 and 1.4 (run 025; runs 020, 021 and 023)
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Item
+     - 1.0 grade
+     - 1,200 MHz grade
+     - ``dgr_compact``
+   * - setup, hold SS / FF (sign-off)
+     - +71.7 ps, +24.9 / +9.7 ps (1.3: +57.6 ps, +18.9 / +9.6 ps)
+     - +25.8 ps, +26.1 / +8.5 ps (1.3: +29.1 ps, +24.5 / +10.1 ps)
+     - +56.2 ps, +25.9 / +8.9 ps (1.4: +54.3 ps, +21.6 / +10.1 ps)
+   * - power at the workload, TT
+     - 43.7 mW (1.3: 43.6 mW)
+     - 48.4 mW (1.3: 48.4 mW)
+     - 43.6 mW (1.4: 43.5 mW)
+   * - power by phase: kernel load, tile load, compute, waiting
+     - 30.6, 43.8, 64.3, 32.2 mW
+     - 34.6, 49.4, 72.6, 36.5 mW
+     - 30.5, 43.7, 64.1, 32.1 mW
+
+The worst hold at FF lies on the ``ld_data`` input ports in all three, at +9.7, +8.5 and +8.9 ps
+against +9.6, +10.1 and +10.1 ps before; the port budgets that the chip's side keeps are
+unchanged.
 
 Release 1.3
 ===========

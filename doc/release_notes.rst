@@ -2,6 +2,63 @@
 Dunegrass-DGR release notes
 =============================
 
+Release 1.5
+===========
+
+Release 1.5 changes the RTL after the freeze for one reason from a sign-off report: the ``rtl``
+check, which compares the final netlist with the RTL, left ``u_scheduler.rank_q[11][1]`` of the
+1,200 MHz grade's release 1.4 netlist on random cycles (run 024). Each slot's rank in
+``dgr_scheduler`` is now written as the tree of eleven full adders that synthesis builds, over
+the fifteen terms of the other slots in slot order, in place of a chain of one-bit additions.
+Function, ports, register map (``ID`` 32'h4447_5202), outline, pins, abstracts, constraints and
+limits are release 1.4's in all three configurations. Only the netlists, layouts and timing
+models are new.
+
+Run 025 (``runs/025_rank_tree.rst``) judged three forms of the rank in all three configurations:
+the tree, the same tree with each adder written as a two-bit sum, and group counts of three
+terms added in a chain. Only the tree closed the proof of every placed and routed netlist and
+routed the 1,200 MHz grade without overflow; its miters hold 313 to 343 AND nodes, against
+about 5,500 for the chain. ``make equiv-scheduler`` proves the new scheduler equal to release
+1.4's, every one of its 1,228 register bits paired with its namesake, and its self-test sees the
+proof fail on a rank that counts one slot twice.
+
+All three configurations end in SIGNOFF PASS from clean checkouts of commit ``f26d93c`` with
+every project check and view check passing, and the ``rtl`` check of each proves every
+register, output and macro input with no point on random cycles: 8,402 registers in the 1.0
+grade, 8,400 in the 1,200 MHz grade and 8,411 in the compact derivative, with 116 outputs and
+675 macro inputs each.
+
+.. list-table:: Figures of release 1.5 (run 025) beside releases 1.3 and 1.4
+   :header-rows: 1
+
+   * - figure
+     - 1.0 grade, 1.3 / 1.5
+     - 1,200 MHz grade, 1.3 / 1.5
+     - compact derivative, 1.4 / 1.5
+   * - setup slack (sign-off)
+     - +57.6 / +71.7 ps
+     - +29.1 / +25.8 ps
+     - +54.3 / +56.2 ps
+   * - hold slack SS, FF
+     - +18.9, +9.6 / +24.9, +9.7 ps
+     - +24.5, +10.1 / +26.1, +8.5 ps
+     - +21.6, +10.1 / +25.9, +8.9 ps
+   * - power at the workload (goal)
+     - 43.6 / 43.7 mW (50.2)
+     - 48.4 / 48.4 mW (56.4)
+     - 43.5 / 43.6 mW (44.0)
+   * - ``rtl`` check, registers proved
+     - 8,404 of 8,404 / 8,402 of 8,402
+     - 8,410 of 8,411 / 8,400 of 8,400
+     - 8,407 of 8,407 / 8,411 of 8,411
+
+Run 025 gives the cells, areas, hold cells, spares, lane loops and the rest beside each
+release's. The whole block moved with the new netlists, not the scheduler alone: hold cells grew
+to 936, 1,239 and 912 (from 751, 1,091 and 737), nearly all between registers behind different
+clock gates, and in the 1.0 grade 16 of them sit on the inputs of banks 2 and 3, whose clock
+gates now lead their input registers by about 21 ps at FF. The README lists these among the weak
+points.
+
 Release 1.4
 ===========
 
@@ -37,14 +94,11 @@ the 1,200 MHz grade's 8,411: ``u_scheduler.rank_q[11][1]`` rests on 64 random ru
 cycles, the same in three runs from the same solver input. The README's weak points say what
 the check proves for each configuration.
 
-A candidate for a later release: the rank of each slot is written in the RTL as a chain of
-sixteen additions of one bit, and synthesis builds it as a tree of full adders; the solver, which
-stops each call at 3,000 conflicts, then finds no equal point inside the sum. Writing the rank in
-the RTL as the same tree, eleven full adders over the fifteen terms in slot order, was tried in a
-scratch copy of ``28ecee7`` outside the repository. Synthesis built the same tree from it, the
-check proved every register of both grades, and the twelve bench runs passed; the 1.0 grade's
-synthesis netlist grew by 941 cells, and no other sign-off check was run on it. It is not in
-this release, whose RTL is frozen.
+Release 1.4's RTL writes the rank of each slot as a chain of sixteen additions of one bit, and
+synthesis builds it as a tree of full adders; the solver, which stops each call at 3,000
+conflicts, then finds no equal point inside the sum. So in release 1.4 the ``rtl`` check's pass
+of the 1,200 MHz grade is not a full proof: one compare point of 25,900 rests on random cycles.
+Release 1.5 writes the rank as that tree and closes the proof in every configuration (below).
 
 Release 1.3
 ===========

@@ -304,7 +304,7 @@ The first global route left no overflow. Its tightest window is the channel betw
 and 94.4 % (``5_route_corridor.rpt``, the figures of run 019). The band along the north edge is
 the request field over the bank array.
 
-.. figure:: ../doc/images/dgr_1200_first_route_congestion.png
+.. figure:: ../doc/images/release_1_4/dgr_1200_first_route_congestion.png
    :width: 600
 
    The 1,200 MHz grade of release 1.3, first global route of the route stage (after the router's

@@ -181,7 +181,7 @@ north edge, 85.7 % full over all layers in the 1.0 grade and 85.8 % in the deriv
 window in the lane column is 83.8 % full in the 1.0 grade and 79.3 % in the derivative
 (``runs/022_compact_floorplan.rst``).
 
-.. figure:: ../doc/images/dgr_first_route_congestion.png
+.. figure:: ../doc/images/release_1_4/dgr_first_route_congestion.png
    :width: 600
 
    The 1.0 grade of release 1.3, first global route of the route stage (after the router's
@@ -194,7 +194,7 @@ window in the lane column is 83.8 % full in the 1.0 grade and 79.3 % in the deri
    one gcell to reach a pin are not counted, and tracks under blockages count as free, so the
    SRAMs read blue and the map reads lower than the usage of the route stage's corridor report.
 
-.. figure:: ../doc/images/dgr_compact_first_route_congestion.png
+.. figure:: ../doc/images/release_1_4/dgr_compact_first_route_congestion.png
    :width: 600
 
    The compact derivative, first global route of the route stage, 286 x 221 gcells, copied by

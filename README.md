@@ -10,11 +10,13 @@ grades with one footprint: release 1.0 at 1.0667 GHz (937.5 ps) and the 1,200 MH
 (833.3 ps) of release 1.1. Release 1.3 is the second base of both grades: the weight saturation
 flag (`ERROR[1]`, `ID` 32'h4447_5202) is in its RTL, and every SRAM's clock runs only in the
 cycles in which the SRAM is accessed. Release 1.4 adds `dgr_compact`, the compact derivative of
-the 1.0 grade: the same RTL, clock and constraints in a die 9.5 % smaller.
+the 1.0 grade: the same RTL, clock and constraints in a die 9.5 % smaller. Release 1.5 writes the
+scheduler's rank as the tree of full adders that synthesis builds, so that sign-off proves every
+register of each configuration's netlist equal to the RTL.
 
 ![Placed cells of release 1.0 by unit, spare clusters marked](doc/images/dgr_placement_units_small.png)
 
-The picture is drawn by `make doc-images` from release 1.3's 1.0 grade (commit `6e198dc`): the
+The picture is drawn by `make doc-images` from release 1.5's 1.0 grade (commit `f26d93c`, run 025): the
 eight cube banks stand as a 2 x 4 array at the west edge and the kernel SRAM at the east edge,
 the lanes fill the field between them with the weight unit at its centre, and the marked squares
 are the spare clusters. `doc/images/dgr_1200_placement_units_small.png` shows the 1,200 MHz
@@ -23,6 +25,26 @@ grade, `doc/images/dgr_compact_placement_units_small.png` the compact derivative
 `doc/images/dgr_compact_layout.png` the routed layouts.
 
 ## Status
+
+Release 1.5 (commit `f26d93c`) is the product, in all three configurations. It changes the RTL
+after the freeze for one finding of a sign-off report: the sign-off's `rtl` check, which compares
+the final netlist with the RTL, had left one register of the 1,200 MHz grade,
+`u_scheduler.rank_q[11][1]`, on random cycles instead of a proof (run 024). Each slot's rank in
+the scheduler is now written as the tree of eleven full adders that synthesis builds, in place of
+a chain of one-bit additions. Of three forms judged, it alone closed the proof of every placed
+and routed netlist and routed the 1,200 MHz grade without overflow (`runs/025_rank_tree.rst`).
+`make equiv-scheduler` proves the new scheduler equal to release 1.4's, each of its 1,228
+register bits paired with its namesake. Function, ports, register map, outline, pins, abstracts,
+constraints and limits are release 1.4's; the netlists, layouts and timing models are new. All
+three configurations end in SIGNOFF PASS from clean checkouts of `f26d93c` with empty build and
+home folders (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1`,
+`make GRADE=compact signoff RECORD=1`), with every project, spare and view check passing and
+nothing pending, and each `rtl` check proves every register, all 116 outputs and all 675 macro
+inputs with no point on random cycles: 8,402 registers in the 1.0 grade, 8,400 in the 1,200 MHz
+grade and 8,411 in the compact derivative. The checkouts of the bases lay outside the folder
+that holds the locked bench, so their `lock` check read not applicable; `signoff run --only lock`
+passed for all three configurations on the same commit, and the derivative's whole run, from a
+checkout beside it, passed `lock` too. Release notes are in `doc/release_notes.rst`.
 
 Release 1.3 is the second base of both grades, from one RTL. Change 1, which release 1.2 carried
 only as a metal-only revision, is in the RTL and the model, and the testbench is change 1's bench.
@@ -47,82 +69,103 @@ wider, and the register unit and kernel unit are guided beside the kernel SRAM
 (`runs/022_compact_floorplan.rst`). It ends in SIGNOFF PASS from a clean checkout with every
 project and view check passing, at +54.3 ps of setup and 43.5 mW at the workload (goal 44.0 mW),
 and both bases rebuild from the same commit to release 1.3's DEF and GDS byte for byte
-(`runs/023_compact_release.rst`). The bases of release 1.3 stay the product.
+(`runs/023_compact_release.rst`). Release 1.4 is commit `28ecee7`.
 
 Release 1.2 (commit `cad9534`) holds the metal-only revisions of change 1, release 1.1 (the
 1,200 MHz grade) is commit `2c031fb` and release 1.0 commit `6676c85`. Each still builds from its
 own checkout, as described under Using the repository.
 
-Known weak points, none of them a failed check:
+Known weak points, none of them a failed check. Unless a point names another run, its figures
+are release 1.5's, from run 025 on clean checkouts of commit `f26d93c`:
 
-- The compact derivative's routed wire is 4.2 % longer than the 1.0 grade's (291,066 against
-  279,386 um), mostly in the lanes (+16 %) and the request field (+11 %), whose cells spread into
-  the band under the array and beside the kernel SRAM. Its power at the workload is still
-  0.1 mW lower. Only 462 um2 of cells stand beside the kernel SRAM, not the 1,000 um2 planned,
-  because every larger unit tried there left a hot spot in the first global route
-  (`runs/022_compact_floorplan.rst`).
-- The compact derivative's worst lane loop keeps +77.1 ps (lane 7), against +104.2 ps in the
-  1.0 grade, and its hold cells between clock gates are 114 against 38
-  (`runs/023_compact_release.rst`).
+- The sign-off's `rtl` check now proves every register, output and SRAM input of all three
+  configurations, but its solver still stops each call at 3,000 conflicts. In releases 1.0 to 1.4
+  the scheduler's rank was the one sum that needed more, and a chain of additions in the RTL
+  against synthesis's tree of full adders left one bit open in release 1.0 and in release 1.4's
+  1,200 MHz grade (runs 024 and 025). With the rank written as the tree, its miter holds 313 to
+  343 AND nodes and leaves none. A later change of the RTL or of synthesis that builds a sum in
+  another shape than the RTL's could leave a point open again; the check then says so in a "not
+  a full proof" note, which a release must not carry. The check compares with `scan_en` at 0 and
+  leaves the scan outputs out; the scan chains are checked by `make check-scan`. Release 1.4's
+  open point is in `doc/release_notes.rst`. `make equiv-scheduler` needs a clone that holds
+  release 1.4's commit `28ecee7`, and `make ci` does not run it.
+- Hold cells grew with the new netlists: 936 in the 1.0 grade, 1,239 in the 1,200 MHz grade and
+  912 in the compact derivative, against 751 and 1,091 in release 1.3 and 737 in release 1.4
+  (`make report-hold-classes`). Nearly all the growth lies between registers behind different
+  clock gates (240, 514 and 232, against 38, 283 and 114), where the clock tree stage balanced
+  the gated branches differently for the new netlists. In the 1.0 grade the clock gates of banks
+  2 and 3 lead the mean of their input registers by only 21.0 and 20.4 ps at FF, against 45.7 to
+  62.0 ps for every SRAM in release 1.3 (run 023), so 16 hold cells sit on SRAM inputs, where
+  release 1.3 had none; the SRAM address inputs keep 16.0 ps of hold at FF. The other SRAMs lead
+  by 38.2 to 51.6 ps in the 1.0 grade, 42.4 to 52.5 ps in the 1,200 MHz grade and 46.0 to 58.7 ps
+  in the compact derivative (`make report-srams`). Power stays within every goal.
+- The compact derivative's routed wire is 3.9 % longer than the 1.0 grade's (287,885 against
+  276,953 um), most of it in the lanes (+7.2 %) and the request field (+2.8 %) (`make
+  report-wires`), whose cells spread into the band under the array and beside the kernel SRAM.
+  Its power at the workload is still 0.2 mW lower. Only 462 um2 of cells were guided beside the
+  kernel SRAM, not the 1,000 um2 planned, because every larger unit tried there left a hot spot in
+  the first global route (`runs/022_compact_floorplan.rst`); 489 um2 of cells stand there in the
+  routed block (`make report-fields`).
+- The compact derivative's worst lane loop keeps +69.1 ps (lane 4), against +117.9 ps (lane 1)
+  in the 1.0 grade.
 - The compact derivative's pins keep release 1.0's order, layers and shapes, but where scaling
   to the shorter edges rounds two neighbours together they stand three routing tracks apart
-  (0.144 um on M5) instead of four. Its spares take 1.76 % of the cell area against 1.98 %,
-  because the flow's 23 um grid rounds the shorter core to five rows of tiles instead of six
-  (24.7 um apart instead of 21.7 um).
+  (0.144 um on M5) instead of four. Its spares take 1.78 % of the cell area against 1.90 % in the
+  1.0 grade and 1.87 % in the 1,200 MHz grade, because the flow's 23 um grid rounds the shorter
+  core to five rows of tiles instead of six (24.7 um apart instead of 21.7 um).
 
 - The lane loops and the worst setup path move by tens of ps with any change of the tree
   stage's input, even one that moves no cell, because its setup repair then sizes every lane
-  differently (`runs/018_spares_and_lane_loops.rst`). The spares push no lane cell apart.
-- In the 1,200 MHz grade the banks' read buses fill M3, M5 and M7 to 93 to 97 % in the tightest
-  window of the channel between bank columns 2 and 3. The first route is clean with every spare
-  grid tried, but that channel has the least room left (`runs/019_first_route_room.rst`; release
-  1.3's route stage gives the same 96.8, 92.6 and 94.4 %, run 024). The 1.0 grade's and the
-  compact derivative's tightest windows lie in the request band at 85.7 and 85.8 %
-  (`runs/023_compact_release.rst`).
+  differently (`runs/018_spares_and_lane_loops.rst`). Release 1.5 shows it again: the worst lane
+  loop moved from lane 7 (+104.2 ps) to lane 1 (+117.9 ps) in the 1.0 grade, from lane 6
+  (+95.4 ps) to lane 1 (+110.9 ps) in the 1,200 MHz grade and from lane 7 (+77.1 ps) to lane 4
+  (+69.1 ps) in the compact derivative. The spares push no lane cell apart.
+- In the 1,200 MHz grade the banks' read buses fill M3, M5 and M7 to 90 to 98 % in the tightest
+  window of the channel between bank columns 2 and 3 (97.6, 92.6 and 90.3 % at (66.12, 28.50) um,
+  `5_route_corridor.rpt`; release 1.3: 96.8, 92.6 and 94.4 %, `runs/019_first_route_room.rst`).
+  The first route is clean, but that grade has the least room: two of the three forms of the rank
+  judged in run 025, whose netlists differ from this one only in synthesis's choices, left 1 and
+  2 tracks of overflow on M6 at (29.6, 59.8) to (31.9, 65.0) um, over the bank array, and the
+  route stage stopped. The compact derivative's first route reads that spot as its fullest, at
+  100 % of what detailed routing can fill, without overflow. The 1.0 grade's tightest window
+  lies just below that channel's south mouth, at (65.55, 14.25) um, 90.3 % full over all layers,
+  and the derivative's inside its channel at (66.69, 55.86) um, 83.6 %; their request bands'
+  tightest windows are 83.8 and 83.5 % full.
 - The SRAM clock gates check their enables at their own early clock pins, so the enable's setup
-  slack at SS is 192.5 ps in the 1,200 MHz grade (`runs/021_second_base_1200.rst`), 206.6 ps in
-  the 1.0 grade and 145.9 ps in the compact derivative (`runs/023_compact_release.rst`), not the
-  400 ps first estimated. Its hold slack is over 120 ps at FF in all three.
+  slack at SS is 175.2 ps in the 1,200 MHz grade, 246.1 ps in the 1.0 grade and 272.7 ps in the
+  compact derivative (`make report-srams`), not the 400 ps first estimated. Its hold slack is
+  over 110 ps at FF in all three.
 - The timing models are written with each input of a gate timed alone, as sign-off times it.
   The router's own timer counts inputs that switch together and was 6.8 ps slower on one
   OA332x1 of the worst port path of release 1.2's 1.0 base, so a top timed with that timer reads
   the block slightly slower than the models say (`runs/017_release_1_2_clean.rst`). The gap was
-  not measured again on the layouts of releases 1.3 and 1.4.
+  not measured again on the layouts of releases 1.3 to 1.5.
 
-- The sign-off's `rtl` check, which compares the final netlist with the RTL, proves every
-  register, output and SRAM input of the 1.0 grade (8,404 registers) and of the compact
-  derivative (8,407). In the 1,200 MHz grade it proves 8,410 of 8,411 registers and rests the
-  last, `u_scheduler.rank_q[11][1]`, on 64 random runs of 20,000 cycles, without a difference,
-  under the note "not a full proof". Three runs on the same netlist gave the same outcome from
-  the same solver input. The solver stops each call at 3,000 conflicts, and that bit's netlist
-  is the tree of ten full adders over 30 registers that every slot's rank has in all three
-  configurations, against the RTL's chain of additions, with only the adders' pins taken in
-  another order (`runs/024_rtl_proof.rst`, run on a clean checkout of `28ecee7`). The
-  project's own equivalence step (`make equiv`) proves the netlist equal at its outputs and
-  SRAM pins with registers free, so it names no single register. Release 1.0's open point and
-  a candidate change of the rank logic are in `doc/release_notes.rst`.
 - The sign-off's DRC deck runs on a sample of the die: 51 of its 252 windows in each run of
-  the bases, 45 of 221 in the compact derivative (the sign-off reports of run 023). The layouts
-  of releases 1.3 and 1.4 were checked with the default draw only; release 1.0's was checked
+  the bases, 45 of 221 in the compact derivative (the sign-off reports of run 025). The layouts
+  of releases 1.3 to 1.5 were checked with the default draw only; release 1.0's was checked
   with fourteen more draws (`doc/release_notes.rst`, release 1.1).
-- The 1,200 MHz grade's worst path is the `res_ready` port into the result registers, with
-  29.1 ps to spare. The port's window is the 363 ps that the budget leaves less the spread
-  between its shortest and longest paths, so a clock offset does not widen it.
-- In the 1,200 MHz grade about 450 hold cells sit on the input ports, whose minimum input
-  delay of 0 at the mean arrival needs one delay cell each, and about 530 on scan jumps between
-  clock groups and on paths between registers behind different clock gates
-  (`runs/021_second_base_1200.rst`; 1.0 grade: 424 on ports, 250 on the others, run 020;
-  compact derivative: 367 and 298, run 023).
+- The 1,200 MHz grade keeps the least setup slack, +25.8 ps in sign-off, on lane 6's product
+  register. The `res_ready` port into the result registers, release 1.3's worst path at +29.1 ps,
+  reads +22.5 ps in the router's timer on the routed block (`make GRADE=1200 report-classes`),
+  whose figures sit a few ps from sign-off's. The port's window is the 363 ps that the budget
+  leaves less the spread between its shortest and longest paths, so a clock offset does not
+  widen it.
+- About 380 to 400 hold cells in each configuration sit on the input ports, whose minimum input
+  delay of 0 at the mean arrival needs one delay cell each (399, 380 and 392), and the others
+  on scan jumps between clock groups and on paths between registers behind different clock
+  gates (see the hold cells above).
 - The 1,200 MHz grade's lane regions fix the lanes' places while the crossbar stays near the
   banks, so the crossbar's wires into the lanes are longer than with free placement: a path wire
-  mean of 67 um with 76.1 ps of slack in release 1.3 (`make GRADE=1200 report-classes`, run 024),
-  against 47 um with free placement in `runs/013_1200_route_overflow.rst`. Keeping each lane's
-  crossbar register in its lane drew the banks' read buses into every lane and left the first
-  global route short of tracks (run 013).
+  mean of 67 um with 100.2 ps of slack (`make GRADE=1200 report-classes`), against 47 um with
+  free placement in `runs/013_1200_route_overflow.rst`. Keeping each lane's crossbar register in
+  its lane drew the banks' read buses into every lane and left the first global route short of
+  tracks (run 013).
 - The SRAM inputs read more hold slack on the global-route estimate than after extraction: on
-  average 7 to 10 ps more at SS and FF in the bases and 3 to 4 ps in the compact derivative
-  (`make report-correlation`, run 024). The repair on the extracted routed block therefore
-  changes a few dozen cells in each run (26 to 36).
+  average 1 to 6 ps more at SS and FF (`make report-correlation`: -6.1 and -4.8 ps in the 1.0
+  grade, -2.1 and -1.3 ps in the 1,200 MHz grade, -4.0 and -3.9 ps in the compact derivative).
+  The repair on the extracted routed block therefore changes some cells in each run (14, 128 and
+  104).
 - The SRAMs are black boxes in the GDS and LVS, their timing views are typical only (10 %
   derate, estimates), and the kit has no antenna rules and no LVS device extraction.
 - The Liberty models carry neither the reset pins' one-period bound nor the OCV derate, and
@@ -131,35 +174,34 @@ Known weak points, none of them a failed check:
 
 ## Targets and results
 
-Release 1.3's figures come from whole sign-offs from a clean checkout of commit `6e198dc`
-(`make signoff RECORD=1` and `make GRADE=1200 signoff RECORD=1`), runs 020 and 021, which
-compare each grade with its release 1.2 base. The compact derivative's come from
-`make GRADE=compact signoff RECORD=1` in a clean checkout of commit `d82a1b3`, run 023, which
-compares it with the 1.0 grade. All three are recorded in `runs/signoff.csv`. Earlier releases
-are in `doc/release_notes.rst`. The figures under the weak points name their runs; those of
-run 024 come from a clean checkout of commit `28ecee7`, whose routed DEF and GDS equal those of
-runs 020, 021 and 023 byte for byte.
+Release 1.5's figures come from whole sign-offs from clean checkouts of commit `f26d93c` with
+empty build and home folders (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1` and
+`make GRADE=compact signoff RECORD=1`), and from `make reports` and `make power-report` on the
+same builds, run 025, which sets them beside releases 1.3 and 1.4. They are recorded in
+`runs/signoff.csv`. Release 1.3's and 1.4's figures (runs 020, 021 and 023) and those of earlier
+releases are in `doc/release_notes.rst`. The figures under the weak points name their runs.
 
-| target | specification | 1.0 grade, release 1.3, run 020 | 1,200 MHz grade, release 1.3, run 021 | compact derivative, release 1.4, run 023 |
+| target | specification | 1.0 grade, release 1.5, run 025 | 1,200 MHz grade, release 1.5, run 025 | compact derivative, release 1.5, run 025 |
 |---|---|---|---|---|
-| clock | 937.5 ps (1.0 and compact) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +57.6 ps | setup +29.1 ps | setup +54.3 ps |
-| hold | met at SS and FF | +18.9 ps SS, +9.6 ps FF | +24.5 ps SS, +10.1 ps FF | +21.6 ps SS, +10.1 ps FF |
+| clock | 937.5 ps (1.0 and compact) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +71.7 ps | setup +25.8 ps | setup +56.2 ps |
+| hold | met at SS and FF | +24.9 ps SS, +9.7 ps FF | +26.1 ps SS, +8.5 ps FF | +25.9 ps SS, +8.9 ps FF |
 | scan shift | 100 MHz, full scan, every chain | passes, 8 chains | passes, 8 chains | passes, 8 chains |
-| port registers | within 5 % of the period of the mean arrival | 12.2 ps (limit 46.9) | 12.7 ps (limit 41.7) | 13.4 ps (limit 46.9) |
-| accumulate loops | every lane closes in one cycle | worst lane 7, +104.2 ps | worst lane 6, +95.4 ps | worst lane 7, +77.1 ps |
+| port registers | within 5 % of the period of the mean arrival | 9.6 ps (limit 46.9) | 10.3 ps (limit 41.7) | 16.0 ps (limit 46.9) |
+| accumulate loops | every lane closes in one cycle | worst lane 1, +117.9 ps | worst lane 1, +110.9 ps | worst lane 4, +69.1 ps |
 | sustained workload | at least 75 % of peak | 99 % | 99 % | 99 % |
-| power | at most 50.2 mW (1.0), 56.4 mW (1,200 MHz) and 44.0 mW (compact) at the workload, with 3.0 and 3.4 mW for each SRAM | 43.6 mW | 48.4 mW | 43.5 mW |
-| outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2; compact 62 %, at most 20,492 um2 | 56.42 %, release 1.0's die and pins | 56.52 %, the same die and pins | 62.44 %, 20,492 um2, its own pins |
-| size | about 50,000 placed cells (estimate) | 38,189 cells, 58.8 % final | 38,953 cells, 59.0 % final | 38,095 cells, 65.0 % final |
-| spares | about 2 % of the cell area, every stage | 1,056, 1.98 % | 1,078, 2.02 % | 968, 1.76 % |
-| static IR drop | within 3 % per rail | 0.92 % | 0.81 % | 0.85 % |
-| Vt mix | SLVT at most 35 % of cells | 1.40 % | 4.96 % | 1.52 % |
+| power | at most 50.2 mW (1.0), 56.4 mW (1,200 MHz) and 44.0 mW (compact) at the workload, with 3.0 and 3.4 mW for each SRAM | 43.7 mW | 48.4 mW | 43.6 mW |
+| outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2; compact 62 %, at most 20,492 um2 | 56.64 %, release 1.0's die and pins | 56.55 %, the same die and pins | 62.68 %, 20,492 um2, release 1.4's pins |
+| size | about 50,000 placed cells (estimate) | 38,876 cells, 58.95 % final | 39,459 cells, 59.14 % final | 39,121 cells, 65.24 % final |
+| spares | about 2 % of the cell area, every stage | 1,056, 1.90 % | 1,045, 1.87 % | 990, 1.78 % |
+| static IR drop | within 3 % per rail | 0.73 % | 0.81 % | 0.81 % |
+| Vt mix | SLVT at most 35 % of cells | 1.35 % | 5.36 % | 1.58 % |
 | DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0, clean | 0, clean |
+| netlist against RTL | equivalence, a check of sign-off | every register proved, 8,402 | every register proved, 8,400 | every register proved, 8,411 |
 | coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 |
 
-Power by phase of the workload (`make power-report`, mW): 30.5 in the kernel load, 43.7 in a tile
-load, 64.2 in compute and 32.1 while waiting in the 1.0 grade; 34.5, 49.4, 72.6 and 36.5 mW in
-the 1,200 MHz grade; 30.5, 43.7, 64.0 and 32.1 mW in the compact derivative. Each figure
+Power by phase of the workload (`make power-report`, mW): 30.6 in the kernel load, 43.8 in a tile
+load, 64.3 in compute and 32.2 while waiting in the 1.0 grade; 34.6, 49.4, 72.6 and 36.5 mW in
+the 1,200 MHz grade; 30.5, 43.7, 64.1 and 32.1 mW in the compact derivative. Each figure
 includes the SRAMs' allowance (27.0 and 30.6 mW).
 
 ## Using the repository
@@ -188,6 +230,7 @@ Every target takes `GRADE=1066` (release 1.0, the default), `GRADE=1200` or `GRA
 | `make spare-report` | spare cells by type and region after each stage; fails on a missing, moved or resized spare |
 | `make SPARES=0 eco` | the layout without the spare stage, in `build/no_spares/`, to measure what the spares cost |
 | `make power-report` | power at the workload by phase (kernel load, tile load, compute, waiting) and by unit and kind, from one simulation of the final netlist with its parasitics, in `build/power/` (`make power-report-selftest` sees it fail on a missing SPEF and on a dump without a kernel load) |
+| `make equiv-scheduler` | the scheduler proved equal to release 1.4's (commit `28ecee7`, taken from the repository's history), register by register; `make equiv-scheduler-selftest` sees the proof fail on a wrong rank |
 | `make sim` | the testbench in the simulator |
 | `make sim-random` | every bench run on the RTL from three random start states and from all ones |
 | `make reports` | hold cells by class, the estimate against extraction, the worst paths by unit, the worst path of each class at placement and routed, timing at every SRAM pin and SRAM clock gate with each SRAM's clock lead (`report-srams`), each lane's place (`report-lanes`), cell area and density by floorplan field (`report-fields`) and routed wire length by net class (`report-wires`) |
@@ -196,7 +239,8 @@ Every target takes `GRADE=1066` (release 1.0, the default), `GRADE=1200` or `GRA
 | `make doc-images` | the grade's pictures in `doc/images/` |
 
 To rebuild an earlier release, check out its commit into a folder of its own and run its
-sign-off there. Release 1.2 is commit `cad9534`: `make signoff` and `make GRADE=1200 signoff`
+sign-off there. Release 1.4 is commit `28ecee7` and release 1.3 commit `6e198dc`. Release 1.2 is
+commit `cad9534`: `make signoff` and `make GRADE=1200 signoff`
 rebuild each grade's base with spares and then change 1 as a metal-only revision on it
 (`dgr_eco1`, `dgr_1200_eco1`), each with its own sign-off. Release 1.1 is commit `2c031fb`
 (`make GRADE=1200 signoff`) and release 1.0 commit `6676c85` (`make signoff`); neither has spare
