@@ -403,6 +403,17 @@ the choice: for bank 2's gate it kept the trimmed place, 24.4 ps of lead, over t
 that gave 41.6 ps. These are outcomes of the unchanged flow on the new netlists, and the flow was
 not tuned for them in this release; the README lists them among the weak points.
 
+The same proof on a clean clone of ``b3a6cfa`` with an empty home folder
+(``make equiv-scheduler-selftest``, which runs ``make equiv-scheduler`` first) printed the same
+verdicts, and on a clone of depth one it stopped at once with ``equiv-scheduler: FAIL, this clone
+lacks release 1.4's commit 28ecee7``.
+
+Continuous integration
+----------------------
+
+``.ci/run`` on a clean clone of ``b3a6cfa`` (the records and documents of this release on top of
+``f26d93c``) with an empty home folder ended with ``ci: 8 passed, 0 failed`` in 11 min 41 s.
+
 Views and pictures
 ------------------
 
