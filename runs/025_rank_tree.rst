@@ -228,7 +228,7 @@ Why the tree
   placed setup slack.
 
 The tree is therefore taken for release 1.5 (commit ``21dae81``), in all three configurations.
-No form needed a second attempt, so the issue's limit of three attempts was not reached.
+Each form was built once; none needed a second attempt.
 
 The scheduler against release 1.4's
 -----------------------------------
@@ -299,7 +299,7 @@ and of each ``rtl`` check (the 1,200 MHz grade's; the others differ only in thei
 
 None of the three printed a "not a full proof" note. The bases' clones lay under
 ``/var/cache``, where no locked bench stands beside them, so their ``lock`` check read not
-applicable ("there is no ../shared/lock, so nothing was compared"); the derivative's clone lay
+applicable, with a note that it found no locked files to compare; the derivative's clone lay
 beside the project's own folder and passed ``lock``, and ``signoff run signoff/NAME.toml --only
 lock`` passed for all three configurations in the project's working tree at ``f26d93c``, whose
 uncommitted changes were this record and the documents. ``RECORD=1`` wrote the three
