@@ -219,7 +219,8 @@ estimate_parasitics -placement
 # The tree's stages take 35 to 40 ps each at FF, so two stages can leave an SRAM leading its input
 # registers by well under the 50 ps of input hold that it asks, and three by 75 ps or more. A gate
 # whose lead is short is tried one stage up, alone and behind a buffer of its own that takes back
-# part of the step, and of the leads of at least 45 ps the one nearest to 50 ps stands.
+# part of the step, and of the leads of at least 45 ps the one nearest to 50 ps stands. Where none
+# of the three reaches 45 ps, the longest stands, since the trim buffer only shortens the lead.
 set sram_clock_lead_target 50.0
 set sram_clock_lead_low 45.0
 set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
@@ -253,12 +254,20 @@ foreach entry $sram_gates {
   estimate_parasitics -placement
   set trimmed [lindex [sram_clock_lead $inst $registers func_ff] 0]
 
-  set best trimmed
-  foreach name {raised lead} {
+  set best ""
+  foreach name {trimmed raised lead} {
     set value [set $name]
-    if {$value >= $sram_clock_lead_low &&
-        abs($value - $sram_clock_lead_target) < abs([set $best] - $sram_clock_lead_target)} {
+    if {$value >= $sram_clock_lead_low && ($best eq "" ||
+        abs($value - $sram_clock_lead_target) < abs([set $best] - $sram_clock_lead_target))} {
       set best $name
+    }
+  }
+  if {$best eq ""} {
+    set best trimmed
+    foreach name {raised lead} {
+      if {[set $name] > [set $best]} {
+        set best $name
+      }
     }
   }
   if {$best ne "trimmed"} {
