@@ -43,7 +43,7 @@ flat routed block within 5 ps for every port group at SS and FF.
      - 1,200 MHz grade
      - ``dgr_compact``
    * - setup, hold SS / FF (sign-off)
-     - +71.7 ps, +24.9 / +9.7 ps (1.3: +57.6 ps, +18.9 / +9.6 ps)
+     - +79.2 ps, +25.9 / +10.1 ps (1.3: +57.6 ps, +18.9 / +9.6 ps)
      - +25.8 ps, +26.1 / +8.5 ps (1.3: +29.1 ps, +24.5 / +10.1 ps)
      - +56.2 ps, +25.9 / +8.9 ps (1.4: +54.3 ps, +21.6 / +10.1 ps)
    * - power at the workload, TT
@@ -55,9 +55,9 @@ flat routed block within 5 ps for every port group at SS and FF.
      - 34.6, 49.4, 72.6, 36.5 mW
      - 30.5, 43.7, 64.1, 32.1 mW
 
-The worst hold at FF lies on the ``ld_data`` input ports in all three, at +9.7, +8.5 and +8.9 ps
-against +9.6, +10.1 and +10.1 ps before; the port budgets that the chip's side keeps are
-unchanged.
+The worst hold at FF lies on the ``ld_data`` input ports in the 1,200 MHz grade and the
+derivative, at +8.5 and +8.9 ps against +10.1 ps before, and inside the block in the 1.0 grade
+(+10.1 ps); the port budgets that the chip's side keeps are unchanged.
 
 Release 1.3
 ===========

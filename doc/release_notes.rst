@@ -22,8 +22,14 @@ about 5,500 for the chain. ``make equiv-scheduler`` proves the new scheduler equ
 1.4's, every one of its 1,228 register bits paired with its namesake, and its self-test sees the
 proof fail on a rank that counts one slot twice.
 
-All three configurations end in SIGNOFF PASS from clean checkouts of commit ``f26d93c`` with
-every project check and view check passing, and the ``rtl`` check of each proves every
+The clock tree stage now keeps the longest of the SRAM clock leads that it tries where none
+reaches its aim of 45 ps; it had kept the trimmed one, which left two of the 1.0 grade's SRAMs
+leading their input registers by about 21 ps at FF and 16 hold cells on their inputs. The other
+two configurations never reach that case and rebuild byte for byte.
+
+All three configurations end in SIGNOFF PASS from clean checkouts, the 1.0 grade of commit
+``8195494`` and the other two of ``f26d93c``, which ``8195494`` rebuilds to the same DEF and GDS,
+with every project check and view check passing, and the ``rtl`` check of each proves every
 register, output and macro input with no point on random cycles: 8,402 registers in the 1.0
 grade, 8,400 in the 1,200 MHz grade and 8,411 in the compact derivative, with 116 outputs and
 675 macro inputs each.
@@ -36,11 +42,11 @@ grade, 8,400 in the 1,200 MHz grade and 8,411 in the compact derivative, with 11
      - 1,200 MHz grade, 1.3 / 1.5
      - compact derivative, 1.4 / 1.5
    * - setup slack (sign-off)
-     - +57.6 / +71.7 ps
+     - +57.6 / +79.2 ps
      - +29.1 / +25.8 ps
      - +54.3 / +56.2 ps
    * - hold slack SS, FF
-     - +18.9, +9.6 / +24.9, +9.7 ps
+     - +18.9, +9.6 / +25.9, +10.1 ps
      - +24.5, +10.1 / +26.1, +8.5 ps
      - +21.6, +10.1 / +25.9, +8.9 ps
    * - power at the workload (goal)
@@ -54,10 +60,8 @@ grade, 8,400 in the 1,200 MHz grade and 8,411 in the compact derivative, with 11
 
 Run 025 gives the cells, areas, hold cells, spares, lane loops and the rest beside each
 release's. The whole block moved with the new netlists, not the scheduler alone: hold cells grew
-to 936, 1,239 and 912 (from 751, 1,091 and 737), nearly all between registers behind different
-clock gates, and in the 1.0 grade 16 of them sit on the inputs of banks 2 and 3, whose clock
-gates now lead their input registers by about 21 ps at FF. The README lists these among the weak
-points.
+to 919, 1,239 and 912 (from 751, 1,091 and 737), nearly all between registers behind different
+clock gates, and none sits on an SRAM input. The README lists this among the weak points.
 
 Release 1.4
 ===========

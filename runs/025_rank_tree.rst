@@ -258,8 +258,11 @@ found the difference::
    equiv-scheduler: candidate_to_reference: exit 1, Verdict: NOT-EQUIVALENT (exit 1)
    equiv-scheduler-selftest: PASS, the proof found the difference
 
-The step needs a clone that holds commit ``28ecee7`` and fails without it; ``make ci`` does not
-run it. The three forms of this run each passed the same three jobs before layout.
+The step needs a clone that holds commit ``28ecee7``; ``make ci`` does not run it. The
+same proof on a clean clone of ``b3a6cfa`` with an empty home folder
+(``make equiv-scheduler-selftest``, which runs ``make equiv-scheduler`` first) printed the same
+verdicts, and on a clone of depth one it stopped at once with ``equiv-scheduler: FAIL, this clone
+lacks release 1.4's commit 28ecee7``. The three forms of this run each passed the same three jobs before layout.
 
 The bench, coverage and mutants on the tree (``signoff run signoff/dgr.toml --only
 lock,design,bench,mutants,coverage`` in the tree's worktree, beside the same run of the chain):
@@ -272,7 +275,8 @@ Whole sign-offs
 ---------------
 
 With the tree in the RTL (commit ``21dae81``) and the timing models renewed from its layouts
-(``f26d93c``), each configuration was signed off from its own clean clone of ``f26d93c`` with an
+(``f26d93c``), each configuration was signed off from its own clean clone of ``f26d93c`` (the 1.0
+grade again from ``8195494``, in the section on the SRAM clock lead below) with an
 empty build folder and an empty home folder: ``make signoff RECORD=1``, ``make GRADE=1200
 signoff RECORD=1`` and ``make GRADE=compact signoff RECORD=1``, the two bases side by side and
 the derivative after them. The routed DEFs of the bases equal those of the tree's worktree above
@@ -316,7 +320,7 @@ view check's self-test), ``make floorplan-check``, ``make reports``, ``make powe
    :header-rows: 1
 
    * - figure
-     - 1.0 grade, 1.3 (run 020) / 1.5
+     - 1.0 grade, 1.3 (run 020) / 1.5 (``8195494``)
      - 1,200 MHz grade, 1.3 (run 021) / 1.5
      - compact, 1.4 (run 023) / 1.5
    * - synthesis cells (sign-off)
@@ -324,31 +328,31 @@ view check's self-test), ``make floorplan-check``, ``make reports``, ``make powe
      - 33,862 / 33,942
      - 33,568 / 34,509
    * - placed cells, final
-     - 38,189 / 38,876
+     - 38,189 / 39,093
      - 38,953 / 39,459
      - 38,095 / 39,121
    * - standard-cell area (sign-off)
-     - 6,529.4 / 6,559.3 um2
+     - 6,529.4 / 6,566.6 um2
      - 6,576.8 / 6,601.7 um2
      - 6,502.0 / 6,559.1 um2
    * - utilization at the floorplan, final
-     - 56.42, 58.8 / 56.64, 58.95 %
+     - 56.42, 58.8 / 56.64, 58.98 %
      - 56.52, 59.0 / 56.55, 59.14 %
      - 62.44, 65.0 / 62.68, 65.24 %
    * - setup slack SS (sign-off)
-     - +57.6 / +71.7 ps
+     - +57.6 / +79.2 ps
      - +29.1 / +25.8 ps
      - +54.3 / +56.2 ps
    * - hold slack SS, FF
-     - +18.9, +9.6 / +24.9, +9.7 ps
+     - +18.9, +9.6 / +25.9, +10.1 ps
      - +24.5, +10.1 / +26.1, +8.5 ps
      - +21.6, +10.1 / +25.9, +8.9 ps
    * - hold cells at FF
-     - 751 / 936
+     - 751 / 919
      - 1,091 / 1,239
      - 737 / 912
    * - of them between clock gates, on SRAM inputs, on ports
-     - 38, 0, 424 / 240, 16, 399
+     - 38, 0, 424 / 231, 0, 409
      - 283, 0, 449 / 514, 0, 380
      - 114, 0, 367 / 232, 0, 392
    * - spares, share of the cell area
@@ -356,7 +360,7 @@ view check's self-test), ``make floorplan-check``, ``make reports``, ``make powe
      - 1,078, 2.02 / 1,045, 1.87 %
      - 968, 1.76 / 990, 1.78 %
    * - worst lane loop
-     - lane 7, +104.2 / lane 1, +117.9 ps
+     - lane 7, +104.2 / lane 6, +125.1 ps
      - lane 6, +95.4 / lane 1, +110.9 ps
      - lane 7, +77.1 / lane 4, +69.1 ps
    * - power at the workload (goal)
@@ -368,11 +372,11 @@ view check's self-test), ``make floorplan-check``, ``make reports``, ``make powe
      - 0.81 / 0.81 %
      - 0.85 / 0.81 %
    * - SLVT share of cells
-     - 1.40 / 1.35 %
+     - 1.40 / 1.17 %
      - 4.96 / 5.36 %
      - 1.52 / 1.58 %
    * - routed wire (sign-off)
-     - 279,386 / 276,953 um
+     - 279,386 / 280,774 um
      - 320,510 / 325,772 um
      - 291,066 / 287,885 um
    * - ``rtl`` check, registers proved
@@ -391,22 +395,75 @@ What moved, and why
 
 The whole block moved, not the scheduler alone: synthesis made other choices across the design
 for the changed input, and placement, the clock tree and repair followed. The setup slack rose
-by 14.1 ps in the 1.0 grade and fell by 3.3 ps in the 1,200 MHz grade, whose worst path is now
+by 21.6 ps in the 1.0 grade and fell by 3.3 ps in the 1,200 MHz grade, whose worst path is now
 lane 6's product register instead of the ``res_ready`` port; the lane loops moved by tens of ps
 as run 018 foretold. The hold cells grew in all three, nearly all between registers behind
 different clock gates. Run 023 traced that class cell by cell: what moves it is which registers
 share the first clock buffers, since a hold check gives back only the shared part of the launch
-and capture clock paths; the new trees share them otherwise. In the 1.0 grade the clock gates of banks 2 and 3 came to lead their
-input registers by only 21.0 and 20.4 ps at FF (``make report-srams``), so 16 hold cells sit on
-their inputs where release 1.3 had none. The clock tree stage's own report of that build shows
-the choice: for bank 2's gate it kept the trimmed place, 24.4 ps of lead, over the leaf net
-that gave 41.6 ps. These are outcomes of the unchanged flow on the new netlists, and the flow was
-not tuned for them in this release; the README lists them among the weak points.
+and capture clock paths; the new trees share them otherwise.
 
-The same proof on a clean clone of ``b3a6cfa`` with an empty home folder
-(``make equiv-scheduler-selftest``, which runs ``make equiv-scheduler`` first) printed the same
-verdicts, and on a clone of depth one it stopped at once with ``equiv-scheduler: FAIL, this clone
-lacks release 1.4's commit 28ecee7``.
+The SRAM clock lead
+-------------------
+
+In the first round, from ``f26d93c``, the clock gates of the 1.0 grade's banks 2 and 3 came to
+lead their input registers by only 21.0 and 20.4 ps at FF (``make report-srams``), and 16 hold
+cells sat on their inputs, where release 1.3 had none. The clock tree stage's report of that
+build shows why::
+
+   u_engine.g_bank\[2\].u_bank.u_memory.u_memory clock gate: lead at FF 17.3 ps on clknet_4_2__f_clk, 41.6 ps on clknet_leaf_0_clk, 24.4 ps behind a trim buffer; trimmed kept
+
+Where a gate's lead is under 45 ps, the stage tries it one stage up, alone and behind a trim
+buffer, and keeps the lead nearest to 50 ps of those of at least 45 ps. When none of the three
+reached 45 ps, the trimmed place stood by default, though the trim buffer only takes lead back.
+Commit ``fdbe87a`` keeps the longest lead in that case, and only then. Its rule picks the same
+place as before wherever the trimmed lead reaches 45 ps, which is every gate that the stage moved
+in the 1,200 MHz grade and the compact derivative: both rebuilt from ``8195494`` (the fix and
+the 1.0 grade's renewed timing models) to the DEF and GDS of their sign-offs above, byte for byte
+(``make GRADE=1200 eco`` and ``make GRADE=compact eco`` in a clean clone; sha256 of
+``6_eco.def`` ``570d2684…`` and ``9c862b00…``, of ``6_eco.gds`` ``bbf74557…`` and
+``e6064761…``). The 1.0 grade now keeps banks 2 and 3 one stage up (``raised kept``, 41.6 and
+41.1 ps at the stage; 37.6 and 36.0 ps routed), and no hold cell sits on an SRAM input:
+
+.. list-table:: The 1.0 grade before and after the fix
+   :header-rows: 1
+
+   * - figure
+     - ``f26d93c``
+     - ``8195494``
+   * - setup, hold SS / FF (sign-off)
+     - +71.7 ps, +24.9 / +9.7 ps
+     - +79.2 ps, +25.9 / +10.1 ps
+   * - SRAM clock leads at FF, routed
+     - 20.4 to 51.6 ps
+     - 36.0 to 52.5 ps
+   * - hold cells: all, between clock gates, on SRAM inputs, on ports
+     - 936, 240, 16, 399
+     - 919, 231, 0, 409
+   * - SRAM address hold at FF
+     - 16.0 ps
+     - 15.7 ps
+   * - placed cells, cell area
+     - 38,876, 6,559.3 um2
+     - 39,093, 6,566.6 um2
+   * - worst lane loop
+     - lane 1, +117.9 ps
+     - lane 6, +125.1 ps
+   * - power at the workload
+     - 43.73 mW
+     - 43.72 mW
+
+The 1.0 grade was signed off again from a clean clone of ``8195494``, beside the project's folder,
+with empty build and home folders (``make signoff RECORD=1``), followed by ``make
+floorplan-check``, ``make reports``, ``make power-report`` and ``make doc-images``; all passed::
+
+   SIGNOFF PASS dgr: 30 passed; not applicable: frozen, antenna, levels, record
+   figures: ... synth_cells=34509 ... cell_area_um2=6566.6 wire_length_um=2.8077e+05 power_mw=43.725 period_ns=0.9375 setup_slack_ns=0.079165 hold_slack_ns=0.010119 ...
+
+Its ``rtl`` check again proved 8,402 of 8,402 registers, 116 of 116 outputs and 675 of 675 macro
+inputs with no "not a full proof" note, and its ``lock`` check passed. ``RECORD=1`` renewed the
+``dgr`` rows of ``runs/signoff.csv``. The table of the whole sign-offs above gives this run for the
+1.0 grade. The banks' leads stay below the stage's aim of 45 ps, since no place that it tries
+reaches it; their hold closes without cells.
 
 Continuous integration
 ----------------------
@@ -420,7 +477,7 @@ Views and pictures
 ``make views`` on the tree's routed blocks wrote abstracts equal to the committed ones byte for
 byte in all three configurations, so ``views/dgr.lef`` and ``views/dgr_1200/dgr.lef`` stay release
 1.0's and ``views/dgr_compact/dgr.lef`` release 1.4's; the SS and FF timing models were renewed
-(``f26d93c``). In the whole runs the sign-off's ``rebuilt`` check found the committed views equal
+(``f26d93c``), and the 1.0 grade's again with the SRAM clock lead fix (``8195494``). In the whole runs the sign-off's ``rebuilt`` check found the committed views equal
 to the built ones, and ``make views-check`` passed in each configuration: every port group within
 5 ps of the flat routed block at SS and FF, the abstract against the layout and the frozen die,
 the footprint (568 pins and the outline), the netlist's equivalence and both modes' SDC, with each
@@ -437,8 +494,8 @@ First global route
 All three first global routes of release 1.5 are clean. The route stage's corridor report gives
 their tightest windows of 4 x 4 gcells: in the 1,200 MHz grade (66.12, 28.50) um in the channel
 between bank columns 2 and 3, 83.8 % over all layers with M3, M5 and M7 at 97.6, 92.6 and 90.3 %;
-in the 1.0 grade (65.55, 14.25) um, just below that channel's south mouth, 90.3 %; in the compact
-derivative (66.69, 55.86) um, inside its channel, 83.6 %. The request bands' tightest windows are 83.8 % (1.0 grade) and
+in the 1.0 grade (64.98, 14.25) um, just below that channel's south mouth, 89.5 %; in the compact
+derivative (66.69, 55.86) um, inside its channel, 83.6 %. The request bands' tightest windows are 85.6 % (1.0 grade) and
 83.5 % (compact), against 85.7 and 85.8 % in releases 1.3 and 1.4. The router's own note of
 its fullest gcells points at (52.4, 118.6) um in the 1.0 grade (94 % of what detailed routing can
 fill), (67.3, 27.4) um in the 1,200 MHz grade (95 %) and (29.6, 62.7) um in the compact
@@ -448,7 +505,7 @@ derivative (100 %), the spot over the bank array where the two rejected forms ov
 .. figure:: ../doc/images/dgr_first_route_congestion.png
    :width: 600
 
-   The 1.0 grade of release 1.5 (commit ``f26d93c``), first global route of the route stage
+   The 1.0 grade of release 1.5 (commit ``8195494``), first global route of the route stage
    (after the router's congestion passes, before the repair on global routes and detailed
    routing), 301 x 233 gcells, drawn by the route stage and copied by ``make doc-images``. Each
    block of pixels is one gcell of 0.57 um; its colour is the share of the gcell's M2 to M7
@@ -460,13 +517,13 @@ derivative (100 %), the spot over the bank array where the two rejected forms ov
 .. figure:: ../doc/images/dgr_1200_first_route_congestion.png
    :width: 600
 
-   The 1,200 MHz grade of release 1.5 (commit ``f26d93c``), first global route, 301 x 233
+   The 1,200 MHz grade of release 1.5 (commit ``f26d93c``, and ``8195494`` byte for byte), first global route, 301 x 233
    gcells, drawn and coloured as above (``make GRADE=1200 doc-images``).
 
 .. figure:: ../doc/images/dgr_compact_first_route_congestion.png
    :width: 600
 
-   The compact derivative of release 1.5 (commit ``f26d93c``), first global route, 286 x 221
+   The compact derivative of release 1.5 (commit ``f26d93c``, and ``8195494`` byte for byte), first global route, 286 x 221
    gcells, drawn and coloured as above (``make GRADE=compact doc-images``).
 
 Release 1.4's three maps, which runs 021 and 023 show, are kept in ``doc/images/release_1_4/``.
@@ -479,8 +536,8 @@ Not checked
   route them.
 - The 1,200 MHz grade's overflow spot was located from the router's report; which nets crowd it
   was not traced.
-- The hold-cell growth and the short SRAM clock leads of banks 2 and 3 in the 1.0 grade were
-  read from the reports; the clock tree stage was not changed to recover them.
+- The hold-cell growth between clock gates was read from the reports and not traced cell by
+  cell; the clock tree stage was changed only for the SRAM clock lead.
 - The power figures rest on the SRAM's typical-only view and are estimates. The hold-class report
   times without parasitics.
 - The DRC deck ran on its default sample of windows only (51 of 252 in the bases, 45 of 221 in

@@ -253,14 +253,14 @@ standard-cell area with taps and fill left out.
      - 
      - 
    * - `025 <025_rank_tree.rst>`_
-     - ``f26d93c``
-     - three forms of the scheduler's rank taken through layout in all three configurations; the adder tree taken, and whole sign-offs from clean checkouts, SIGNOFF PASS in all three (release 1.5); row: the 1.0 grade, the others in the record
-     - +71.7
+     - ``8195494``
+     - three forms of the scheduler's rank taken through layout in all three configurations; the adder tree taken, the SRAM clock lead rule of the tree stage mended, and whole sign-offs from clean checkouts, SIGNOFF PASS in all three (release 1.5); row: the 1.0 grade, the others in the record
+     - +79.2
      - 0
-     - +9.7
+     - +10.1
      - 0
      - 0
-     - 6,559
+     - 6,567
 
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,

@@ -1,19 +1,19 @@
 name,figure,value
 dgr,bench_cycles,8225
 dgr,bench_sustained_pct,99
-dgr,cell_area_um2,6559.29
+dgr,cell_area_um2,6566.55
 dgr,core_area_um2,22003.3
 dgr,die_area_um2,22654.3
 dgr,excepted_endpoints,604
 dgr,exceptions,26
-dgr,hold_slack_ns,0.009725
+dgr,hold_slack_ns,0.010119
 dgr,max_delays_ns,10.9375
 dgr,period_ns,0.9375
-dgr,power_mw,43.7286
-dgr,setup_slack_ns,0.071731
+dgr,power_mw,43.7248
+dgr,setup_slack_ns,0.079165
 dgr,synth_cells,34509
 dgr,timed_endpoints,35318
-dgr,wire_length_um,276953
+dgr,wire_length_um,280774
 dgr_1200,bench_cycles,8225
 dgr_1200,bench_sustained_pct,99
 dgr_1200,cell_area_um2,6601.66

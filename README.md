@@ -16,7 +16,7 @@ register of each configuration's netlist equal to the RTL.
 
 ![Placed cells of release 1.0 by unit, spare clusters marked](doc/images/dgr_placement_units_small.png)
 
-The picture is drawn by `make doc-images` from release 1.5's 1.0 grade (commit `f26d93c`, run 025): the
+The picture is drawn by `make doc-images` from release 1.5's 1.0 grade (commit `8195494`, run 025): the
 eight cube banks stand as a 2 x 4 array at the west edge and the kernel SRAM at the east edge,
 the lanes fill the field between them with the weight unit at its centre, and the marked squares
 are the spare clusters. `doc/images/dgr_1200_placement_units_small.png` shows the 1,200 MHz
@@ -26,7 +26,7 @@ grade, `doc/images/dgr_compact_placement_units_small.png` the compact derivative
 
 ## Status
 
-Release 1.5 (commit `f26d93c`) is the product, in all three configurations. It changes the RTL
+Release 1.5 (commit `8195494`) is the product, in all three configurations. It changes the RTL
 after the freeze for one finding of a sign-off report: the sign-off's `rtl` check, which compares
 the final netlist with the RTL, had left one register of the 1,200 MHz grade,
 `u_scheduler.rank_q[11][1]`, on random cycles instead of a proof (run 024). Each slot's rank in
@@ -35,16 +35,20 @@ a chain of one-bit additions. Of three forms judged, it alone closed the proof o
 and routed netlist and routed the 1,200 MHz grade without overflow (`runs/025_rank_tree.rst`).
 `make equiv-scheduler` proves the new scheduler equal to release 1.4's, each of its 1,228
 register bits paired with its namesake. Function, ports, register map, outline, pins, abstracts,
-constraints and limits are release 1.4's; the netlists, layouts and timing models are new. All
-three configurations end in SIGNOFF PASS from clean checkouts of `f26d93c` with empty build and
-home folders (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1`,
+constraints and limits are release 1.4's; the netlists, layouts and timing models are new. The
+clock tree stage also keeps the longest of the SRAM clock leads that it tries where none reaches
+its 45 ps aim, instead of the trimmed one, which had put 16 hold cells on two SRAMs' inputs in
+the 1.0 grade; the other two configurations never reach that case and rebuild to the same DEF and
+GDS byte for byte. All three configurations end in SIGNOFF PASS from clean checkouts with empty
+build and home folders, the 1.0 grade from `8195494` (`make signoff RECORD=1`) and the 1,200 MHz
+grade and compact derivative from `f26d93c` (`make GRADE=1200 signoff RECORD=1`,
 `make GRADE=compact signoff RECORD=1`), with every project, spare and view check passing and
 nothing pending, and each `rtl` check proves every register, all 116 outputs and all 675 macro
 inputs with no point on random cycles: 8,402 registers in the 1.0 grade, 8,400 in the 1,200 MHz
-grade and 8,411 in the compact derivative. The checkouts of the bases lay outside the folder
-that holds the locked bench, so their `lock` check read not applicable; `signoff run --only lock`
-passed for all three configurations on the same commit, and the derivative's whole run, from a
-checkout beside it, passed `lock` too. Release notes are in `doc/release_notes.rst`.
+grade and 8,411 in the compact derivative. The 1,200 MHz grade's checkout lay outside the folder
+that holds the locked bench, so its `lock` check read not applicable; `signoff run --only lock`
+passed for all three configurations at `f26d93c`, and the other two whole runs passed `lock`.
+Release notes are in `doc/release_notes.rst`.
 
 Release 1.3 is the second base of both grades, from one RTL. Change 1, which release 1.2 carried
 only as a metal-only revision, is in the RTL and the model, and the testbench is change 1's bench.
@@ -76,7 +80,8 @@ Release 1.2 (commit `cad9534`) holds the metal-only revisions of change 1, relea
 own checkout, as described under Using the repository.
 
 Known weak points, none of them a failed check. Unless a point names another run, its figures
-are release 1.5's, from run 025 on clean checkouts of commit `f26d93c`:
+are release 1.5's, from run 025 on clean checkouts of commits `8195494` (the 1.0 grade) and
+`f26d93c` (the others, which `8195494` rebuilds byte for byte):
 
 - The sign-off's `rtl` check now proves every register, output and SRAM input of all three
   configurations, but its solver still stops each call at 3,000 conflicts. In releases 1.0 to 1.4
@@ -89,24 +94,25 @@ are release 1.5's, from run 025 on clean checkouts of commit `f26d93c`:
   leaves the scan outputs out; the scan chains are checked by `make check-scan`. Release 1.4's
   open point is in `doc/release_notes.rst`. `make equiv-scheduler` needs a clone that holds
   release 1.4's commit `28ecee7`, and `make ci` does not run it.
-- Hold cells grew with the new netlists: 936 in the 1.0 grade, 1,239 in the 1,200 MHz grade and
+- Hold cells grew with the new netlists: 919 in the 1.0 grade, 1,239 in the 1,200 MHz grade and
   912 in the compact derivative, against 751 and 1,091 in release 1.3 and 737 in release 1.4
   (`make report-hold-classes`). Nearly all the growth lies between registers behind different
-  clock gates (240, 514 and 232, against 38, 283 and 114), where the clock tree stage balanced
-  the gated branches differently for the new netlists. In the 1.0 grade the clock gates of banks
-  2 and 3 lead the mean of their input registers by only 21.0 and 20.4 ps at FF, against 45.7 to
-  62.0 ps for every SRAM in release 1.3 (run 023), so 16 hold cells sit on SRAM inputs, where
-  release 1.3 had none; the SRAM address inputs keep 16.0 ps of hold at FF. The other SRAMs lead
-  by 38.2 to 51.6 ps in the 1.0 grade, 42.4 to 52.5 ps in the 1,200 MHz grade and 46.0 to 58.7 ps
-  in the compact derivative (`make report-srams`). Power stays within every goal.
-- The compact derivative's routed wire is 3.9 % longer than the 1.0 grade's (287,885 against
-  276,953 um), most of it in the lanes (+7.2 %) and the request field (+2.8 %) (`make
+  clock gates (231, 514 and 232, against 38, 283 and 114), where the clock tree stage balanced
+  the gated branches differently for the new netlists. No hold cell sits on an SRAM input. The
+  SRAMs lead the mean of their input registers by 36.0 to 52.5 ps at FF in the 1.0 grade,
+  42.4 to 52.5 ps in the 1,200 MHz grade and 46.0 to 58.7 ps in the compact derivative
+  (`make report-srams`), against 45.7 to 62.0 ps in release 1.3's 1.0 grade (run 023): banks 2
+  and 3 of the 1.0 grade stand one stage higher in the tree than their branch, and still below
+  the stage's aim of 45 ps, because no place that it tries reaches it. Power stays within every
+  goal.
+- The compact derivative's routed wire is 2.5 % longer than the 1.0 grade's (287,885 against
+  280,774 um), most of it in the lanes (+10.2 %) and the request field (+2.7 %) (`make
   report-wires`), whose cells spread into the band under the array and beside the kernel SRAM.
   Its power at the workload is still 0.2 mW lower. Only 462 um2 of cells were guided beside the
   kernel SRAM, not the 1,000 um2 planned, because every larger unit tried there left a hot spot in
   the first global route (`runs/022_compact_floorplan.rst`); 489 um2 of cells stand there in the
   routed block (`make report-fields`).
-- The compact derivative's worst lane loop keeps +69.1 ps (lane 4), against +117.9 ps (lane 1)
+- The compact derivative's worst lane loop keeps +69.1 ps (lane 4), against +125.1 ps (lane 6)
   in the 1.0 grade.
 - The compact derivative's pins keep release 1.0's order, layers and shapes, but where scaling
   to the shorter edges rounds two neighbours together they stand three routing tracks apart
@@ -117,7 +123,7 @@ are release 1.5's, from run 025 on clean checkouts of commit `f26d93c`:
 - The lane loops and the worst setup path move by tens of ps with any change of the tree
   stage's input, even one that moves no cell, because its setup repair then sizes every lane
   differently (`runs/018_spares_and_lane_loops.rst`). Release 1.5 shows it again: the worst lane
-  loop moved from lane 7 (+104.2 ps) to lane 1 (+117.9 ps) in the 1.0 grade, from lane 6
+  loop moved from lane 7 (+104.2 ps) to lane 6 (+125.1 ps) in the 1.0 grade, from lane 6
   (+95.4 ps) to lane 1 (+110.9 ps) in the 1,200 MHz grade and from lane 7 (+77.1 ps) to lane 4
   (+69.1 ps) in the compact derivative. The spares push no lane cell apart.
 - In the 1,200 MHz grade the banks' read buses fill M3, M5 and M7 to 90 to 98 % in the tightest
@@ -128,11 +134,11 @@ are release 1.5's, from run 025 on clean checkouts of commit `f26d93c`:
   2 tracks of overflow on M6 at (29.6, 59.8) to (31.9, 65.0) um, over the bank array, and the
   route stage stopped. The compact derivative's first route reads that spot as its fullest, at
   100 % of what detailed routing can fill, without overflow. The 1.0 grade's tightest window
-  lies just below that channel's south mouth, at (65.55, 14.25) um, 90.3 % full over all layers,
+  lies just below that channel's south mouth, at (64.98, 14.25) um, 89.5 % full over all layers,
   and the derivative's inside its channel at (66.69, 55.86) um, 83.6 %; their request bands'
-  tightest windows are 83.8 and 83.5 % full.
+  tightest windows are 85.6 and 83.5 % full.
 - The SRAM clock gates check their enables at their own early clock pins, so the enable's setup
-  slack at SS is 175.2 ps in the 1,200 MHz grade, 246.1 ps in the 1.0 grade and 272.7 ps in the
+  slack at SS is 175.2 ps in the 1,200 MHz grade, 240.8 ps in the 1.0 grade and 272.7 ps in the
   compact derivative (`make report-srams`), not the 400 ps first estimated. Its hold slack is
   over 110 ps at FF in all three.
 - The timing models are written with each input of a gate timed alone, as sign-off times it.
@@ -152,7 +158,7 @@ are release 1.5's, from run 025 on clean checkouts of commit `f26d93c`:
   leaves less the spread between its shortest and longest paths, so a clock offset does not
   widen it.
 - About 380 to 400 hold cells in each configuration sit on the input ports, whose minimum input
-  delay of 0 at the mean arrival needs one delay cell each (399, 380 and 392), and the others
+  delay of 0 at the mean arrival needs one delay cell each (409, 380 and 392), and the others
   on scan jumps between clock groups and on paths between registers behind different clock
   gates (see the hold cells above).
 - The 1,200 MHz grade's lane regions fix the lanes' places while the crossbar stays near the
@@ -162,9 +168,9 @@ are release 1.5's, from run 025 on clean checkouts of commit `f26d93c`:
   its lane drew the banks' read buses into every lane and left the first global route short of
   tracks (run 013).
 - The SRAM inputs read more hold slack on the global-route estimate than after extraction: on
-  average 1 to 6 ps more at SS and FF (`make report-correlation`: -6.1 and -4.8 ps in the 1.0
+  average 1 to 7 ps more at SS and FF (`make report-correlation`: -6.6 and -5.3 ps in the 1.0
   grade, -2.1 and -1.3 ps in the 1,200 MHz grade, -4.0 and -3.9 ps in the compact derivative).
-  The repair on the extracted routed block therefore changes some cells in each run (14, 128 and
+  The repair on the extracted routed block therefore changes some cells in each run (15, 128 and
   104).
 - The SRAMs are black boxes in the GDS and LVS, their timing views are typical only (10 %
   derate, estimates), and the kit has no antenna rules and no LVS device extraction.
@@ -174,8 +180,9 @@ are release 1.5's, from run 025 on clean checkouts of commit `f26d93c`:
 
 ## Targets and results
 
-Release 1.5's figures come from whole sign-offs from clean checkouts of commit `f26d93c` with
-empty build and home folders (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1` and
+Release 1.5's figures come from whole sign-offs from clean checkouts of commits `8195494` (the
+1.0 grade) and `f26d93c` (the 1,200 MHz grade and the compact derivative) with empty build and
+home folders (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1` and
 `make GRADE=compact signoff RECORD=1`), and from `make reports` and `make power-report` on the
 same builds, run 025, which sets them beside releases 1.3 and 1.4. They are recorded in
 `runs/signoff.csv`. Release 1.3's and 1.4's figures (runs 020, 021 and 023) and those of earlier
@@ -183,18 +190,18 @@ releases are in `doc/release_notes.rst`. The figures under the weak points name 
 
 | target | specification | 1.0 grade, release 1.5, run 025 | 1,200 MHz grade, release 1.5, run 025 | compact derivative, release 1.5, run 025 |
 |---|---|---|---|---|
-| clock | 937.5 ps (1.0 and compact) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +71.7 ps | setup +25.8 ps | setup +56.2 ps |
-| hold | met at SS and FF | +24.9 ps SS, +9.7 ps FF | +26.1 ps SS, +8.5 ps FF | +25.9 ps SS, +8.9 ps FF |
+| clock | 937.5 ps (1.0 and compact) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +79.2 ps | setup +25.8 ps | setup +56.2 ps |
+| hold | met at SS and FF | +25.9 ps SS, +10.1 ps FF | +26.1 ps SS, +8.5 ps FF | +25.9 ps SS, +8.9 ps FF |
 | scan shift | 100 MHz, full scan, every chain | passes, 8 chains | passes, 8 chains | passes, 8 chains |
-| port registers | within 5 % of the period of the mean arrival | 9.6 ps (limit 46.9) | 10.3 ps (limit 41.7) | 16.0 ps (limit 46.9) |
-| accumulate loops | every lane closes in one cycle | worst lane 1, +117.9 ps | worst lane 1, +110.9 ps | worst lane 4, +69.1 ps |
+| port registers | within 5 % of the period of the mean arrival | 9.8 ps (limit 46.9) | 10.3 ps (limit 41.7) | 16.0 ps (limit 46.9) |
+| accumulate loops | every lane closes in one cycle | worst lane 6, +125.1 ps | worst lane 1, +110.9 ps | worst lane 4, +69.1 ps |
 | sustained workload | at least 75 % of peak | 99 % | 99 % | 99 % |
 | power | at most 50.2 mW (1.0), 56.4 mW (1,200 MHz) and 44.0 mW (compact) at the workload, with 3.0 and 3.4 mW for each SRAM | 43.7 mW | 48.4 mW | 43.6 mW |
 | outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2; compact 62 %, at most 20,492 um2 | 56.64 %, release 1.0's die and pins | 56.55 %, the same die and pins | 62.68 %, 20,492 um2, release 1.4's pins |
-| size | about 50,000 placed cells (estimate) | 38,876 cells, 58.95 % final | 39,459 cells, 59.14 % final | 39,121 cells, 65.24 % final |
+| size | about 50,000 placed cells (estimate) | 39,093 cells, 58.98 % final | 39,459 cells, 59.14 % final | 39,121 cells, 65.24 % final |
 | spares | about 2 % of the cell area, every stage | 1,056, 1.90 % | 1,045, 1.87 % | 990, 1.78 % |
 | static IR drop | within 3 % per rail | 0.73 % | 0.81 % | 0.81 % |
-| Vt mix | SLVT at most 35 % of cells | 1.35 % | 5.36 % | 1.58 % |
+| Vt mix | SLVT at most 35 % of cells | 1.17 % | 5.36 % | 1.58 % |
 | DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0, clean | 0, clean |
 | netlist against RTL | equivalence, a check of sign-off | every register proved, 8,402 | every register proved, 8,400 | every register proved, 8,411 |
 | coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 |
