@@ -470,6 +470,9 @@ Continuous integration
 
 ``.ci/run`` on a clean clone of ``b3a6cfa`` (the records and documents of this release on top of
 ``f26d93c``) with an empty home folder ended with ``ci: 8 passed, 0 failed`` in 11 min 41 s.
+After the SRAM clock lead fix, ``.ci/run`` on a clean clone of ``4e0bea3`` (this record's
+figures of ``8195494``) with an empty home folder ended with ``ci: 8 passed, 0 failed`` in
+11 min 27 s.
 
 Views and pictures
 ------------------
