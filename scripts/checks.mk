@@ -25,14 +25,17 @@ UTIL_TOLERANCE_PCT := 1
 VT_SLVT_MAX_PCT := 35
 PORT_SKEW_LIMIT_PCT := 5
 
+# Hold cell bars of release 1.6
+HOLD_BARS := --between-clock-gates 60 --scan-between-groups 60 --total 650
+
 CHECK_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(CHECK_THREADS) GRADE_SETTINGS=$(GRADE_SETTINGS)
 SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --liberty $(LIBS) --first-stage 'first_stage' \
   --simulator '$(NETLIST_SIM)' --kit-models $(CELL_VERILOG) --kit-vt R --models $(CHECK_MODELS)
 
 .PHONY: checks check-scan check-xcheck check-utilization check-utilization-start check-utilization-final check-vt-mix check-clocks check-lane-loops \
-  spare-report checks-selftest
+  check-hold-classes spare-report checks-selftest
 
-checks: check-scan check-xcheck check-utilization check-vt-mix check-clocks check-lane-loops spare-report
+checks: check-scan check-xcheck check-utilization check-vt-mix check-clocks check-lane-loops check-hold-classes spare-report
 
 # Run a check with its output on screen and in a log, and keep its exit status
 define logged
@@ -80,6 +83,10 @@ check-clocks:
 check-lane-loops:
 	$(call logged,lane_loops,$(TIMING_ENV) LANES=$(CHECK_LANES) $(OPENROAD) -no_init -exit scripts/lane_loops.tcl)
 
+# Hold cells by class on the routed block, from a fresh report
+check-hold-classes: report-hold-classes
+	$(call logged,hold_classes,$(PYTHON) scripts/check_hold_classes.py --report $(REPORTS_DIR)/hold_classes.log $(HOLD_BARS))
+
 # Spare cells of every stage
 # The report counts the spares of each stage's DEF by type and region and fails where a spare of
 # the placed block is missing, moved, resized or rewired in a later stage, or ends a scan chain.
@@ -97,7 +104,8 @@ endif
 
 # Self test
 # Each check runs on a small bad input from tests/cases and must fail with the expected
-# message. The small good scan netlist must pass, so that a broken simulation shows.
+# message. The small good scan netlist must pass, so that a broken simulation shows. The hold
+# cell check reads small reports that the recipe writes, one under the bars that must pass.
 SELFTEST_DIR = $(CHECKS_DIR)/selftest
 SMALL_TIMING = $(CHECK_ENV) TIMING_DEF=tests/cases/timing_small.def TIMING_SPEF=
 SMALL_SRAM_TIMING = $(CHECK_ENV) TIMING_DEF=tests/cases/sram_small.def TIMING_SPEF= TIMING_CORNER=FF \
@@ -166,6 +174,22 @@ checks-selftest:
 	  $(addprefix --lef ,$(SPARE_LEFS)),found 0 bank SRAMs)
 	$(call expect_failure,wires_unrouted,$(CHECK_ENV) WIRE_DEF=tests/cases/timing_small.def \
 	  WIRE_OUT=$(SELFTEST_DIR)/wires_unrouted.log $(OPENROAD) -no_init -exit scripts/wire_classes.tcl,holds no routed net)
+	@echo "selftest: hold_classes_under"
+	@printf '%s\n' 'hold_classes: 640 hold buffers at FF' 'class buffers endpoints' 'between_clock_gates 40 12' \
+	  'scan_between_groups 50 50' 'ports 400 380' 'other 150 90' > $(SELFTEST_DIR)/hold_classes_under.txt
+	@$(PYTHON) scripts/check_hold_classes.py --report $(SELFTEST_DIR)/hold_classes_under.txt $(HOLD_BARS) \
+	  > $(SELFTEST_DIR)/hold_classes_under.log 2>&1 || { tail -5 $(SELFTEST_DIR)/hold_classes_under.log; exit 1; }
+	@echo "selftest: hold_classes_under passes"
+	@printf '%s\n' 'hold_classes: 919 hold buffers at FF' 'class buffers endpoints' 'between_clock_gates 231 70' \
+	  'scan_between_groups 200 200' 'ports 400 380' 'other 88 60' > $(SELFTEST_DIR)/hold_classes_over.txt
+	$(call expect_failure,hold_classes_over,$(PYTHON) scripts/check_hold_classes.py \
+	  --report $(SELFTEST_DIR)/hold_classes_over.txt $(HOLD_BARS),between_clock_gates and scan_between_groups and total over the bar)
+	@printf '%s\n' 'hold_classes: 590 hold buffers at FF' 'class buffers endpoints' 'between_clock_gates 40 12' \
+	  'ports 400 380' 'other 150 90' > $(SELFTEST_DIR)/hold_classes_no_row.txt
+	$(call expect_failure,hold_classes_no_row,$(PYTHON) scripts/check_hold_classes.py \
+	  --report $(SELFTEST_DIR)/hold_classes_no_row.txt $(HOLD_BARS),has no row for scan_between_groups)
+	$(call expect_failure,hold_classes_no_report,$(PYTHON) scripts/check_hold_classes.py \
+	  --report $(SELFTEST_DIR)/hold_classes_missing.txt $(HOLD_BARS),cannot read)
 	@echo "selftest: every check fails on its bad input"
 
 # Hand-off views

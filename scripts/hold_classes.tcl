@@ -1,6 +1,7 @@
 # Hold buffers by class
 
 source [file dirname [info script]]/timing_setup.tcl
+source [file dirname [info script]]/../flow/clock_regions.tcl
 
 check_timing_inputs hold_classes
 set corner FF
@@ -97,6 +98,7 @@ proc pin_instance {pin} {
 }
 
 # Class an endpoint
+# The result is the class, with the launch and capture registers for the classes between groups.
 proc endpoint_class {end} {
   set inst [pin_instance $end]
   if {$inst eq ""} {
@@ -114,7 +116,7 @@ proc endpoint_class {end} {
       return scan_ports
     }
     if {$kind eq "cell" && [clock_group $source] ne [clock_group $inst]} {
-      return scan_between_groups
+      return [list scan_between_groups $source $inst]
     }
     return scan_within_group
   }
@@ -134,9 +136,31 @@ proc endpoint_class {end} {
     return sram_outputs
   }
   if {[clock_group $start_inst] ne [clock_group $inst]} {
-    return between_clock_gates
+    return [list between_clock_gates $start_inst $inst]
   }
   return other
+}
+
+# Name a register's clock group and region
+# An ungated register takes the region of its own name. A spare flop, which no row of the table
+# matches, prints as spare, and any other unmatched name (the cfg_clk registers) as unmapped.
+proc group_and_region {inst} {
+  set group [clock_group $inst]
+  if {[string match root:* $group] || $group in {none deep}} {
+    set region [clock_region_of [$inst getName]]
+    set owner [$inst getName]
+    if {$group eq "root:clk"} {
+      set group root
+    }
+  } else {
+    set region [clock_region_of $group]
+    set owner $group
+  }
+  if {$region eq ""} {
+    set region [expr {[string match spare_* $owner] ? "spare" : "unmapped"}]
+  }
+  regsub {\.u_cell$} [string map {\\ {}} $group] {} group
+  return [list $group $region]
 }
 
 # Sort each hold buffer by the endpoint that it serves
@@ -144,6 +168,13 @@ proc endpoint_class {end} {
 set counts [dict create]
 set endpoints [dict create]
 set classed_endpoints [dict create]
+set group_pairs [dict create]
+set region_pairs [dict create]
+set paired_classes {between_clock_gates scan_between_groups}
+foreach class $paired_classes {
+  dict set group_pairs $class [dict create]
+  dict set region_pairs $class [dict create]
+}
 set buffers 0
 foreach inst [$block getInsts] {
   if {![regexp $buffer_pattern [$inst getName]]} continue
@@ -166,11 +197,23 @@ foreach inst [$block getInsts] {
     continue
   }
   if {![dict exists $classed_endpoints $end_name]} {
-    dict set classed_endpoints $end_name [endpoint_class $end_pin]
+    lassign [endpoint_class $end_pin] class launch capture
+    set pair {}
+    if {$class in $paired_classes} {
+      lassign [group_and_region $launch] launch_group launch_region
+      lassign [group_and_region $capture] capture_group capture_region
+      set pair [list "$launch_group -> $capture_group" "$launch_region -> $capture_region"]
+    }
+    dict set classed_endpoints $end_name [list $class $pair]
   }
-  set class [dict get $classed_endpoints $end_name]
+  lassign [dict get $classed_endpoints $end_name] class pair
   dict incr counts $class
   dict set endpoints $class $end_name 1
+  if {$pair ne ""} {
+    lassign $pair group_pair region_pair
+    dict update group_pairs $class pairs {dict incr pairs $group_pair}
+    dict update region_pairs $class pairs {dict incr pairs $region_pair}
+  }
 }
 
 # Report
@@ -183,4 +226,27 @@ foreach class {between_clock_gates sram_inputs sram_outputs scan_between_groups 
 }
 if {$buffers == 0} {
   puts "hold_classes: no hold buffer matches $buffer_pattern"
+}
+
+# Print the pairs of a class by count, largest first
+proc print_pairs {title pairs} {
+  set total 0
+  set width 20
+  dict for {pair count} $pairs {
+    incr total $count
+    set width [expr {max($width, [string length $pair])}]
+  }
+  puts ""
+  puts "hold_classes: $title, $total buffers"
+  puts [format "%-*s %8s" $width "launch -> capture" buffers]
+  set sorted [lsort -stride 2 -index 1 -integer -decreasing [lsort -stride 2 -index 0 $pairs]]
+  foreach {pair count} $sorted {
+    puts [format "%-*s %8d" $width $pair $count]
+  }
+}
+
+# Report the pairs of the classes between groups
+foreach class $paired_classes {
+  print_pairs "pairs of $class" [dict get $group_pairs $class]
+  print_pairs "region pairs of $class" [dict get $region_pairs $class]
 }
