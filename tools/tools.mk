@@ -44,6 +44,9 @@ ROUTER = laypnr
 # The router's hold repair also pads ends that meet the margin narrowly, which cost over a
 # thousand buffers in a post-route pass that had two ends to mend.
 HOLD_REPAIR_ARGS = -hold_missed_only
+# Global placement's seed; the flow's own is 1, the placer's default.
+PLACE_SEED ?= 1
+PLACE_ARGS = -random_seed $(PLACE_SEED)
 # timing settings of the session that writes the hand-off views' timing models
 VIEWS_TIMING := tools/views_timing.tcl
 
