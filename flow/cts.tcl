@@ -2,10 +2,67 @@
 
 source [file dirname [info script]]/settings.tcl
 
+source [file dirname [info script]]/clock_structure.tcl
+
 # Views, modes and corners
 read_scenes $layout_dir/3_place.odb
 
 set block [ord::get_db_block]
+
+# Clock group of a register for the bus list
+# A gated register belongs to its gate, an ungated one to its unit.
+proc bus_group {inst} {
+  set gate [clock_gate_above $inst]
+  if {$gate ne ""} {
+    regsub {\.u_cell$} [string map {\\ {}} $gate] {} name
+    dict set ::gate_instances $name $gate
+    return [list $name [clock_region_of $gate]]
+  }
+  set name [string map {\\ {}} [$inst getName]]
+  set region [clock_region_of $name]
+  if {[clock_root_port [$inst findITerm CLK]] ne "clk"} {
+    set region [clock_root_port [$inst findITerm CLK]]
+  }
+  if {[string match spare_* $name]} {
+    set region spare
+  }
+  regsub {\$.*$} $name {} name
+  regsub {\[[0-9]+\]$} $name {} name
+  regsub {\.[^.]+$} $name {} unit
+  return [list "ungated $unit" $region]
+}
+
+# List the direct buses between clock groups
+# With ideal clocks, a register-to-register path whose hold slack at FF is under 30 ps has so little
+# logic that skew between its two ends needs hold cells. Each such bus between two clock groups is
+# listed by region, and one whose ends lie in different regions is named as a crossing, with its
+# hold slack at FF once the tree stands.
+set bus_slack_limit 30
+set gate_instances [dict create]
+set bus_endpoints [dict create]
+set bus_pairs [dict create]
+foreach path [find_timing_paths -path_delay min -scenes func_ff -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $bus_slack_limit] {
+  set start [sta::sta_to_db_pin [get_property $path startpoint]]
+  set end [sta::sta_to_db_pin [get_property $path endpoint]]
+  if {$start eq "NULL" || $end eq "NULL" || [catch {$start getInst} start_inst] || [catch {$end getInst} end_inst]} continue
+  if {[[$start_inst getMaster] isBlock] || [[$end_inst getMaster] isBlock]} continue
+  if {[[$end getMTerm] getName] ne "D"} continue
+  lassign [bus_group $start_inst] launch launch_region
+  lassign [bus_group $end_inst] capture capture_region
+  if {$launch eq $capture} continue
+  set key [list $launch_region $capture_region $launch $capture]
+  dict lappend bus_endpoints $key [get_full_name [get_property $path endpoint]]
+  dict incr bus_pairs [list $launch_region $capture_region]
+}
+puts "direct buses between clock groups, hold slack at FF under $bus_slack_limit ps with ideal clocks:"
+foreach pair [lsort [dict keys $bus_pairs]] {
+  puts [format "bus region pair %s -> %s: %d endpoints" {*}$pair [dict get $bus_pairs $pair]]
+}
+set crossings [dict filter $bus_endpoints script {key ends} {expr {[lindex $key 0] ne [lindex $key 1]}}]
+dict for {key ends} $crossings {
+  puts [format "bus crossing %s -> %s: %s -> %s, %d endpoints" {*}$key [llength $ends]]
+}
 
 # Take the SRAM clock gates off the tree
 # Each SRAM is clocked through a clock gate of its own, which drives nothing else. The tree builder
@@ -32,10 +89,245 @@ foreach inst [$block getInsts] {
 }
 puts "took [llength $sram_gates] SRAM clock gates off their nets"
 
-# Build the trees
+# Regions of the clk sinks
+# The registers of each region give its centroid, which places the region's driver.
+collect_region_points
+set clk_net [$block findNet clk]
+set region_registers [clk_registers_by_region]
+if {[dict exists $region_registers ""]} {
+  error "cts: [llength [dict get $region_registers ""]] clk registers match no clock region, first [lindex [dict get $region_registers ""] 0]"
+}
+set region_sinks [dict create]
+foreach iterm [$clk_net getITerms] {
+  set inst [$iterm getInst]
+  set master [[$inst getMaster] getName]
+  if {[string match ICG* $master]} {
+    set region [clock_region_of [$inst getName]]
+  } elseif {[$iterm isClocked]} {
+    set region [sink_region $inst]
+  } else {
+    error "cts: [$inst getName] ($master) on clk is neither a clock gate nor a register"
+  }
+  if {$region eq ""} {
+    error "cts: [$inst getName] on clk matches no clock region"
+  }
+  dict lappend region_sinks $region $iterm
+}
+foreach region $clock_regions {
+  set x 0.0
+  set y 0.0
+  set names [dict get $region_registers $region]
+  foreach name $names {
+    lassign [inst_center [$block findInst $name]] register_x register_y
+    set x [expr {$x + $register_x}]
+    set y [expr {$y + $register_y}]
+  }
+  dict set region_centroid $region [list [expr {round($x / [llength $names])}] [expr {round($y / [llength $names])}]]
+  puts [format "clock region %s: %d registers, %d sinks on clk, centroid (%.1f, %.1f) um" $region [llength $names] \
+    [llength [dict get $region_sinks $region]] {*}[lmap value [dict get $region_centroid $region] {expr {$value / 1000.0}}]]
+}
+
+# Place the trunk
+# A root buffer beside the clk pin drives one repeater for each region, and each repeater drives its
+# region's driver, which stands on the free site nearest the region's centroid. Every branch has
+# the same two stages and the same wire length from the root to its driver, and its repeater splits
+# it as evenly as the bank array allows.
+collect_trunk_obstacles
+set root_master BUFx16f_ASAP7_75t_L
+set trunk_master BUFx16f_ASAP7_75t_L
+set pin_box [[$block findBTerm clk] getBBox]
+set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+set root [place_trunk_cell ${clock_trunk_prefix}root $root_master $pin_x $pin_y]
+lassign [inst_center $root] root_x root_y
+foreach region $clock_regions {
+  dict set driver $region [place_trunk_cell ${clock_trunk_prefix}driver_$region $trunk_master \
+    {*}[dict get $region_centroid $region]]
+}
+
+# Place each repeater half the longest branch from both ends
+# Repeaters stay out of the bank array, whose channels and the M6 tracks over it are the block's
+# most crowded, so a branch to a region beyond the array runs around it. The longest branch is the
+# longest of the shortest ways from the root through a free point to each driver. Candidates lie on
+# a 1 um raster, and a repeater whose best place is taken goes to the nearest free site.
+set array_margin 2000
+set array_box {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock] || ![regexp {g_bank} [$inst getName]]} continue
+  set box [$inst getBBox]
+  if {![llength $array_box]} {
+    set array_box [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  lassign $array_box left bottom right top
+  set array_box [list [expr {min($left, [$box xMin])}] [expr {min($bottom, [$box yMin])}] \
+    [expr {max($right, [$box xMax])}] [expr {max($top, [$box yMax])}]]
+}
+lassign $array_box array_left array_bottom array_right array_top
+set die [$block getDieArea]
+set points {}
+for {set x [$die xMin]} {$x <= [$die xMax]} {incr x 1000} {
+  for {set y [$die yMin]} {$y <= [$die yMax]} {incr y 1000} {
+    if {$x > $array_left - $array_margin && $x < $array_right + $array_margin &&
+        $y > $array_bottom - $array_margin && $y < $array_top + $array_margin} continue
+    lappend points $x $y
+  }
+}
+set longest 0
+foreach region $clock_regions {
+  lassign [inst_center [dict get $driver $region]] to_x to_y
+  set shortest ""
+  foreach {x y} $points {
+    set length [expr {abs($x - $root_x) + abs($y - $root_y) + abs($x - $to_x) + abs($y - $to_y)}]
+    if {$shortest eq "" || $length < $shortest} {
+      set shortest $length
+    }
+  }
+  set longest [expr {max($longest, $shortest)}]
+}
+# A branch whose length can't be met outside the array sets a longer one, and the places are chosen
+# again for it. The length counts four times as much as an even split between the two halves.
+proc repeater_points {points half drivers root_x root_y} {
+  set chosen [dict create]
+  dict for {region to} $drivers {
+    lassign $to to_x to_y
+    set best {}
+    set best_cost ""
+    foreach {x y} $points {
+      set first [expr {abs($x - $root_x) + abs($y - $root_y)}]
+      set second [expr {abs($x - $to_x) + abs($y - $to_y)}]
+      set cost [expr {4 * abs($first + $second - 2 * $half) + abs($first - $half) + abs($second - $half)}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best [list $x $y [expr {$first + $second}]]
+        set best_cost $cost
+      }
+    }
+    dict set chosen $region $best
+  }
+  return $chosen
+}
+set driver_points [dict create]
+foreach region $clock_regions {
+  dict set driver_points $region [inst_center [dict get $driver $region]]
+}
+set chosen [repeater_points $points [expr {$longest / 2.0}] $driver_points $root_x $root_y]
+set longest [tcl::mathfunc::max {*}[lmap {region point} $chosen {lindex $point 2}]]
+set half [expr {$longest / 2.0}]
+set chosen [repeater_points $points $half $driver_points $root_x $root_y]
+foreach region $clock_regions {
+  lassign [dict get $chosen $region] x y
+  dict set repeater $region [place_trunk_cell ${clock_trunk_prefix}repeater_$region $trunk_master $x $y]
+}
+
+# Wire the trunk
+set root_net [trunk_net ${clock_trunk_prefix}root_net]
+[$root findITerm A] connect $clk_net
+[$root findITerm Y] connect $root_net
+foreach region $clock_regions {
+  set repeater_net [trunk_net ${clock_trunk_prefix}repeater_net_$region]
+  set region_net [trunk_net $clock_region_net_prefix$region]
+  [[dict get $repeater $region] findITerm A] connect $root_net
+  [[dict get $repeater $region] findITerm Y] connect $repeater_net
+  [[dict get $driver $region] findITerm A] connect $repeater_net
+  [[dict get $driver $region] findITerm Y] connect $region_net
+  foreach iterm [dict get $region_sinks $region] {
+    $iterm disconnect
+    $iterm connect $region_net
+  }
+  lassign [inst_center [dict get $repeater $region]] via_x via_y
+  lassign [inst_center [dict get $driver $region]] to_x to_y
+  puts [format "clock trunk %s: driver at (%.1f, %.1f) um, repeater at (%.1f, %.1f) um, %.1f um and %.1f um from them against %.1f um" \
+    $region [expr {$to_x / 1000.0}] [expr {$to_y / 1000.0}] [expr {$via_x / 1000.0}] [expr {$via_y / 1000.0}] \
+    [expr {(abs($via_x - $root_x) + abs($via_y - $root_y)) / 1000.0}] \
+    [expr {(abs($to_x - $via_x) + abs($to_y - $via_y)) / 1000.0}] [expr {$half / 1000.0}]]
+}
+set wired_trunk [trunk_record]
+
+# Hang the gates that share direct buses below buffers of their own
+# Gates of one region that exchange a direct bus of at least four endpoints are joined, and each
+# group of joined gates hangs below one buffer at its centre, which the region's tree takes as one
+# sink. Their clock paths then part only below that buffer, so skew between them stays small.
+set cluster_bus_width 4
+set cluster_of [dict create]
+proc cluster_root {name} {
+  while {[dict exists $::cluster_of $name] && [dict get $::cluster_of $name] ne $name} {
+    set name [dict get $::cluster_of $name]
+  }
+  return $name
+}
+dict for {key ends} $bus_endpoints {
+  lassign $key launch_region capture_region launch capture
+  if {$launch_region ne $capture_region || $launch_region ni $clock_regions || [llength $ends] < $cluster_bus_width} continue
+  if {![dict exists $gate_instances $launch] || ![dict exists $gate_instances $capture]} continue
+  foreach name [list $launch $capture] {
+    if {![dict exists $cluster_of $name]} {
+      dict set cluster_of $name $name
+    }
+  }
+  dict set cluster_of [cluster_root $launch] [cluster_root $capture]
+}
+set clusters [dict create]
+foreach name [lsort [dict keys $cluster_of]] {
+  dict lappend clusters [cluster_root $name] $name
+}
+set cluster_index 0
+foreach {root members} $clusters {
+  set gates [lmap name $members {$block findInst [dict get $gate_instances $name]}]
+  set region [clock_region_of [[lindex $gates 0] getName]]
+  set x 0
+  set y 0
+  foreach gate $gates {
+    lassign [inst_center $gate] gate_x gate_y
+    incr x $gate_x
+    incr y $gate_y
+  }
+  set buffer [place_trunk_cell clk_cluster_$cluster_index BUFx8_ASAP7_75t_L [expr {$x / [llength $gates]}] \
+    [expr {$y / [llength $gates]}]]
+  $buffer setPlacementStatus PLACED
+  set cluster_net [trunk_net clk_cluster_net_$cluster_index]
+  [$buffer findITerm A] connect [$block findNet $clock_region_net_prefix$region]
+  [$buffer findITerm Y] connect $cluster_net
+  foreach gate $gates {
+    set clock_pin [$gate findITerm CLK]
+    $clock_pin disconnect
+    $clock_pin connect $cluster_net
+  }
+  puts [format "clock cluster %d in region %s: %s" $cluster_index $region [join $members {, }]]
+  incr cluster_index
+}
+
+# Build the trees below the drivers
+# The first call builds every register clock gate's net and the second every region net and
+# cfg_clk. A net that a call leaves out keeps the tree that stands on it, and a net behind a gate
+# gets none unless named. The second call balances each region's tree with the time behind its
+# gates, which a call that builds both at once leaves out. The SRAM gates' nets drive one pin each
+# and need no tree.
+set tree_nets {}
+set sram_gate_names [lmap entry $sram_gates {[lindex $entry 1] getName}]
+foreach inst [$block getInsts] {
+  if {![string match ICG* [[$inst getMaster] getName]] || [$inst getName] in $sram_gate_names} continue
+  lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+}
+set top_nets {}
+foreach region $clock_regions {
+  lappend top_nets $clock_region_net_prefix$region
+}
+lappend top_nets cfg_clk
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
+clock_tree_synthesis -clk_nets $top_nets -root_buf BUFx16f_ASAP7_75t_L -buf_list [concat $clock_buffers BUFx16f_ASAP7_75t_L] \
+  -sink_clustering_size 32 -sink_clustering_max_diameter 50 -max_skew 30 -apply_ndr root_only
+set faults [lsearch -all -inline -glob [check_clock_structure $wired_trunk 1e9 {}] trunk*]
+if {[llength $faults]} {
+  error "cts: the tree builder changed the trunk: [join $faults {; }]"
+}
+
+# Time the built tree
+detailed_placement
+estimate_parasitics -placement
+set ::clock_tree_built 1
+read_constraints_again
+estimate_parasitics -placement
 
 # Find the leaf buffers under a clock net
 # The walk follows buffers and inverters only, so a clock gate never comes between an SRAM
@@ -101,15 +393,6 @@ proc sram_input_registers {inst} {
   return [lsort -unique $found]
 }
 
-# Mean of the early and late clock arrival at a pin, in ps, or nothing for another clock
-proc clock_pin_arrival {pin scene clock} {
-  with_output_to_variable text {report_arrival -scene $scene -digits 3 $pin}
-  if {![regexp "\\($clock \\^\\) r (\[-0-9.\]+):(\[-0-9.\]+)" $text -> early late]} {
-    return ""
-  }
-  return [expr {($early + $late) / 2}]
-}
-
 # Clock lead of an SRAM over the clk registers that launch its inputs, mean and earliest
 # Registers of the register port's clock, whose data the kernel memory takes as a held crossing,
 # are left out.
@@ -146,38 +429,64 @@ proc report_sram_clock_leads {scenes} {
   }
 }
 
-# Net one buffer stage above a clock net, or nothing at the root
-proc tree_net_above {net} {
-  foreach iterm [$net getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [string match BUF* [[$driver getMaster] getName]]} {
-      foreach input [$driver getITerms] {
-        if {[$input isInputSignal] && [$input getNet] ne "NULL"} {
-          return [$input getNet]
-        }
-      }
+# Mean clk arrival of a list of registers, leaving out those of another clock
+proc registers_mean_arrival {registers scene} {
+  set arrivals {}
+  foreach name $registers {
+    set arrival [clock_pin_arrival $name/CLK $scene clk]
+    if {$arrival ne ""} {
+      lappend arrivals $arrival
     }
   }
-  return ""
+  if {![llength $arrivals]} {
+    error "cts: none of the registers $registers has an arrival of clk"
+  }
+  return [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
 }
 
-# Hang the SRAM clock gates on the register tree
-# Each gate is fed from a net two buffer stages above the branch of the nearest leaf buffer below
-# its old clock net, and stands beside its SRAM's clock pin. The SRAM inputs need 50 ps of hold and
-# have hundreds of ps of setup to spare, and the read data gains what the clock leads by. One stage
-# gave a lead of only 15 ps at FF. The gate checks its enable at its own clock pin, which is early,
+# Lead at FF of an SRAM's clock pin over its input registers' mean arrival
+proc sram_pin_lead {inst register_mean} {
+  return [expr {$register_mean - [clock_pin_arrival [$inst getName]/clk func_ff clk]}]
+}
+
+# Net one buffer stage above a clock net, or nothing at a trunk driver or the root
+proc tree_net_above {net} {
+  set driver [net_driver_inst $net]
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]] ||
+      [string match $::clock_trunk_prefix* [$driver getName]]} {
+    return ""
+  }
+  return [single_input_net $driver]
+}
+
+# Hang the SRAM clock gates in their regions' trees
+# The SRAM inputs need 50 ps of hold and have hundreds of ps of setup to spare, and the read data
+# gains what the clock leads by. Each gate stands beside its SRAM's clock pin and is tried on every
+# net from the branch of the region's leaf buffer nearest the pin up to the region's net, directly
+# and behind each trim buffer. Of the leads at FF from the low bound up, the one nearest the aim
+# stands, else the longest. The aim is 50 ps plus the 4 ps that the lead was seen to lose from
+# this stage to the routed block. The gate checks its enable at its own clock pin, which is early,
 # but the enable comes from registers with a few gates between and has hundreds of ps to spare.
-set sram_clock_lead_stages 2
+set sram_clock_lead_aim 54.0
+set sram_clock_lead_low 45.0
+set sram_clock_lead_high 80.0
+set trim_masters {BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set trim_index 0
 foreach entry $sram_gates {
-  lassign $entry inst gate net_name
+  lassign $entry inst gate
+  set region [clock_region_of [$gate getName]]
+  set region_net [$block findNet $clock_region_net_prefix$region]
   set pin [$inst findITerm clk]
-  set root [$block findNet $net_name]
   set pin_box [$pin getBBox]
   set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
   set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+  $gate setPlacementStatus PLACED
+
+  # Find the leaf buffer nearest the clock pin
   set nearest {}
   set nearest_distance {}
-  foreach leaf [register_leaf_buffers $root] {
+  foreach leaf [register_leaf_buffers $region_net] {
     lassign [$leaf getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if {$nearest_distance eq "" || $distance < $nearest_distance} {
@@ -186,106 +495,237 @@ foreach entry $sram_gates {
     }
   }
   if {$nearest eq ""} {
-    error "cts: $net_name, the clock of [$gate getName], has no register tree"
+    error "cts: region $region of [$gate getName] has no register tree"
   }
-  set branch {}
-  foreach iterm [$nearest getITerms] {
-    if {[$iterm isInputSignal]} {
-      set branch [$iterm getNet]
+
+  # List the nets up to the region's net
+  set branches [list [single_input_net $nearest]]
+  while {1} {
+    set upper [tree_net_above [lindex $branches end]]
+    if {$upper eq ""} break
+    lappend branches $upper
+  }
+
+  # Try each net, directly and behind each trim buffer
+  # The input registers' arrivals do not move, so only the SRAM's clock pin is timed for each.
+  set registers [sram_input_registers $inst]
+  set register_mean [registers_mean_arrival $registers func_ff]
+  set clock_pin [$gate findITerm CLK]
+  set trim_net [trunk_net sram_clock_trim_net_$trim_index]
+  set candidates {}
+  foreach branch $branches {
+    $clock_pin connect $branch
+    estimate_parasitics -placement
+    set lead [sram_pin_lead $inst $register_mean]
+    $clock_pin disconnect
+    lappend candidates [list $lead [$branch getName] {}]
+    if {$lead < $sram_clock_lead_low} continue
+    foreach master $trim_masters {
+      set trim [odb::dbInst_create $block [[ord::get_db] findMaster $master] sram_clock_trim_$trim_index]
+      $trim setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+      $trim setPlacementStatus PLACED
+      [$trim findITerm A] connect $branch
+      [$trim findITerm Y] connect $trim_net
+      $clock_pin connect $trim_net
+      estimate_parasitics -placement
+      lappend candidates [list [sram_pin_lead $inst $register_mean] [$branch getName] $master]
+      $clock_pin disconnect
+      odb::dbInst_destroy $trim
     }
   }
 
-  # Step up the tree where a buffer drives the net
-  for {set stage 0} {$stage < $sram_clock_lead_stages} {incr stage} {
-    set upper [tree_net_above $branch]
-    if {$upper eq ""} break
-    set branch $upper
-  }
-  [$gate findITerm CLK] connect $branch
-  $gate setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
-  $gate setPlacementStatus PLACED
-  puts [format "%s clock gate %s on %s, beside %s (%s)" [$inst getName] [$gate getName] \
-    [$branch getName] [$nearest getName] [[$nearest getMaster] getName]]
-}
-detailed_placement
-
-# Time the built tree
-estimate_parasitics -placement
-set ::clock_tree_built 1
-read_constraints_again
-estimate_parasitics -placement
-
-# Trim each SRAM's clock lead
-# The tree's stages take 35 to 40 ps each at FF, so two stages can leave an SRAM leading its input
-# registers by well under the 50 ps of input hold that it asks, and three by 75 ps or more. A gate
-# whose lead is short is tried one stage up, alone and behind a buffer of its own that takes back
-# part of the step, and of the leads of at least 45 ps the one nearest to 50 ps stands. Where none
-# of the three reaches 45 ps, the longest stands, since the trim buffer only shortens the lead.
-set sram_clock_lead_target 50.0
-set sram_clock_lead_low 45.0
-set trim_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_L]
-set index 0
-foreach entry $sram_gates {
-  lassign $entry inst gate
-  set registers [sram_input_registers $inst]
-  set clock_pin [$gate findITerm CLK]
-  set branch [$clock_pin getNet]
-  set lead [lindex [sram_clock_lead $inst $registers func_ff] 0]
-  set upper [tree_net_above $branch]
-  if {$lead >= $sram_clock_lead_low || $upper eq ""} {
-    puts [format "%s clock gate on %s: lead at FF %.1f ps" [$inst getName] [$branch getName] $lead]
-    continue
-  }
-  $clock_pin disconnect
-  $clock_pin connect $upper
-  estimate_parasitics -placement
-  set raised [lindex [sram_clock_lead $inst $registers func_ff] 0]
-
-  set buffer [odb::dbInst_create $block $trim_master sram_clock_trim_$index]
-  set trim_net [odb::dbNet_create $block sram_clock_trim_net_$index]
-  $trim_net setSigType CLOCK
-  [$buffer findITerm A] connect $upper
-  [$buffer findITerm Y] connect $trim_net
-  $clock_pin disconnect
-  $clock_pin connect $trim_net
-  lassign [$gate getLocation] x y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  estimate_parasitics -placement
-  set trimmed [lindex [sram_clock_lead $inst $registers func_ff] 0]
-
-  set best ""
-  foreach name {trimmed raised lead} {
-    set value [set $name]
-    if {$value >= $sram_clock_lead_low && ($best eq "" ||
-        abs($value - $sram_clock_lead_target) < abs([set $best] - $sram_clock_lead_target))} {
-      set best $name
+  # Keep the best
+  set best {}
+  foreach candidate $candidates {
+    set lead [lindex $candidate 0]
+    if {$lead < $sram_clock_lead_low || $lead > $sram_clock_lead_high} continue
+    if {$best eq "" || abs($lead - $sram_clock_lead_aim) < abs([lindex $best 0] - $sram_clock_lead_aim)} {
+      set best $candidate
     }
   }
   if {$best eq ""} {
-    set best trimmed
-    foreach name {raised lead} {
-      if {[set $name] > [set $best]} {
-        set best $name
-      }
-    }
+    set best [lindex [lsort -real -index 0 $candidates] end]
   }
-  if {$best ne "trimmed"} {
-    $clock_pin disconnect
-    $clock_pin connect [expr {$best eq "raised" ? $upper : $branch}]
-    odb::dbInst_destroy $buffer
+  lassign $best lead branch_name master
+  set branch [$block findNet $branch_name]
+  if {$master eq ""} {
+    $clock_pin connect $branch
     odb::dbNet_destroy $trim_net
-    estimate_parasitics -placement
   } else {
-    incr index
+    set trim [odb::dbInst_create $block [[ord::get_db] findMaster $master] sram_clock_trim_$trim_index]
+    $trim setLocation [expr {round($pin_x)}] [expr {round($pin_y)}]
+    $trim setPlacementStatus PLACED
+    [$trim findITerm A] connect $branch
+    [$trim findITerm Y] connect $trim_net
+    $clock_pin connect $trim_net
+    incr trim_index
   }
-  puts [format "%s clock gate: lead at FF %.1f ps on %s, %.1f ps on %s, %.1f ps behind a trim buffer; %s kept" \
-    [$inst getName] $lead [$branch getName] $raised [$upper getName] $trimmed [dict get {trimmed trimmed raised raised lead branch} $best]]
+  puts [format "%s clock gate in region %s: lead at FF %.1f ps on %s%s, of %d places tried" [$inst getName] $region \
+    $lead $branch_name [expr {$master eq "" ? "" : " behind $master"}] [llength $candidates]]
 }
 detailed_placement
 estimate_parasitics -placement
+
+# Pad the early regions
+# The tree builder takes no latency aim, so each region's mean register arrival is measured, and
+# the drivers of the regions that arrive early get buffers ahead of them until every region lies
+# within a few ps of the latest at both corners. A buffer's step is measured at its driver's output
+# once, and the chain of up to four whose steps fit the gap best is added.
+set pad_masters {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L}
+set pad_aim 3.0
+set arrival_tolerance $clock_arrival_tolerance
+set pad_index 0
+
+proc region_means {region_registers stride} {
+  set means [dict create]
+  foreach scene {func_ss func_ff} {
+    dict for {region names} $region_registers {
+      dict set means $scene $region [lindex [register_arrivals $names $scene $stride] 0]
+    }
+  }
+  return $means
+}
+
+proc driver_output_arrivals {region} {
+  set name ${::clock_trunk_prefix}driver_$region/Y
+  return [list [clock_pin_arrival $name func_ss clk] [clock_pin_arrival $name func_ff clk]]
+}
+
+# Put a chain of pad cells ahead of a region's driver, returning the cells and nets
+proc insert_pads {region masters} {
+  set block [ord::get_db_block]
+  set driver [$block findInst ${::clock_trunk_prefix}driver_$region]
+  set input [$driver findITerm A]
+  set net [$input getNet]
+  lassign [inst_center $driver] x y
+  set cells {}
+  set nets {}
+  foreach master $masters {
+    set pad [place_trunk_cell ${::clock_trunk_prefix}pad_${region}_$::pad_index $master $x $y]
+    set pad_net [trunk_net ${::clock_trunk_prefix}pad_net_${region}_$::pad_index]
+    incr ::pad_index
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    set net $pad_net
+    lappend cells $pad
+    lappend nets $pad_net
+  }
+  $input disconnect
+  $input connect $net
+  return [list $cells $nets]
+}
+
+# Take a chain of pad cells out again
+proc remove_pads {region cells nets} {
+  set block [ord::get_db_block]
+  set input [[$block findInst ${::clock_trunk_prefix}driver_$region] findITerm A]
+  set upstream [[[lindex $cells 0] findITerm A] getNet]
+  $input disconnect
+  $input connect $upstream
+  foreach cell $cells {
+    set box [$cell getBBox]
+    set spans [dict get $::trunk_row_cells [$box yMin]]
+    set index [lsearch -exact $spans [list [$box xMin] [$box xMax]]]
+    dict set ::trunk_row_cells [$box yMin] [lreplace $spans $index $index]
+    odb::dbInst_destroy $cell
+  }
+  foreach net $nets {
+    odb::dbNet_destroy $net
+  }
+}
+
+# Measure the step of one pad cell of each master
+set pad_steps [dict create]
+set probe_region [lindex $clock_regions 0]
+lassign [driver_output_arrivals $probe_region] base_ss base_ff
+foreach master $pad_masters {
+  lassign [insert_pads $probe_region [list $master]] cells nets
+  estimate_parasitics -placement
+  lassign [driver_output_arrivals $probe_region] padded_ss padded_ff
+  dict set pad_steps $master [list [expr {$padded_ss - $base_ss}] [expr {$padded_ff - $base_ff}]]
+  remove_pads $probe_region $cells $nets
+  puts [format "clock pad %s: step %.1f ps at SS, %.1f ps at FF" $master {*}[dict get $pad_steps $master]]
+}
+estimate_parasitics -placement
+
+# List the chains of up to four pad cells with their summed steps
+set pad_chains {{{} 0.0 0.0}}
+for {set length 1} {$length <= 4} {incr length} {
+  foreach chain $pad_chains {
+    lassign $chain masters
+    if {[llength $masters] != $length - 1} continue
+    set first_index [expr {[llength $masters] ? [lsearch $pad_masters [lindex $masters end]] : 0}]
+    foreach master [lrange $pad_masters $first_index end] {
+      set new_masters [concat $masters [list $master]]
+      set ss 0.0
+      set ff 0.0
+      foreach item $new_masters {
+        lassign [dict get $pad_steps $item] step_ss step_ff
+        set ss [expr {$ss + $step_ss}]
+        set ff [expr {$ff + $step_ff}]
+      }
+      lappend pad_chains [list $new_masters $ss $ff]
+    }
+  }
+}
+
+set padding [dict create]
+foreach region $clock_regions {
+  dict set padding $region {}
+}
+for {set round 1} {$round <= 3} {incr round} {
+  set means [region_means $region_registers 3]
+  set latest_ss [tcl::mathfunc::max {*}[dict values [dict get $means func_ss]]]
+  set latest_ff [tcl::mathfunc::max {*}[dict values [dict get $means func_ff]]]
+  set added 0
+  foreach region $clock_regions {
+    set gap_ss [expr {$latest_ss - [dict get $means func_ss $region]}]
+    set gap_ff [expr {$latest_ff - [dict get $means func_ff $region]}]
+    if {$gap_ss <= $pad_aim && $gap_ff <= $pad_aim} continue
+    set best {}
+    set best_cost ""
+    foreach chain $pad_chains {
+      lassign $chain masters ss ff
+      set cost [expr {max(abs($gap_ss - $ss), abs($gap_ff - $ff))}]
+      if {$best_cost eq "" || $cost < $best_cost} {
+        set best $masters
+        set best_cost $cost
+      }
+    }
+    puts [format "clock pad round %d, %s: %.1f ps early at SS, %.1f ps at FF; %s" $round $region $gap_ss $gap_ff \
+      [expr {[llength $best] ? "adds [join $best {, }]" : "nothing fits better"}]]
+    if {![llength $best]} continue
+    insert_pads $region $best
+    dict lappend padding $region {*}$best
+    incr added
+  }
+  if {!$added} break
+  estimate_parasitics -placement
+}
+
+# Record the trunk with its padding
+# No step after this moves or resizes a trunk cell, which the check at the end of the stage proves.
+keep_trunk
+set trunk [trunk_record]
+write_trunk_record $layout_dir/4_cts_trunk.txt $trunk
+puts "clock trunk: [llength $trunk] cells recorded in $layout_dir/4_cts_trunk.txt"
+
 report_clock_skew -setup
 report_clock_skew -hold
+
+# Report the crossings' hold slack at FF on the built tree
+dict for {key ends} $crossings {
+  set worst ""
+  foreach path [find_timing_paths -to [get_pins $ends] -path_delay min -scenes func_ff -group_path_count [llength $ends] \
+      -endpoint_path_count 1] {
+    set slack [get_property $path slack]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
+  }
+  puts [format "bus crossing %s -> %s: %s -> %s, %d endpoints, worst hold slack at FF %s ps before repair" {*}$key \
+    [llength $ends] [expr {$worst eq "" ? "untimed" : [format %.1f $worst]}]]
+}
 
 # Repair setup and hold
 # The block's hold reads a few ps better alone than inside the chip, so hold gets a margin.
@@ -380,5 +820,40 @@ report_tns
 report_clock_skew -setup
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# Report the clock regions
+# Each region's registers, driver, padding, and the mean and spread of its register arrivals at
+# both corners; the insertion is the mean register arrival over the whole block.
+set region_registers [clk_registers_by_region]
+set all_registers [concat {*}[dict values $region_registers]]
+foreach scene {func_ss func_ff} {
+  lassign [register_arrivals $all_registers $scene] mean earliest latest
+  puts [format "clock insertion at %s: mean %.1f ps over %d registers, skew %.1f ps" $scene $mean \
+    [llength $all_registers] [expr {$latest - $earliest}]]
+}
+foreach region $clock_regions {
+  set names [dict get $region_registers $region]
+  lassign [inst_center [$block findInst ${clock_trunk_prefix}driver_$region]] x y
+  set line [format "clock region %s: %d registers, driver at (%.1f, %.1f) um, padding %s" $region [llength $names] \
+    [expr {$x / 1000.0}] [expr {$y / 1000.0}] [expr {[llength [dict get $padding $region]] ? [join [dict get $padding $region] {, }] : "none"}]]
+  foreach scene {func_ss func_ff} {
+    lassign [register_arrivals $names $scene] mean earliest latest
+    set driver_arrival [clock_pin_arrival ${clock_trunk_prefix}driver_$region/Y $scene clk]
+    append line [format "; %s driver %.1f ps, insertion %.1f ps, skew %.1f ps" [string range $scene 5 end] \
+      $driver_arrival $mean [expr {$latest - $earliest}]]
+  }
+  puts $line
+}
+
+# Check the clock structure
+set faults [check_clock_structure [read_trunk_record $layout_dir/4_cts_trunk.txt] $arrival_tolerance {func_ss func_ff}]
+foreach fault $faults {
+  puts "clock structure FAIL: $fault"
+}
+if {[llength $faults]} {
+  write_db $layout_dir/4_cts_failed.odb
+  error "cts: the clock structure check failed with [llength $faults] faults"
+}
+puts "clock structure check: PASS"
 
 save_stage 4_cts

@@ -10,6 +10,7 @@ OPENROAD ?= openroad
 SPARES ?= 1
 LAYOUT_ENV = FLOW_HOME=$(FLOW_HOME) NUM_CORES=$(LAYOUT_THREADS) LAYOUT_DIR=$(LAYOUT_DIR) \
   LAYOUT_NETLIST=$(LAYOUT_NETLIST) LAYOUT_SDC=$(LAYOUT_SDC) HOLD_REPAIR_ARGS="$(HOLD_REPAIR_ARGS)" \
+  PLACE_ARGS="$(PLACE_ARGS)" \
   GRADE_SETTINGS=$(GRADE_SETTINGS) SPARES=$(SPARES)
 IMAGE_ENV = QT_QPA_PLATFORM=offscreen
 
@@ -54,9 +55,9 @@ $(LAYOUT_STAMPS)/pdn.sha: $(LAYOUT_DIR)/1_floorplan.odb flow/settings.tcl $(GRAD
 $(LAYOUT_DIR)/2_pdn.odb: $(LAYOUT_STAMPS)/pdn.sha
 	$(call layout_stage,flow/pdn.tcl)
 
-$(LAYOUT_STAMPS)/place.sha: STAMP_SETTINGS = $(ROUTER) $(LAYOUT_THREADS) $(HOLD_REPAIR_ARGS) SPARES=$(SPARES)
+$(LAYOUT_STAMPS)/place.sha: STAMP_SETTINGS = $(ROUTER) $(LAYOUT_THREADS) $(HOLD_REPAIR_ARGS) SPARES=$(SPARES) $(PLACE_ARGS)
 $(LAYOUT_STAMPS)/place.sha: $(LAYOUT_DIR)/2_pdn.odb $(LAYOUT_SDC) flow/settings.tcl $(GRADE_SETTINGS) flow/place.tcl \
-  flow/spares.tcl flow/scan_stitch.tcl FORCE
+  flow/spares.tcl flow/scan_stitch.tcl flow/clock_regions.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/3_place.odb: $(LAYOUT_STAMPS)/place.sha

@@ -20,9 +20,14 @@ set_placement_padding -masters {OA331x1_ASAP7_75t_L OA331x1_ASAP7_75t_SL OA332x1
 
 # Place globally
 # Cells swell where the estimated routes fill more than the target share of the tracks, so that
-# the first global route is clean with some room to spare, not only with a lucky spare grid.
+# the first global route is clean with some room to spare, not only with a lucky spare grid. The
+# placer's own options, such as its seed, come from the tool settings.
+set place_options {}
+if {[info exists ::env(PLACE_ARGS)]} {
+  set place_options $::env(PLACE_ARGS)
+}
 global_placement -timing_driven -routability_driven -density $place_density \
-  -routability_target_rc_metric $routability_target
+  -routability_target_rc_metric $routability_target {*}$place_options
 if {[llength [info procs release_units]]} {
   release_units
 }

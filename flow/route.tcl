@@ -9,9 +9,9 @@ read_scenes $layout_dir/4_cts.odb
 
 # Route globally
 # M2 and M3 keep spare tracks for the way into the cells' pins, which crowds them first.
-set_global_routing_layer_adjustment M2 0.5
-set_global_routing_layer_adjustment M3 0.3
-set_global_routing_layer_adjustment M4-M7 0.2
+foreach {layers adjustment} $route_layer_adjustments {
+  set_global_routing_layer_adjustment $layers $adjustment
+}
 # Keep the first route's layer usage and tightest area, and the overflow markers if any remain.
 # The command is built as a list, because the body of tee is not substituted.
 set overflow_report $layout_dir/5_route_overflow.rpt

@@ -84,6 +84,9 @@ set mouth_depth 6.0
 set mouth_overhang 0.0
 set core_margin 1.08
 
+# Global routing's share of each layer's tracks kept back
+set route_layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
+
 # Placement density and routability target
 set place_density 0.62
 set routability_target 0.9

@@ -33,9 +33,10 @@ SCAN_SIM = $(PYTHON) scripts/scan_shift_sim.py --liberty $(LIBS) --first-stage '
   --simulator '$(NETLIST_SIM)' --kit-models $(CELL_VERILOG) --kit-vt R --models $(CHECK_MODELS)
 
 .PHONY: checks check-scan check-xcheck check-utilization check-utilization-start check-utilization-final check-vt-mix check-clocks check-lane-loops \
-  check-hold-classes spare-report checks-selftest
+  check-hold-classes check-clock-structure check-clock-structure-bad spare-report checks-selftest
 
-checks: check-scan check-xcheck check-utilization check-vt-mix check-clocks check-lane-loops check-hold-classes spare-report
+checks: check-scan check-xcheck check-utilization check-vt-mix check-clocks check-lane-loops check-hold-classes \
+  check-clock-structure check-clock-structure-bad spare-report
 
 # Run a check with its output on screen and in a log, and keep its exit status
 define logged
@@ -86,6 +87,19 @@ check-lane-loops:
 # Hold cells by class on the routed block, from a fresh report
 check-hold-classes: report-hold-classes
 	$(call logged,hold_classes,$(PYTHON) scripts/check_hold_classes.py --report $(REPORTS_DIR)/hold_classes.log $(HOLD_BARS))
+
+# Clock structure of the tree stage
+# The tree stage ends with this check. Here it runs again on the saved stage, and on two copies
+# broken on purpose, a region driver moved by one site and a bank register hung below the control
+# region's driver, each of which must fail.
+CLOCK_CHECK = $(CHECK_ENV) LAYOUT_DIR=$(LAYOUT_DIR) $(ROUTER) -exit scripts/check_clock_structure.tcl
+
+check-clock-structure:
+	$(call logged,clock_structure,$(CLOCK_CHECK))
+
+check-clock-structure-bad:
+	$(call expect_failure,clock_structure_moved,CLOCK_FAULT=moved $(CLOCK_CHECK),moved or resized after wiring)
+	$(call expect_failure,clock_structure_region,CLOCK_FAULT=region $(CLOCK_CHECK),hangs below clk_trunk_driver_control)
 
 # Spare cells of every stage
 # The report counts the spares of each stage's DEF by type and region and fails where a spare of
