@@ -45,6 +45,25 @@ def read_table(path):
     return int(total), corner, rows
 
 
+def read_pending(path, name):
+    # Find the open items of this configuration's hold cells
+    items = {}
+    try:
+        with open(path) as stream:
+            for line in stream:
+                fields = line.split(None, 1)
+                if not fields or fields[0].startswith("#"):
+                    continue
+                parts = fields[0].split(":")
+                if len(parts) == 3 and parts[0] == name and parts[1] == "hold_classes":
+                    items[parts[2]] = fields[1].strip() if len(fields) > 1 else ""
+    except FileNotFoundError:
+        return {}
+    except OSError as error:
+        raise ReportError(f"cannot read {path}: {error.strerror}")
+    return items
+
+
 def main():
     parser = argparse.ArgumentParser(description="Check the hold cells of a routed block against the bars.")
     parser.add_argument("--report", required=True, help="log of the hold class report")
@@ -52,6 +71,8 @@ def main():
     parser.add_argument("--scan-between-groups", type=int, default=60,
                         help="most hold cells on scan jumps between clock groups")
     parser.add_argument("--total", type=int, default=650, help="most hold cells in all")
+    parser.add_argument("--pending", help="list of open items, whose rows NAME:hold_classes:FIGURE hold a miss open")
+    parser.add_argument("--name", default="dgr", help="configuration name in the open items")
     arguments = parser.parse_args()
 
     print(f"check_hold_classes: reading {arguments.report}")
@@ -75,9 +96,27 @@ def main():
     ]
     summary = ", ".join(f"{name} {figure} (bar {bar})" for name, figure, bar in figures)
     over = [name for name, figure, bar in figures if figure > bar]
-    if over:
-        print(f"check_hold_classes: FAIL at {corner}, {' and '.join(over)} over the bar: {summary}")
+    try:
+        pending = read_pending(arguments.pending, arguments.name) if arguments.pending else {}
+    except ReportError as error:
+        print(f"check_hold_classes: FAIL, {error}")
         return 1
+
+    # Hold a listed miss open, and fail on a miss that no row lists or a row that nothing fails
+    stale = [item for item in pending if item not in over]
+    unlisted = [item for item in over if item not in pending]
+    if stale:
+        print(f"check_hold_classes: FAIL, {arguments.pending} holds {', '.join(stale)} open for "
+              f"{arguments.name}, which meets its bar: {summary}")
+        return 1
+    if unlisted:
+        print(f"check_hold_classes: FAIL at {corner}, {' and '.join(unlisted)} over the bar: {summary}")
+        return 1
+    if over:
+        for item in over:
+            print(f"check_hold_classes: open, {item} over its bar, pending: {pending[item]}")
+        print(f"check_hold_classes: OPEN at {corner}, {summary}")
+        return 0
     print(f"check_hold_classes: PASS at {corner}, {summary}")
     return 0
 

@@ -86,7 +86,8 @@ check-lane-loops:
 
 # Hold cells by class on the routed block, from a fresh report
 check-hold-classes: report-hold-classes
-	$(call logged,hold_classes,$(PYTHON) scripts/check_hold_classes.py --report $(REPORTS_DIR)/hold_classes.log $(HOLD_BARS))
+	$(call logged,hold_classes,$(PYTHON) scripts/check_hold_classes.py --report $(REPORTS_DIR)/hold_classes.log $(HOLD_BARS) \
+	  --pending signoff/pending --name $(NAME))
 
 # Clock structure of the tree stage
 # The tree stage ends with this check. Here it runs again on the saved stage, and on two copies
@@ -204,6 +205,16 @@ checks-selftest:
 	  --report $(SELFTEST_DIR)/hold_classes_no_row.txt $(HOLD_BARS),has no row for scan_between_groups)
 	$(call expect_failure,hold_classes_no_report,$(PYTHON) scripts/check_hold_classes.py \
 	  --report $(SELFTEST_DIR)/hold_classes_missing.txt $(HOLD_BARS),cannot read)
+	@printf '%s\n' 'dgr:hold_classes:between_clock_gates over' 'dgr:hold_classes:scan_between_groups over' \
+	  'dgr:hold_classes:total over' > $(SELFTEST_DIR)/hold_classes_pending.txt
+	@$(PYTHON) scripts/check_hold_classes.py --report $(SELFTEST_DIR)/hold_classes_over.txt $(HOLD_BARS) \
+	  --pending $(SELFTEST_DIR)/hold_classes_pending.txt --name dgr > $(SELFTEST_DIR)/hold_classes_open.log 2>&1 \
+	  || { tail -5 $(SELFTEST_DIR)/hold_classes_open.log; exit 1; }
+	@grep -q 'OPEN at FF' $(SELFTEST_DIR)/hold_classes_open.log || { echo "selftest: hold_classes_open is not open"; exit 1; }
+	@echo "selftest: hold_classes_open holds the listed misses open"
+	$(call expect_failure,hold_classes_stale,$(PYTHON) scripts/check_hold_classes.py \
+	  --report $(SELFTEST_DIR)/hold_classes_under.txt $(HOLD_BARS) --pending $(SELFTEST_DIR)/hold_classes_pending.txt \
+	  --name dgr,which meets its bar)
 	@echo "selftest: every check fails on its bad input"
 
 # Hand-off views
