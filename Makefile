@@ -332,6 +332,14 @@ define draw_units
 	@grep -E '^unit_image: [0-9]+ (cells|spare)' $(DOC_IMAGE_DIR)/$(notdir $(2)).log
 endef
 
+# Draw the clock trunk and the registers of each clock region
+define draw_clock
+	@$(PYTHON_EXE) scripts/clock_image.py --def $(LAYOUT_DIR)/6_eco.def $(addprefix --lef ,$(DOC_IMAGE_LEFS)) \
+	  --width $(1) --out $(2) > $(DOC_IMAGE_DIR)/$(notdir $(2)).log 2>&1 \
+	  || { tail -20 $(DOC_IMAGE_DIR)/$(notdir $(2)).log; exit 1; }
+	@grep -E '^clock_image: (region|trunk [0-9])' $(DOC_IMAGE_DIR)/$(notdir $(2)).log
+endef
+
 doc-images: $(LAYOUT_DIR)/6_eco.def $(LAYOUT_DIR)/5_route_congestion.png
 	@mkdir -p doc/images $(DOC_IMAGE_DIR)
 	@echo "doc-images: routed layout from $(LAYOUT_DIR)/6_eco.def"
@@ -340,6 +348,8 @@ doc-images: $(LAYOUT_DIR)/6_eco.def $(LAYOUT_DIR)/5_route_congestion.png
 	@echo "doc-images: units and spare cells of the placed block from $(LAYOUT_DIR)/6_eco.def"
 	$(call draw_units,$(DOC_IMAGE_WIDTH),doc/images/$(NAME)_placement_units.png)
 	$(call draw_units,$(DOC_IMAGE_SMALL_WIDTH),doc/images/$(NAME)_placement_units_small.png)
+	@echo "doc-images: clock trunk and clock regions of the routed block from $(LAYOUT_DIR)/6_eco.def"
+	$(call draw_clock,$(DOC_IMAGE_WIDTH),doc/images/$(NAME)_clock_structure.png)
 	@cp $(LAYOUT_DIR)/5_route_congestion.png doc/images/$(NAME)_first_route_congestion.png
 	@ls -l doc/images/$(NAME)_*.png | sed 's/^/doc-images: /'
 
