@@ -87,7 +87,7 @@ check-lane-loops:
 # Hold cells by class on the routed block, from a fresh report
 check-hold-classes: report-hold-classes
 	$(call logged,hold_classes,$(PYTHON) scripts/check_hold_classes.py --report $(REPORTS_DIR)/hold_classes.log $(HOLD_BARS) \
-	  --pending signoff/pending --name $(NAME))
+	  --pending tb/pending --name $(NAME))
 
 # Clock structure of the tree stage
 # The tree stage ends with this check. Here it runs again on the saved stage, and on two copies
