@@ -55,7 +55,7 @@ def read_pending(path, name):
                 if not fields or fields[0].startswith("#"):
                     continue
                 parts = fields[0].split(":")
-                if len(parts) == 3 and parts[0] == name and parts[1] == "hold_classes":
+                if len(parts) == 3 and parts[0] == "hold_classes" and parts[1] == name:
                     items[parts[2]] = fields[1].strip() if len(fields) > 1 else ""
     except FileNotFoundError:
         return {}
@@ -71,7 +71,7 @@ def main():
     parser.add_argument("--scan-between-groups", type=int, default=60,
                         help="most hold cells on scan jumps between clock groups")
     parser.add_argument("--total", type=int, default=650, help="most hold cells in all")
-    parser.add_argument("--pending", help="list of open items, whose rows NAME:hold_classes:FIGURE hold a miss open")
+    parser.add_argument("--pending", help="list of open items, whose rows hold_classes:NAME:FIGURE hold a miss open")
     parser.add_argument("--name", default="dgr", help="configuration name in the open items")
     arguments = parser.parse_args()
 

@@ -205,8 +205,8 @@ checks-selftest:
 	  --report $(SELFTEST_DIR)/hold_classes_no_row.txt $(HOLD_BARS),has no row for scan_between_groups)
 	$(call expect_failure,hold_classes_no_report,$(PYTHON) scripts/check_hold_classes.py \
 	  --report $(SELFTEST_DIR)/hold_classes_missing.txt $(HOLD_BARS),cannot read)
-	@printf '%s\n' 'dgr:hold_classes:between_clock_gates over' 'dgr:hold_classes:scan_between_groups over' \
-	  'dgr:hold_classes:total over' > $(SELFTEST_DIR)/hold_classes_pending.txt
+	@printf '%s\n' 'hold_classes:dgr:between_clock_gates over' 'hold_classes:dgr:scan_between_groups over' \
+	  'hold_classes:dgr:total over' > $(SELFTEST_DIR)/hold_classes_pending.txt
 	@$(PYTHON) scripts/check_hold_classes.py --report $(SELFTEST_DIR)/hold_classes_over.txt $(HOLD_BARS) \
 	  --pending $(SELFTEST_DIR)/hold_classes_pending.txt --name dgr > $(SELFTEST_DIR)/hold_classes_open.log 2>&1 \
 	  || { tail -5 $(SELFTEST_DIR)/hold_classes_open.log; exit 1; }
