@@ -16,7 +16,12 @@ proc bus_group {inst} {
   if {$gate ne ""} {
     regsub {\.u_cell$} [string map {\\ {}} $gate] {} name
     dict set ::gate_instances $name $gate
-    return [list $name [clock_region_of $gate]]
+    set region [clock_region_of $gate]
+    set port [clock_root_port [[[ord::get_db_block] findInst $gate] findITerm CLK]]
+    if {$port ne "clk"} {
+      set region $port
+    }
+    return [list $name $region]
   }
   set name [string map {\\ {}} [$inst getName]]
   set region [clock_region_of $name]
@@ -314,7 +319,7 @@ foreach region $clock_regions {
 lappend top_nets cfg_clk
 set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30
+  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30 -apply_ndr root_only
 clock_tree_synthesis -clk_nets $top_nets -root_buf BUFx16f_ASAP7_75t_L -buf_list [concat $clock_buffers BUFx16f_ASAP7_75t_L] \
   -sink_clustering_size 32 -sink_clustering_max_diameter 50 -max_skew 30 -apply_ndr root_only
 set faults [lsearch -all -inline -glob [check_clock_structure $wired_trunk 1e9 {}] trunk*]
@@ -669,14 +674,195 @@ for {set length 1} {$length <= 4} {incr length} {
   }
 }
 
+# Order the clocks of gates that share direct buses
+# A direct bus needs hold cells where its capturing registers are clocked later than its launching
+# ones. Each gate on a direct bus may be delayed by one or two buffers ahead of its clock pin, and
+# the delays are chosen gate by gate to shrink the bits of every bus whose capture lags its launch,
+# weighed by bits, over all buses of the block, ungated registers included as fixed ends. A gate
+# whose registers launch a path with less setup slack at SS than its delay and 60 ps stays.
+set skew_setup_reserve 60.0
+set skew_index 0
+set group_registers [dict create]
+foreach inst [$block getInsts] {
+  set clock_pin [$inst findITerm CLK]
+  if {$clock_pin eq "NULL" || [string match ICG* [[$inst getMaster] getName]]} continue
+  if {[clock_root_port $clock_pin] ne "clk"} continue
+  dict lappend group_registers [lindex [bus_group $inst] 0] [$inst getName]
+}
+set bus_edges {}
+dict for {key ends} $bus_endpoints {
+  lassign $key launch_region capture_region launch capture
+  if {[dict exists $group_registers $launch] && [dict exists $group_registers $capture]} {
+    lappend bus_edges [list $launch $capture [llength $ends]]
+  }
+}
+set arrival [dict create]
+set delay [dict create]
+foreach edge $bus_edges {
+  foreach name [lrange $edge 0 1] {
+    if {![dict exists $arrival $name]} {
+      dict set arrival $name [lindex [register_arrivals [dict get $group_registers $name] func_ff 2] 0]
+      dict set delay $name 0.0
+    }
+  }
+}
+
+# Find the gates that may move, with their setup slack
+set options [list [list {} 0.0]]
+foreach chain $pad_chains {
+  lassign $chain masters ss ff
+  if {[llength $masters] == 1 || ([llength $masters] == 2 && [lindex $masters 0] eq [lindex $masters 1])} {
+    lappend options [list $masters $ff]
+  }
+}
+set movable {}
+foreach name [dict keys $arrival] {
+  if {![dict exists $gate_instances $name]} continue
+  set launch_pins [get_pins [lmap register [dict get $group_registers $name] {string cat $register /CLK}]]
+  set worst [lindex [find_timing_paths -from $launch_pins -path_delay max -scenes func_ss -group_path_count 1] 0]
+  set reserve [expr {$worst eq "" ? 1e9 : [get_property $worst slack] - $skew_setup_reserve}]
+  lappend movable [list $name $reserve]
+}
+
+# Weigh the late captures of every bus
+proc total_skew_cost {} {
+  set cost 0.0
+  set late 0
+  foreach edge $::bus_edges {
+    lassign $edge launch capture bits
+    set lag [expr {[dict get $::arrival $capture] + [dict get $::delay $capture] - [dict get $::arrival $launch] - [dict get $::delay $launch]}]
+    if {$lag + 2.0 > 0} {
+      set cost [expr {$cost + $bits * ($lag + 2.0)}]
+    }
+    if {$lag > 3.0} {
+      incr late $bits
+    }
+  }
+  return [list $cost $late]
+}
+
+# Choose the delays gate by gate
+# A gate is tried alone and together with the gates that launch buses into it, since a gate
+# whose own launching gate must keep ahead of it can move only with that gate.
+set movable_reserve [dict create]
+foreach item $movable {
+  dict set movable_reserve {*}$item
+}
+set moves {}
+foreach item $movable {
+  set name [lindex $item 0]
+  lappend moves [list $name]
+  set group [list $name]
+  foreach edge $bus_edges {
+    lassign $edge launch capture
+    if {$capture eq $name && [dict exists $movable_reserve $launch] && $launch ni $group} {
+      lappend group $launch
+    }
+  }
+  if {[llength $group] > 1} {
+    lappend moves $group
+  }
+}
+set choice [dict create]
+lassign [total_skew_cost] cost_before late_before
+for {set pass 0} {$pass < 5} {incr pass} {
+  set changed 0
+  foreach move $moves {
+    set saved [dict create]
+    foreach name $move {
+      dict set saved $name [dict get $delay $name]
+    }
+    set best_cost [expr {[lindex [total_skew_cost] 0] + 0.01 * [tcl::mathop::+ {*}[dict values $delay]]}]
+    set best_option ""
+    foreach option $options {
+      lassign $option masters step
+      set fits 1
+      foreach name $move {
+        if {$step > [dict get $movable_reserve $name]} {
+          set fits 0
+        }
+        dict set delay $name $step
+      }
+      if {!$fits} continue
+      set cost [expr {[lindex [total_skew_cost] 0] + 0.01 * [tcl::mathop::+ {*}[dict values $delay]]}]
+      if {$cost < $best_cost - 1e-6} {
+        set best_cost $cost
+        set best_option $option
+      }
+    }
+    if {$best_option eq ""} {
+      dict for {name value} $saved {
+        dict set delay $name $value
+      }
+      continue
+    }
+    lassign $best_option masters step
+    foreach name $move {
+      dict set delay $name $step
+      if {[llength $masters]} {
+        dict set choice $name $masters
+      } else {
+        dict unset choice $name
+      }
+    }
+    set changed 1
+  }
+  if {!$changed} break
+}
+lassign [total_skew_cost] cost_after late_after
+puts [format "clock skew order: %d buses, %d bits captured over 3 ps late at FF before, %d predicted after" \
+  [llength $bus_edges] $late_before $late_after]
+
+# Put the buffers ahead of the chosen gates
+dict for {name masters} $choice {
+  set gate [$block findInst [dict get $gate_instances $name]]
+  set clock_pin [$gate findITerm CLK]
+  set net [$clock_pin getNet]
+  lassign [inst_center $gate] x y
+  foreach master $masters {
+    set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] clk_skew_pad_$skew_index]
+    lassign [nearest_free_site $x $y [$pad getMaster]] cell_x cell_y orient
+    $pad setOrient $orient
+    $pad setLocation $cell_x $cell_y
+    $pad setPlacementStatus PLACED
+    set pad_net [trunk_net clk_skew_pad_net_$skew_index]
+    [$pad findITerm A] connect $net
+    [$pad findITerm Y] connect $pad_net
+    set net $pad_net
+    incr skew_index
+  }
+  $clock_pin disconnect
+  $clock_pin connect $net
+  puts [format "clock skew order: %s delayed by %s, about %.1f ps at FF" $name [join $masters {, }] [dict get $delay $name]]
+}
+if {$skew_index} {
+  detailed_placement
+  estimate_parasitics -placement
+  foreach name [dict keys $arrival] {
+    dict set arrival $name [lindex [register_arrivals [dict get $group_registers $name] func_ff 2] 0]
+    dict set delay $name 0.0
+  }
+}
+lassign [total_skew_cost] cost_final late_final
+puts "clock skew order: $skew_index buffers added, $late_final bits captured over 3 ps late at FF"
+
+# Pad the early regions to the latest
+# The aim is the latest region before any padding, so that padding never chases its own overshoot.
+# Each round measures before it adds, and the last measurement follows the last addition.
 set padding [dict create]
 foreach region $clock_regions {
   dict set padding $region {}
 }
-for {set round 1} {$round <= 3} {incr round} {
-  set means [region_means $region_registers 3]
-  set latest_ss [tcl::mathfunc::max {*}[dict values [dict get $means func_ss]]]
-  set latest_ff [tcl::mathfunc::max {*}[dict values [dict get $means func_ff]]]
+for {set round 1} {$round <= 4} {incr round} {
+  set means [region_means $region_registers 2]
+  if {$round == 1} {
+    set latest_ss [tcl::mathfunc::max {*}[dict values [dict get $means func_ss]]]
+    set latest_ff [tcl::mathfunc::max {*}[dict values [dict get $means func_ff]]]
+  }
+  puts [format "clock pad round %d: region means at SS %s; at FF %s" $round \
+    [join [lmap {region mean} [dict get $means func_ss] {format "%s %.1f" $region $mean}] ", "] \
+    [join [lmap {region mean} [dict get $means func_ff] {format "%s %.1f" $region $mean}] ", "]]
+  if {$round == 4} break
   set added 0
   foreach region $clock_regions {
     set gap_ss [expr {$latest_ss - [dict get $means func_ss $region]}]
@@ -686,7 +872,7 @@ for {set round 1} {$round <= 3} {incr round} {
     set best_cost ""
     foreach chain $pad_chains {
       lassign $chain masters ss ff
-      set cost [expr {max(abs($gap_ss - $ss), abs($gap_ff - $ff))}]
+      set cost [expr {max(abs($gap_ss - $ss) * ($ss > $gap_ss ? 2 : 1), abs($gap_ff - $ff) * ($ff > $gap_ff ? 2 : 1))}]
       if {$best_cost eq "" || $cost < $best_cost} {
         set best $masters
         set best_cost $cost
@@ -709,6 +895,7 @@ keep_trunk
 set trunk [trunk_record]
 write_trunk_record $layout_dir/4_cts_trunk.txt $trunk
 puts "clock trunk: [llength $trunk] cells recorded in $layout_dir/4_cts_trunk.txt"
+
 
 report_clock_skew -setup
 report_clock_skew -hold

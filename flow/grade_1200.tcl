@@ -185,5 +185,5 @@ proc release_units {} {
 # Global routing
 # The control region's tree crosses the top of the bank array on M6, the only layer that runs east
 # to west over the macros, and its first route fell one track short at the west edge of bank 3. M6
-# keeps back 15 % of its tracks instead of 20 %.
-set route_layer_adjustments {M2 0.5 M3 0.3 M4-M5 0.2 M6 0.15 M7 0.2}
+# keeps back 10 % of its tracks instead of 20 %.
+set route_layer_adjustments {M2 0.5 M3 0.3 M4-M5 0.2 M6 0.1 M7 0.2}
