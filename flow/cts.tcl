@@ -138,8 +138,8 @@ foreach region $clock_regions {
 # the same two stages and the same wire length from the root to its driver, and its repeater splits
 # it as evenly as the bank array allows.
 collect_trunk_obstacles
-set root_master BUFx16f_ASAP7_75t_L
-set trunk_master BUFx16f_ASAP7_75t_L
+set root_master $clock_trunk_master
+set trunk_master $clock_trunk_master
 set pin_box [[$block findBTerm clk] getBBox]
 set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
 set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
@@ -317,10 +317,9 @@ foreach region $clock_regions {
   lappend top_nets $clock_region_net_prefix$region
 }
 lappend top_nets cfg_clk
-set clock_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
-clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_buffers \
+clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_tree_buffers \
   -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30 -apply_ndr root_only
-clock_tree_synthesis -clk_nets $top_nets -root_buf BUFx16f_ASAP7_75t_L -buf_list [concat $clock_buffers BUFx16f_ASAP7_75t_L] \
+clock_tree_synthesis -clk_nets $top_nets -root_buf $clock_region_root -buf_list $clock_region_buffers \
   -sink_clustering_size 32 -sink_clustering_max_diameter 50 -max_skew 30 -apply_ndr root_only
 set faults [lsearch -all -inline -glob [check_clock_structure $wired_trunk 1e9 {}] trunk*]
 if {[llength $faults]} {

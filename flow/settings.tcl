@@ -87,6 +87,14 @@ set core_margin 1.08
 # Global routing's share of each layer's tracks kept back
 set route_layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
 
+# Clock cells
+# The trunk and the top of each region's tree take the largest buffer, which keeps the insertion
+# short at the cost of clock power.
+set clock_trunk_master BUFx16f_ASAP7_75t_L
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_region_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
+set clock_region_root BUFx16f_ASAP7_75t_L
+
 # Placement density and routability target
 set place_density 0.62
 set routability_target 0.9
