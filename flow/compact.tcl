@@ -96,3 +96,22 @@ proc release_units {} {
     odb::dbRegion_destroy $region
   }
 }
+
+# Clock power
+# The derivative's power goal of 44.0 mW leaves it under 1 mW, and the bases' tree, whose gated
+# trees take the fastest buffers, took 1.6 mW more clock power than release 1.5's. Its tree is
+# lean: its trunk takes BUFx12, its gated trees BUFx4 and BUFx8 in clusters of 32 sinks within
+# 50 um, and its region trees BUFx12 at most in clusters of 24 sinks within 40 um.
+set clock_tree_lean 1
+set clock_trunk_master BUFx12_ASAP7_75t_L
+set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L}
+set clock_tree_root BUFx8_ASAP7_75t_L
+set clock_tree_clustering {32 50}
+set clock_region_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_region_root BUFx12_ASAP7_75t_L
+set clock_region_clustering {24 40}
+
+# Global routing
+# The lean tree left the derivative's first route one track short on M6 north-west of the kernel
+# SRAM, so M6 keeps back 15 % of its tracks instead of 20 %.
+set route_layer_adjustments {M2 0.5 M3 0.3 M4-M5 0.2 M6 0.15 M7 0.2}

@@ -285,7 +285,7 @@ foreach {root members} $clusters {
     incr x $gate_x
     incr y $gate_y
   }
-  set buffer [place_trunk_cell clk_cluster_$cluster_index BUFx8_ASAP7_75t_L [expr {$x / [llength $gates]}] \
+  set buffer [place_trunk_cell clk_cluster_$cluster_index $clock_cluster_master [expr {$x / [llength $gates]}] \
     [expr {$y / [llength $gates]}]]
   $buffer setPlacementStatus PLACED
   set cluster_net [trunk_net clk_cluster_net_$cluster_index]
@@ -317,10 +317,46 @@ foreach region $clock_regions {
   lappend top_nets $clock_region_net_prefix$region
 }
 lappend top_nets cfg_clk
-clock_tree_synthesis -clk_nets $tree_nets -root_buf BUFx12_ASAP7_75t_L -buf_list $clock_tree_buffers \
-  -sink_clustering_size 24 -sink_clustering_max_diameter 40 -max_skew 30 -apply_ndr root_only
-clock_tree_synthesis -clk_nets $top_nets -root_buf $clock_region_root -buf_list $clock_region_buffers \
-  -sink_clustering_size 32 -sink_clustering_max_diameter 50 -max_skew 30 -apply_ndr root_only
+# Build the trees with the named cells
+# Built one gated net at a time, the builder takes the fastest buffers of the libraries (BUFx12f,
+# SLVT) for nearly every gated tree, whatever the list names, and the second call resizes them to
+# the largest cell of its own list. That shortens the insertion and costs clock power. Where the
+# settings ask for a lean tree, every other buffer and inverter is barred while the trees are built,
+# and the gated trees are kept as built while the region trees are built.
+proc build_clock_trees {nets root buffers arguments} {
+  set barred {}
+  if {$::clock_tree_lean} {
+    foreach cell [get_lib_cells {*/BUF* */INV*}] {
+      if {[get_name $cell] ni $buffers && [get_name $cell] ne $root} {
+        lappend barred $cell
+      }
+    }
+    set_dont_use $barred
+  }
+  clock_tree_synthesis -clk_nets $nets -root_buf $root -buf_list $buffers {*}$arguments
+  if {[llength $barred]} {
+    unset_dont_use $barred
+    set_dont_use $::dont_use_cells
+  }
+}
+build_clock_trees $tree_nets $clock_tree_root $clock_tree_buffers \
+  [list -sink_clustering_size [lindex $clock_tree_clustering 0] \
+    -sink_clustering_max_diameter [lindex $clock_tree_clustering 1] -max_skew 30 -apply_ndr root_only]
+
+# Keep the gated trees as built while the region trees are built, for a lean tree
+set gated_tree_cells {}
+foreach inst [$block getInsts] {
+  if {$clock_tree_lean && [string match clkbuf* [$inst getName]]} {
+    $inst setDoNotTouch 1
+    lappend gated_tree_cells $inst
+  }
+}
+build_clock_trees $top_nets $clock_region_root $clock_region_buffers \
+  [list -sink_clustering_size [lindex $clock_region_clustering 0] \
+    -sink_clustering_max_diameter [lindex $clock_region_clustering 1] -max_skew 30 -apply_ndr root_only]
+foreach inst $gated_tree_cells {
+  $inst setDoNotTouch 0
+}
 set faults [lsearch -all -inline -glob [check_clock_structure $wired_trunk 1e9 {}] trunk*]
 if {[llength $faults]} {
   error "cts: the tree builder changed the trunk: [join $faults {; }]"

@@ -89,11 +89,16 @@ set route_layer_adjustments {M2 0.5 M3 0.3 M4-M7 0.2}
 
 # Clock cells
 # The trunk and the top of each region's tree take the largest buffer, which keeps the insertion
-# short at the cost of clock power.
+# short at the cost of clock power. A lean tree holds the builder to the named cells.
 set clock_trunk_master BUFx16f_ASAP7_75t_L
 set clock_tree_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_tree_root BUFx12_ASAP7_75t_L
 set clock_region_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L}
 set clock_region_root BUFx16f_ASAP7_75t_L
+set clock_cluster_master BUFx8_ASAP7_75t_L
+set clock_tree_lean 0
+set clock_region_clustering {32 50}
+set clock_tree_clustering {24 40}
 
 # Placement density and routability target
 set place_density 0.62
