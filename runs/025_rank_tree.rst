@@ -505,7 +505,7 @@ fill), (67.3, 27.4) um in the 1,200 MHz grade (95 %) and (29.6, 62.7) um in the 
 derivative (100 %), the spot over the bank array where the two rejected forms overflowed in the
 1,200 MHz grade.
 
-.. figure:: ../doc/images/dgr_first_route_congestion.png
+.. figure:: ../doc/images/release_1_5/dgr_first_route_congestion.png
    :width: 600
 
    The 1.0 grade of release 1.5 (commit ``8195494``), first global route of the route stage
@@ -517,13 +517,13 @@ derivative (100 %), the spot over the bank array where the two rejected forms ov
    not counted, and tracks under blockages count as free, so the SRAMs read blue and the map
    reads lower than the usage of the corridor report.
 
-.. figure:: ../doc/images/dgr_1200_first_route_congestion.png
+.. figure:: ../doc/images/release_1_5/dgr_1200_first_route_congestion.png
    :width: 600
 
    The 1,200 MHz grade of release 1.5 (commit ``f26d93c``, and ``8195494`` byte for byte), first global route, 301 x 233
    gcells, drawn and coloured as above (``make GRADE=1200 doc-images``).
 
-.. figure:: ../doc/images/dgr_compact_first_route_congestion.png
+.. figure:: ../doc/images/release_1_5/dgr_compact_first_route_congestion.png
    :width: 600
 
    The compact derivative of release 1.5 (commit ``f26d93c``, and ``8195494`` byte for byte), first global route, 286 x 221
