@@ -262,6 +262,16 @@ standard-cell area with taps and fill left out.
      - 0
      - 6,567
 
+   * - `026 <026_clock_structure.rst>`_
+     - ``9c32fd0``
+     - the clock structure designed: four clock regions, a matched trunk, gated and region trees in two builds, ordered gate clocks, scan chains by region; three structures judged, whole sign-offs from clean clones, SIGNOFF PASS in all three (release 1.6, the compact derivative's lean tree at ``e95bb4c``); row: the 1.0 grade, the others in the record
+     - +52.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,671
+
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
 and those of run 014 under ``dgr_1200``; runs 015 and 016 renewed the ``dgr`` and ``dgr_1200`` rows
@@ -270,5 +280,5 @@ figures. Runs 020 and 021 renewed the ``dgr`` and ``dgr_1200`` rows for release 
 has no metal-only change, so the ``dgr_eco1`` and ``dgr_1200_eco1`` rows stand in release 1.2's
 commit only. Run 023 added the ``dgr_compact`` row for the compact derivative of release 1.4.
 Run 024 ran single checks only and wrote no row. Run 025 renewed the ``dgr``, ``dgr_1200`` and
-``dgr_compact`` rows for release 1.5. The sign-off command compares each
+``dgr_compact`` rows for release 1.5, and run 026 for release 1.6. The sign-off command compares each
 configuration's whole runs with its own rows.
