@@ -23,6 +23,11 @@ report, case H1: the rank of each scheduler slot is written as the tree of full
 adders that synthesis builds. Its review compared the new rank with the old
 one register by register and judged three forms of it (run 025).
 
+The review of release 1.6's clock structure gave cases J1 to J5. It traced the
+direct buses between clock gates, the tree builder's handling of named nets and
+gated branches, the SRAM leads that a tree's stages can reach, the robustness
+trial's power to fail, and the places of the region drivers.
+
 Cases
 =====
 
@@ -342,6 +347,63 @@ Cases
        ``rtl`` check of the whole sign-off of each configuration, with no
        point resting on random cycles (run 025)
 
+   * - J1
+     - high
+     - The pass gate loads the lane registers of the issuing pass (136 bits),
+       which feed the result unit's tag registers (128) and the crossbar's
+       selects (32) with no logic between. With the request band, the result
+       unit and the lanes in three regions, 160 to 264 bus bits cross regions,
+       where only the root buffer is shared.
+     - One control region holds the request queue, point generator,
+       scheduler, pass gate and result unit. The tree stage lists every
+       direct bus between clock groups (hold slack at FF under 30 ps with ideal
+       clocks) by region, and names each crossing with its hold slack at FF.
+     - the tree stage's bus list and crossings, and the hold cells between
+       clock gates by pair on the routed block of every configuration
+       (``make report-hold-classes``, run 026)
+   * - J2
+     - high
+     - The tree builder takes no latency aim, a net left out of a build keeps
+       no tree if it lies behind a gate, and balancing gated branches across
+       separate nets was not shown. In the compact derivative the lane region
+       needs one more stage than the weight region.
+     - Every gated net is built first and every region net and ``cfg_clk``
+       after, in a second call, which balances each region with the time
+       behind its gates: one call for both left the regions' registers 115 to
+       150 ps apart at SS. The regions' arrivals are measured after the build
+       and the early drivers padded, the padding counting in the insertion.
+     - the tree stage's report of each region's arrival, padding, insertion and
+       skew at SS and FF, and its check, in all three configurations (run 026)
+   * - J3
+     - medium
+     - The leads that a tree's stages reach lie up to 20 ps apart, wider than
+       a 45 to 60 ps window, and routing costs about 4 ps more.
+     - The window is 45 to 80 ps on the routed block with no hold cell on an
+       SRAM input. The stage tries every depth up to the region driver,
+       directly and behind three trim buffers, and aims at 54 ps at FF.
+     - ``make report-srams`` on the routed block of every configuration, and
+       the hold cells on SRAM inputs (run 026)
+   * - J4
+     - medium
+     - A trial of the structure with release 1.4's scheduler in the 1.0 grade
+       could not fail, since that netlist already had 38 cells between clock
+       gates, and a count at the tree stage misses the cells that later stages
+       add.
+     - The 1,200 MHz grade and the compact derivative are built with release
+       1.4's scheduler, each with the flow's placement seed and one other, to
+       the repaired routed block, and counted there.
+     - the table of the four trial builds in run 026
+   * - J5
+     - medium
+     - The bank region's centroid falls on a pair of SRAMs, so a driver placed
+       there would be moved after its wire was matched, or overlap the macro.
+     - Each trunk cell goes to the free site nearest its aim, clear of macros,
+       halos, channel-mouth blockages and fixed cells, and stays fixed from
+       then on.
+     - the tree stage's check that no trunk cell moved or was resized, its
+       ``check_placement``, and ``make check-clock-structure-bad``, which moves
+       a driver by one site and must fail (run 026)
+
 Checks
 ======
 
@@ -409,8 +471,16 @@ all ones.
      - setup and hold at every SRAM's input pins, at the registers that
        capture its read data and at every SRAM clock gate's enable, on the
        routed block at SS and FF
-   * - ``make report-hold-classes``
-     - hold cells sorted by the class of endpoint that they serve
+   * - ``make report-hold-classes`` and ``make check-hold-classes``
+     - hold cells sorted by the class of endpoint that they serve, by pair of
+       clock groups and of clock regions, and checked against the bars of 60
+       between clock gates, 60 on scan jumps between groups and 650 in all
+   * - clock structure check of the clock tree stage (``make cts``,
+       ``make check-clock-structure`` and ``make check-clock-structure-bad``)
+     - every register and SRAM gate below its own region's driver, the trunk
+       unmoved and unresized since it was wired, and the regions' mean
+       arrivals within 10 ps at SS and FF; the same check on a driver moved by
+       one site and on a register hung below another region, which must fail
    * - ``make equiv-scheduler`` and ``make equiv-scheduler-selftest``
      - the scheduler against release 1.4's, register by register, and the
        same proof against a rank that counts one slot twice and another not

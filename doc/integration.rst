@@ -8,7 +8,8 @@ accelerator places 32 copies of it. Release 1.3 is the second base of both
 grades (see Release 1.3), release 1.4 adds a compact derivative of the
 1.0 grade with an outline of its own (see Release 1.4), and release 1.5
 renews the netlists, layouts and timing models of all three from one changed
-RTL (see Release 1.5). It contains nine
+RTL (see Release 1.5). Release 1.6 designs the clock structure and renews the
+layouts, timing models and insertion delays (see Release 1.6). It contains nine
 ``fakeram_256x64`` SRAMs and needs no other macro. This note lists the views
 you receive and what the chip must provide. The ports and their protocols are
 given in *Dunegrass-DGR interface*, and the function, budgets and floorplan in
@@ -20,6 +21,56 @@ OpenROAD's extraction of the routed block, and the repaired database gives
 every view. Each table names its source: the sign-off report of that run, the
 layout and abstract it was made from, or one of the project's checks
 (``make checks``) run on that layout.
+
+Release 1.6
+===========
+
+Release 1.6 changes nothing that you integrate against but the clock insertion delays. Its RTL,
+ports, protocols, register map, clocks, modes, port budgets, constraints and abstracts are release
+1.5's (``views/dgr.lef`` and ``views/dgr_1200/dgr.lef`` are release 1.0's byte for byte and
+``views/dgr_compact/dgr.lef`` is release 1.4's). The ``clk`` tree inside the block now runs from a
+root buffer beside the ``clk`` pin through two matched stages to one driver for each of four
+clock regions, so the block's insertion delay is later than release 1.5's, and the Liberty views
+of all three configurations are renewed in the same folders. Each passed the view checks against
+its flat routed block. Take the mean arrivals below as the ``clk`` and ``cfg_clk`` pins' insertion
+delays in place of release 1.5's (run 026, sign-off reports of commit ``9c32fd0`` for the bases and
+``e95bb4c`` for ``dgr_compact``).
+
+.. list-table:: Mean clock arrival at the block's registers, release 1.6, in ps after the edge at the pin
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock, corner
+     - 1.0 grade
+     - 1,200 MHz grade
+     - ``dgr_compact``
+   * - ``clk`` at SS, TT, FF
+     - 294.6, 219.9, 178.5
+     - 321.1, 239.5, 194.4
+     - 339.7, 248.7, 197.0
+   * - ``cfg_clk`` at SS, TT, FF
+     - 158.9, 116.6, 93.1
+     - 167.5, 121.9, 96.7
+     - 159.7, 114.2, 87.9
+   * - setup, hold SS / FF (sign-off)
+     - +52.1 ps, +22.3 / +10.1 ps
+     - +19.6 ps, +21.5 / +10.1 ps
+     - +55.8 ps, +25.1 / +10.2 ps
+   * - power at the workload, TT
+     - 45.0 mW
+     - 49.6 mW
+     - 43.99 mW
+
+The registers of one configuration are clocked further apart than before (sign-off skew 76.4,
+60.7 and 71.6 ps), because the block delays the launching clock gates of its short internal
+buses on purpose. The port registers stay within the 5 % of the period that the budgets assume
+(12.2, 13.5 and 17.2 ps from the mean arrival), so the port budgets are unchanged.
+
+Release 1.6 misses two of its own hold cell bars, which ``tb/pending`` holds open for the
+project's hold cell check and which the sign-off does not judge: 76, 74 and 73 hold cells on scan
+jumps between clock groups against 60, and 720 and 801 hold cells in all in the 1,200 MHz grade
+and ``dgr_compact`` against 650, of which 524 and 633 sit at the input ports. Hold at every corner
+is met; the cells cost area and power inside the figures above.
 
 Release 1.5
 ===========
@@ -1047,7 +1098,8 @@ What the sign-off rests on
 Sign-off run 009 passed all 30 checks that apply (frozen, antenna, levels and
 record do not), with +80.5 ps of setup slack in ``func`` at SS and a worst hold
 slack of +10.0 ps at FF and +25.7 ps at SS in both modes. The list of open
-items, ``tb/pending``, holds no row. A few of the figures rest on views that
+items, ``tb/pending``, held no row then; release 1.6 holds the five rows named
+under Release 1.6 there, none of them a sign-off check. A few of the figures rest on views that
 are less than complete, and you should carry these limits into the chip's own
 sign-off:
 

@@ -2,6 +2,71 @@
 Dunegrass-DGR release notes
 =============================
 
+Release 1.6
+===========
+
+Release 1.6 designs the top of the ``clk`` tree from the floorplan and the data flow. The RTL,
+die, pins, abstracts, constraints, limits and scan-chain count are release 1.5's in all three
+configurations. The netlists after placement, the layouts and the timing models are new.
+
+The ``clk`` sinks fall into four clock regions (``banks``, ``lanes``, ``weights``, ``control``)
+by a table of unit and instance names in ``flow/clock_regions.tcl``, which the tree stage and
+the scan stitching read in every configuration. A root buffer beside the ``clk`` pin drives one
+repeater for each region, and each repeater that region's driver, at the free site nearest the
+centroid of the region's registers, so that every branch has two stages and the same wire length.
+The tree stage builds the gated nets first and the region nets in a second call, hangs gates
+that exchange a direct bus below a buffer of their own, hangs each SRAM gate in its region's tree
+at the lead nearest 54 ps at FF, pads the early regions' drivers, and fails where a register hangs
+below another region's driver, a trunk cell moved or was resized, or the regions' mean arrivals
+lie more than 10 ps apart. ``make check-clock-structure-bad`` shows that check failing on a
+driver moved by one site and on a register hung below another region's driver. The scan chains
+are stitched by region, then clock group, then place. ``make doc-images`` draws the clock
+structure of each configuration (``doc/images/*_clock_structure.png``).
+
+Hold cells at FF on the repaired routed blocks fall from 919, 1,239 and 912 to 582, 720 and 801,
+those between clock gates from 231, 514 and 232 to 54, 57 and 50, and those on scan jumps between
+clock groups from 220, 224 and 217 to 76, 74 and 73. No hold cell sits on an SRAM input, and every
+SRAM leads its input registers by 49.2 to 61.9 ps at FF on the routed block. The compact
+derivative's clock tree is lean (BUFx4 and BUFx8 gated trees, a BUFx12 trunk), since the bases'
+tree took its power to 45.22 mW against its goal of 44.0 mW. The release misses some of its own
+targets, which ``tb/pending`` holds open for ``make check-hold-classes``: 60 hold cells on scan
+jumps in every configuration, and 650 in all in the 1,200 MHz grade and the compact derivative,
+whose input ports take 524 and 633 cells as their clocks arrive later. Its mean clock insertion
+at SS is later than release 1.5's in every configuration (294.6, 321.1 and 339.7 ps against
+290.4, 286.5 and 297.3 ps), and a trial with release 1.4's scheduler at two placement seeds kept
+82 to 180 hold cells between clock gates, and one of its four builds stopped at its first route.
+Run 026 (``runs/026_clock_structure.rst``) gives the three structures tried, each region's
+figures, the trial and the causes.
+
+All three configurations end in SIGNOFF PASS from clean clones beside the locked files, the bases
+of commit ``9c32fd0`` and the compact derivative of commit ``e95bb4c``, with every project, spare and view check passing, and the ``rtl`` check proves
+every register of each netlist: 8,406 in the 1.0 grade, 8,405 in the 1,200 MHz grade and 8,407 in
+the compact derivative.
+
+.. list-table:: Figures of release 1.6 (run 026) beside release 1.5 (run 025)
+   :header-rows: 1
+
+   * - figure
+     - 1.0 grade, 1.5 / 1.6
+     - 1,200 MHz grade, 1.5 / 1.6
+     - compact derivative, 1.5 / 1.6
+   * - setup slack (sign-off)
+     - +79.2 / +52.1 ps
+     - +25.8 / +19.6 ps
+     - +56.2 / +55.8 ps
+   * - hold slack SS, FF
+     - +25.9, +10.1 / +22.3, +10.1 ps
+     - +26.1, +8.5 / +21.5, +10.1 ps
+     - +25.9, +8.9 / +25.1, +10.2 ps
+   * - power at the workload (goal)
+     - 43.7 / 45.0 mW (50.2)
+     - 48.4 / 49.6 mW (56.4)
+     - 43.6 / 43.99 mW (44.0)
+   * - hold cells at FF: between gates, scan jumps, all
+     - 231, 220, 919 / 54, 76, 582
+     - 514, 224, 1,239 / 57, 74, 720
+     - 232, 217, 912 / 50, 73, 801
+
 Release 1.5
 ===========
 

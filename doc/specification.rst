@@ -557,11 +557,14 @@ Test
 
 The block has full scan with the ASAP7 scan flops, which have a QN output only.
 ``SCAN_CHAINS`` = 8. Chains 0 to 6 hold ``clk`` flops and chain 7 holds the
-``cfg_clk`` flops, so no chain needs a lockup latch. The chains are stitched by
-placement after the first global placement. Within a chain, the flops behind one
-clock gate (or on the ungated clock) follow each other, and only the joins
-between these groups see the skew between branches of the tree. No chain ends on
-the first stage of a synchroniser. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
+``cfg_clk`` flops, so no chain needs a lockup latch. The chains are stitched
+after the first global placement, clock region by clock region (see Clock
+plan), then clock group by clock group, then by place. Within a chain, the
+flops behind one clock gate (or on the ungated clock) follow each other, and
+only the joins between these groups see the skew between branches of the tree.
+The seven ``clk`` chains cross between regions only where the region order
+demands it, three times in all. No chain ends on the first stage of a
+synchroniser. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
 ``scan_en`` drives the scan enable of every flop and the test enable of every
 clock gate through a buffer tree of its own. The chain lengths are given in
 *Dunegrass-DGR integration notes*, section Scan.
@@ -1002,6 +1005,46 @@ edges are clocked within 47 ps (5 % of the period) of their mean arrival,
 because the port budgets assume they share one clock time. ``cfg_clk`` has a
 small tree of its own for the register unit near the south edge.
 
+The ``clk`` sinks fall into four clock regions, which follow the floorplan's
+fields and the data flow.
+
+.. list-table:: Clock regions
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Region
+     - Units
+   * - ``banks``
+     - the bank units with their SRAMs, the load control and the ``ld_`` port
+       registers
+   * - ``lanes``
+     - the MAC lanes and the crossbar
+   * - ``weights``
+     - the weight unit, the kernel unit with its SRAM, the kernel request
+       synchroniser and the tap counter and stage flags of the engine
+   * - ``control``
+     - the request queue, point generator, scheduler, pass gate with the lane
+       registers of the issuing pass, result unit, the ``req_`` port registers
+       and the core reset synchronisers
+
+A clock gate's group takes the region of the gate, and an ungated register
+its own. The pass gate loads the lane registers, which feed the result unit's
+tags and the crossbar's selects with no logic between, so the first two stand
+in one region. The crossbar's selects, its reads from the banks and the weight
+broadcast cross between regions by design.
+
+The top of the tree is a trunk. A root buffer beside the ``clk`` pin drives one
+repeater for each region, and each repeater drives the region's driver, which
+stands at the free place nearest the centroid of the region's registers. Every
+branch from the root to a driver has two stages and the same wire length, and
+its repeater stands outside the bank array. Below each driver the tree is built
+to the region's registers and gates, and gates that exchange a direct bus of
+four or more bits hang below a buffer of their own, so that their clock paths
+part only below it. The drivers of the regions that arrive early are padded
+with buffers until the regions' mean register arrivals lie within 10 ps of
+each other at SS and FF. The trunk is fixed once it is wired, and no later
+step moves or resizes it.
+
 SRAM clocks
 -----------
 
@@ -1024,14 +1067,13 @@ about 10 ps of the clock buffer that it replaces. These delays rest on the
 typical-only SRAM view and are estimates.
 
 The clock tree stage takes each gate's clock pin off before the tree is built.
-It then hangs the pin two buffer stages above the branch of the nearest leaf
-buffer, where the SRAM's own buffer hung in release 1.2, and places the gate
-beside the SRAM's clock pin. A tree stage takes 35 to 40 ps at FF, so two
-stages can leave the SRAM leading the registers that launch its inputs by less
-than the 50 ps of input hold that it asks, and three by 75 ps or more. Where
-the lead at FF is under 45 ps, the stage tries the gate one stage higher, alone
-and behind a trim buffer (``sram_clock_trim_N``), and keeps the lead of at
-least 45 ps that lies nearest to 50 ps.
+It then hangs the pin in the tree of the SRAM's clock region and places the
+gate beside the SRAM's clock pin. It tries every net from the branch of the
+region's leaf buffer nearest the pin up to the region's driver, directly and
+behind each of three trim buffers (``sram_clock_trim_N``), and keeps the lead
+at FF over the SRAM's input registers that lies nearest to 54 ps within 45 to
+80 ps: 50 ps of input hold and the 4 ps that the lead loses from the tree stage
+to the routed block.
 The lead comes out of input setup, which keeps over 190 ps at SS, and the
 read path gains it. The stage reports the lead of every SRAM at SS and FF.
 
@@ -1092,6 +1134,7 @@ metal as well. They take about 2 % of the standard-cell area, in small
 clusters on a regular grid that is denser over the lanes, the weight unit, the
 result unit and the register unit. Their inputs are tied and their outputs
 open. Logic spares are kept from optimization by every later stage. Spare flops
-take the ungated root of their clock and sit in the scan chains away from both
-ends, so that using one changes neither a clock tree nor a chain.
+hang on the ungated branch of their clock region, the region of the nearest
+register along their scan chain, and sit in the chains away from both ends, so
+that using one changes neither a clock tree nor a chain.
 ``make spare-report`` counts the spares by type and place after each stage.

@@ -12,11 +12,12 @@ flag (`ERROR[1]`, `ID` 32'h4447_5202) is in its RTL, and every SRAM's clock runs
 cycles in which the SRAM is accessed. Release 1.4 adds `dgr_compact`, the compact derivative of
 the 1.0 grade: the same RTL, clock and constraints in a die 9.5 % smaller. Release 1.5 writes the
 scheduler's rank as the tree of full adders that synthesis builds, so that sign-off proves every
-register of each configuration's netlist equal to the RTL.
+register of each configuration's netlist equal to the RTL. Release 1.6 designs the clock
+structure from the floorplan and the data flow.
 
 ![Placed cells of release 1.0 by unit, spare clusters marked](doc/images/dgr_placement_units_small.png)
 
-The picture is drawn by `make doc-images` from release 1.5's 1.0 grade (commit `8195494`, run 025): the
+The picture is drawn by `make doc-images` from release 1.6's 1.0 grade (commit `9c32fd0`, run 026): the
 eight cube banks stand as a 2 x 4 array at the west edge and the kernel SRAM at the east edge,
 the lanes fill the field between them with the weight unit at its centre, and the marked squares
 are the spare clusters. `doc/images/dgr_1200_placement_units_small.png` shows the 1,200 MHz
@@ -26,7 +27,29 @@ grade, `doc/images/dgr_compact_placement_units_small.png` the compact derivative
 
 ## Status
 
-Release 1.5 (commit `8195494`) is the product, in all three configurations. It changes the RTL
+Release 1.6 (commit `e95bb4c`) is the product, in all three configurations. It designs the top of
+the `clk` tree from the floorplan and the data flow: four clock regions (banks, lanes, weights,
+control) from a table of unit and instance names, a trunk from a root buffer beside the `clk` pin
+through two matched stages to each region's driver, the gated trees built first and the regions'
+trees in a second call, gates that share a direct bus below a buffer of their own, and the early
+regions padded until their mean arrivals lie within 10 ps. The tree stage checks the structure
+and fails on a moved trunk cell, a register below another region's driver or a wider spread, and
+the scan chains are stitched by region first. The RTL, die, pins, abstracts, constraints and
+limits are release 1.5's. The compact derivative's tree is lean (BUFx4 and BUFx8 gated trees, a
+BUFx12 trunk) to keep its power goal. All three configurations end in SIGNOFF PASS from clean
+clones beside the locked files (`make signoff RECORD=1` and its `GRADE=1200` and `GRADE=compact`
+forms), the bases of `9c32fd0`, which `e95bb4c` rebuilds to the same DEF and GDS, and the compact
+derivative of `e95bb4c`, with every project, spare and view check passing and the `rtl` check
+proving every register. Hold cells at FF on the routed blocks fall from 919, 1,239 and 912 to 582,
+720 and 801, but the release misses some of its own bars (below and in `tb/pending`), and
+its mean clock insertion at SS is later than release 1.5's. Run 026
+(`runs/026_clock_structure.rst`) has the figures, and the clock structure of each configuration
+is drawn in `doc/images/dgr_clock_structure.png`, `doc/images/dgr_1200_clock_structure.png` and
+`doc/images/dgr_compact_clock_structure.png`.
+
+![Clock trunk and clock regions of release 1.6's 1.0 grade](doc/images/dgr_clock_structure.png)
+
+Release 1.5 (commit `8195494`) came before it, in all three configurations. It changes the RTL
 after the freeze for one finding of a sign-off report: the sign-off's `rtl` check, which compares
 the final netlist with the RTL, had left one register of the 1,200 MHz grade,
 `u_scheduler.rank_q[11][1]`, on random cycles instead of a proof (run 024). Each slot's rank in
@@ -79,9 +102,36 @@ Release 1.2 (commit `cad9534`) holds the metal-only revisions of change 1, relea
 1,200 MHz grade) is commit `2c031fb` and release 1.0 commit `6676c85`. Each still builds from its
 own checkout, as described under Using the repository.
 
-Known weak points, none of them a failed check. Unless a point names another run, its figures
-are release 1.5's, from run 025 on clean checkouts of commits `8195494` (the 1.0 grade) and
-`f26d93c` (the others, which `8195494` rebuilds byte for byte):
+Known weak points. Unless a point names another run, its figures are release 1.6's, from run 026
+on clean clones of commits `9c32fd0` (the bases) and `e95bb4c` (the compact derivative):
+
+- The release misses some of its own clock structure targets. Hold cells on scan jumps between
+  clock groups stay at 76, 74 and 73 against a bar of 60: the seven `clk` chains join about 150
+  clock groups, and a join into a group that is clocked later needs cells. The input ports take
+  524 hold cells in the 1,200 MHz grade and 633 in the compact derivative (380 and 392 in release
+  1.5), because their later clock insertion widens the derate between the port budget's reference
+  and the port registers, so those two hold 720 and 801 cells in all against a bar of 650.
+  `tb/pending` lists each, and `make check-hold-classes` fails on any other miss.
+- The mean clock insertion at SS is later than release 1.5's: 294.6, 321.1 and 339.7 ps
+  against 290.4, 286.5 and 297.3 ps (sign-off mean arrival). The trunk's root, repeater and driver
+  stand above a tree whose builder adds a root buffer of its own, and the ordering and padding
+  buffers come on top. The bases' clock network takes 1.3 mW more at the workload than release
+  1.5's, within their goals.
+- The compact derivative's power goal of 44.0 mW left no room for that: its first sign-off read
+  45.22 mW. Its tree is lean (`flow/compact.tcl`: BUFx4 and BUFx8 gated trees in clusters of 32,
+  a BUFx12 trunk), and it signs off at 43.99 mW, 0.01 mW below the goal, at the cost of the later
+  insertion above. Any change that adds clock or hold cells there can break the goal.
+- The clock ordering works on the placement estimate before repair. The trial with release 1.4's
+  scheduler at two placement seeds kept 82 and 180 hold cells between clock gates in the 1,200 MHz
+  grade and 173 in the compact derivative, whose other draw stopped at one track of overflow in
+  its first route, so that bar is not shown to hold across draws (run 026).
+- The 1.0 grade's setup at SS fell from +79.2 to +52.1 ps, on `res_ready` into the result unit's
+  output registers, which the control region's tree clocks 52 ps before the reference register
+  of the port budget. The 1,200 MHz grade's worst path is the same, at +19.6 ps against +25.8.
+- The 1,200 MHz grade's first global route keeps back 10 % of the M6 tracks instead of 20 %,
+  since every form of the clock structure left 1 to 3 tracks of overflow at the west edge of
+  bank 3, where the regions' trees cross the array on M6. Its tightest window reads 109 % of what
+  detailed routing can fill; detailed routing and the sign-off's DRC passed.
 
 - The sign-off's `rtl` check now proves every register, output and SRAM input of all three
   configurations, but its solver still stops each call at 3,000 conflicts. In releases 1.0 to 1.4
@@ -94,30 +144,17 @@ are release 1.5's, from run 025 on clean checkouts of commits `8195494` (the 1.0
   leaves the scan outputs out; the scan chains are checked by `make check-scan`. Release 1.4's
   open point is in `doc/release_notes.rst`. `make equiv-scheduler` needs a clone that holds
   release 1.4's commit `28ecee7`, and `make ci` does not run it.
-- Hold cells grew with the new netlists: 919 in the 1.0 grade, 1,239 in the 1,200 MHz grade and
-  912 in the compact derivative, against 751 and 1,091 in release 1.3 and 737 in release 1.4
-  (`make report-hold-classes`). Nearly all the growth lies between registers behind different
-  clock gates (231, 514 and 232, against 38, 283 and 114), where the clock tree stage balanced
-  the gated branches differently for the new netlists. No hold cell sits on an SRAM input. The
-  SRAMs lead the mean of their input registers by 36.0 to 52.5 ps at FF in the 1.0 grade,
-  42.4 to 52.5 ps in the 1,200 MHz grade and 46.0 to 58.7 ps in the compact derivative
-  (`make report-srams`), against 45.7 to 62.0 ps in release 1.3's 1.0 grade (run 023): banks 2
-  and 3 of the 1.0 grade stand one stage higher in the tree than their branch, and still below
-  the stage's aim of 45 ps, because no place that it tries reaches it. Power stays within every
-  goal.
-- The compact derivative's routed wire is 2.5 % longer than the 1.0 grade's (287,885 against
-  280,774 um), most of it in the lanes (+10.2 %) and the request field (+2.7 %) (`make
+- In release 1.5 (run 025) the compact derivative's routed wire was 2.5 % longer than the 1.0
+  grade's (287,885 against 280,774 um), most of it in the lanes (+10.2 %) and the request field (+2.7 %) (`make
   report-wires`), whose cells spread into the band under the array and beside the kernel SRAM.
-  Its power at the workload is still 0.2 mW lower. Only 462 um2 of cells were guided beside the
+  Its power at the workload was still 0.2 mW lower. Only 462 um2 of cells were guided beside the
   kernel SRAM, not the 1,000 um2 planned, because every larger unit tried there left a hot spot in
   the first global route (`runs/022_compact_floorplan.rst`); 489 um2 of cells stand there in the
   routed block (`make report-fields`).
-- The compact derivative's worst lane loop keeps +69.1 ps (lane 4), against +125.1 ps (lane 6)
-  in the 1.0 grade.
 - The compact derivative's pins keep release 1.0's order, layers and shapes, but where scaling
   to the shorter edges rounds two neighbours together they stand three routing tracks apart
-  (0.144 um on M5) instead of four. Its spares take 1.78 % of the cell area against 1.90 % in the
-  1.0 grade and 1.87 % in the 1,200 MHz grade, because the flow's 23 um grid rounds the shorter
+  (0.144 um on M5) instead of four. Its spares take 1.78 % of the cell area against 1.87 % in
+  the 1.0 grade and 1.84 % in the 1,200 MHz grade, because the flow's 23 um grid rounds the shorter
   core to five rows of tiles instead of six (24.7 um apart instead of 21.7 um).
 
 - The lane loops and the worst setup path move by tens of ps with any change of the tree
@@ -125,9 +162,11 @@ are release 1.5's, from run 025 on clean checkouts of commits `8195494` (the 1.0
   differently (`runs/018_spares_and_lane_loops.rst`). Release 1.5 shows it again: the worst lane
   loop moved from lane 7 (+104.2 ps) to lane 6 (+125.1 ps) in the 1.0 grade, from lane 6
   (+95.4 ps) to lane 1 (+110.9 ps) in the 1,200 MHz grade and from lane 7 (+77.1 ps) to lane 4
-  (+69.1 ps) in the compact derivative. The spares push no lane cell apart.
-- In the 1,200 MHz grade the banks' read buses fill M3, M5 and M7 to 90 to 98 % in the tightest
-  window of the channel between bank columns 2 and 3 (97.6, 92.6 and 90.3 % at (66.12, 28.50) um,
+  (+69.1 ps) in the compact derivative. Release 1.6 moved them again, to lane 4 (+77.3 ps) in the
+  1.0 grade, lane 2 (+100.7 ps) in the 1,200 MHz grade and lane 2 (+98.8 ps) in the compact derivative. The
+  spares push no lane cell apart.
+- In release 1.5's 1,200 MHz grade (run 025) the banks' read buses filled M3, M5 and M7 to 90 to
+  98 % in the tightest window of the channel between bank columns 2 and 3 (97.6, 92.6 and 90.3 % at (66.12, 28.50) um,
   `5_route_corridor.rpt`; release 1.3: 96.8, 92.6 and 94.4 %, `runs/019_first_route_room.rst`).
   The first route is clean, but that grade has the least room: two of the three forms of the rank
   judged in run 025, whose netlists differ from this one only in synthesis's choices, left 1 and
@@ -138,29 +177,27 @@ are release 1.5's, from run 025 on clean checkouts of commits `8195494` (the 1.0
   and the derivative's inside its channel at (66.69, 55.86) um, 83.6 %; their request bands'
   tightest windows are 85.6 and 83.5 % full.
 - The SRAM clock gates check their enables at their own early clock pins, so the enable's setup
-  slack at SS is 175.2 ps in the 1,200 MHz grade, 240.8 ps in the 1.0 grade and 272.7 ps in the
-  compact derivative (`make report-srams`), not the 400 ps first estimated. Its hold slack is
+  slack at SS was 175.2 ps in the 1,200 MHz grade, 240.8 ps in the 1.0 grade and 272.7 ps in the
+  compact derivative in release 1.5 (`make report-srams`, run 025), not the 400 ps first estimated. Its hold slack is
   over 110 ps at FF in all three.
 - The timing models are written with each input of a gate timed alone, as sign-off times it.
   The router's own timer counts inputs that switch together and was 6.8 ps slower on one
   OA332x1 of the worst port path of release 1.2's 1.0 base, so a top timed with that timer reads
   the block slightly slower than the models say (`runs/017_release_1_2_clean.rst`). The gap was
-  not measured again on the layouts of releases 1.3 to 1.5.
+  not measured again on the layouts of releases 1.3 to 1.6.
 
 - The sign-off's DRC deck runs on a sample of the die: 51 of its 252 windows in each run of
-  the bases, 45 of 221 in the compact derivative (the sign-off reports of run 025). The layouts
-  of releases 1.3 to 1.5 were checked with the default draw only; release 1.0's was checked
+  the bases, 45 of 221 in the compact derivative (the sign-off reports of runs 025 and 026). The
+  layouts of releases 1.3 to 1.6 were checked with the default draw only; release 1.0's was checked
   with fourteen more draws (`doc/release_notes.rst`, release 1.1).
-- The 1,200 MHz grade keeps the least setup slack, +25.8 ps in sign-off, on lane 6's product
-  register. The `res_ready` port into the result registers, release 1.3's worst path at +29.1 ps,
-  reads +22.5 ps in the router's timer on the routed block (`make GRADE=1200 report-classes`),
-  whose figures sit a few ps from sign-off's. The port's window is the 363 ps that the budget
+- The 1,200 MHz grade keeps the least setup slack, +19.6 ps in sign-off, on the `res_ready` port
+  into the result registers, which was release 1.3's worst path at +29.1 ps and release 1.5's
+  second (+22.5 ps in the router's timer, run 025). The port's window is the 363 ps that the budget
   leaves less the spread between its shortest and longest paths, so a clock offset does not
   widen it.
-- About 380 to 400 hold cells in each configuration sit on the input ports, whose minimum input
-  delay of 0 at the mean arrival needs one delay cell each (409, 380 and 392), and the others
-  on scan jumps between clock groups and on paths between registers behind different clock
-  gates (see the hold cells above).
+- About 400 hold cells in each configuration sit on the input ports, whose minimum input delay of
+  0 at the mean arrival needs one delay cell each (408, 524 and 633 in release 1.6; the
+  1,200 MHz grade needs a second cell on about 120 ports, see above).
 - The 1,200 MHz grade's lane regions fix the lanes' places while the crossbar stays near the
   banks, so the crossbar's wires into the lanes are longer than with free placement: a path wire
   mean of 67 um with 100.2 ps of slack (`make GRADE=1200 report-classes`), against 47 um with
@@ -180,36 +217,44 @@ are release 1.5's, from run 025 on clean checkouts of commits `8195494` (the 1.0
 
 ## Targets and results
 
-Release 1.5's figures come from whole sign-offs from clean checkouts of commits `8195494` (the
-1.0 grade) and `f26d93c` (the 1,200 MHz grade and the compact derivative) with empty build and
-home folders (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1` and
-`make GRADE=compact signoff RECORD=1`), and from `make reports` and `make power-report` on the
-same builds, run 025, which sets them beside releases 1.3 and 1.4. They are recorded in
-`runs/signoff.csv`. Release 1.3's and 1.4's figures (runs 020, 021 and 023) and those of earlier
-releases are in `doc/release_notes.rst`. The figures under the weak points name their runs.
+Release 1.6's figures come from whole sign-offs from clean clones of commits `9c32fd0` (the
+bases) and `e95bb4c` (the compact derivative) with empty build and home folders (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1` and
+`make GRADE=compact signoff RECORD=1`), run one after another, and from `make report-srams` on
+the same builds, run 026, which sets them beside release 1.5. They
+are recorded in `runs/signoff.csv`. Release 1.5's figures (run 025) and those of earlier releases
+are in `doc/release_notes.rst`. The figures under the weak points name their runs.
 
-| target | specification | 1.0 grade, release 1.5, run 025 | 1,200 MHz grade, release 1.5, run 025 | compact derivative, release 1.5, run 025 |
+| target | specification | 1.0 grade, release 1.6, run 026 | 1,200 MHz grade, release 1.6, run 026 | compact derivative, release 1.6, run 026 |
 |---|---|---|---|---|
-| clock | 937.5 ps (1.0 and compact) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +79.2 ps | setup +25.8 ps | setup +56.2 ps |
-| hold | met at SS and FF | +25.9 ps SS, +10.1 ps FF | +26.1 ps SS, +8.5 ps FF | +25.9 ps SS, +8.9 ps FF |
+| clock | 937.5 ps (1.0 and compact) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +52.1 ps | setup +19.6 ps | setup +55.8 ps |
+| hold | met at SS and FF | +22.3 ps SS, +10.1 ps FF | +21.5 ps SS, +10.1 ps FF | +25.1 ps SS, +10.2 ps FF |
 | scan shift | 100 MHz, full scan, every chain | passes, 8 chains | passes, 8 chains | passes, 8 chains |
-| port registers | within 5 % of the period of the mean arrival | 9.8 ps (limit 46.9) | 10.3 ps (limit 41.7) | 16.0 ps (limit 46.9) |
-| accumulate loops | every lane closes in one cycle | worst lane 6, +125.1 ps | worst lane 1, +110.9 ps | worst lane 4, +69.1 ps |
+| port registers | within 5 % of the period of the mean arrival | 12.2 ps (limit 46.9) | 13.5 ps (limit 41.7) | 17.2 ps (limit 46.9) |
+| accumulate loops | every lane closes in one cycle | worst lane 4, +77.3 ps | worst lane 2, +100.7 ps | worst lane 2, +98.8 ps |
 | sustained workload | at least 75 % of peak | 99 % | 99 % | 99 % |
-| power | at most 50.2 mW (1.0), 56.4 mW (1,200 MHz) and 44.0 mW (compact) at the workload, with 3.0 and 3.4 mW for each SRAM | 43.7 mW | 48.4 mW | 43.6 mW |
+| power | at most 50.2 mW (1.0), 56.4 mW (1,200 MHz) and 44.0 mW (compact) at the workload, with 3.0 and 3.4 mW for each SRAM | 45.0 mW | 49.6 mW | 43.99 mW |
 | outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2; compact 62 %, at most 20,492 um2 | 56.64 %, release 1.0's die and pins | 56.55 %, the same die and pins | 62.68 %, 20,492 um2, release 1.4's pins |
-| size | about 50,000 placed cells (estimate) | 39,093 cells, 58.98 % final | 39,459 cells, 59.14 % final | 39,121 cells, 65.24 % final |
-| spares | about 2 % of the cell area, every stage | 1,056, 1.90 % | 1,045, 1.87 % | 990, 1.78 % |
-| static IR drop | within 3 % per rail | 0.73 % | 0.81 % | 0.81 % |
-| Vt mix | SLVT at most 35 % of cells | 1.17 % | 5.36 % | 1.58 % |
+| size | about 50,000 placed cells (estimate) | 39,017 cells, 59.46 % final | 39,086 cells, 59.61 % final | 39,004 cells, 65.32 % final |
+| spares | about 2 % of the cell area, every stage | 1,056, 1.87 % | 1,045, 1.84 % | 990, 1.78 % |
+| static IR drop | within 3 % per rail | 0.94 % | 1.16 % | 1.05 % |
+| Vt mix | SLVT at most 35 % of cells | 3.77 % | 7.89 % | 2.19 % |
 | DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0, clean | 0, clean |
-| netlist against RTL | equivalence, a check of sign-off | every register proved, 8,402 | every register proved, 8,400 | every register proved, 8,411 |
+| netlist against RTL | equivalence, a check of sign-off | every register proved, 8,406 | every register proved, 8,405 | every register proved, 8,407 |
 | coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 |
+| hold cells at FF | at most 60 between clock gates, 60 on scan jumps between groups, 650 in all | 54, **76**, 582 | 57, **74**, **720** | 50, **73**, **801** |
+| SRAM clock leads | 45 to 80 ps at FF on the routed block, no hold cell on an SRAM input | 49.7 to 59.5 ps, none | 52.9 to 61.9 ps, none | 49.2 to 58.1 ps, none |
+| clock insertion | mean at SS no later than release 1.5's (290.4, 286.5 and 297.3 ps) | **294.6 ps** | **321.1 ps** | **339.7 ps** |
+| clock regions | mean arrivals within 10 ps at SS and FF, tree stage | 8.3 and 6.3 ps | 4.3 and 6.0 ps | 2.0 and 5.3 ps |
 
-Power by phase of the workload (`make power-report`, mW): 30.6 in the kernel load, 43.8 in a tile
-load, 64.3 in compute and 32.2 while waiting in the 1.0 grade; 34.6, 49.4, 72.6 and 36.5 mW in
-the 1,200 MHz grade; 30.5, 43.7, 64.1 and 32.1 mW in the compact derivative. Each figure
-includes the SRAMs' allowance (27.0 and 30.6 mW).
+Figures in bold miss their target; `tb/pending` holds the hold cell misses open for `make
+check-hold-classes`, and the known weak points above give their causes.
+
+Power by phase of the workload (`make power-report`) was last measured on release 1.5 (run 025):
+30.6, 43.8, 64.3 and 32.2 mW in the kernel load, a tile load, compute and waiting in the 1.0 grade;
+34.6, 49.4, 72.6 and 36.5 mW in the 1,200 MHz grade; 30.5, 43.7, 64.1 and 32.1 mW in the compact
+derivative, each with the SRAMs' allowance (27.0 and 30.6 mW). Release 1.6 adds 1.3 mW of clock
+network at the workload in each base and 0.4 mW in the compact derivative, and was not measured by
+phase.
 
 ## Using the repository
 
@@ -241,7 +286,7 @@ Every target takes `GRADE=1066` (release 1.0, the default), `GRADE=1200` or `GRA
 | `make sim` | the testbench in the simulator |
 | `make sim-random` | every bench run on the RTL from three random start states and from all ones |
 | `make reports` | hold cells by class, the estimate against extraction, the worst paths by unit, the worst path of each class at placement and routed, timing at every SRAM pin and SRAM clock gate with each SRAM's clock lead (`report-srams`), each lane's place (`report-lanes`), cell area and density by floorplan field (`report-fields`) and routed wire length by net class (`report-wires`) |
-| `make checks` | scan shift and reset from X in four states, utilization, Vt mix, clock and lane-loop checks |
+| `make checks` | scan shift and reset from X in four states, utilization, Vt mix, clock and lane-loop checks, the hold cell bars by class (`check-hold-classes`, against `tb/pending`), the clock structure check and its two broken copies (`check-clock-structure`, `check-clock-structure-bad`) and the spare report |
 | `make constraints` | writes the 1,200 MHz grade's constraints from release 1.0's (`make constraints-check` compares them, and checks that the compact derivative is timed with the 1.0 grade's) |
 | `make doc-images` | the grade's pictures in `doc/images/` |
 
