@@ -444,7 +444,7 @@ with the flow of commit ``edc45ca``, which commit ``cce6a43`` leaves unchanged f
 the compact derivative with its lean tree of commit ``cce6a43``. With the builder's own top,
 release 1.4 had 283 and 114 hold cells between clock gates in these two configurations.
 
-.. list-table:: Trial builds with release 1.4's scheduler, hold cells at FF
+.. list-table:: Trial builds with release 1.4's scheduler beside release 1.5's and 1.6's builds, hold cells at FF
    :header-rows: 1
 
    * - build
@@ -452,23 +452,44 @@ release 1.4 had 283 and 114 hold cells between clock gates in these two configur
      - scan jumps
      - all
      - largest pairs between gates
-   * - 1,200 MHz grade, seed 1
+   * - 1,200 MHz grade, release 1.5 (its own scheduler, the builder's top, run 025)
+     - 514
+     - 224
+     - 1,239
+     - 
+   * - compact derivative, release 1.5 (as above)
+     - 232
+     - 217
+     - 912
+     - 
+   * - 1,200 MHz grade, release 1.6 (release 1.5's scheduler, seed 1)
+     - 57
+     - 74
+     - 720
+     - register unit low to kernel gate (32, on ``cfg_clk``), point registers to scheduler slot 0
+       (10)
+   * - compact derivative, release 1.6 (as above)
+     - 50
+     - 73
+     - 801
+     - point registers to scheduler slots 0 and 9 (26, 10)
+   * - 1,200 MHz grade, release 1.4's scheduler, seed 1
      - 82
      - 81
      - 783
      - register unit low to kernel gate (32, on ``cfg_clk``), kernel word 2 shadow to active (12)
-   * - 1,200 MHz grade, seed 7
+   * - 1,200 MHz grade, release 1.4's scheduler, seed 7
      - 180
      - 79
      - 922
      - kernel words 3, 1 and 0 shadow to active (52, 41, 17), lane 0 rows to product (28)
-   * - compact derivative, seed 1
+   * - compact derivative, release 1.4's scheduler, seed 1
      - 173
      - 76
      - 812
      - request port registers to queue entry 1 (51), queue entry 3 to the point generator's state
        (46), lane 7 rows to product (34)
-   * - compact derivative, seed 7
+   * - compact derivative, release 1.4's scheduler, seed 7
      - not routed
      - 
      - 
@@ -484,6 +505,36 @@ clock gates. An earlier form of the trial, before the ordering step and the padd
 after every addition, lost the 1,200 MHz grade at seed 1 to one track of overflow at the west edge
 of bank 3 and the compact derivative at seed 7 to its own clock structure check (spread 13.3 ps
 at FF, the last padding round added unmeasured), which the release's form mends.
+
+Report lines, views and continuous integration
+==============================================
+
+The compact derivative's whole run (the third, with empty build and home folders) ended::
+
+   figures: bench_sustained_pct=99 bench_cycles=8225 synth_cells=34509 die_area_um2=20492 core_area_um2=19873 cell_area_um2=6574.1 wire_length_um=2.8362e+05 power_mw=43.987 period_ns=0.9375 setup_slack_ns=0.055825 hold_slack_ns=0.010178 timed_endpoints=35306 exceptions=26 excepted_endpoints=604 max_delays_ns=10.938
+   SIGNOFF PASS dgr_compact: 30 passed; not applicable: frozen, antenna, levels, record
+
+and its project checks with::
+
+   check_hold_classes: OPEN at FF, between_clock_gates 50 (bar 60), scan_between_groups 73 (bar 60), total 801 (bar 650)
+   selftest: every view check fails on its bad input
+
+The bases' whole runs ended in SIGNOFF PASS with 30 checks passed each, the ``lock`` check among
+them, and ``make signoff`` exited 0 after the project and view checks. Their logs were lost with
+their machine; their recorded figures are the ``dgr`` and ``dgr_1200`` rows of
+``runs/signoff.csv``.
+
+``make views`` wrote abstracts equal to the committed ones byte for byte in every configuration,
+so ``views/dgr.lef`` and ``views/dgr_1200/dgr.lef`` stay release 1.0's and
+``views/dgr_compact/dgr.lef`` release 1.4's. The SS and FF timing models were renewed from the
+routed blocks, one corner a session: the bases' in commit ``7f72018`` and the compact derivative's,
+with its lean tree, in commit ``b580d4b``. In each whole run the sign-off's ``rebuilt`` check found
+the committed views equal to the built ones, and ``make views-check`` passed, each of its checks'
+self-tests failing on its bad input.
+
+``.ci/run`` on a clean clone of ``dd11ece`` (this release's records and documents on top of
+``e95bb4c``) with an empty home folder ended with ``ci: 8 passed, 0 failed`` in 12 min 15 s, as
+it had on ``e95bb4c`` itself.
 
 What was not checked
 ====================
