@@ -64,12 +64,13 @@ endef
 # clock tree
 $(LAYOUT_STAMPS)/cts.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)
 $(LAYOUT_STAMPS)/cts.sha: $(LAYOUT_DIR)/3_place.odb $(LAYOUT_SDC) $(LAYOUT_SHIFT_SDC) \
-  flow/settings.tcl $(GRADE_SETTINGS) flow/cts.tcl flow/clock_structure.tcl flow/clock_regions.tcl FORCE
+  flow/settings.tcl $(GRADE_SETTINGS) flow/cts.tcl flow/clock_structure.tcl flow/clock_regions.tcl \
+  flow/scan_order.tcl FORCE
 	$(content_stamp)
 
 $(LAYOUT_DIR)/4_cts.odb: $(LAYOUT_STAMPS)/cts.sha
 	$(call backend_stage,flow/cts.tcl,4_cts)
-	@grep -E '^(port registers|worst slack|tns|clock (region|insertion|structure)|bus crossing)|CTS-0901' $(LAYOUT_DIR)/4_cts.log
+	@grep -E '^(port registers|worst slack|tns|clock (region|insertion|structure)|bus crossing|scan joins)|CTS-0901' $(LAYOUT_DIR)/4_cts.log
 
 # routing
 $(LAYOUT_STAMPS)/route.sha: STAMP_SETTINGS = $(ROUTER) $(BACKEND_THREADS) $(HOLD_REPAIR_ARGS)

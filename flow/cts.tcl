@@ -4,6 +4,8 @@ source [file dirname [info script]]/settings.tcl
 
 source [file dirname [info script]]/clock_structure.tcl
 
+source [file dirname [info script]]/scan_order.tcl
+
 # Views, modes and corners
 read_scenes $layout_dir/3_place.odb
 
@@ -949,10 +951,19 @@ dict for {key ends} $crossings {
     [llength $ends] [expr {$worst eq "" ? "untimed" : [format %.1f $worst]}]]
 }
 
-# Repair setup and hold
 # The block's hold reads a few ps better alone than inside the chip, so hold gets a margin.
 set setup_margin 10
 set hold_margin 10
+
+# Order the scan chains by the built tree
+# The joins between clock groups get their hold slack from the order of the runs, which is chosen
+# again now that the clocks' arrivals are known (flow/scan_order.tcl).
+report_scan_join_hold "as stitched" $hold_margin
+order_scan_chains
+estimate_parasitics -placement
+report_scan_join_hold "as ordered" $hold_margin
+
+# Repair setup and hold
 repair_design
 repair_timing -setup -setup_margin $setup_margin
 repair_hold $hold_margin
