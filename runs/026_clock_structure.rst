@@ -51,6 +51,9 @@ The scan chains are stitched region by region, then clock group by clock group, 
 against 118 to 168 times before, and join 149 clock groups, against 310 to 358. Spare flops take
 the region of the nearest register along their chain.
 
+The pictures below are drawn by ``make doc-images`` from run 027's layouts, which keep this run's
+trunk, regions and trees and add only the scan order and the repair after it.
+
 .. figure:: ../doc/images/dgr_clock_structure.png
 
    The 1.0 grade's clock structure on the routed block (``make doc-images``): the trunk's routed

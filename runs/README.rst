@@ -271,6 +271,15 @@ standard-cell area with taps and fill left out.
      - 0
      - 0
      - 6,671
+   * - `027 <027_scan_order.rst>`_
+     - ``d3d3c23``
+     - the scan chains ordered again once the clock tree stands, by a predicted hold slack at every join between clock groups; whole sign-offs from clean clones, SIGNOFF PASS in all three (release 1.6); the scan jump bar met everywhere; the robustness trial again; row: the 1.0 grade, the others in the record
+     - +49.1
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,681
 
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
@@ -280,5 +289,6 @@ figures. Runs 020 and 021 renewed the ``dgr`` and ``dgr_1200`` rows for release 
 has no metal-only change, so the ``dgr_eco1`` and ``dgr_1200_eco1`` rows stand in release 1.2's
 commit only. Run 023 added the ``dgr_compact`` row for the compact derivative of release 1.4.
 Run 024 ran single checks only and wrote no row. Run 025 renewed the ``dgr``, ``dgr_1200`` and
-``dgr_compact`` rows for release 1.5, and run 026 for release 1.6. The sign-off command compares each
+``dgr_compact`` rows for release 1.5, run 026 for release 1.6 as first built, and run 027 for
+release 1.6 with its scan order. The sign-off command compares each
 configuration's whole runs with its own rows.
