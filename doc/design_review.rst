@@ -360,7 +360,7 @@ Cases
        clocks) by region, and names each crossing with its hold slack at FF.
      - the tree stage's bus list and crossings, and the hold cells between
        clock gates by pair on the routed block of every configuration
-       (``make report-hold-classes``, run 026)
+       (``make report-hold-classes``, runs 026 and 027)
    * - J2
      - high
      - The tree builder takes no latency aim, a net left out of a build keeps
@@ -373,7 +373,8 @@ Cases
        150 ps apart at SS. The regions' arrivals are measured after the build
        and the early drivers padded, the padding counting in the insertion.
      - the tree stage's report of each region's arrival, padding, insertion and
-       skew at SS and FF, and its check, in all three configurations (run 026)
+       skew at SS and FF, and its check, in all three configurations (runs 026
+       and 027)
    * - J3
      - medium
      - The leads that a tree's stages reach lie up to 20 ps apart, wider than
@@ -382,7 +383,7 @@ Cases
        SRAM input. The stage tries every depth up to the region driver,
        directly and behind three trim buffers, and aims at 54 ps at FF.
      - ``make report-srams`` on the routed block of every configuration, and
-       the hold cells on SRAM inputs (run 026)
+       the hold cells on SRAM inputs (runs 026 and 027)
    * - J4
      - medium
      - A trial of the structure with release 1.4's scheduler in the 1.0 grade
@@ -392,7 +393,7 @@ Cases
      - The 1,200 MHz grade and the compact derivative are built with release
        1.4's scheduler, each with the flow's placement seed and one other, to
        the repaired routed block, and counted there.
-     - the table of the four trial builds in run 026
+     - the tables of the four trial builds in runs 026 and 027
    * - J5
      - medium
      - The bank region's centroid falls on a pair of SRAMs, so a driver placed
@@ -402,7 +403,7 @@ Cases
        then on.
      - the tree stage's check that no trunk cell moved or was resized, its
        ``check_placement``, and ``make check-clock-structure-bad``, which moves
-       a driver by one site and must fail (run 026)
+       a driver by one site and must fail (runs 026 and 027)
 
 Checks
 ======
@@ -481,6 +482,10 @@ all ones.
        unmoved and unresized since it was wired, and the regions' mean
        arrivals within 10 ps at SS and FF; the same check on a driver moved by
        one site and on a register hung below another region, which must fail
+   * - scan join report of the clock tree stage (``make cts``)
+     - the joins between clock groups and the paths inside groups that lie
+       under the hold margin at FF in shift, as stitched and as ordered
+       again by the built tree, and each chain's predicted joins and wire
    * - ``make equiv-scheduler`` and ``make equiv-scheduler-selftest``
      - the scheduler against release 1.4's, register by register, and the
        same proof against a rank that counts one slot twice and another not

@@ -20,30 +20,37 @@ at the lead nearest 54 ps at FF, pads the early regions' drivers, and fails wher
 below another region's driver, a trunk cell moved or was resized, or the regions' mean arrivals
 lie more than 10 ps apart. ``make check-clock-structure-bad`` shows that check failing on a
 driver moved by one site and on a register hung below another region's driver. The scan chains
-are stitched by region, then clock group, then place. ``make doc-images`` draws the clock
-structure of each configuration (``doc/images/*_clock_structure.png``).
+are stitched by region, then clock group, then place, and once the tree stands, before its
+timing repair, the tree stage orders each chain's runs of one clock group again within each
+region (``flow/scan_order.tcl``): every join's hold slack at FF is predicted from the two clock
+pins' early and late arrivals, their shared clock path and the join's length, and the runs are
+laid in the order and direction that costs the least scan wire and lacking slack. ``make
+doc-images`` draws the clock structure of each configuration
+(``doc/images/*_clock_structure.png``).
 
-Hold cells at FF on the repaired routed blocks fall from 919, 1,239 and 912 to 582, 720 and 801,
-those between clock gates from 231, 514 and 232 to 54, 57 and 50, and those on scan jumps between
-clock groups from 220, 224 and 217 to 76, 74 and 73. No hold cell sits on an SRAM input, and every
-SRAM leads its input registers by 49.2 to 61.9 ps at FF on the routed block. The compact
+Hold cells at FF on the repaired routed blocks fall from 919, 1,239 and 912 to 531, 669 and 760,
+those between clock gates from 231, 514 and 232 to 44, 48 and 41, and those on scan jumps between
+clock groups from 220, 224 and 217 to 34, 37 and 37. No hold cell sits on an SRAM input, and every
+SRAM leads its input registers by 49.6 to 62.7 ps at FF on the routed block. The compact
 derivative's clock tree is lean (BUFx4 and BUFx8 gated trees, a BUFx12 trunk), since the bases'
 tree took its power to 45.22 mW against its goal of 44.0 mW. The release misses some of its own
-targets, which ``tb/pending`` holds open for ``make check-hold-classes``: 60 hold cells on scan
-jumps in every configuration, and 650 in all in the 1,200 MHz grade and the compact derivative,
-whose input ports take 524 and 633 cells as their clocks arrive later. Its mean clock insertion
-at SS is later than release 1.5's in every configuration (294.6, 321.1 and 339.7 ps against
-290.4, 286.5 and 297.3 ps), and a trial with release 1.4's scheduler at two placement seeds kept
-82 to 180 hold cells between clock gates, and one of its four builds stopped at its first route.
-Run 026 (``runs/026_clock_structure.rst``) gives the three structures tried, each region's
-figures, the trial and the causes.
+targets. ``tb/pending`` holds open the bar of 650 hold cells in all in the 1,200 MHz grade and the
+compact derivative, whose input ports take 521 and 637 cells as their clocks arrive later. Its
+mean clock insertion at SS is later than release 1.5's in every configuration (294.6, 320.7 and
+339.6 ps against 290.4, 286.5 and 297.3 ps), and a trial with release 1.4's scheduler at two
+placement seeds kept 77 to 242 hold cells between clock gates, and one of its four builds stopped
+at its first route. Run 026 (``runs/026_clock_structure.rst``) gives the three structures tried,
+each region's figures and the causes; run 027 (``runs/027_scan_order.rst``) the scan order, the
+release's sign-offs and the trial.
 
-All three configurations end in SIGNOFF PASS from clean clones beside the locked files, the bases
-of commit ``9c32fd0`` and the compact derivative of commit ``e95bb4c``, with every project, spare and view check passing, and the ``rtl`` check proves
+All three configurations end in SIGNOFF PASS from clean clones of commit ``d3d3c23`` beside the
+locked files, with every project, spare and view check passing, and the ``rtl`` check proves
 every register of each netlist: 8,406 in the 1.0 grade, 8,405 in the 1,200 MHz grade and 8,407 in
-the compact derivative.
+the compact derivative. The first builds of the release, without the scan order (run 026, the
+bases of commit ``9c32fd0`` and the compact derivative of commit ``e95bb4c``), signed off too and
+are replaced.
 
-.. list-table:: Figures of release 1.6 (run 026) beside release 1.5 (run 025)
+.. list-table:: Figures of release 1.6 (run 027) beside release 1.5 (run 025)
    :header-rows: 1
 
    * - figure
@@ -51,21 +58,25 @@ the compact derivative.
      - 1,200 MHz grade, 1.5 / 1.6
      - compact derivative, 1.5 / 1.6
    * - setup slack (sign-off)
-     - +79.2 / +52.1 ps
-     - +25.8 / +19.6 ps
-     - +56.2 / +55.8 ps
+     - +79.2 / +49.1 ps
+     - +25.8 / +20.7 ps
+     - +56.2 / +51.2 ps
    * - hold slack SS, FF
-     - +25.9, +10.1 / +22.3, +10.1 ps
-     - +26.1, +8.5 / +21.5, +10.1 ps
-     - +25.9, +8.9 / +25.1, +10.2 ps
+     - +25.9, +10.1 / +26.8, +10.1 ps
+     - +26.1, +8.5 / +21.1, +10.1 ps
+     - +25.9, +8.9 / +27.2, +10.3 ps
    * - power at the workload (goal)
      - 43.7 / 45.0 mW (50.2)
      - 48.4 / 49.6 mW (56.4)
-     - 43.6 / 43.99 mW (44.0)
+     - 43.6 / 43.985 mW (44.0)
+   * - power by phase: kernel load, tile load, compute, waiting
+     - 30.6, 43.8, 64.3, 32.2 / 31.2, 44.3, 67.0, 33.2 mW
+     - 34.6, 49.4, 72.6, 36.5 / 35.1, 50.0, 75.2, 37.6 mW
+     - 30.5, 43.7, 64.1, 32.1 / 30.8, 44.1, 64.7, 32.5 mW
    * - hold cells at FF: between gates, scan jumps, all
-     - 231, 220, 919 / 54, 76, 582
-     - 514, 224, 1,239 / 57, 74, 720
-     - 232, 217, 912 / 50, 73, 801
+     - 231, 220, 919 / 44, 34, 531
+     - 514, 224, 1,239 / 48, 37, 669
+     - 232, 217, 912 / 41, 37, 760
 
 Release 1.5
 ===========

@@ -563,8 +563,14 @@ plan), then clock group by clock group, then by place. Within a chain, the
 flops behind one clock gate (or on the ungated clock) follow each other, and
 only the joins between these groups see the skew between branches of the tree.
 The seven ``clk`` chains cross between regions only where the region order
-demands it, three times in all. No chain ends on the first stage of a
-synchroniser. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
+demands it, three times in all. Once the clock tree stands, and before its
+timing repair, the tree stage orders each chain's runs of one clock group
+again within each stretch of one region: every join's hold slack at FF is
+predicted from the two clock pins' early and late arrivals, the clock path
+that they share and the join's length, and the runs are laid in the order and
+direction of least cost, each join costing its length and 5 um for every ps by
+which its predicted slack falls short of 16 ps. Each chain keeps its flops, its two ends and its regions' order. No
+chain ends on the first stage of a synchroniser. In the RTL ``scan_out`` is tied to 0 and ``scan_in`` is unread.
 ``scan_en`` drives the scan enable of every flop and the test enable of every
 clock gate through a buffer tree of its own. The chain lengths are given in
 *Dunegrass-DGR integration notes*, section Scan.

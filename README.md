@@ -17,7 +17,7 @@ structure from the floorplan and the data flow.
 
 ![Placed cells of release 1.0 by unit, spare clusters marked](doc/images/dgr_placement_units_small.png)
 
-The picture is drawn by `make doc-images` from release 1.6's 1.0 grade (commit `9c32fd0`, run 026): the
+The picture is drawn by `make doc-images` from release 1.6's 1.0 grade (a clean clone of commit `d3d3c23`, run 027): the
 eight cube banks stand as a 2 x 4 array at the west edge and the kernel SRAM at the east edge,
 the lanes fill the field between them with the weight unit at its centre, and the marked squares
 are the spare clusters. `doc/images/dgr_1200_placement_units_small.png` shows the 1,200 MHz
@@ -27,24 +27,27 @@ grade, `doc/images/dgr_compact_placement_units_small.png` the compact derivative
 
 ## Status
 
-Release 1.6 (commit `e95bb4c`) is the product, in all three configurations. It designs the top of
+Release 1.6 (commit `d3d3c23`) is the product, in all three configurations. It designs the top of
 the `clk` tree from the floorplan and the data flow: four clock regions (banks, lanes, weights,
 control) from a table of unit and instance names, a trunk from a root buffer beside the `clk` pin
 through two matched stages to each region's driver, the gated trees built first and the regions'
 trees in a second call, gates that share a direct bus below a buffer of their own, and the early
 regions padded until their mean arrivals lie within 10 ps. The tree stage checks the structure
-and fails on a moved trunk cell, a register below another region's driver or a wider spread, and
-the scan chains are stitched by region first. The RTL, die, pins, abstracts, constraints and
-limits are release 1.5's. The compact derivative's tree is lean (BUFx4 and BUFx8 gated trees, a
-BUFx12 trunk) to keep its power goal. All three configurations end in SIGNOFF PASS from clean
-clones beside the locked files (`make signoff RECORD=1` and its `GRADE=1200` and `GRADE=compact`
-forms), the bases of `9c32fd0`, which `e95bb4c` rebuilds to the same DEF and GDS, and the compact
-derivative of `e95bb4c`, with every project, spare and view check passing and the `rtl` check
-proving every register. Hold cells at FF on the routed blocks fall from 919, 1,239 and 912 to 582,
-720 and 801, but the release misses some of its own bars (below and in `tb/pending`), and
-its mean clock insertion at SS is later than release 1.5's. Run 026
-(`runs/026_clock_structure.rst`) has the figures, and the clock structure of each configuration
-is drawn in `doc/images/dgr_clock_structure.png`, `doc/images/dgr_1200_clock_structure.png` and
+and fails on a moved trunk cell, a register below another region's driver or a wider spread. The
+scan chains are stitched by region first, and once the tree stands the tree stage orders each
+chain's runs of one clock group again by a predicted hold slack at every join. The RTL, die, pins,
+abstracts, constraints and limits are release 1.5's. The compact derivative's tree is lean
+(BUFx4 and BUFx8 gated trees, a BUFx12 trunk) to keep its power goal. All three configurations
+end in SIGNOFF PASS from clean clones of `d3d3c23` beside the locked files (`make signoff
+RECORD=1` and its `GRADE=1200` and `GRADE=compact` forms), with every project, spare and view check
+passing and the `rtl` check proving every register. Hold cells at FF on the routed blocks fall
+from 919, 1,239 and 912 to 531, 669 and 760, and the bars of 60 between clock gates and 60 on scan
+jumps are met in every configuration, but the 1,200 MHz grade and the compact derivative miss the
+bar of 650 in all (below and in `tb/pending`), and the mean clock insertion at SS is later than
+release 1.5's. Run 026 (`runs/026_clock_structure.rst`) judged the structures and first signed the
+release off without the scan order; run 027 (`runs/027_scan_order.rst`) has the release's
+figures. The clock structure of each configuration is drawn in
+`doc/images/dgr_clock_structure.png`, `doc/images/dgr_1200_clock_structure.png` and
 `doc/images/dgr_compact_clock_structure.png`.
 
 ![Clock trunk and clock regions of release 1.6's 1.0 grade](doc/images/dgr_clock_structure.png)
@@ -102,36 +105,46 @@ Release 1.2 (commit `cad9534`) holds the metal-only revisions of change 1, relea
 1,200 MHz grade) is commit `2c031fb` and release 1.0 commit `6676c85`. Each still builds from its
 own checkout, as described under Using the repository.
 
-Known weak points. Unless a point names another run, its figures are release 1.6's, from run 026
-on clean clones of commits `9c32fd0` (the bases) and `e95bb4c` (the compact derivative):
+Known weak points. Unless a point names another run, its figures are release 1.6's, from run 027
+on clean clones of commit `d3d3c23`:
 
-- The release misses some of its own clock structure targets. Hold cells on scan jumps between
-  clock groups stay at 76, 74 and 73 against a bar of 60: the seven `clk` chains join about 150
-  clock groups, and a join into a group that is clocked later needs cells. The input ports take
-  524 hold cells in the 1,200 MHz grade and 633 in the compact derivative (380 and 392 in release
-  1.5), because their later clock insertion widens the derate between the port budget's reference
-  and the port registers, so those two hold 720 and 801 cells in all against a bar of 650.
-  `tb/pending` lists each, and `make check-hold-classes` fails on any other miss.
-- The mean clock insertion at SS is later than release 1.5's: 294.6, 321.1 and 339.7 ps
+- The release misses some of its own clock structure targets. The input ports take 521 hold
+  cells in the 1,200 MHz grade and 637 in the compact derivative (380 and 392 in release 1.5):
+  an input's minimum delay counts from the early arrival at the port budget's reference register,
+  its port register is timed at its own late arrival with no credit for the clock path that they
+  share, and their later clock insertion widens that gap, so those two hold 669 and 760 cells in
+  all against a bar of 650. `tb/pending` lists both, and `make check-hold-classes` fails on any
+  other miss. Fewer would need a shorter insertion at the port registers, a change of the clock
+  structure.
+- The mean clock insertion at SS is later than release 1.5's: 294.6, 320.7 and 339.6 ps
   against 290.4, 286.5 and 297.3 ps (sign-off mean arrival). The trunk's root, repeater and driver
   stand above a tree whose builder adds a root buffer of its own, and the ordering and padding
   buffers come on top. The bases' clock network takes 1.3 mW more at the workload than release
   1.5's, within their goals.
 - The compact derivative's power goal of 44.0 mW left no room for that: its first sign-off read
-  45.22 mW. Its tree is lean (`flow/compact.tcl`: BUFx4 and BUFx8 gated trees in clusters of 32,
-  a BUFx12 trunk), and it signs off at 43.99 mW, 0.01 mW below the goal, at the cost of the later
-  insertion above. Any change that adds clock or hold cells there can break the goal.
+  45.22 mW (run 026). Its tree is lean (`flow/compact.tcl`: BUFx4 and BUFx8 gated trees in
+  clusters of 32, a BUFx12 trunk), and it signs off at 43.985 mW, 0.015 mW below the goal, at the
+  cost of the later insertion above. Any change that adds clock or hold cells there can break the
+  goal.
 - The clock ordering works on the placement estimate before repair. The trial with release 1.4's
-  scheduler at two placement seeds kept 82 and 180 hold cells between clock gates in the 1,200 MHz
-  grade and 173 in the compact derivative, whose other draw stopped at one track of overflow in
-  its first route, so that bar is not shown to hold across draws (run 026).
-- The 1.0 grade's setup at SS fell from +79.2 to +52.1 ps, on `res_ready` into the result unit's
-  output registers, which the control region's tree clocks 52 ps before the reference register
-  of the port budget. The 1,200 MHz grade's worst path is the same, at +19.6 ps against +25.8.
+  scheduler at two placement seeds kept 77 and 182 hold cells between clock gates in the 1,200 MHz
+  grade and 242 in the compact derivative, whose other draw stopped at one track of overflow on M4
+  in its first route, so that bar is not shown to hold across draws. The scan jumps stayed at 36
+  to 38 in every routed draw (run 027).
+- The 1.0 grade's setup at SS fell from +79.2 to +49.1 ps. Its worst path now runs from lane 7's
+  `product_first` flag into its `real_total` register: the flag hangs six buffers below the lanes
+  region's driver and is clocked at 321.9 ps (late), the total register's gate hangs two buffers
+  below it behind a cluster buffer and one of the ordering step's pad buffers and is clocked at
+  276.2 ps (early), and the 815 ps of logic between them (an inverter driving 61 loads, then a
+  carry chain of nine full adders) keep +49.1 ps. Run 026's worst path, `res_ready` into the
+  result unit's output registers, which the control region's tree clocks 52 ps before the port
+  budget's reference register, is no longer the worst. The 1,200 MHz grade's worst path is
+  `res_ready`, at +20.7 ps against +25.8.
 - The 1,200 MHz grade's first global route keeps back 10 % of the M6 tracks instead of 20 %,
   since every form of the clock structure left 1 to 3 tracks of overflow at the west edge of
-  bank 3, where the regions' trees cross the array on M6. Its tightest window reads 109 % of what
-  detailed routing can fill; detailed routing and the sign-off's DRC passed.
+  bank 3, where the regions' trees cross the array on M6. Its tightest window reads 119 % of what
+  detailed routing can fill, at (85.5, 96.9) um north of the lane field, with 0.2 % of the die
+  over 100 % (109 % in run 026); detailed routing and the sign-off's DRC passed.
 
 - The sign-off's `rtl` check now proves every register, output and SRAM input of all three
   configurations, but its solver still stops each call at 3,000 conflicts. In releases 1.0 to 1.4
@@ -162,8 +175,9 @@ on clean clones of commits `9c32fd0` (the bases) and `e95bb4c` (the compact deri
   differently (`runs/018_spares_and_lane_loops.rst`). Release 1.5 shows it again: the worst lane
   loop moved from lane 7 (+104.2 ps) to lane 6 (+125.1 ps) in the 1.0 grade, from lane 6
   (+95.4 ps) to lane 1 (+110.9 ps) in the 1,200 MHz grade and from lane 7 (+77.1 ps) to lane 4
-  (+69.1 ps) in the compact derivative. Release 1.6 moved them again, to lane 4 (+77.3 ps) in the
-  1.0 grade, lane 2 (+100.7 ps) in the 1,200 MHz grade and lane 2 (+98.8 ps) in the compact derivative. The
+  (+69.1 ps) in the compact derivative. Release 1.6 moved them again, to lane 4 (+92.9 ps) in the
+  1.0 grade, lane 2 (+93.9 ps) in the 1,200 MHz grade and lane 2 (+95.1 ps) in the compact
+  derivative (run 027). The
   spares push no lane cell apart.
 - In release 1.5's 1,200 MHz grade (run 025) the banks' read buses filled M3, M5 and M7 to 90 to
   98 % in the tightest window of the channel between bank columns 2 and 3 (97.6, 92.6 and 90.3 % at (66.12, 28.50) um,
@@ -187,17 +201,18 @@ on clean clones of commits `9c32fd0` (the bases) and `e95bb4c` (the compact deri
   not measured again on the layouts of releases 1.3 to 1.6.
 
 - The sign-off's DRC deck runs on a sample of the die: 51 of its 252 windows in each run of
-  the bases, 45 of 221 in the compact derivative (the sign-off reports of runs 025 and 026). The
+  the bases, 45 of 221 in the compact derivative (the sign-off reports of runs 025 to 027). The
   layouts of releases 1.3 to 1.6 were checked with the default draw only; release 1.0's was checked
   with fourteen more draws (`doc/release_notes.rst`, release 1.1).
-- The 1,200 MHz grade keeps the least setup slack, +19.6 ps in sign-off, on the `res_ready` port
+- The 1,200 MHz grade keeps the least setup slack, +20.7 ps in sign-off, on the `res_ready` port
   into the result registers, which was release 1.3's worst path at +29.1 ps and release 1.5's
   second (+22.5 ps in the router's timer, run 025). The port's window is the 363 ps that the budget
   leaves less the spread between its shortest and longest paths, so a clock offset does not
   widen it.
 - About 400 hold cells in each configuration sit on the input ports, whose minimum input delay of
-  0 at the mean arrival needs one delay cell each (408, 524 and 633 in release 1.6; the
-  1,200 MHz grade needs a second cell on about 120 ports, see above).
+  0 at the mean arrival needs one delay cell each (411, 521 and 637 in release 1.6; the
+  1,200 MHz grade needs a second cell on about 120 ports and the compact derivative on about 240,
+  see above).
 - The 1,200 MHz grade's lane regions fix the lanes' places while the crossbar stays near the
   banks, so the crossbar's wires into the lanes are longer than with free placement: a path wire
   mean of 67 um with 100.2 ps of slack (`make GRADE=1200 report-classes`), against 47 um with
@@ -217,44 +232,44 @@ on clean clones of commits `9c32fd0` (the bases) and `e95bb4c` (the compact deri
 
 ## Targets and results
 
-Release 1.6's figures come from whole sign-offs from clean clones of commits `9c32fd0` (the
-bases) and `e95bb4c` (the compact derivative) with empty build and home folders (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1` and
+Release 1.6's figures come from whole sign-offs from clean clones of commit `d3d3c23` with empty
+build and home folders (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1` and
 `make GRADE=compact signoff RECORD=1`), run one after another, and from `make report-srams` on
-the same builds, run 026, which sets them beside release 1.5. They
-are recorded in `runs/signoff.csv`. Release 1.5's figures (run 025) and those of earlier releases
-are in `doc/release_notes.rst`. The figures under the weak points name their runs.
+the same builds, run 027, which sets them beside run 026 and release 1.5. They are recorded in
+`runs/signoff.csv`. Release 1.5's figures (run 025) and those of earlier releases are in
+`doc/release_notes.rst`. The figures under the weak points name their runs.
 
-| target | specification | 1.0 grade, release 1.6, run 026 | 1,200 MHz grade, release 1.6, run 026 | compact derivative, release 1.6, run 026 |
+| target | specification | 1.0 grade, release 1.6, run 027 | 1,200 MHz grade, release 1.6, run 027 | compact derivative, release 1.6, run 027 |
 |---|---|---|---|---|
-| clock | 937.5 ps (1.0 and compact) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +52.1 ps | setup +19.6 ps | setup +55.8 ps |
-| hold | met at SS and FF | +22.3 ps SS, +10.1 ps FF | +21.5 ps SS, +10.1 ps FF | +25.1 ps SS, +10.2 ps FF |
+| clock | 937.5 ps (1.0 and compact) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +49.1 ps | setup +20.7 ps | setup +51.2 ps |
+| hold | met at SS and FF | +26.8 ps SS, +10.1 ps FF | +21.1 ps SS, +10.1 ps FF | +27.2 ps SS, +10.3 ps FF |
 | scan shift | 100 MHz, full scan, every chain | passes, 8 chains | passes, 8 chains | passes, 8 chains |
-| port registers | within 5 % of the period of the mean arrival | 12.2 ps (limit 46.9) | 13.5 ps (limit 41.7) | 17.2 ps (limit 46.9) |
-| accumulate loops | every lane closes in one cycle | worst lane 4, +77.3 ps | worst lane 2, +100.7 ps | worst lane 2, +98.8 ps |
+| port registers | within 5 % of the period of the mean arrival | 12.2 ps (limit 46.9) | 12.9 ps (limit 41.7) | 17.1 ps (limit 46.9) |
+| accumulate loops | every lane closes in one cycle | worst lane 4, +92.9 ps | worst lane 2, +93.9 ps | worst lane 2, +95.1 ps |
 | sustained workload | at least 75 % of peak | 99 % | 99 % | 99 % |
-| power | at most 50.2 mW (1.0), 56.4 mW (1,200 MHz) and 44.0 mW (compact) at the workload, with 3.0 and 3.4 mW for each SRAM | 45.0 mW | 49.6 mW | 43.99 mW |
+| power | at most 50.2 mW (1.0), 56.4 mW (1,200 MHz) and 44.0 mW (compact) at the workload, with 3.0 and 3.4 mW for each SRAM | 45.0 mW | 49.6 mW | 43.985 mW |
 | outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2; compact 62 %, at most 20,492 um2 | 56.64 %, release 1.0's die and pins | 56.55 %, the same die and pins | 62.68 %, 20,492 um2, release 1.4's pins |
-| size | about 50,000 placed cells (estimate) | 39,017 cells, 59.46 % final | 39,086 cells, 59.61 % final | 39,004 cells, 65.32 % final |
-| spares | about 2 % of the cell area, every stage | 1,056, 1.87 % | 1,045, 1.84 % | 990, 1.78 % |
-| static IR drop | within 3 % per rail | 0.94 % | 1.16 % | 1.05 % |
-| Vt mix | SLVT at most 35 % of cells | 3.77 % | 7.89 % | 2.19 % |
+| size | about 50,000 placed cells (estimate) | 39,000 cells, 59.50 % final | 39,023 cells, 59.55 % final | 38,967 cells, 65.31 % final |
+| spares | about 2 % of the cell area, every stage | 1,056, 1.86 % | 1,045, 1.84 % | 990, 1.78 % |
+| static IR drop | within 3 % per rail | 0.95 % | 1.16 % | 1.22 % |
+| Vt mix | SLVT at most 35 % of cells | 3.62 % | 7.76 % | 1.74 % |
 | DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0, clean | 0, clean |
 | netlist against RTL | equivalence, a check of sign-off | every register proved, 8,406 | every register proved, 8,405 | every register proved, 8,407 |
 | coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 |
-| hold cells at FF | at most 60 between clock gates, 60 on scan jumps between groups, 650 in all | 54, **76**, 582 | 57, **74**, **720** | 50, **73**, **801** |
-| SRAM clock leads | 45 to 80 ps at FF on the routed block, no hold cell on an SRAM input | 49.7 to 59.5 ps, none | 52.9 to 61.9 ps, none | 49.2 to 58.1 ps, none |
-| clock insertion | mean at SS no later than release 1.5's (290.4, 286.5 and 297.3 ps) | **294.6 ps** | **321.1 ps** | **339.7 ps** |
+| hold cells at FF | at most 60 between clock gates, 60 on scan jumps between groups, 650 in all | 44, 34, 531 | 48, 37, **669** | 41, 37, **760** |
+| SRAM clock leads | 45 to 80 ps at FF on the routed block, no hold cell on an SRAM input | 49.7 to 59.2 ps, none | 52.9 to 62.7 ps, none | 49.6 to 59.4 ps, none |
+| clock insertion | mean at SS no later than release 1.5's (290.4, 286.5 and 297.3 ps) | **294.6 ps** | **320.7 ps** | **339.6 ps** |
 | clock regions | mean arrivals within 10 ps at SS and FF, tree stage | 8.3 and 6.3 ps | 4.3 and 6.0 ps | 2.0 and 5.3 ps |
 
 Figures in bold miss their target; `tb/pending` holds the hold cell misses open for `make
 check-hold-classes`, and the known weak points above give their causes.
 
-Power by phase of the workload (`make power-report`) was last measured on release 1.5 (run 025):
-30.6, 43.8, 64.3 and 32.2 mW in the kernel load, a tile load, compute and waiting in the 1.0 grade;
-34.6, 49.4, 72.6 and 36.5 mW in the 1,200 MHz grade; 30.5, 43.7, 64.1 and 32.1 mW in the compact
-derivative, each with the SRAMs' allowance (27.0 and 30.6 mW). Release 1.6 adds 1.3 mW of clock
-network at the workload in each base and 0.4 mW in the compact derivative, and was not measured by
-phase.
+Power by phase of the workload (`make power-report` on the same builds, run 027): 31.2, 44.3,
+67.0 and 33.2 mW in the kernel load, a tile load, compute and waiting in the 1.0 grade; 35.1,
+50.0, 75.2 and 37.6 mW in the 1,200 MHz grade; 30.8, 44.1, 64.7 and 32.5 mW in the compact
+derivative, each with the SRAMs' allowance (27.0 and 30.6 mW), against 30.6, 43.8, 64.3 and
+32.2 mW, 34.6, 49.4, 72.6 and 36.5 mW and 30.5, 43.7, 64.1 and 32.1 mW in release 1.5 (run 025).
+Compute rises most, by 2.7 and 2.6 mW in the bases, whose clock trees take 6.4 and 6.9 mW of it.
 
 ## Using the repository
 
