@@ -20,7 +20,7 @@ the shared clock path was 15.7 to 17.4 ps on the joins and 25.8 to 28.1 ps insid
 average. With the capture's late arrival over the launch's early one (26 to 29 ps on average, most
 of it the 5 % derate) and the uncertainty of 8 ps, a join with equal clocks keeps about 10 ps,
 which is the repair's hold margin, so 68, 63 and 66 joins lay under that margin before repair,
-against 24, 23 and 25 of the 8,280 paths inside groups.
+against 24, 23 and 25 of the about 8,280 paths inside groups in each.
 
 Fitted as a fixed part less the capture's late arrival over the launch's early one, plus the
 shared path's credit, plus a part for each um of the path, the slack came out at 19.3 to 22.1 ps
@@ -43,11 +43,14 @@ cost. Each chain keeps its flops, its first and last runs, its regions' order an
 ends. The stage prints the joins under the margin before and after, and each chain's predicted
 figures and its wire between runs.
 
-Judged on the same databases before repair, an aim of 13 ps left 35, 38 and 45 joins under the
-margin for about 1 mm more scan wire in each configuration, and the aim of 16 ps left 13, 22 and 26
-for 1.5 to 1.7 mm. Weighing the lack at 10 um a ps instead of 5 left 25, 29 and 30. The aim of 16
-ps and the weight of 5 um were taken. The tree, its padding and its check are those of run 026:
-the step comes after them, and the regions' table of the tree stage is unchanged.
+Judged on the same databases before repair, with each run's direction chosen by its joins alone,
+an aim of 13 ps left 35, 38 and 45 joins under the margin for 0.9 to 1.1 mm more scan wire in a
+configuration, the same aim with the lack weighed at 10 um a ps left 25, 29 and 30 for 1.3 to
+1.6 mm, and an aim of 16 ps at 5 um a ps left 12, 23 and 26 for 1.5 to 1.7 mm. The release's form
+takes the aim of 16 ps and the weight of 5 um, and also costs the paths inside each run in either
+direction; it left 13, 22 and 26 (below), and the paths inside groups under the margin moved by
+one at most. The tree, its padding and its check are those of run 026: the step comes after
+them, and the regions' table of the tree stage is unchanged.
 
 .. list-table:: The tree stage's scan joins (``4_cts.log``), as stitched / as ordered
    :header-rows: 1
@@ -398,7 +401,8 @@ and the compact derivative's run, whose power goal leaves the least room, ended 
 builds of ``a7e061a``, one corner a session, in commit ``d3d3c23``; each whole run's ``rebuilt``
 check found them equal to the ones that it built, and ``make views-check`` passed.
 
-@CI@
+``.ci/run`` on a clean clone of ``048fd4c`` (this run's record and documents on top of
+``d3d3c23``) with an empty home folder ended with ``ci: 8 passed, 0 failed`` in 9 min 58 s.
 
 What was not checked
 ====================
