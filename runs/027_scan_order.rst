@@ -408,7 +408,10 @@ What was not checked
 ====================
 
 - The totals of 650 hold cells are missed in the 1,200 MHz grade and the compact derivative, as
-  ``tb/pending`` says, with the cause above.
+  ``tb/pending`` says, with the cause above. The rows stand in ``tb/pending`` and not in
+  ``signoff/pending``: with both files present, ``signoff run`` stopped with ``SIGNOFF ERROR: there
+  are two lists of open items, tb/pending and signoff/pending; keep one`` (tried in this run), and
+  ``tb/pending`` is one of the locked files, so it stays.
 - The mean clock insertion at SS stays later than release 1.5's in every configuration: 294.6, 320.7 and 339.6 ps against 290.4, 286.5 and 297.3 ps (sign-off mean arrival).
   The step does not touch the tree.
 - The trial's cells between clock gates stay over 60 in three of its four builds, and one build

@@ -114,7 +114,8 @@ on clean clones of commit `d3d3c23`:
   its port register is timed at its own late arrival with no credit for the clock path that they
   share, and their later clock insertion widens that gap, so those two hold 669 and 760 cells in
   all against a bar of 650. `tb/pending` lists both, and `make check-hold-classes` fails on any
-  other miss. Fewer would need a shorter insertion at the port registers, a change of the clock
+  other miss. They stand there and not in `signoff/pending`, since the sign-off command refuses
+  two lists of open items and `tb/pending` is a locked file (run 027). Fewer would need a shorter insertion at the port registers, a change of the clock
   structure.
 - The mean clock insertion at SS is later than release 1.5's: 294.6, 320.7 and 339.6 ps
   against 290.4, 286.5 and 297.3 ps (sign-off mean arrival). The trunk's root, repeater and driver
