@@ -115,8 +115,8 @@ on clean clones of commit `d3d3c23`:
   share, and their later clock insertion widens that gap, so those two hold 669 and 760 cells in
   all against a bar of 650. `tb/pending` lists both, and `make check-hold-classes` fails on any
   other miss. They stand there and not in `signoff/pending`, since the sign-off command refuses
-  two lists of open items and `tb/pending` is a locked file (run 027). Fewer would need a shorter insertion at the port registers, a change of the clock
-  structure.
+  two lists of open items and `tb/pending` is a locked file (run 027). Fewer would need a
+  shorter insertion at the port registers, a change of the clock structure.
 - The mean clock insertion at SS is later than release 1.5's: 294.6, 320.7 and 339.6 ps
   against 290.4, 286.5 and 297.3 ps (sign-off mean arrival). The trunk's root, repeater and driver
   stand above a tree whose builder adds a root buffer of its own, and the ordering and padding
@@ -136,8 +136,8 @@ on clean clones of commit `d3d3c23`:
   `product_first` flag into its `real_total` register: the flag hangs six buffers below the lanes
   region's driver and is clocked at 321.9 ps (late), the total register's gate hangs two buffers
   below it behind a cluster buffer and one of the ordering step's pad buffers and is clocked at
-  276.2 ps (early), and the 815 ps of logic between them (an inverter driving 61 loads, then a
-  carry chain of nine full adders) keep +49.1 ps. Run 026's worst path, `res_ready` into the
+  276.2 ps (early), and the 815 ps from the flag's clock pin to the total's input (an inverter
+  driving 61 loads, select logic and a carry chain of nine full adders) keep +49.1 ps. Run 026's worst path, `res_ready` into the
   result unit's output registers, which the control region's tree clocks 52 ps before the port
   budget's reference register, is no longer the worst. The 1,200 MHz grade's worst path is
   `res_ready`, at +20.7 ps against +25.8.
