@@ -36,6 +36,10 @@ module dgr_kernel_unit (
   logic       capture_fetch;
   logic [1:0] capture_index;
   logic       capture_access;
+  logic       refresh;
+  logic       refresh_read;
+  logic       refresh_capture;
+  logic [3:0] refresh_hit;
 
   // Shadow register state
   logic       shadow_valid;
@@ -46,24 +50,36 @@ module dgr_kernel_unit (
   assign shadow_match = shadow_valid & (shadow_phase_u == group_phase_u) & (shadow_phase_v == group_phase_v);
   assign kernel_ready = group_valid & shadow_match;
 
+  // Shadow words that hold the access address
+  // Words 0 and 1 hold addresses {u, 0} and {u, 1}, words 2 and 3 hold {v, 0} and {v, 1}.
+  logic [3:0] access_hit;
+
+  assign access_hit[0] = kernel_address == {shadow_phase_u, 1'b0};
+  assign access_hit[1] = kernel_address == {shadow_phase_u, 1'b1};
+  assign access_hit[2] = kernel_address == {shadow_phase_v, 1'b0};
+  assign access_hit[3] = kernel_address == {shadow_phase_v, 1'b1};
+
   // Arbitrate between fetches and register-port accesses
-  // An access waits until every read of a fetch has landed, so that a write never falls inside a fetch
-  // and its invalidation of the shadow register cannot be lost.
+  // An access waits until every read of a fetch has landed, so that a write never falls inside a fetch.
+  // A write to a word that the shadow holds is followed by a refresh, a read of the same address in
+  // the next cycle whose word goes into those shadow words, so the shadow stays valid across a write.
   logic fetch_busy;
   logic quiet;
   logic access_pending;
   logic start_access;
+  logic start_refresh;
   logic start_fetch;
   logic issue_fetch;
   logic issue;
 
   assign fetch_busy = fetch_active | read_fetch | capture_fetch;
-  assign quiet = ~fetch_active & ~memory_enable & ~capture_fetch & ~capture_access;
+  assign quiet = ~fetch_active & ~memory_enable & ~capture_fetch & ~capture_access & ~refresh_capture;
   assign access_pending = kernel_request_sync & ~kernel_acknowledge & ~access_reset;
   assign start_access = access_pending & quiet;
-  assign start_fetch = group_valid & ~shadow_match & ~fetch_busy & ~start_access;
+  assign start_refresh = start_access & kernel_write & (|access_hit);
+  assign start_fetch = group_valid & ~shadow_match & ~fetch_busy & ~start_access & ~refresh;
   assign issue_fetch = start_fetch | fetch_active;
-  assign issue = issue_fetch | start_access;
+  assign issue = issue_fetch | start_access | refresh;
 
   // Choose the next memory address
   logic [7:0] next_address;
@@ -118,8 +134,29 @@ module dgr_kernel_unit (
       capture_access <= 1'b0;
     end else begin
       read_access <= start_access & ~kernel_write;
-      write_access <= start_access & kernel_write;
+      write_access <= start_access & kernel_write & ~start_refresh;
       capture_access <= read_access;
+    end
+  end
+
+  // Track a refresh to its shadow words
+  // Like the write before it, a refresh runs to its end through a register reset, so the shadow
+  // never falls behind the memory. A refreshing write is acknowledged once the shadow holds its word.
+  always_ff @(posedge clk) begin
+    if (core_reset) begin
+      refresh <= 1'b0;
+      refresh_read <= 1'b0;
+      refresh_capture <= 1'b0;
+    end else begin
+      refresh <= start_refresh;
+      refresh_read <= refresh;
+      refresh_capture <= refresh_read;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (start_refresh) begin
+      refresh_hit <= access_hit;
     end
   end
 
@@ -168,11 +205,11 @@ module dgr_kernel_unit (
     end
   end
 
-  // Clear the shadow on a new fetch or a kernel write, set it with the last word
+  // Clear the shadow on a new fetch and set it with the last word
   always_ff @(posedge clk) begin
     if (core_reset) begin
       shadow_valid <= 1'b0;
-    end else if (start_fetch | (start_access & kernel_write)) begin
+    end else if (start_fetch) begin
       shadow_valid <= 1'b0;
     end else if (capture_fetch & (capture_index == 2'd3)) begin
       shadow_valid <= 1'b1;
@@ -188,7 +225,7 @@ module dgr_kernel_unit (
 
     dgr_clock_gate u_shadow_gate (
       .clk         (clk),
-      .enable      ((capture_fetch & (capture_index == word)) | core_reset),
+      .enable      ((capture_fetch & (capture_index == word)) | (refresh_capture & refresh_hit[word]) | core_reset),
       .test_enable (scan_en),
       .gated_clk   (shadow_clk)
     );
@@ -217,7 +254,7 @@ module dgr_kernel_unit (
       kernel_acknowledge <= 1'b0;
     end else if (~kernel_request_sync) begin
       kernel_acknowledge <= 1'b0;
-    end else if (write_access | capture_access) begin
+    end else if (write_access | capture_access | refresh_capture) begin
       kernel_acknowledge <= 1'b1;
     end
   end

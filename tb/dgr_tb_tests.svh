@@ -745,6 +745,65 @@
     note($sformatf("gap: %0d of 24 trials judged against the gap rule", judged));
     if (gap_checks == 0 || judged == 0)
       fail("gap: the gap rule was never judged");
+    gap_against_kernel_write();
+  endtask
+
+  // A kernel write that lands while a partial group waits for the gap deadline
+  // The write puts back the word's own value, so every result stays the same and only the timing is judged.
+  task automatic gap_against_kernel_write();
+    logic [63:0] word;
+    longint accepted;
+    longint apart;
+    longint latest;
+    int first_tag;
+    int second_tag;
+    int judged;
+    int over;
+    judged = 0;
+    over = 0;
+    word = model.kernel_word[254];
+    for (int trial = 0; trial < 48; trial++) begin
+      wait_results(20000, "gap write trial");
+      wait_cycles(40);
+
+      // stage the address and the low half
+      register_write(ADDRESS_KADDR, 32'd254);
+      register_write(ADDRESS_KDATA_LO, word[31:0]);
+
+      // send one channel, then sixteen pairs that are still expanding at its last tap
+      first_tag = next_tag;
+      send(cells(random_range(0, 3, 12), random_range(0, 0, 4095)), cells(random_range(0, 3, 12), random_range(0, 0, 4095)),
+           0, 0, 0, 1);
+      accepted = accepted_requests;
+      while (accepted_requests == accepted)
+        @(posedge clk);
+      wait_cycles(56 + 4 * (trial % 2));
+      second_tag = next_tag;
+      send_sixteen_pairs();
+      accepted = accepted_requests;
+      while (accepted_requests == accepted)
+        @(posedge clk);
+
+      // raise the high half's write at a swept delay
+      wait_cycles(trial / 2);
+      register_write(ADDRESS_KDATA_HI, word[63:32]);
+      wait_results(20000, "gap write trial");
+
+      // judge as the trials above
+      apart = first_arrival_of[second_tag] - first_arrival_of[first_tag];
+      latest = first_arrival_of[first_tag] - (latency_total - 63);
+      if (accept_cycle_of[second_tag] <= latest) begin
+        judged++;
+        if (apart > GAP_LIMIT) begin
+          over++;
+          fail($sformatf("gap write: kernel write raised %0d cycles after a request pending at the last tap, first results %0d cycles apart (limit %0d)",
+                         trial / 2, apart, GAP_LIMIT));
+        end
+      end
+    end
+    note($sformatf("gap write: %0d of 48 trials judged against the gap rule, %0d over the limit", judged, over));
+    if (judged == 0)
+      fail("gap write: the gap rule was never judged");
   endtask
 
   // Requests whose points lie inside the tile, so that every result depends on it
