@@ -111,6 +111,13 @@ set clock_region_buffers {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 set clock_region_root BUFx12_ASAP7_75t_L
 set clock_region_clustering {24 40}
 
+# Placement's routability target
+# The request band over bank 3 is the derivative's tightest spot. At the bases' target of 0.9, the
+# netlist with the kernel unit's shadow refresh left one M2 track over there in the first global
+# route (run 028). At 0.85 the placer swells the cells there sooner, and the tightest window fell
+# to 96 % of what detailed routing can fill, with no overflow.
+set routability_target 0.85
+
 # Global routing
 # The lean tree left the derivative's first route one track short on M6 north-west of the kernel
 # SRAM, so M6 keeps back 15 % of its tracks instead of 20 %.
