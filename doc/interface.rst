@@ -171,7 +171,8 @@ On the three ``clk`` ports a transfer happens at a rising edge of ``clk``
 where valid and ready are both 1. The ready that the block drives is
 registered and leaves room for the beat in flight, so you may keep valid high
 for back-to-back transfers. A beat that you withdraw before a transfer is not
-taken.
+taken. On the request and load ports the data may change while valid is high.
+The block takes the word that is on the port at the transfer edge.
 
 Request port
 ------------
@@ -193,15 +194,16 @@ Load port
 ---------
 
 A tile load starts with the first beat offered (``ld_valid`` = 1) while no
-load is in progress. Because ``req_ready`` is registered, a request can still
-be accepted at the edge where ``ld_valid`` first rises and at the next one.
-Such requests are accepted work. The block finishes all accepted work (every
-accepted request fully computed and no pass reading the banks) on the earlier
-tile, raises ``ld_ready``, and takes exactly 512 beats, whatever gaps
-``ld_valid`` leaves between them. It then accepts requests again. A load that
-has started stays pending until it has its 512 beats, even if you lower
-``ld_valid`` before ``ld_ready`` rises. If you keep ``ld_valid`` high after the
-last beat, the next beat starts the next load.
+load is in progress. ``ld_ready`` is 0 while no load has started. Because
+``req_ready`` is registered, a request can still be accepted at the edge where
+``ld_valid`` first rises and at the next one. Such requests are accepted work.
+The block finishes all accepted work (every accepted request fully computed
+and no pass reading the banks) on the earlier tile, raises ``ld_ready``, and
+takes exactly 512 beats, whatever gaps ``ld_valid`` leaves between them. It
+then accepts requests again. A load that has started stays pending until it
+has its 512 beats, even if you lower ``ld_valid`` before ``ld_ready`` rises. If
+you keep ``ld_valid`` high after the last beat, the next beat starts the next
+load.
 
 Word formats
 ============
@@ -311,9 +313,11 @@ data, in the acknowledge cycle of a write its value carries no meaning, and in
 every other cycle it is 0. You lower ``reg_req`` after ``reg_ack``, and the
 block takes a new access only after it has seen ``reg_req`` low.
 
-A ``KDATA_LO`` read or a ``KDATA_HI`` write crosses to the core and takes
-about 3 to 10 ``cfg_clk`` cycles, because the core serves it between kernel
-fetches. Every other access is acknowledged within 3 cycles.
+A ``KDATA_LO`` read or a ``KDATA_HI`` write crosses to the core, which serves
+it between kernel fetches, and takes 6 to 8 ``cfg_clk`` cycles outside a reset.
+Every other access is acknowledged within 3 cycles. Latencies count from the
+``cfg_clk`` cycle in which you raise ``reg_req`` to the cycle in which
+``reg_ack`` is high.
 
 Register map
 ------------
@@ -338,10 +342,9 @@ Addresses are word addresses on ``reg_addr``.
      - ``STATUS``
      - RO
      - [0] core idle (no request accepted or pending, no load pending or in
-       progress, and every result has left the result port), [1] load in
-       progress,
-       [2] tile loaded since the last core reset, [3] core in reset,
-       [11:8] ``LANES``, other bits 0
+       progress, and every result has left the result port), [1] load
+       pending or in progress, [2] tile loaded since the last core reset,
+       [3] core in reset, [11:8] ``LANES``, other bits 0
    * - 0x02
      - ``ERROR``
      - RO
@@ -370,9 +373,38 @@ Addresses are word addresses on ``reg_addr``.
      -
      - reads 0, write ignored, acknowledged
 
-``STATUS`` and ``ERROR`` reach the register unit through synchronisers and can
-lag the core by a few ``cfg_clk`` cycles. A register reset clears ``KADDR``
-and both staging registers. It does not clear ``ERROR``.
+``STATUS`` and ``ERROR`` reach the register unit through synchronisers, so a
+read sees a change at the ports only after a short lag. A read that you start
+two ``cfg_clk`` cycles or more after one of the events below returns the new
+value, unless a later event has changed the bit again. Cycles after an event
+count from the ``cfg_clk`` cycle in which the event happens at the pins to the
+cycle in which you raise ``reg_req``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Event at the ports
+     - New value
+   * - transfer of a request with a count of 1 or more
+     - ``STATUS[0]`` = 0
+   * - ``ld_valid`` offer that starts a load
+     - ``STATUS[0]`` = 0, ``STATUS[1]`` = 1
+   * - transfer of the last beat of a load
+     - ``STATUS[1]`` = 0, ``STATUS[2]`` = 1, and ``STATUS[0]`` = 1 if every
+       result has left the result port
+   * - transfer of the last result of the accepted requests while no load is
+       pending
+     - ``STATUS[0]`` = 1
+   * - fall of ``rst_n``, rise of ``rst_n``
+     - ``STATUS[3]`` = 1, ``STATUS[3]`` = 0
+
+A request with a count of 0 can come and go without any read returning
+``STATUS[0]`` = 0. ``ERROR[0]`` is set before the first result of a request
+with first + count > 16 reaches the result port. A read that you start three
+``cfg_clk`` cycles or more after a result of the request has left the result
+port returns ``ERROR[0]`` = 1. A register reset clears ``KADDR`` and both
+staging registers. It does not clear ``ERROR``.
 
 To load the kernel, you write the start address to ``KADDR`` and then, for
 every word, ``KDATA_LO`` followed by ``KDATA_HI``. To read it back, you read
@@ -429,8 +461,9 @@ outcome.
    * - kernel write against passes in flight
      - A pass uses a kernel read at one time, all of it older or all of it
        newer than any one write. Requests in flight when a write is made may
-       see the old or the new word, and the order is free. ``ERROR[1]``
-       follows the words that each pass used.
+       see the old or the new word, and the order is free. A request accepted
+       after the write's ``reg_ack`` sees the new word. ``ERROR[1]`` follows
+       the words that each pass used.
    * - kernel write against a cached phase pair
      - A write invalidates any cached phase pair, so the next group reads its
        kernel again. If you write the kernel while the core is idle
@@ -448,8 +481,8 @@ outcome.
        identifies each result, so give requests in flight distinct tags if you
        need to tell them apart.
    * - results within one request
-     - in channel order when all its channels share one phase pair, free
-       otherwise
+     - in channel order when all its channels share one phase pair and no
+       channel of another request on that pair is pending, free otherwise
 
 Resets
 ======
@@ -489,14 +522,15 @@ Core reset
      - ``ld_ready`` = 0. A load in progress ends incomplete, and the next beat
        offered after the reset is beat 0 of a new load. You must restart the
        tile from its first beat. Until a full load, the banks hold the beats
-       written so far over the earlier tile.
+       written so far over the earlier tile. Whether a beat transferred after
+       ``rst_n`` falls is written is free.
    * - kernel SRAM and cube banks
      - kept
    * - ``STATUS``, ``ERROR``
      - ``STATUS[3]`` reads 1 while the register unit's copy of the core reset
-       is asserted, and bits [2:0] carry no meaning then. After the reset,
-       ``STATUS[2]``, ``ERROR[0]`` and ``ERROR[1]`` read 0, and ``STATUS[0]``
-       reads 1 until a request or a load arrives.
+       is asserted. ``STATUS[2:0]`` and ``ERROR`` carry no meaning then.
+       After the reset, ``STATUS[2]``, ``ERROR[0]`` and ``ERROR[1]`` read 0,
+       and ``STATUS[0]`` reads 1 until a request or a load arrives.
    * - ``ID``, ``KADDR``, ``KDATA_LO`` write, ``KDATA_HI`` read
      - served as usual
    * - ``KDATA_LO`` read, ``KDATA_HI`` write
@@ -537,6 +571,7 @@ You may hold ``req_valid`` or ``ld_valid`` high through a reset, ``reg_req``
 through a core reset (but not through a register reset, see above), and any
 of them from the first cycle after a reset. The block takes the held transfer
 as a new one once its synchronised reset has been released. ``ld_valid`` held
-through a core reset starts a load at beat 0. A kernel access made in the
-first cycle after a core reset is performed once, after the core is out of
-reset.
+through a core reset starts a load at beat 0. An ``ld_valid`` offer withdrawn
+before the synchronised reset is released may or may not start a load. A
+kernel access made in the first cycle after a core reset is performed once,
+after the core is out of reset.

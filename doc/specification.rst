@@ -305,7 +305,9 @@ Once a group's wait has ended, it starts in the first cycle in which conditions
 (a) to (d) hold.
 
 A 16-channel request whose channels share one phase pair takes exactly two
-passes at ``LANES`` = 8.
+passes at ``LANES`` = 8 when no other channel of that pair is pending, unless
+the deadline starts its first group with fewer than eight channels while the
+request is still being expanded, which gives three passes.
 
 Throughput
 ----------
@@ -390,7 +392,8 @@ interface*, section Register map.
      - constant identification, which tells a revision with ``ERROR[1]``
        from one without (see Releases)
    * - ``STATUS``
-     - core idle, load in progress, tile loaded, core in reset, ``LANES``
+     - core idle, load pending or in progress, tile loaded, core in reset,
+       ``LANES``
    * - ``ERROR``
      - sticky channel range error and sticky weight saturation
    * - ``KADDR``
@@ -401,8 +404,8 @@ interface*, section Register map.
      - high half of a kernel word, whose write writes the SRAM
 
 ``STATUS`` and ``ERROR`` bits come from the core through ``dgr_sync``. They
-change slowly against ``cfg_clk``, so a read may see a change a few cycles
-late.
+change slowly against ``cfg_clk``, so a read may see a change late, within the
+bounds given in *Dunegrass-DGR interface*, section Register map.
 
 Errors and limits
 =================
