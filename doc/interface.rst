@@ -314,10 +314,11 @@ every other cycle it is 0. You lower ``reg_req`` after ``reg_ack``, and the
 block takes a new access only after it has seen ``reg_req`` low.
 
 A ``KDATA_LO`` read or a ``KDATA_HI`` write crosses to the core, which serves
-it between kernel fetches, and takes 6 to 8 ``cfg_clk`` cycles outside a reset.
-Every other access is acknowledged within 3 cycles. Latencies count from the
-``cfg_clk`` cycle in which you raise ``reg_req`` to the cycle in which
-``reg_ack`` is high.
+it between kernel fetches, and takes 6 to 8 ``cfg_clk`` cycles outside a reset,
+or up to 9 for a write to a word of the phase pair that the core holds (see
+Order and shared resources). Every other access is acknowledged within 3
+cycles. Latencies count from the ``cfg_clk`` cycle in which you raise
+``reg_req`` to the cycle in which ``reg_ack`` is high.
 
 Register map
 ------------
@@ -465,10 +466,12 @@ outcome.
        after the write's ``reg_ack`` sees the new word. ``ERROR[1]`` follows
        the words that each pass used.
    * - kernel write against a cached phase pair
-     - A write invalidates any cached phase pair, so the next group reads its
-       kernel again. If you write the kernel while the core is idle
-       (``STATUS[0]`` = 1) and send no request until the last write is
-       acknowledged, every later request sees the new kernel.
+     - A write leaves the cached phase pair cached. A write to one of its
+       four words also goes into the cache before the write's ``reg_ack``, so
+       every pass on that pair that starts after ``reg_ack`` uses the new
+       word. If you write the kernel while the core is idle (``STATUS[0]`` =
+       1) and send no request until the last write is acknowledged, every
+       later request sees the new kernel.
    * - kernel read against kernel fetches
      - The read is served between fetches and returns the word as it stands
        then.

@@ -214,8 +214,7 @@ of the pair joins the group if it enters the window at least four cycles
 before the pass starts.
 
 The kernel unit reads the pair's kernel into the shadow kernel register with
-four SRAM reads. The fetch is skipped when the shadow already holds that pair
-and no kernel write has come since.
+four SRAM reads. The fetch is skipped when the shadow already holds that pair.
 
 Pass start rule
 ---------------
@@ -294,7 +293,10 @@ A group of fewer than ``LANES`` channels does not start while the point
 generator is still expanding the request that holds its oldest channel,
 because more channels of its pair may still come. It also waits until no
 channel has entered the window for four cycles, so that the member pipeline
-has seen every channel. Its kernel fetch goes ahead.
+has seen every channel. Its kernel fetch goes ahead: the pair is fixed by
+T + 1 at the latest (T as below), the fetch takes six cycles and a kernel
+access delays it by two cycles at most, so the kernel is ready by T + 9. A
+kernel write while the group waits leaves its kernel ready (see Kernel access).
 
 A deadline ends the wait. It is armed in the cycle of a pass's last tap
 (cycle T) when a channel is pending and no pass starts in that cycle, and it
@@ -371,9 +373,16 @@ is 0. The register unit completes the access (``reg_ack``, read data captured,
 request is up. It then lowers the request, and raises the next one only after
 it has seen the acknowledge low.
 
-A kernel write invalidates the shadow register, so the next group fetches its
-kernel again. A write never lands between the four reads of one fetch, so
-every pass uses a kernel read at one time.
+A kernel write leaves the shadow register valid. When the written address is
+one of the four words that the shadow holds, the core follows the write with a
+refresh: in the next cycle it reads the same address again and puts the word
+into each shadow word that holds it (two when the pair's two phases are
+equal), and it raises the acknowledge once the shadow holds the new word. The
+refresh runs to its end through a register reset, as the write does, so the
+shadow never falls behind the SRAM. A write never lands between the four reads
+of one fetch, and the active register takes the shadow only at a pass start,
+so every pass uses a kernel read at one time. An access delays a fetch by one
+cycle, or by two when it is a write with a refresh.
 
 Register map
 ============
