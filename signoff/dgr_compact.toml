@@ -142,8 +142,28 @@ module = "dgr_load_control"
 text = ["default: begin"]
 reason = "the state register holds one of its three codes from reset on, so the fourth code never occurs"
 
+# Kernel writes against a cached phase pair
+# Each of the four shadow words, and both words of a pair of one phase, is written with the block idle,
+# among running passes, among passes held by the result port and at the pair's fetch. Every request
+# taken after reg_ack must compute with the new word. Writes one address bit beside the pair must
+# leave its results unchanged.
+[[extra_bench]]
+top = "dgr_kernel_write_tb"
+files = ["model/dgr_model_pkg.sv", "tests/dgr_kernel_write_tb.sv"]
+timescale = "1ns/1ps"
+plusargs = ["+seed=1", "+seed=2"]
+
 # Kernel request withdrawal
 # The ports cannot show the withdrawal, so only the register unit's kernel_withdrawal assertion catches its loss.
 [[fault]]
 patch = "tests/faults/kernel_withdrawal.patch"
 fails = "bench:run/test=resets"
+
+# Refresh of a cached shadow word after a kernel write
+# Only a request on the cached pair after the write's reg_ack shows the lost refresh, and only the kernel
+# write bench sends one. Extra benches run in coverage and mutants alone, which stop with an error, not a
+# failed item, when a run fails, so the fault is judged by the message of a coverage run on the copy.
+[[fault]]
+patch = "tests/faults/kernel_refresh_lost.patch"
+command = "signoff run signoff/dgr_compact.toml --only coverage -j 2 --out build/faults/kernel_refresh_lost"
+says = "of dgr_kernel_write_tb does not pass"
