@@ -264,7 +264,8 @@ a tap is issued.
        and point generator idle)
      - 4
    * - group's phase pair fixed to ``kernel_ready``
-     - 6, or 7 with a register-port kernel access pending
+     - 6, or 7 with a register-port kernel access pending, or 8 when that
+       access is a write with a refresh
    * - pass start to the issue of tap 0
      - 1
    * - issue of a tap to its accumulate
