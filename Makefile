@@ -309,7 +309,8 @@ signoff: eco views
 # (the share of each gcell's M2 to M7 tracks that they take, blue for none to red for all) and
 # copied here; the run records of the release layouts show it with its caption. Release 1.4's three
 # maps, which runs 021 and 023 show, were kept in doc/images/release_1_4 when release 1.5 drew its
-# own, and release 1.5's, which run 025 shows, in doc/images/release_1_5. The clock structure
+# own, release 1.5's, which run 025 shows, in doc/images/release_1_5, and release 1.6's clock
+# structures and 1,200 MHz map, which run 026 shows, in doc/images/release_1_6. The clock structure
 # picture shows the trunk and the registers of each clock region.
 # Logs go to the build, so that any layout folder can be drawn.
 DOC_IMAGE_DIR := $(BUILD)/doc_images

@@ -51,24 +51,25 @@ The scan chains are stitched region by region, then clock group by clock group, 
 against 118 to 168 times before, and join 149 clock groups, against 310 to 358. Spare flops take
 the region of the nearest register along their chain.
 
-The pictures below are drawn by ``make doc-images`` from run 027's layouts, which keep this run's
-trunk, regions and trees and add only the scan order and the repair after it.
+The pictures below were drawn by ``make doc-images`` from run 027's layouts, which keep this run's
+trunk, regions and trees and add only the scan order and the repair after it, and are kept in
+``doc/images/release_1_6``.
 
-.. figure:: ../doc/images/dgr_clock_structure.png
+.. figure:: ../doc/images/release_1_6/dgr_clock_structure.png
 
    The 1.0 grade's clock structure on the routed block (``make doc-images``): the trunk's routed
    wires in black, the root beside the ``clk`` pin, the four repeaters and the region drivers,
    and every register in its region's colour.
 
-.. figure:: ../doc/images/dgr_1200_clock_structure.png
+.. figure:: ../doc/images/release_1_6/dgr_1200_clock_structure.png
 
    The 1,200 MHz grade's, whose weight unit stands in a strip between the two lane columns.
 
-.. figure:: ../doc/images/dgr_compact_clock_structure.png
+.. figure:: ../doc/images/release_1_6/dgr_compact_clock_structure.png
 
    The compact derivative's.
 
-.. figure:: ../doc/images/dgr_1200_first_route_congestion.png
+.. figure:: ../doc/images/release_1_6/dgr_1200_first_route_congestion.png
 
    The 1,200 MHz grade's first global route, with M6 keeping back 10 % of its tracks (blue for
    none of a gcell's M2 to M7 tracks taken, red for all).
