@@ -280,6 +280,15 @@ standard-cell area with taps and fill left out.
      - 0
      - 0
      - 6,681
+   * - `028 <028_kernel_write_refresh.rst>`_
+     - ``ad8374a``
+     - the shadow kernel kept valid across a kernel write, with a refresh of a cached word, so that the gap run's 48 write trials meet the gap; write-through judged and left; the compact derivative's routability target 0.85; whole sign-offs from clean clones, SIGNOFF PASS in all three (release 1.7); every lane's accumulate loop with its Vt mix; row: the 1.0 grade, the others in the record
+     - +56.1
+     - 0
+     - +10.0
+     - 0
+     - 0
+     - 6,668
 
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
