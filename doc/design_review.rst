@@ -28,6 +28,10 @@ direct buses between clock gates, the tree builder's handling of named nets and
 gated branches, the SRAM leads that a tree's stages can reach, the robustness
 trial's power to fail, and the places of the region drivers.
 
+Release 1.7 changes the RTL after the freeze for one finding of the testbench's
+gap run, case K1: a kernel write no longer clears the shadow kernel register
+(run 028).
+
 Cases
 =====
 
@@ -404,6 +408,23 @@ Cases
      - the tree stage's check that no trunk cell moved or was resized, its
        ``check_placement``, and ``make check-clock-structure-bad``, which moves
        a driver by one site and must fail (runs 026 and 027)
+   * - K1
+     - high
+     - A kernel write cleared the shadow kernel register whatever its
+       address. A partial group whose kernel was ready while it waited for
+       the gap deadline then fetched it again (6 cycles) and missed its start
+       at T + 9, so its first tap came 11 to 16 cycles after the last tap
+       against the requirements' 10. The results were right.
+     - A write leaves the shadow valid. A write to one of the four words that
+       the shadow holds is followed by a refresh, a read of the same address
+       into each shadow word that holds it, and is acknowledged once the
+       shadow holds the new word. An access delays a fetch by two cycles at
+       most, so a waiting group's kernel is ready by T + 9.
+     - ``+test=gap`` with its 48 kernel writes against a waiting group and
+       ``gap_rule``; the kernel write bench
+       (``tests/dgr_kernel_write_tb.sv``) and its fault
+       ``tests/faults/kernel_refresh_lost.patch``; the whole sign-off of each
+       configuration (run 028)
 
 Checks
 ======
@@ -450,11 +471,22 @@ all ones.
    * - ``+test=holding``
      - ``res_ready`` low while one-channel passes queue up
    * - ``+test=gap``
-     - a request of sixteen phase pairs arriving around the end of a pass
+     - a request of sixteen phase pairs arriving around the end of a pass,
+       then 48 trials of a ``KDATA_HI`` write at a swept delay while a
+       partial group waits for its deadline
    * - gap check of the testbench
      - the gap between passes, in every run
    * - assertion ``gap_rule`` in the scheduler
      - the gap between passes, in the RTL
+   * - kernel write bench ``tests/dgr_kernel_write_tb.sv`` (``+seed=1``,
+       ``+seed=2``), run by the sign-off's coverage and mutant checks
+     - a write to each word of the cached phase pair, and to both words of a
+       pair of one phase, with the block idle, among running passes, among
+       passes held by the result port and at the pair's fetch, with every
+       request accepted after ``reg_ack`` judged against the new word, and
+       writes one address bit beside the pair. It fails when the refresh no
+       longer loads shadow word 1
+       (``tests/faults/kernel_refresh_lost.patch``).
    * - assertion ``kernel_withdrawal`` in the register unit
      - no kernel request in the ``cfg_clk`` cycle after a core reset is seen,
        which the ports cannot show. ``+test=resets`` fails on it when the

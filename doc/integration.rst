@@ -9,7 +9,9 @@ grades (see Release 1.3), release 1.4 adds a compact derivative of the
 1.0 grade with an outline of its own (see Release 1.4), and release 1.5
 renews the netlists, layouts and timing models of all three from one changed
 RTL (see Release 1.5). Release 1.6 designs the clock structure and renews the
-layouts, timing models and insertion delays (see Release 1.6). It contains nine
+layouts, timing models and insertion delays (see Release 1.6). Release 1.7 keeps
+the kernel in its shadow register across a kernel write and renews the
+layouts, timing models and insertion delays once more (see Release 1.7). It contains nine
 ``fakeram_256x64`` SRAMs and needs no other macro. This note lists the views
 you receive and what the chip must provide. The ports and their protocols are
 given in *Dunegrass-DGR interface*, and the function, budgets and floorplan in
@@ -21,6 +23,56 @@ OpenROAD's extraction of the routed block, and the repaired database gives
 every view. Each table names its source: the sign-off report of that run, the
 layout and abstract it was made from, or one of the project's checks
 (``make checks``) run on that layout.
+
+Release 1.7
+===========
+
+Release 1.7 changes one behaviour of the kernel registers and the clock insertion delays. Its
+ports, protocols, register map, clocks, modes, port budgets, constraints and abstracts are
+release 1.6's (the LEFs are unchanged byte for byte). A kernel write no longer makes the core
+fetch the cached phase pair's kernel again: a write to one of that pair's four words is read
+back into the cache before the write is acknowledged, which makes such a ``KDATA_HI`` write take
+up to 9 ``cfg_clk`` cycles instead of 8 (*Dunegrass-DGR interface*, Register port and the order
+table). A request accepted after a write's ``reg_ack`` computes with the new word, as before.
+The netlists and layouts are new, and the Liberty views of all three configurations are renewed
+in the same folders; each passed the view checks against its flat routed block. Take the mean
+arrivals below as the ``clk`` and ``cfg_clk`` pins' insertion delays in place of release 1.6's
+(run 028, sign-off reports of clean clones of commit ``ad8374a``).
+
+.. list-table:: Mean clock arrival at the block's registers, release 1.7, in ps after the edge at the pin
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock, corner
+     - 1.0 grade
+     - 1,200 MHz grade
+     - ``dgr_compact``
+   * - ``clk`` at SS, TT, FF
+     - 300.9, 224.7, 182.4
+     - 321.9, 239.6, 194.0
+     - 340.1, 248.9, 197.1
+   * - ``cfg_clk`` at SS, TT, FF
+     - 169.2, 121.6, 95.2
+     - 152.1, 110.1, 86.3
+     - 187.5, 134.4, 103.5
+   * - setup, hold SS / FF (sign-off)
+     - +56.1 ps, +28.2 / +10.0 ps
+     - +18.6 ps, +25.5 / +10.0 ps
+     - +64.7 ps, +26.0 / +9.5 ps
+   * - power at the workload, TT
+     - 45.0 mW
+     - 50.0 mW
+     - 43.985 mW
+
+The sign-off skews are 73.2, 63.8 and 77.8 ps, and the port registers stay within the 5 % of the
+period that the budgets assume (13.8, 12.4 and 22.4 ps from the mean arrival), so the port
+budgets are unchanged.
+
+Release 1.7 misses two of its own hold cell bars in the 1,200 MHz grade, which ``tb/pending``
+holds open for the project's hold cell check and which the sign-off does not judge: 104 hold
+cells between clock gates against 60, and 813 in all against 650, of which 613 sit at the input
+ports. The 1.0 grade (642 in all) and ``dgr_compact`` (558) meet every bar. Hold at every corner
+is met; the cells cost area and power inside the figures above.
 
 Release 1.6
 ===========
@@ -68,8 +120,8 @@ The registers of one configuration are clocked further apart than before (sign-o
 buses on purpose. The port registers stay within the 5 % of the period that the budgets assume
 (12.2, 12.9 and 17.1 ps from the mean arrival), so the port budgets are unchanged.
 
-Release 1.6 misses one of its own hold cell bars in two configurations, which ``tb/pending``
-holds open for the project's hold cell check and which the sign-off does not judge: 669 and 760
+Release 1.6 missed one of its own hold cell bars in two configurations, which ``tb/pending``
+held open for the project's hold cell check and which the sign-off does not judge: 669 and 760
 hold cells in all in the 1,200 MHz grade and ``dgr_compact`` against 650, of which 521 and 637
 sit at the input ports. Hold at every corner is met; the cells cost area and power inside the
 figures above.
@@ -915,7 +967,8 @@ request and result wires at the north edge and the 96 at the south edge.
 .. figure:: images/dgr_layout.png
    :width: 100%
 
-   Routed layout of run 009 (commit ``6a8a45c``), supply wires left out.
+   Routed layout of release 1.7's 1.0 grade (run 028, a clean clone of commit
+   ``ad8374a``), drawn by ``make doc-images``, supply wires left out.
    Vertical wires crowd the two bank channels, and M6, the only horizontal
    layer above the SRAMs' obstructions, carries the wires across the bank
    array.
@@ -931,8 +984,8 @@ is left out. Port pins are marked outside the edge in the colour of their unit.
 .. figure:: images/dgr_placement_units.png
    :width: 100%
 
-   Placed cells of run 009 (commit ``6a8a45c``) by unit, drawn by
-   ``make doc-images``. Each SRAM's pin edge is drawn in black.
+   Placed cells of release 1.7's 1.0 grade (run 028, a clean clone of commit
+   ``ad8374a``) by unit, drawn by ``make doc-images``. Each SRAM's pin edge is drawn in black.
 
 The eight cube banks stand as a 2 x 4 array at the west edge with their pin
 edges facing the two channels, and the load port registers sit in the first
@@ -1100,8 +1153,8 @@ What the sign-off rests on
 Sign-off run 009 passed all 30 checks that apply (frozen, antenna, levels and
 record do not), with +80.5 ps of setup slack in ``func`` at SS and a worst hold
 slack of +10.0 ps at FF and +25.7 ps at SS in both modes. The list of open
-items, ``tb/pending``, held no row then; release 1.6 holds the two rows named
-under Release 1.6 there, none of them a sign-off check. A few of the figures rest on views that
+items, ``tb/pending``, held no row then; release 1.7 holds the two rows named
+under Release 1.7 there, none of them a sign-off check. A few of the figures rest on views that
 are less than complete, and you should carry these limits into the chip's own
 sign-off:
 

@@ -2,6 +2,71 @@
 Dunegrass-DGR release notes
 =============================
 
+Release 1.7
+===========
+
+Release 1.7 changes the RTL after the freeze for one finding of the testbench's gap run. A
+kernel write cleared the shadow kernel register whatever its address, so a partial group whose
+kernel was ready while it waited for the gap deadline fetched it again, missed its start at
+T + 9 and took its first tap 11 to 16 cycles after the last tap, against the 10 that the
+requirements allow; its results were right. The kernel unit now leaves the shadow valid across a
+write, and a write to one of the four words that the shadow holds is followed by a refresh, a
+read of the same address into each shadow word that holds it, before the write is acknowledged.
+Such a write takes up to 9 ``cfg_clk`` cycles at the register port. Ports, register map
+(``ID`` 32'h4447_5202), clocks, constraints, limits, die, pins, abstracts, the clock structure
+and the scan order are release 1.6's; the netlists, layouts and timing models are new. The
+compact derivative's placer takes a routability target of 0.85 instead of 0.9, since the new
+netlist left one M2 track of overflow in its first global route at the request band over bank 3.
+
+The gap run of the testbench ends with 48 kernel writes at swept delays against a waiting
+group; on release 1.6's RTL, 6 of them at 937.5 ps and 7 at 833.3 ps broke the gap and the
+scheduler's ``gap_rule`` assertion. All 48 now meet it in every configuration, on the RTL and on
+the netlists. A kernel write bench at the ports (``tests/dgr_kernel_write_tb.sv``) writes each
+word of the cached pair in four situations and catches the one mutant of the refresh that the
+testbench leaves, and ``tests/faults/kernel_refresh_lost.patch`` shows it failing. Writing the
+word straight into the shadow, the other form judged, left 16 tracks of overflow beside the
+compact derivative's kernel field. Run 028 (``runs/028_kernel_write_refresh.rst``) records the
+forms, the sign-offs and every lane's accumulate loop with its cells by threshold voltage.
+
+All three configurations end in SIGNOFF PASS from clean clones of commit ``ad8374a`` beside the
+locked files, and the ``rtl`` check proves every register of each netlist: 8,413 in the 1.0
+grade, 8,406 in the 1,200 MHz grade and 8,401 in the compact derivative. Every project, spare and
+view check passes at commit ``838c035``, whose ``tb/pending`` holds open the 1,200 MHz grade's
+104 hold cells between clock gates (bar 60) and 813 in all (bar 650). The compact derivative's
+total falls to 558 and meets its bar.
+
+.. list-table:: Figures of release 1.7 (run 028) beside release 1.6 (run 027)
+   :header-rows: 1
+
+   * - figure
+     - 1.0 grade, 1.6 / 1.7
+     - 1,200 MHz grade, 1.6 / 1.7
+     - compact derivative, 1.6 / 1.7
+   * - setup slack (sign-off)
+     - +49.1 / +56.1 ps
+     - +20.7 / +18.6 ps
+     - +51.2 / +64.7 ps
+   * - hold slack SS, FF
+     - +26.8, +10.1 / +28.2, +10.0 ps
+     - +21.1, +10.1 / +25.5, +10.0 ps
+     - +27.2, +10.3 / +26.0, +9.5 ps
+   * - power at the workload (goal)
+     - 45.0 / 45.0 mW (50.2)
+     - 49.6 / 50.0 mW (56.4)
+     - 43.985 / 43.985 mW (44.0)
+   * - power by phase: kernel load, tile load, compute, waiting
+     - 31.2, 44.3, 67.0, 33.2 / 31.2, 44.4, 66.9, 33.2 mW
+     - 35.1, 50.0, 75.2, 37.6 / 35.3, 50.2, 75.9, 37.9 mW
+     - 30.8, 44.1, 64.7, 32.5 / 30.9, 44.0, 64.6, 32.6 mW
+   * - hold cells at FF: between gates, scan jumps, all
+     - 44, 34, 531 / 41, 35, 642
+     - 48, 37, 669 / 104, 32, 813
+     - 41, 37, 760 / 38, 27, 558
+   * - mean clock arrival at SS
+     - 294.6 / 300.9 ps
+     - 320.7 / 321.9 ps
+     - 339.6 / 340.1 ps
+
 Release 1.6
 ===========
 

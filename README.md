@@ -13,11 +13,12 @@ cycles in which the SRAM is accessed. Release 1.4 adds `dgr_compact`, the compac
 the 1.0 grade: the same RTL, clock and constraints in a die 9.5 % smaller. Release 1.5 writes the
 scheduler's rank as the tree of full adders that synthesis builds, so that sign-off proves every
 register of each configuration's netlist equal to the RTL. Release 1.6 designs the clock
-structure from the floorplan and the data flow.
+structure from the floorplan and the data flow. Release 1.7 keeps the kernel in its shadow
+register across a kernel write, so that a write no longer delays a waiting pass past the gap limit.
 
 ![Placed cells of release 1.0 by unit, spare clusters marked](doc/images/dgr_placement_units_small.png)
 
-The picture is drawn by `make doc-images` from release 1.6's 1.0 grade (a clean clone of commit `d3d3c23`, run 027): the
+The picture is drawn by `make doc-images` from release 1.7's 1.0 grade (a clean clone of commit `ad8374a`, run 028): the
 eight cube banks stand as a 2 x 4 array at the west edge and the kernel SRAM at the east edge,
 the lanes fill the field between them with the weight unit at its centre, and the marked squares
 are the spare clusters. `doc/images/dgr_1200_placement_units_small.png` shows the 1,200 MHz
@@ -27,7 +28,26 @@ grade, `doc/images/dgr_compact_placement_units_small.png` the compact derivative
 
 ## Status
 
-Release 1.6 (commit `d3d3c23`) is the product, in all three configurations. It designs the top of
+Release 1.7 (commit `838c035`) is the product, in all three configurations. It changes the RTL
+after the freeze for one finding of the testbench's gap run: a kernel write cleared the shadow
+kernel register whatever its address, so a partial group whose kernel was ready while it waited
+for the gap deadline fetched it again and took its first tap up to 16 cycles after the last tap,
+against the 10 that the requirements allow. A write now leaves the shadow valid, and a write to
+one of the four words that the shadow holds is followed by a refresh, a read of the same address
+into the shadow, before the write is acknowledged. The gap run's 48 kernel write trials now meet
+the gap in every configuration, and a kernel write bench at the ports (`tests/dgr_kernel_write_tb.sv`)
+covers the refresh. The clock structure, scan order, die, pins, abstracts, constraints and limits
+are release 1.6's; the netlists, layouts and timing models are new, and the compact derivative's
+placer takes a routability target of 0.85 to keep its first global route clean. All three
+configurations end in SIGNOFF PASS from clean clones of `ad8374a` beside the locked files (`make
+signoff RECORD=1` and its `GRADE=1200` and `GRADE=compact` forms), with every project, spare and
+view check passing and the `rtl` check proving every register; the 1,200 MHz grade passes its
+hold cell check only with two misses held open in `tb/pending` (commit `838c035`, below). No
+metal-only change or ECO script was made for this release: each configuration was laid out
+again from the RTL. Run 028 (`runs/028_kernel_write_refresh.rst`) has the mend, the forms
+judged and the release's figures.
+
+Release 1.6 (commit `d3d3c23`) came before it, in all three configurations. It designed the top of
 the `clk` tree from the floorplan and the data flow: four clock regions (banks, lanes, weights,
 control) from a table of unit and instance names, a trunk from a root buffer beside the `clk` pin
 through two matched stages to each region's driver, the gated trees built first and the regions'
@@ -36,23 +56,22 @@ regions padded until their mean arrivals lie within 10 ps. The tree stage checks
 and fails on a moved trunk cell, a register below another region's driver or a wider spread. The
 scan chains are stitched by region first, and once the tree stands the tree stage orders each
 chain's runs of one clock group again by a predicted hold slack at every join. The RTL, die, pins,
-abstracts, constraints and limits are release 1.5's. The compact derivative's tree is lean
+abstracts, constraints and limits were release 1.5's. The compact derivative's tree is lean
 (BUFx4 and BUFx8 gated trees, a BUFx12 trunk) to keep its power goal. All three configurations
-end in SIGNOFF PASS from clean clones of `d3d3c23` beside the locked files (`make signoff
+ended in SIGNOFF PASS from clean clones of `d3d3c23` beside the locked files (`make signoff
 RECORD=1` and its `GRADE=1200` and `GRADE=compact` forms), with every project, spare and view check
-passing and the `rtl` check proving every register. Hold cells at FF on the routed blocks fall
+passing and the `rtl` check proving every register. Hold cells at FF on the routed blocks fell
 from 919, 1,239 and 912 to 531, 669 and 760, and the bars of 60 between clock gates and 60 on scan
-jumps are met in every configuration, but the 1,200 MHz grade and the compact derivative miss the
-bar of 650 in all (below and in `tb/pending`), and the mean clock insertion at SS is later than
-release 1.5's. Run 026 (`runs/026_clock_structure.rst`) judged the structures and first signed the
+jumps were met in every configuration, but the 1,200 MHz grade and the compact derivative missed
+the bar of 650 in all, and the mean clock insertion at SS was later than release 1.5's. Run 026 (`runs/026_clock_structure.rst`) judged the structures and first signed the
 release off without the scan order; run 027 (`runs/027_scan_order.rst`) has the release's
-figures. The clock structure of each configuration is drawn in
+figures. The clock structure of each configuration of release 1.7 is drawn in
 `doc/images/dgr_clock_structure.png`, `doc/images/dgr_1200_clock_structure.png` and
 `doc/images/dgr_compact_clock_structure.png`.
 
-![Clock trunk and clock regions of release 1.6's 1.0 grade](doc/images/dgr_clock_structure.png)
+![Clock trunk and clock regions of release 1.7's 1.0 grade](doc/images/dgr_clock_structure.png)
 
-Release 1.5 (commit `8195494`) came before it, in all three configurations. It changes the RTL
+Release 1.5 (commit `8195494`) came before release 1.6, in all three configurations. It changes the RTL
 after the freeze for one finding of a sign-off report: the sign-off's `rtl` check, which compares
 the final netlist with the RTL, had left one register of the 1,200 MHz grade,
 `u_scheduler.rank_q[11][1]`, on random cycles instead of a proof (run 024). Each slot's rank in
@@ -105,47 +124,49 @@ Release 1.2 (commit `cad9534`) holds the metal-only revisions of change 1, relea
 1,200 MHz grade) is commit `2c031fb` and release 1.0 commit `6676c85`. Each still builds from its
 own checkout, as described under Using the repository.
 
-Known weak points. Unless a point names another run, its figures are release 1.6's, from run 027
-on clean clones of commit `d3d3c23`:
+Known weak points. Unless a point names another run, its figures are release 1.7's, from run 028
+on clean clones of commit `ad8374a`:
 
-- The release misses some of its own clock structure targets. The input ports take 521 hold
-  cells in the 1,200 MHz grade and 637 in the compact derivative (380 and 392 in release 1.5):
-  an input's minimum delay counts from the early arrival at the port budget's reference register,
-  its port register is timed at its own late arrival with no credit for the clock path that they
-  share, and their later clock insertion widens that gap, so those two hold 669 and 760 cells in
-  all against a bar of 650. `tb/pending` lists both, and `make check-hold-classes` fails on any
-  other miss. They stand there and not in `signoff/pending`, since the sign-off command refuses
-  two lists of open items and `tb/pending` is a locked file (run 027). Fewer would need a
-  shorter insertion at the port registers, a change of the clock structure.
-- The mean clock insertion at SS is later than release 1.5's: 294.6, 320.7 and 339.6 ps
+- The 1,200 MHz grade misses two of the clock structure's hold cell bars: 104 cells at FF between
+  clock gates (bar 60) and 813 in all (bar 650). 67 of the former sit on the request port's
+  registers, which hang at the control region's root, into the request queue's entries, whose
+  gates are clocked later (entry 1's below a cluster buffer that it shares with the point
+  generator's gates); the tree stage's clock ordering can only delay a gate, not bring one ahead
+  of the root's registers. 613 of all sit at the input ports (380 in release 1.5): an input's
+  minimum delay counts from the early arrival at the port budget's reference register, its port
+  register is timed at its own late arrival with no credit for the clock path that they share,
+  and the later clock insertion widens that gap. The 1.0 grade (41, 35 and 642) and the compact
+  derivative (38, 27 and 558) meet every bar. `tb/pending` lists the two misses, and `make
+  check-hold-classes` fails on any other miss and on a listed one that is met. They stand there
+  and not in `signoff/pending`, since the sign-off command refuses two lists of open items and
+  `tb/pending` is a locked file (run 027). Fewer would need a change of the clock structure, such
+  as port registers below a buffer of their own or a shorter insertion at them.
+- The clock ordering works on the placement estimate before repair, so the bar between clock
+  gates is not shown to hold across draws: release 1.6's 1,200 MHz grade kept 48, and this
+  release's netlist, which differs only in the kernel unit and synthesis's choices, 104. The
+  trial with release 1.4's scheduler at two placement seeds kept 77 and 182 in the 1,200 MHz
+  grade and 242 in the compact derivative, whose other draw stopped at one track of overflow on
+  M4 in its first route (run 027).
+- The mean clock insertion at SS is later than release 1.5's: 300.9, 321.9 and 340.1 ps
   against 290.4, 286.5 and 297.3 ps (sign-off mean arrival). The trunk's root, repeater and driver
   stand above a tree whose builder adds a root buffer of its own, and the ordering and padding
-  buffers come on top. The bases' clock network takes 1.3 mW more at the workload than release
-  1.5's, within their goals.
-- The compact derivative's power goal of 44.0 mW left no room for that: its first sign-off read
-  45.22 mW (run 026). Its tree is lean (`flow/compact.tcl`: BUFx4 and BUFx8 gated trees in
-  clusters of 32, a BUFx12 trunk), and it signs off at 43.985 mW, 0.015 mW below the goal, at the
-  cost of the later insertion above. Any change that adds clock or hold cells there can break the
-  goal.
-- The clock ordering works on the placement estimate before repair. The trial with release 1.4's
-  scheduler at two placement seeds kept 77 and 182 hold cells between clock gates in the 1,200 MHz
-  grade and 242 in the compact derivative, whose other draw stopped at one track of overflow on M4
-  in its first route, so that bar is not shown to hold across draws. The scan jumps stayed at 36
-  to 38 in every routed draw (run 027).
-- The 1.0 grade's setup at SS fell from +79.2 to +49.1 ps. Its worst path now runs from lane 7's
-  `product_first` flag into its `real_total` register: the flag hangs six buffers below the lanes
-  region's driver and is clocked at 321.9 ps (late), the total register's gate hangs two buffers
-  below it behind a cluster buffer and one of the ordering step's pad buffers and is clocked at
-  276.2 ps (early), and the 815 ps from the flag's clock pin to the total's input (an inverter
-  driving 61 loads, select logic and a carry chain of nine full adders) keep +49.1 ps. Run 026's worst path, `res_ready` into the
-  result unit's output registers, which the control region's tree clocks 52 ps before the port
-  budget's reference register, is no longer the worst. The 1,200 MHz grade's worst path is
-  `res_ready`, at +20.7 ps against +25.8.
-- The 1,200 MHz grade's first global route keeps back 10 % of the M6 tracks instead of 20 %,
-  since every form of the clock structure left 1 to 3 tracks of overflow at the west edge of
-  bank 3, where the regions' trees cross the array on M6. Its tightest window reads 119 % of what
-  detailed routing can fill, at (85.5, 96.9) um north of the lane field, with 0.2 % of the die
-  over 100 % (109 % in run 026); detailed routing and the sign-off's DRC passed.
+  buffers come on top. The bases' clock network takes 3.59 and 4.11 mW at the workload, against
+  2.31 and 2.55 mW in release 1.5, within their goals.
+- The compact derivative's power goal of 44.0 mW leaves no room for that: its first sign-off of
+  release 1.6 read 45.22 mW (run 026). Its tree is lean (`flow/compact.tcl`: BUFx4 and BUFx8
+  gated trees in clusters of 32, a BUFx12 trunk), and it signs off at 43.985 mW, 0.015 mW below
+  the goal, at the cost of the later insertion above. Any change that adds clock or hold cells
+  there can break the goal.
+- The compact derivative's first global route has the least room at the request band over bank
+  3. With this release's netlist and the bases' routability target of 0.9 it kept one M2 track of
+  overflow there; the derivative's placer now takes 0.85, and the tightest window reads 96 % of
+  what detailed routing can fill at (79.8, 109.4) um. The 1,200 MHz grade's first global route
+  keeps back 10 % of the M6 tracks instead of 20 %, since every form of release 1.6's clock
+  structure left 1 to 3 tracks of overflow at the west edge of bank 3 (run 026); its tightest
+  window reads 108 %, at (29.6, 62.7) um over the bank array, and detailed routing and the
+  sign-off's DRC passed.
+- Banks 2 and 3 of the 1.0 grade and of the compact derivative lead their input registers by
+  45.0 and 45.2 ps at FF (`make report-srams`), on the bar of 45 ps; no SRAM input has a hold cell.
 
 - The sign-off's `rtl` check now proves every register, output and SRAM input of all three
   configurations, but its solver still stops each call at 3,000 conflicts. In releases 1.0 to 1.4
@@ -167,8 +188,8 @@ on clean clones of commit `d3d3c23`:
   routed block (`make report-fields`).
 - The compact derivative's pins keep release 1.0's order, layers and shapes, but where scaling
   to the shorter edges rounds two neighbours together they stand three routing tracks apart
-  (0.144 um on M5) instead of four. Its spares take 1.78 % of the cell area against 1.87 % in
-  the 1.0 grade and 1.84 % in the 1,200 MHz grade, because the flow's 23 um grid rounds the shorter
+  (0.144 um on M5) instead of four. Its spares take 1.73 % of the cell area against 1.91 % in
+  the 1.0 grade and 1.79 % in the 1,200 MHz grade, because the flow's 23 um grid rounds the shorter
   core to five rows of tiles instead of six (24.7 um apart instead of 21.7 um).
 
 - The lane loops and the worst setup path move by tens of ps with any change of the tree
@@ -178,8 +199,9 @@ on clean clones of commit `d3d3c23`:
   (+95.4 ps) to lane 1 (+110.9 ps) in the 1,200 MHz grade and from lane 7 (+77.1 ps) to lane 4
   (+69.1 ps) in the compact derivative. Release 1.6 moved them again, to lane 4 (+92.9 ps) in the
   1.0 grade, lane 2 (+93.9 ps) in the 1,200 MHz grade and lane 2 (+95.1 ps) in the compact
-  derivative (run 027). The
-  spares push no lane cell apart.
+  derivative (run 027), and release 1.7 to lane 0 (+93.8 ps), lane 4 (+97.5 ps) and lane 4
+  (+92.2 ps). Run 028 gives every lane's worst loop path with its slack, its cells and its cells
+  by threshold voltage. The spares push no lane cell apart.
 - In release 1.5's 1,200 MHz grade (run 025) the banks' read buses filled M3, M5 and M7 to 90 to
   98 % in the tightest window of the channel between bank columns 2 and 3 (97.6, 92.6 and 90.3 % at (66.12, 28.50) um,
   `5_route_corridor.rpt`; release 1.3: 96.8, 92.6 and 94.4 %, `runs/019_first_route_room.rst`).
@@ -199,32 +221,32 @@ on clean clones of commit `d3d3c23`:
   The router's own timer counts inputs that switch together and was 6.8 ps slower on one
   OA332x1 of the worst port path of release 1.2's 1.0 base, so a top timed with that timer reads
   the block slightly slower than the models say (`runs/017_release_1_2_clean.rst`). The gap was
-  not measured again on the layouts of releases 1.3 to 1.6.
+  not measured again on the layouts of releases 1.3 to 1.7.
 
 - The sign-off's DRC deck runs on a sample of the die: 51 of its 252 windows in each run of
-  the bases, 45 of 221 in the compact derivative (the sign-off reports of runs 025 to 027). The
-  layouts of releases 1.3 to 1.6 were checked with the default draw only; release 1.0's was checked
+  the bases, 45 of 221 in the compact derivative (the sign-off reports of runs 025 to 028). The
+  layouts of releases 1.3 to 1.7 were checked with the default draw only; release 1.0's was checked
   with fourteen more draws (`doc/release_notes.rst`, release 1.1).
-- The 1,200 MHz grade keeps the least setup slack, +20.7 ps in sign-off, on the `res_ready` port
-  into the result registers, which was release 1.3's worst path at +29.1 ps and release 1.5's
-  second (+22.5 ps in the router's timer, run 025). The port's window is the 363 ps that the budget
+- The 1,200 MHz grade keeps the least setup slack, +18.6 ps in sign-off, on the `res_ready` port
+  into the result registers (`res_data[46]`), which was release 1.3's worst path at +29.1 ps and
+  release 1.5's second (+22.5 ps in the router's timer, run 025). The same port is the 1.0
+  grade's worst path, at +56.1 ps; the compact derivative's is lane 5's `imag_total[11]`, at
+  +64.7 ps. The port's window is the 363 ps that the budget
   leaves less the spread between its shortest and longest paths, so a clock offset does not
   widen it.
-- About 400 hold cells in each configuration sit on the input ports, whose minimum input delay of
-  0 at the mean arrival needs one delay cell each (411, 521 and 637 in release 1.6; the
-  1,200 MHz grade needs a second cell on about 120 ports and the compact derivative on about 240,
-  see above).
+- About 400 input port bits in each configuration need hold cells, since a minimum input delay
+  of 0 at the mean arrival needs one delay cell each: 511, 613 and 443 cells on 397, 402 and 392
+  bits, so that about 110, 210 and 50 bits take a second cell (see above).
 - The 1,200 MHz grade's lane regions fix the lanes' places while the crossbar stays near the
   banks, so the crossbar's wires into the lanes are longer than with free placement: a path wire
-  mean of 67 um with 100.2 ps of slack (`make GRADE=1200 report-classes`), against 47 um with
+  mean of 69 um with 86.1 ps of slack on the routed block (`make GRADE=1200 report-classes`), against 47 um with
   free placement in `runs/013_1200_route_overflow.rst`. Keeping each lane's crossbar register in
   its lane drew the banks' read buses into every lane and left the first global route short of
   tracks (run 013).
-- The SRAM inputs read more hold slack on the global-route estimate than after extraction: on
-  average 1 to 7 ps more at SS and FF (`make report-correlation`: -6.6 and -5.3 ps in the 1.0
-  grade, -2.1 and -1.3 ps in the 1,200 MHz grade, -4.0 and -3.9 ps in the compact derivative).
-  The repair on the extracted routed block therefore changes some cells in each run (15, 128 and
-  104).
+- The compact derivative's SRAM inputs read more hold slack on the router's estimate than after
+  extraction: 3.6 and 3.2 ps on average at SS and FF (`make GRADE=compact report-correlation`),
+  against -0.8 and +0.1 ps in the 1.0 grade and +0.1 and +0.5 ps in the 1,200 MHz grade, so the
+  repair on the extracted routed block changes some of its cells.
 - The SRAMs are black boxes in the GDS and LVS, their timing views are typical only (10 %
   derate, estimates), and the kit has no antenna rules and no LVS device extraction.
 - The Liberty models carry neither the reset pins' one-period bound nor the OCV derate, and
@@ -233,44 +255,45 @@ on clean clones of commit `d3d3c23`:
 
 ## Targets and results
 
-Release 1.6's figures come from whole sign-offs from clean clones of commit `d3d3c23` with empty
+Release 1.7's figures come from whole sign-offs from clean clones of commit `ad8374a` with empty
 build and home folders (`make signoff RECORD=1`, `make GRADE=1200 signoff RECORD=1` and
-`make GRADE=compact signoff RECORD=1`), run one after another, and from `make report-srams` on
-the same builds, run 027, which sets them beside run 026 and release 1.5. They are recorded in
-`runs/signoff.csv`. Release 1.5's figures (run 025) and those of earlier releases are in
-`doc/release_notes.rst`. The figures under the weak points name their runs.
+`make GRADE=compact signoff RECORD=1`), run one after another, from the project's checks on the
+same builds at commit `838c035`, and from `make report-srams` and `make power-report` on them, run
+028, which sets them beside run 027 (release 1.6). They are recorded in `runs/signoff.csv`.
+Release 1.6's figures (run 027) and those of earlier releases are in `doc/release_notes.rst`. The
+figures under the weak points name their runs.
 
-| target | specification | 1.0 grade, release 1.6, run 027 | 1,200 MHz grade, release 1.6, run 027 | compact derivative, release 1.6, run 027 |
+| target | specification | 1.0 grade, release 1.7, run 028 | 1,200 MHz grade, release 1.7, run 028 | compact derivative, release 1.7, run 028 |
 |---|---|---|---|---|
-| clock | 937.5 ps (1.0 and compact) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +49.1 ps | setup +20.7 ps | setup +51.2 ps |
-| hold | met at SS and FF | +26.8 ps SS, +10.1 ps FF | +21.1 ps SS, +10.1 ps FF | +27.2 ps SS, +10.3 ps FF |
+| clock | 937.5 ps (1.0 and compact) or 833.3 ps at SS, 0.63 V, 100 C, 5 % OCV | setup +56.1 ps | setup +18.6 ps | setup +64.7 ps |
+| hold | met at SS and FF | +28.2 ps SS, +10.0 ps FF | +25.5 ps SS, +10.0 ps FF | +26.0 ps SS, +9.5 ps FF |
+| gap between passes | first tap at most 10 cycles after the last, kernel writes included | met in every bench run, 48 of 48 write trials | met, 48 of 48 | met, 48 of 48 |
 | scan shift | 100 MHz, full scan, every chain | passes, 8 chains | passes, 8 chains | passes, 8 chains |
-| port registers | within 5 % of the period of the mean arrival | 12.2 ps (limit 46.9) | 12.9 ps (limit 41.7) | 17.1 ps (limit 46.9) |
-| accumulate loops | every lane closes in one cycle | worst lane 4, +92.9 ps | worst lane 2, +93.9 ps | worst lane 2, +95.1 ps |
+| port registers | within 5 % of the period of the mean arrival | 13.8 ps (limit 46.9) | 12.4 ps (limit 41.7) | 22.4 ps (limit 46.9) |
+| accumulate loops (every lane's worst path with its slack, cells and Vt mix: table in `runs/028_kernel_write_refresh.rst`) | every lane closes in one cycle | worst lane 0, +93.8 ps | worst lane 4, +97.5 ps | worst lane 4, +92.2 ps |
 | sustained workload | at least 75 % of peak | 99 % | 99 % | 99 % |
-| power | at most 50.2 mW (1.0), 56.4 mW (1,200 MHz) and 44.0 mW (compact) at the workload, with 3.0 and 3.4 mW for each SRAM | 45.0 mW | 49.6 mW | 43.985 mW |
-| outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2; compact 62 %, at most 20,492 um2 | 56.64 %, release 1.0's die and pins | 56.55 %, the same die and pins | 62.68 %, 20,492 um2, release 1.4's pins |
-| size | about 50,000 placed cells (estimate) | 39,000 cells, 59.50 % final | 39,023 cells, 59.55 % final | 38,967 cells, 65.31 % final |
-| spares | about 2 % of the cell area, every stage | 1,056, 1.86 % | 1,045, 1.84 % | 990, 1.78 % |
-| static IR drop | within 3 % per rail | 0.95 % | 1.16 % | 1.22 % |
-| Vt mix | SLVT at most 35 % of cells | 3.62 % | 7.76 % | 1.74 % |
+| power | at most 50.2 mW (1.0), 56.4 mW (1,200 MHz) and 44.0 mW (compact) at the workload, with 3.0 and 3.4 mW for each SRAM | 45.0 mW | 50.0 mW | 43.985 mW |
+| outline | 1.3:1 at 56 % starting utilization, die at most 22,655 um2; compact 62 %, at most 20,492 um2 | 56.41 %, release 1.0's die and pins | 56.63 %, the same die and pins | 62.43 %, 20,492 um2, release 1.4's pins |
+| size | about 50,000 placed cells (estimate) | 38,483 cells, 59.45 % final | 39,285 cells, 59.78 % final | 38,123 cells, 65.04 % final |
+| spares | about 2 % of the cell area, every stage | 1,078, 1.91 % | 1,023, 1.79 % | 957, 1.73 % |
+| static IR drop | within 3 % per rail | 1.12 % | 1.15 % | 1.16 % |
+| Vt mix | SLVT at most 35 % of cells | 4.29 % | 7.90 % | 1.88 % |
 | DRC and LVS | no error beyond a stock block's | 0 violations, LVS clean | 0, clean | 0, clean |
-| netlist against RTL | equivalence, a check of sign-off | every register proved, 8,406 | every register proved, 8,405 | every register proved, 8,407 |
-| coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 | 100 %, 100 %; 30 of 30, 20 of 20 |
-| hold cells at FF | at most 60 between clock gates, 60 on scan jumps between groups, 650 in all | 44, 34, 531 | 48, 37, **669** | 41, 37, **760** |
-| SRAM clock leads | 45 to 80 ps at FF on the routed block, no hold cell on an SRAM input | 49.7 to 59.2 ps, none | 52.9 to 62.7 ps, none | 49.6 to 59.4 ps, none |
-| clock insertion | mean at SS no later than release 1.5's (290.4, 286.5 and 297.3 ps) | **294.6 ps** | **320.7 ps** | **339.6 ps** |
-| clock regions | mean arrivals within 10 ps at SS and FF, tree stage | 8.3 and 6.3 ps | 4.3 and 6.0 ps | 2.0 and 5.3 ps |
+| netlist against RTL | equivalence, a check of sign-off | every register proved, 8,413 | every register proved, 8,406 | every register proved, 8,401 |
+| coverage and mutants | 90 % lines and branches; 85 % and 70 % of mutants | 100 %, 100 %; 30 of 30 (29 by the testbench alone), 20 of 20 | the same | the same |
+| hold cells at FF | at most 60 between clock gates, 60 on scan jumps between groups, 650 in all | 41, 35, 642 | **104**, 32, **813** | 38, 27, 558 |
+| SRAM clock leads | 45 to 80 ps at FF on the routed block, no hold cell on an SRAM input | 45.0 to 59.2 ps, none | 53.4 to 68.3 ps, none | 45.2 to 60.2 ps, none |
+| clock insertion | mean at SS no later than release 1.5's (290.4, 286.5 and 297.3 ps) | **300.9 ps** | **321.9 ps** | **340.1 ps** |
+| clock regions | mean arrivals within 10 ps at SS and FF, tree stage | 6.8 and 4.4 ps | 1.5 and 9.0 ps | 7.5 and 3.4 ps |
 
 Figures in bold miss their target; `tb/pending` holds the hold cell misses open for `make
 check-hold-classes`, and the known weak points above give their causes.
 
-Power by phase of the workload (`make power-report` on the same builds, run 027): 31.2, 44.3,
-67.0 and 33.2 mW in the kernel load, a tile load, compute and waiting in the 1.0 grade; 35.1,
-50.0, 75.2 and 37.6 mW in the 1,200 MHz grade; 30.8, 44.1, 64.7 and 32.5 mW in the compact
-derivative, each with the SRAMs' allowance (27.0 and 30.6 mW), against 30.6, 43.8, 64.3 and
-32.2 mW, 34.6, 49.4, 72.6 and 36.5 mW and 30.5, 43.7, 64.1 and 32.1 mW in release 1.5 (run 025).
-Compute rises most, by 2.7 and 2.6 mW in the bases, whose clock trees take 6.4 and 6.9 mW of it.
+Power by phase of the workload (`make power-report` on the same builds, run 028): 31.2, 44.4,
+66.9 and 33.2 mW in the kernel load, a tile load, compute and waiting in the 1.0 grade; 35.3,
+50.2, 75.9 and 37.9 mW in the 1,200 MHz grade; 30.9, 44.0, 64.6 and 32.6 mW in the compact
+derivative, each with the SRAMs' allowance (27.0 and 30.6 mW), against 31.2, 44.3, 67.0 and
+33.2 mW, 35.1, 50.0, 75.2 and 37.6 mW and 30.8, 44.1, 64.7 and 32.5 mW in release 1.6 (run 027).
 
 ## Using the repository
 
