@@ -14,8 +14,9 @@ mends the kernel unit, lays out all three configurations again and signs them of
 The mend
 ========
 
-Two forms were judged, each through the whole bench and through the compact derivative's first
-global route, the configuration with the least room beside the kernel SRAM.
+Two forms were judged, each through the testbench (every run at 937.5 ps, with coverage and the
+mutant draw, and the gap run also at 833.3 ps) and through the compact derivative's first global
+route, the configuration with the least room beside the kernel SRAM.
 
 - Write-through: a write also loads each shadow word that holds its address, straight from the
   register unit's write data. The gap run passed (48 of 48 trials within the limit at both
@@ -218,8 +219,12 @@ Clocks, SRAM leads, lanes and power by phase
      - lane 2 +93.9 / lane 4 +97.5 ps
      - lane 2 +95.1 / lane 4 +92.2 ps
 
-Banks 2 and 3 of the 1.0 grade and of the compact derivative lead their input registers by
-45.0 and 45.2 ps at FF, on the bar of 45 ps, with no hold cell on any SRAM input.
+Banks 2 and 3 of the 1.0 grade and of the compact derivative lead their input registers by 45.0
+to 45.3 ps at FF on average (45.3 and 45.0 ps in the 1.0 grade, 45.2 and 45.2 ps in the compact
+derivative), on the bar of 45 ps, with no hold cell on any SRAM input. The SRAM inputs' hold slack
+read after extraction against the router's estimate on the same blocks (``make
+report-correlation``) differs by -0.8 and +0.1 ps on average at SS and FF in the 1.0 grade, +0.1
+and +0.5 ps in the 1,200 MHz grade and -3.6 and -3.2 ps in the compact derivative.
 
 Each lane's accumulate loop is given below from ``make check-lane-loops`` on the three signed-off
 blocks (``build/checks/lane_loops.log`` and its ``GRADE=1200`` and ``GRADE=compact`` forms): the

@@ -166,7 +166,8 @@ on clean clones of commit `ad8374a`:
   window reads 108 %, at (29.6, 62.7) um over the bank array, and detailed routing and the
   sign-off's DRC passed.
 - Banks 2 and 3 of the 1.0 grade and of the compact derivative lead their input registers by
-  45.0 and 45.2 ps at FF (`make report-srams`), on the bar of 45 ps; no SRAM input has a hold cell.
+  45.0 to 45.3 ps at FF on average (`make report-srams`), on the bar of 45 ps; no SRAM input has a
+  hold cell.
 
 - The sign-off's `rtl` check now proves every register, output and SRAM input of all three
   configurations, but its solver still stops each call at 3,000 conflicts. In releases 1.0 to 1.4
