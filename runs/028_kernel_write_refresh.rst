@@ -313,6 +313,9 @@ views-check`` passed in every configuration. ``make doc-images`` on the three cl
 pictures in ``doc/images``. ``runs/signoff.csv`` holds the three configurations' rows from these
 runs.
 
+``.ci/run`` on a clean clone of ``b285d5e`` (this run's record and documents on top of
+``838c035``) with an empty home folder ended with ``ci: 8 passed, 0 failed`` in about 15 minutes.
+
 What was not checked
 ====================
 
