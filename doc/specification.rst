@@ -264,8 +264,7 @@ a tap is issued.
        and point generator idle)
      - 4
    * - group's phase pair fixed to ``kernel_ready``
-     - 6, or 7 with a register-port kernel access pending, or 8 when that
-       access is a write with a refresh
+     - 6, or 7 with a register-port kernel access pending
    * - pass start to the issue of tap 0
      - 1
    * - issue of a tap to its accumulate
@@ -296,7 +295,7 @@ because more channels of its pair may still come. It also waits until no
 channel has entered the window for four cycles, so that the member pipeline
 has seen every channel. Its kernel fetch goes ahead: the pair is fixed by
 T + 1 at the latest (T as below), the fetch takes six cycles and a kernel
-access delays it by two cycles at most, so the kernel is ready by T + 9. A
+access delays it by one cycle at most, so the kernel is ready by T + 8. A
 kernel write while the group waits leaves its kernel ready (see Kernel access).
 
 A deadline ends the wait. It is armed in the cycle of a pass's last tap
@@ -382,8 +381,11 @@ equal), and it raises the acknowledge once the shadow holds the new word. The
 refresh runs to its end through a register reset, as the write does, so the
 shadow never falls behind the SRAM. A write never lands between the four reads
 of one fetch, and the active register takes the shadow only at a pass start,
-so every pass uses a kernel read at one time. An access delays a fetch by one
-cycle, or by two when it is a write with a refresh.
+so every pass uses a kernel read at one time. When a fetch is due in the
+refresh cycle, the fetch takes that cycle and the refresh is dropped, because
+the fetch replaces the whole shadow with words read after the write. The write
+is then acknowledged as a plain write. An access thus delays a fetch by one
+cycle at most.
 
 Register map
 ============

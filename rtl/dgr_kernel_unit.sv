@@ -63,12 +63,16 @@ module dgr_kernel_unit (
   // An access waits until every read of a fetch has landed, so that a write never falls inside a fetch.
   // A write to a word that the shadow holds is followed by a refresh, a read of the same address in
   // the next cycle whose word goes into those shadow words, so the shadow stays valid across a write.
+  // A fetch that is wanted in the refresh cycle takes that cycle instead: it replaces the whole shadow
+  // with words read after the write, so the refresh is dropped and the write ends as a plain write.
+  // An access thus delays a fetch by one cycle at most.
   logic fetch_busy;
   logic quiet;
   logic access_pending;
   logic start_access;
   logic start_refresh;
   logic start_fetch;
+  logic refresh_dropped;
   logic issue_fetch;
   logic issue;
 
@@ -77,7 +81,8 @@ module dgr_kernel_unit (
   assign access_pending = kernel_request_sync & ~kernel_acknowledge & ~access_reset;
   assign start_access = access_pending & quiet;
   assign start_refresh = start_access & kernel_write & (|access_hit);
-  assign start_fetch = group_valid & ~shadow_match & ~fetch_busy & ~start_access & ~refresh;
+  assign start_fetch = group_valid & ~shadow_match & ~fetch_busy & ~start_access;
+  assign refresh_dropped = refresh & start_fetch;
   assign issue_fetch = start_fetch | fetch_active;
   assign issue = issue_fetch | start_access | refresh;
 
@@ -141,7 +146,8 @@ module dgr_kernel_unit (
 
   // Track a refresh to its shadow words
   // Like the write before it, a refresh runs to its end through a register reset, so the shadow
-  // never falls behind the memory. A refreshing write is acknowledged once the shadow holds its word.
+  // never falls behind the memory. A refreshing write is acknowledged once the shadow holds its word,
+  // and a write whose refresh was dropped for a fetch as a plain write is.
   always_ff @(posedge clk) begin
     if (core_reset) begin
       refresh <= 1'b0;
@@ -149,7 +155,7 @@ module dgr_kernel_unit (
       refresh_capture <= 1'b0;
     end else begin
       refresh <= start_refresh;
-      refresh_read <= refresh;
+      refresh_read <= refresh & ~start_fetch;
       refresh_capture <= refresh_read;
     end
   end
@@ -254,7 +260,7 @@ module dgr_kernel_unit (
       kernel_acknowledge <= 1'b0;
     end else if (~kernel_request_sync) begin
       kernel_acknowledge <= 1'b0;
-    end else if (write_access | capture_access | refresh_capture) begin
+    end else if (write_access | refresh_dropped | capture_access | refresh_capture) begin
       kernel_acknowledge <= 1'b1;
     end
   end
