@@ -32,6 +32,10 @@ Release 1.7 changes the RTL after the freeze for one finding of the testbench's
 gap run, case K1: a kernel write no longer clears the shadow kernel register
 (run 028).
 
+Release 1.8 changes the RTL after the freeze for one finding against the
+latency table, case K2: a fetch no longer waits for the refresh after a kernel
+write (run 029).
+
 Cases
 =====
 
@@ -418,13 +422,30 @@ Cases
      - A write leaves the shadow valid. A write to one of the four words that
        the shadow holds is followed by a refresh, a read of the same address
        into each shadow word that holds it, and is acknowledged once the
-       shadow holds the new word. An access delays a fetch by two cycles at
-       most, so a waiting group's kernel is ready by T + 9.
+       shadow holds the new word. A fetch that falls due in the refresh
+       cycle takes that cycle instead and the refresh is dropped (case K2),
+       so a waiting group's kernel is ready by T + 8.
      - ``+test=gap`` with its 48 kernel writes against a waiting group and
        ``gap_rule``; the kernel write bench
        (``tests/dgr_kernel_write_tb.sv``) and its fault
        ``tests/faults/kernel_refresh_lost.patch``; the whole sign-off of each
-       configuration (run 028)
+       configuration (runs 028 and 029)
+   * - K2
+     - high
+     - A write to a word of the cached pair held a waiting fetch of another
+       pair in its own cycle and in the refresh cycle after it, so a request
+       behind that fetch gave its result two cycles late, against the
+       latency table's one cycle for a pending kernel access. The results
+       were right.
+     - A fetch no longer waits for a refresh. A fetch wanted in the refresh
+       cycle takes the memory cycle, the refresh read is dropped and the
+       write is acknowledged as a plain write; the fetch replaces the whole
+       shadow with words read after the write. An access delays a fetch by
+       one cycle at most.
+     - the kernel write bench's sweep of a write to a cached word, a read and
+       a write to another word across the fetch of a request, and its fault
+       ``tests/faults/kernel_fetch_held_by_refresh.patch``; ``+test=gap``; the
+       whole sign-off of each configuration (run 029)
 
 Checks
 ======
@@ -484,9 +505,14 @@ all ones.
        pair of one phase, with the block idle, among running passes, among
        passes held by the result port and at the pair's fetch, with every
        request accepted after ``reg_ack`` judged against the new word, and
-       writes one address bit beside the pair. It fails when the refresh no
-       longer loads shadow word 1
-       (``tests/faults/kernel_refresh_lost.patch``).
+       writes one address bit beside the pair; then a write to a word of the
+       cached pair, a read and a write to a word of no held pair, each raised
+       in 61 trials half a ``clk`` cycle apart across the fetch of a
+       one-channel request on the idle block, with the request's result
+       allowed one cycle more than with no access. It fails when the refresh
+       no longer loads shadow word 1
+       (``tests/faults/kernel_refresh_lost.patch``) and when a fetch waits for
+       the refresh (``tests/faults/kernel_fetch_held_by_refresh.patch``).
    * - assertion ``kernel_withdrawal`` in the register unit
      - no kernel request in the ``cfg_clk`` cycle after a core reset is seen,
        which the ports cannot show. ``+test=resets`` fails on it when the

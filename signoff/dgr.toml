@@ -146,7 +146,8 @@ reason = "the state register holds one of its three codes from reset on, so the 
 # Each of the four shadow words, and both words of a pair of one phase, is written with the block idle,
 # among running passes, among passes held by the result port and at the pair's fetch. Every request
 # taken after reg_ack must compute with the new word. Writes one address bit beside the pair must
-# leave its results unchanged.
+# leave its results unchanged. A write to a cached word, a read and a write to another word, each raised
+# across the fetch of a request on the idle block, may delay its result by one cycle at most.
 [[extra_bench]]
 top = "dgr_kernel_write_tb"
 files = ["model/dgr_model_pkg.sv", "tests/dgr_kernel_write_tb.sv"]
@@ -166,4 +167,12 @@ fails = "bench:run/test=resets"
 [[fault]]
 patch = "tests/faults/kernel_refresh_lost.patch"
 command = "signoff run signoff/dgr.toml --only coverage -j 2 --out build/faults/kernel_refresh_lost"
+says = "of dgr_kernel_write_tb does not pass"
+
+# Fetch held by the refresh after a kernel write
+# Only the kernel write bench raises a write to a cached word in the cycle of a fetch and times the
+# request behind it, so this fault too is judged by the message of a coverage run on the copy.
+[[fault]]
+patch = "tests/faults/kernel_fetch_held_by_refresh.patch"
+command = "signoff run signoff/dgr.toml --only coverage -j 2 --out build/faults/kernel_fetch_held_by_refresh"
 says = "of dgr_kernel_write_tb does not pass"

@@ -8,6 +8,10 @@ module dgr_kernel_write_tb;
   localparam int ACK_LIMIT = 400;
   localparam int DRAIN_LIMIT = 20000;
 
+  // Raise of an access after a request, in half clk cycles
+  localparam int SWEEP_FIRST = -44;
+  localparam int SWEEP_LAST = 16;
+
   typedef enum logic [7:0] {KADDR = 8'h03, KDATA_LO = 8'h04, KDATA_HI = 8'h05} register_t;
 
   logic clk, cfg_clk, rst_n, cfg_rst_n;
@@ -40,6 +44,9 @@ module dgr_kernel_write_tb;
   // Moments of a kernel write: block idle, passes running, passes held by the result port, at the pair's fetch
   typedef enum {IDLE, IN_PASSES, HELD, AT_FETCH} moment_t;
 
+  // Kernel accesses raised across a fetch
+  typedef enum {NO_ACCESS, HIT_WRITE, READ, PLAIN_WRITE} access_t;
+
   dgr_reference model;
   outcome_t     expected[int];
   logic [127:0] request_queue[$];
@@ -58,6 +65,16 @@ module dgr_kernel_write_tb;
   int           older_results;
   int           newer_results;
   int           accepted_count;
+  longint       cycle;
+  real          clk_rise_time;
+  longint       raise_cycle;
+  longint       accept_cycle[int];
+  longint       result_cycle[int];
+  pair_t        fetch_pairs[2];
+  int           fetch_turn;
+  bit           offer_armed;
+  real          offer_time;
+  logic [127:0] offer_word;
 
   // Print progress, or a failed check when failed is set
   function automatic void report(bit failed, string message);
@@ -189,6 +206,27 @@ module dgr_kernel_write_tb;
       take_result(res_data);
   end
 
+  // Cycles of port transfers
+  always @(posedge clk) begin
+    cycle++;
+    clk_rise_time = $realtime;
+    if (req_valid === 1'b1 && req_ready === 1'b1)
+      accept_cycle[int'(req_data[116:105])] = cycle;
+    if (res_valid === 1'b1 && res_ready === 1'b1)
+      result_cycle[int'(res_data[79:68])] = cycle;
+  end
+
+  always @(posedge reg_req)
+    raise_cycle = cycle;
+
+  // Queue a request at a set time, while the main process waits on the register port
+  always begin
+    wait (offer_armed);
+    #(offer_time - $realtime);
+    request_queue.push_back(offer_word);
+    offer_armed = 0;
+  end
+
   // Write one register and wait for reg_ack
   task automatic register_write(logic [7:0] address, logic [31:0] data);
     int waited;
@@ -205,6 +243,24 @@ module dgr_kernel_write_tb;
     if (reg_ack !== 1'b1)
       report(1, $sformatf("register access to %h not acknowledged in %0d cycles", address, ACK_LIMIT));
     ack_time = $realtime - CFG_PERIOD / 2.0;
+    reg_req = 1'b0;
+  endtask
+
+  // Read one register and wait for reg_ack
+  task automatic register_read(logic [7:0] address, output logic [31:0] data);
+    int waited;
+    @(negedge cfg_clk);
+    reg_we = 1'b0;
+    reg_addr = address;
+    reg_req = 1'b1;
+    waited = 0;
+    do begin
+      @(negedge cfg_clk);
+      waited++;
+    end while (reg_ack !== 1'b1 && waited < ACK_LIMIT);
+    if (reg_ack !== 1'b1)
+      report(1, $sformatf("register read of %h not acknowledged in %0d cycles", address, ACK_LIMIT));
+    data = reg_rdata;
     reg_req = 1'b0;
   endtask
 
@@ -256,14 +312,21 @@ module dgr_kernel_write_tb;
     wait_cycles(20);
   endtask
 
-  // Queue one request whose channels share pair p and lie inside the tile
-  function automatic void send_on(pair_t p, int first, int count);
+  // Form one request whose channels share pair p and lie inside the tile
+  function automatic logic [127:0] request_on(pair_t p, int first, int count);
     int u;
     int v;
+    logic [127:0] word;
     u = $urandom_range(11, 3) * 4096 + p.phase_u * 32 + $urandom_range(31);
     v = $urandom_range(11, 3) * 4096 + p.phase_v * 32 + $urandom_range(31);
-    request_queue.push_back(request_word(24'(u), 24'(v), 24'd0, 24'd0, first, count, next_tag));
+    word = request_word(24'(u), 24'(v), 24'd0, 24'd0, first, count, next_tag);
     next_tag = (next_tag + 1) % 4096;
+    return word;
+  endfunction
+
+  // Queue one such request
+  function automatic void send_on(pair_t p, int first, int count);
+    request_queue.push_back(request_on(p, first, count));
   endfunction
 
   // Queue one request of two passes at most, from a random first channel to channel 15
@@ -383,6 +446,100 @@ module dgr_kernel_write_tb;
     drain("pair of the word written beside the cached pair");
   endtask
 
+  // One request of one channel on the pair not cached, with an access raised offset ns after the request
+  // The raise lands on a falling cfg_clk edge in the second quarter of a clk cycle in every trial, so that
+  // the time from the raise to the access start stays the same and each half-cycle step of offset moves
+  // the start across the request's fetch by one clk cycle at most.
+  task automatic fetch_trial(access_t access, real offset, output int latency, output int raised);
+    pair_t held;
+    pair_t next;
+    int address;
+    int tag;
+    real raise_time;
+    logic [63:0] word;
+    logic [31:0] data;
+    held = fetch_pairs[fetch_turn];
+    next = fetch_pairs[1 - fetch_turn];
+    fetch_turn = 1 - fetch_turn;
+
+    // stage the access
+    word = random_kernel_word();
+    address = word_address(held, $urandom_range(3));
+    if (access == PLAIN_WRITE)
+      do
+        address = $urandom_range(255);
+      while (in_pair(held, address) || in_pair(next, address));
+    if (access != NO_ACCESS)
+      register_write(KADDR, 32'(address));
+    if (access == HIT_WRITE || access == PLAIN_WRITE)
+      register_write(KDATA_LO, word[31:0]);
+
+    // offer the request and raise the access
+    do
+      @(negedge cfg_clk);
+    while ($realtime - clk_rise_time < clk_period / 4.0 || $realtime - clk_rise_time >= clk_period / 2.0);
+    raise_time = $realtime + 5 * CFG_PERIOD;
+    tag = next_tag;
+    offer_word = request_on(next, 0, 1);
+    offer_time = raise_time - offset;
+    offer_armed = 1;
+    #(raise_time - 1.0 - $realtime);
+    if (access == READ) begin
+      register_read(KDATA_LO, data);
+      if (data !== model.kernel_word[address][31:0])
+        report(1, $sformatf("kernel word %0d reads %h, expected %h", address, data, model.kernel_word[address][31:0]));
+    end else if (access != NO_ACCESS) begin
+      commit_word(address, word);
+    end
+    wait (!offer_armed);
+
+    // take the result
+    drain($sformatf("%s across a fetch", access.name()));
+    latency = 0;
+    raised = 0;
+    if (accept_cycle.exists(tag) && result_cycle.exists(tag)) begin
+      latency = int'(result_cycle[tag] - accept_cycle[tag]);
+      raised = int'(raise_cycle - accept_cycle[tag]);
+    end else begin
+      report(1, $sformatf("%s across a fetch: request %0d has no result", access.name(), tag));
+    end
+  endtask
+
+  // Sweep one kind of access across the fetch in steps of half a clk cycle
+  task automatic fetch_sweep(access_t access, int baseline);
+    int latency;
+    int raised;
+    int earliest;
+    int latest;
+    int worst;
+    int on_time;
+    int one_late;
+    int later;
+    earliest = 1 << 30;
+    latest = -(1 << 30);
+    worst = 0;
+    on_time = 0;
+    one_late = 0;
+    later = 0;
+    for (int step = SWEEP_FIRST; step <= SWEEP_LAST; step++) begin
+      fetch_trial(access, step * clk_period / 2.0, latency, raised);
+      earliest = (raised < earliest) ? raised : earliest;
+      latest = (raised > latest) ? raised : latest;
+      worst = (latency > worst) ? latency : worst;
+      if (latency <= baseline) begin
+        on_time++;
+      end else if (latency == baseline + 1) begin
+        one_late++;
+      end else begin
+        later++;
+        report(1, $sformatf("%s raised in cycle %0d of the request: result after %0d cycles, %0d with no access",
+                            access.name(), raised, latency, baseline));
+      end
+    end
+    report(0, $sformatf("%s raised in cycles %0d to %0d of the request: worst latency %0d cycles against %0d with no access (%0d trials on time, %0d one cycle late, %0d later)",
+                        access.name(), earliest, latest, worst, baseline, on_time, one_late, later));
+  endtask
+
   // Reset, kernel and tile
   task automatic start();
     // hold both resets for twice the specification's minimum
@@ -418,6 +575,9 @@ module dgr_kernel_write_tb;
 
   initial begin
     pair_t p;
+    int latency;
+    int raised;
+    int baseline;
     req_valid = 1'b0;
     req_data = '0;
     res_ready = 1'b0;
@@ -441,6 +601,7 @@ module dgr_kernel_write_tb;
     older_results = 0;
     newer_results = 0;
     accepted_count = 0;
+    offer_armed = 0;
     model = new();
     if (!$value$plusargs("seed=%d", seed))
       seed = 1;
@@ -473,6 +634,33 @@ module dgr_kernel_write_tb;
       write_trial(p, w, HELD, 300);
       write_trial(p, w, AT_FETCH, $urandom_range(40));
     end
+
+    // Kernel accesses across the fetch of a request on an idle block
+    // The two pairs share no phase and take turns in the shadow, so each request also uses the words
+    // written two trials before.
+    fetch_pairs[0] = random_pair(0);
+    do
+      fetch_pairs[1] = random_pair(0);
+    while (in_pair(fetch_pairs[0], 2 * fetch_pairs[1].phase_u) || in_pair(fetch_pairs[0], 2 * fetch_pairs[1].phase_v));
+    fetch_turn = 0;
+    report(0, $sformatf("accesses across a fetch, pairs (%0d, %0d) and (%0d, %0d)", fetch_pairs[0].phase_u, fetch_pairs[0].phase_v,
+                        fetch_pairs[1].phase_u, fetch_pairs[1].phase_v));
+    send_on(fetch_pairs[0], 0, 1);
+    drain("caching the first pair");
+
+    // latency with no access
+    fetch_trial(NO_ACCESS, 0.0, baseline, raised);
+    for (int trial = 0; trial < 3; trial++) begin
+      fetch_trial(NO_ACCESS, 0.0, latency, raised);
+      if (latency != baseline)
+        report(1, $sformatf("a request with no access took %0d cycles, an earlier one %0d", latency, baseline));
+    end
+    report(0, $sformatf("a request with no access gives its result after %0d cycles", baseline));
+
+    // each kind of access
+    fetch_sweep(HIT_WRITE, baseline);
+    fetch_sweep(READ, baseline);
+    fetch_sweep(PLAIN_WRITE, baseline);
 
     report(0, $sformatf("%0d requests, %0d results judged on the current kernel, %0d in flight at a write (%0d old, %0d new)",
                         accepted_count, strict_results, older_results + newer_results, older_results, newer_results));
