@@ -4,7 +4,8 @@
 # name. The first row whose expression matches decides, so a configuration whose fields lie
 # elsewhere needs no table of its own. The pass gate loads the lane registers of the issuing pass,
 # which feed the result unit's tags and the crossbar's selects with no logic between, so all three
-# stand in the control region.
+# stand in the control region. Where the settings gate the spare flops' clock, each region's gate
+# takes that region.
 set clock_region_table {
   {^u_engine\.g_bank\[}                 banks
   {^u_load_control\.}                   banks
@@ -25,6 +26,10 @@ set clock_region_table {
   {^u_cfg_reset_core_sync\.}            control
   {^u_engine\.u_count_gate\.}           weights
   {^u_engine\.(tap_|stage_|engine_)}    weights
+  {^clk_spare_gate_banks$}              banks
+  {^clk_spare_gate_lanes$}              lanes
+  {^clk_spare_gate_weights$}            weights
+  {^clk_spare_gate_control$}            control
 }
 set clock_regions {banks lanes weights control}
 

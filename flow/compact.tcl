@@ -122,3 +122,10 @@ set routability_target 0.85
 # The lean tree left the derivative's first route one track short on M6 north-west of the kernel
 # SRAM, so M6 keeps back 15 % of its tracks instead of 20 %.
 set route_layer_adjustments {M2 0.5 M3 0.3 M4-M5 0.2 M6 0.15 M7 0.2}
+
+# Spare flops' clock
+# With the netlist of the mended kernel unit, the derivative read 44.08 mW at the workload against
+# its goal of 44.0 (run 029). Its spare flops, which hold tied data, took 0.12 mW of that at their
+# clock pins and the leaf buffers that fed them about 0.2 mW more, so their clock runs only in scan
+# and while the core is reset (flow/cts.tcl).
+set spare_flop_gating 1

@@ -99,6 +99,71 @@ puts "took [llength $sram_gates] SRAM clock gates off their nets"
 # Regions of the clk sinks
 # The registers of each region give its centroid, which places the region's driver.
 collect_region_points
+
+# Gate the spare flops' clock where the settings ask for it
+# A spare flop holds its tied data, so its clock pin spends power in every cycle for nothing. Where
+# the power goal is tight, the spare flops of clk in each clock region hang below a clock gate of
+# their own, clk_spare_gate_REGION. Its test enable is scan_en, so the flops shift in scan, and its
+# enable is the core reset, the inverted output of the core reset synchroniser's last stage, so
+# their clock runs only while the core is reset. A tied enable would stop the clock for the timer
+# as well and leave the flops unclocked. Each flop keeps the region that its scan chain gives it,
+# and the gate stands at the centroid of its flops. A metal-only change that uses a spare flop
+# moves its clock pin onto a branch of its region's tree beside it.
+if {[info exists spare_flop_gating] && $spare_flop_gating} {
+  set reset_stage ""
+  foreach inst [$block getInsts] {
+    if {[string match {u_core_reset_sync.q$*} [string map {\\ {}} [$inst getName]]]} {
+      set reset_stage $inst
+    }
+  }
+  if {$reset_stage eq "" || [$reset_stage findITerm QN] eq "NULL" || [[$reset_stage findITerm QN] getNet] eq "NULL"} {
+    error "cts: no inverted output of the core reset synchroniser's last stage"
+  }
+  set core_reset_net [[$reset_stage findITerm QN] getNet]
+  set spare_flops [dict create]
+  foreach iterm [[$block findNet clk] getITerms] {
+    set inst [$iterm getInst]
+    if {[string match spare_*_flop [$inst getName]]} {
+      set region [sink_region $inst]
+      if {$region eq ""} {
+        error "cts: spare flop [$inst getName] matches no clock region"
+      }
+      dict lappend spare_flops $region $iterm
+    }
+  }
+  collect_trunk_obstacles
+  set spare_gate_master [[ord::get_db] findMaster ICGx1_ASAP7_75t_L]
+  set scan_enable_net [[$block findBTerm scan_en] getNet]
+  dict for {region iterms} $spare_flops {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+      lassign [inst_center [$iterm getInst]] flop_x flop_y
+      incr x $flop_x
+      incr y $flop_y
+    }
+    set x [expr {$x / [llength $iterms]}]
+    set y [expr {$y / [llength $iterms]}]
+    set gate [odb::dbInst_create $block $spare_gate_master clk_spare_gate_$region]
+    lassign [nearest_free_site $x $y $spare_gate_master] cell_x cell_y orient
+    $gate setOrient $orient
+    $gate setLocation $cell_x $cell_y
+    $gate setPlacementStatus PLACED
+    dict lappend ::trunk_row_cells $cell_y [list $cell_x [expr {$cell_x + [$spare_gate_master getWidth]}]]
+    [$gate findITerm ENA] connect $core_reset_net
+    [$gate findITerm SE] connect $scan_enable_net
+    [$gate findITerm CLK] connect [$block findNet clk]
+    set gated_net [odb::dbNet_create $block clk_spare_net_$region]
+    [$gate findITerm GCLK] connect $gated_net
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $gated_net
+    }
+    puts [format "spare flops in region %s: %d below clk_spare_gate_%s at (%.1f, %.1f) um, enabled by %s" $region \
+      [llength $iterms] $region [expr {$x / 1000.0}] [expr {$y / 1000.0}] [$core_reset_net getName]]
+  }
+  detailed_placement
+}
 set clk_net [$block findNet clk]
 set region_registers [clk_registers_by_region]
 if {[dict exists $region_registers ""]} {
