@@ -227,13 +227,15 @@ module dgr_kernel_write_tb;
     offer_armed = 0;
   end
 
-  // Write one register and wait for reg_ack
-  task automatic register_write(logic [7:0] address, logic [31:0] data);
+  // Make one register access and wait for reg_ack
+  task automatic register_access(logic write, logic [7:0] address, logic [31:0] write_data,
+                                 output logic [31:0] read_data);
     int waited;
     @(negedge cfg_clk);
-    reg_we = 1'b1;
+    reg_we = write;
     reg_addr = address;
-    reg_wdata = data;
+    if (write)
+      reg_wdata = write_data;
     reg_req = 1'b1;
     waited = 0;
     do begin
@@ -241,27 +243,22 @@ module dgr_kernel_write_tb;
       waited++;
     end while (reg_ack !== 1'b1 && waited < ACK_LIMIT);
     if (reg_ack !== 1'b1)
-      report(1, $sformatf("register access to %h not acknowledged in %0d cycles", address, ACK_LIMIT));
-    ack_time = $realtime - CFG_PERIOD / 2.0;
+      report(1, $sformatf("register %s of %h not acknowledged in %0d cycles", write ? "write" : "read", address,
+                          ACK_LIMIT));
+    read_data = reg_rdata;
     reg_req = 1'b0;
+  endtask
+
+  // Write one register and wait for reg_ack
+  task automatic register_write(logic [7:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    register_access(1'b1, address, data, ignored);
+    ack_time = $realtime - CFG_PERIOD / 2.0;
   endtask
 
   // Read one register and wait for reg_ack
   task automatic register_read(logic [7:0] address, output logic [31:0] data);
-    int waited;
-    @(negedge cfg_clk);
-    reg_we = 1'b0;
-    reg_addr = address;
-    reg_req = 1'b1;
-    waited = 0;
-    do begin
-      @(negedge cfg_clk);
-      waited++;
-    end while (reg_ack !== 1'b1 && waited < ACK_LIMIT);
-    if (reg_ack !== 1'b1)
-      report(1, $sformatf("register read of %h not acknowledged in %0d cycles", address, ACK_LIMIT));
-    data = reg_rdata;
-    reg_req = 1'b0;
+    register_access(1'b0, address, 32'd0, data);
   endtask
 
   // Stage the address and low half of a kernel word, which touches no SRAM
