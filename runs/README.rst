@@ -289,6 +289,15 @@ standard-cell area with taps and fill left out.
      - 0
      - 0
      - 6,668
+   * - `029 <029_kernel_fetch_refresh.rst>`_
+     - ``5288007``
+     - a kernel fetch that takes the refresh's cycle after a kernel write, so that an access delays a fetch by one cycle at most; the kernel write bench's sweep across a fetch and its fault; new layouts of all three configurations rather than an ECO; the compact derivative's spare flops gated to keep its power goal; whole sign-offs from clean clones, SIGNOFF PASS in all three (release 1.8); hold cell bars missed in all three and held open; every lane's accumulate loop with its Vt mix; row: the 1.0 grade, the others in the record
+     - +51.5
+     - 0
+     - +10.1
+     - 0
+     - 0
+     - 6,643
 
 ``views_check.rst`` records the first check of the hand-off views, on run 008's database.
 ``signoff.csv`` holds the recorded figures of runs 009 and 010, which are equal, under ``dgr``,
@@ -299,5 +308,6 @@ has no metal-only change, so the ``dgr_eco1`` and ``dgr_1200_eco1`` rows stand i
 commit only. Run 023 added the ``dgr_compact`` row for the compact derivative of release 1.4.
 Run 024 ran single checks only and wrote no row. Run 025 renewed the ``dgr``, ``dgr_1200`` and
 ``dgr_compact`` rows for release 1.5, run 026 for release 1.6 as first built, and run 027 for
-release 1.6 with its scan order. The sign-off command compares each
+release 1.6 with its scan order, run 028 for release 1.7 and run 029 for release 1.8. The
+sign-off command compares each
 configuration's whole runs with its own rows.
