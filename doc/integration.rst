@@ -11,7 +11,9 @@ renews the netlists, layouts and timing models of all three from one changed
 RTL (see Release 1.5). Release 1.6 designs the clock structure and renews the
 layouts, timing models and insertion delays (see Release 1.6). Release 1.7 keeps
 the kernel in its shadow register across a kernel write and renews the
-layouts, timing models and insertion delays once more (see Release 1.7). It contains nine
+layouts, timing models and insertion delays once more (see Release 1.7). Release 1.8 lets a
+kernel fetch go ahead of the cache refresh after a kernel write and renews the layouts, timing
+models and insertion delays again (see Release 1.8). It contains nine
 ``fakeram_256x64`` SRAMs and needs no other macro. This note lists the views
 you receive and what the chip must provide. The ports and their protocols are
 given in *Dunegrass-DGR interface*, and the function, budgets and floorplan in
@@ -23,6 +25,58 @@ OpenROAD's extraction of the routed block, and the repaired database gives
 every view. Each table names its source: the sign-off report of that run, the
 layout and abstract it was made from, or one of the project's checks
 (``make checks``) run on that layout.
+
+Release 1.8
+===========
+
+Release 1.8 changes one timing of the kernel registers and the clock insertion delays. Its ports,
+protocols, register map, clocks, modes, port budgets, constraints and abstracts are release
+1.7's (the LEFs are unchanged byte for byte). A fetch of the kernel for a waiting request no
+longer waits for the cache refresh that follows a kernel write to a word of the cached pair: a
+register-port access delays a request's kernel by one cycle at most again, as the latency table
+of *Dunegrass-DGR specification* says. Such a write still takes up to 9 ``cfg_clk`` cycles, or 8
+when a fetch takes the refresh's cycle, and a request accepted after a write's ``reg_ack``
+computes with the new word, as before. The netlists and layouts are new, and the Liberty views
+of all three configurations are renewed in the same folders; each passed the view checks against
+its flat routed block. In ``dgr_compact`` the spare flops' clock runs only in scan and while the
+core is reset, which changes nothing at the ports. Take the mean arrivals below as the ``clk``
+and ``cfg_clk`` pins' insertion delays in place of release 1.7's (run 029, sign-off reports of
+clean clones of commits ``5288007``, ``3c58767`` and ``46003ca``).
+
+.. list-table:: Mean clock arrival at the block's registers, release 1.8, in ps after the edge at the pin
+   :header-rows: 1
+   :widths: 28 24 24 24
+
+   * - Clock, corner
+     - 1.0 grade
+     - 1,200 MHz grade
+     - ``dgr_compact``
+   * - ``clk`` at SS, TT, FF
+     - 300.7, 224.3, 181.8
+     - 320.4, 238.8, 193.5
+     - 338.4, 247.8, 196.1
+   * - ``cfg_clk`` at SS, TT, FF
+     - 179.7, 129.6, 101.9
+     - 159.6, 113.9, 88.8
+     - 160.7, 114.6, 87.9
+   * - setup, hold SS / FF (sign-off)
+     - +51.5 ps, +25.3 / +10.1 ps
+     - +21.5 ps, +24.8 / +10.2 ps
+     - +50.2 ps, +27.7 / +9.9 ps
+   * - power at the workload, TT
+     - 44.9 mW
+     - 49.7 mW
+     - 43.775 mW
+
+The sign-off skews are 58.6, 48.1 and 69.5 ps, and the port registers stay within the 5 % of
+the period that the budgets assume (24.4, 19.2 and 23.1 ps from the mean arrival), so the port
+budgets are unchanged.
+
+Release 1.8 misses two of its own hold cell bars in every configuration, which ``tb/pending``
+holds open for the project's hold cell check and which the sign-off does not judge: 91, 95 and
+132 hold cells between clock gates against 60, and 749, 725 and 945 in all against 650,
+of which 597, 537 and 742 sit at the input ports. Hold at every corner is met; the cells cost
+area and power inside the figures above.
 
 Release 1.7
 ===========
@@ -967,8 +1021,8 @@ request and result wires at the north edge and the 96 at the south edge.
 .. figure:: images/dgr_layout.png
    :width: 100%
 
-   Routed layout of release 1.7's 1.0 grade (run 028, a clean clone of commit
-   ``ad8374a``), drawn by ``make doc-images``, supply wires left out.
+   Routed layout of release 1.8's 1.0 grade (run 029, a clean clone of commit
+   ``5288007``), drawn by ``make doc-images``, supply wires left out.
    Vertical wires crowd the two bank channels, and M6, the only horizontal
    layer above the SRAMs' obstructions, carries the wires across the bank
    array.
@@ -984,8 +1038,8 @@ is left out. Port pins are marked outside the edge in the colour of their unit.
 .. figure:: images/dgr_placement_units.png
    :width: 100%
 
-   Placed cells of release 1.7's 1.0 grade (run 028, a clean clone of commit
-   ``ad8374a``) by unit, drawn by ``make doc-images``. Each SRAM's pin edge is drawn in black.
+   Placed cells of release 1.8's 1.0 grade (run 029, a clean clone of commit
+   ``5288007``) by unit, drawn by ``make doc-images``. Each SRAM's pin edge is drawn in black.
 
 The eight cube banks stand as a 2 x 4 array at the west edge with their pin
 edges facing the two channels, and the load port registers sit in the first
@@ -1153,8 +1207,8 @@ What the sign-off rests on
 Sign-off run 009 passed all 30 checks that apply (frozen, antenna, levels and
 record do not), with +80.5 ps of setup slack in ``func`` at SS and a worst hold
 slack of +10.0 ps at FF and +25.7 ps at SS in both modes. The list of open
-items, ``tb/pending``, held no row then; release 1.7 holds the two rows named
-under Release 1.7 there, none of them a sign-off check. A few of the figures rest on views that
+items, ``tb/pending``, held no row then; release 1.8 holds the six rows named
+under Release 1.8 there, none of them a sign-off check. A few of the figures rest on views that
 are less than complete, and you should carry these limits into the chip's own
 sign-off:
 

@@ -2,6 +2,75 @@
 Dunegrass-DGR release notes
 =============================
 
+Release 1.8
+===========
+
+Release 1.8 changes the RTL after the freeze for one finding against the specification's latency
+table, which before release 1.7 allowed a register-port kernel access to delay a request's kernel
+by one cycle. Release 1.7's refresh made a write to a word of the cached pair delay a waiting
+fetch of another pair by two cycles, its own and the refresh's, so such a request gave its result
+two cycles late; its results were right. A fetch that falls due in the refresh cycle now takes
+that cycle, the refresh is dropped and the write is acknowledged as a plain write, since the
+fetch replaces the whole shadow with words read after the write. An access delays a fetch by one
+cycle at most, and the latency table, Kernel access and Partial groups give that figure again.
+The gap of 10 cycles, the one-time kernel read of every pass, the new word for every pass and
+request after ``reg_ack`` and the register port's latency are release 1.7's. Ports, register map
+(``ID`` 32'h4447_5202), clocks, constraints, limits, die, pins, abstracts, the clock structure
+and the scan order are release 1.7's; the netlists, layouts and timing models are new. The
+compact derivative's spare flops hang below a clock gate of each clock region that only
+``scan_en`` and the core reset open, since its new layout read 44.078 mW against its goal of
+44.0 mW with them on the tree.
+
+The kernel write bench (``tests/dgr_kernel_write_tb.sv``) now raises a write to a cached word, a
+read and a write to another word across the fetch of a request in 61 trials each and fails any
+trial more than one cycle late; on release 1.7's kernel unit two trials of the write come two
+cycles late, and ``tests/faults/kernel_fetch_held_by_refresh.patch`` shows the bench failing on
+that change. No ECO script or metal-only patch was made: each configuration was laid out again
+from the RTL. Run 029 (``runs/029_kernel_fetch_refresh.rst``) records the mend, the compact
+derivative's power, the sign-offs and every lane's accumulate loop.
+
+All three configurations end in SIGNOFF PASS from clean clones beside the locked files: the 1.0
+grade at commit ``5288007``, the 1,200 MHz grade at ``3c58767`` and the compact derivative at
+``46003ca``. Between them come only the tree stage's spare flop gate, which the compact
+derivative's settings alone turn on, its timing models, its rows in ``tb/pending`` and one access
+task in the kernel write bench; the 1.0 grade rebuilt at ``46003ca`` to the same DEF and GDS, and
+the bench, coverage, mutant and fault checks of both bases passed again there. The ``rtl`` check proves every
+register of each netlist: 8,411 in the 1.0 grade, 8,414 in the 1,200 MHz grade and 8,388 in the
+compact derivative. Every project, spare and view check passes, with ``tb/pending`` holding open
+the hold cell bars between clock gates (bar 60) and in all (bar 650) in every configuration.
+
+.. list-table:: Figures of release 1.8 (run 029) beside release 1.7 (run 028)
+   :header-rows: 1
+
+   * - figure
+     - 1.0 grade, 1.7 / 1.8
+     - 1,200 MHz grade, 1.7 / 1.8
+     - compact derivative, 1.7 / 1.8
+   * - setup slack (sign-off)
+     - +56.1 / +51.5 ps
+     - +18.6 / +21.5 ps
+     - +64.7 / +50.2 ps
+   * - hold slack SS, FF
+     - +28.2, +10.0 / +25.3, +10.1 ps
+     - +25.5, +10.0 / +24.8, +10.2 ps
+     - +26.0, +9.5 / +27.7, +9.9 ps
+   * - power at the workload (goal)
+     - 45.0 / 44.9 mW (50.2)
+     - 50.0 / 49.7 mW (56.4)
+     - 43.985 / 43.775 mW (44.0)
+   * - power by phase: kernel load, tile load, compute, waiting
+     - 31.2, 44.4, 66.9, 33.2 / 31.2, 44.4, 66.7, 33.1 mW
+     - 35.3, 50.2, 75.9, 37.9 / 35.2, 50.0, 75.2, 37.7 mW
+     - 30.9, 44.0, 64.6, 32.6 / 30.7, 43.9, 64.4, 32.4 mW
+   * - hold cells at FF: between gates, scan jumps, all
+     - 41, 35, 642 / 91, 37, 749
+     - 104, 32, 813 / 95, 40, 725
+     - 38, 27, 558 / 132, 46, 945
+   * - mean clock arrival at SS
+     - 300.9 / 300.7 ps
+     - 321.9 / 320.4 ps
+     - 340.1 / 338.4 ps
+
 Release 1.7
 ===========
 
