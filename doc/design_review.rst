@@ -213,8 +213,9 @@ Cases
    * - E4
      - medium
      - Spare flops set dont_touch stop the clock tree build.
-     - Only logic spares are dont_touch; spare flops take the ungated root
-       of their clock, and spares are held FIRM.
+     - Only logic spares are dont_touch; spare flops hang on their clock
+       region's tree as *Dunegrass-DGR specification*, section Spare cells,
+       gives, and spares are held FIRM.
      - ``make spare-report`` after every stage (``runs/015_spare_cells.rst``)
    * - E5
      - high

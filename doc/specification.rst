@@ -1021,10 +1021,12 @@ The ``clk`` tree enters at the south edge and is gated throughout. Each
 enabled register group has its own clock gate behind ``dgr_clock_gate``, whose
 test enable is ``scan_en``. Each SRAM has a gate of its own, hung on the
 register tree ahead of the registers that drive and capture the SRAM, as
-described under SRAM clocks. The port registers at the west, north and south
-edges are clocked within 47 ps (5 % of the period) of their mean arrival,
-because the port budgets assume they share one clock time. ``cfg_clk`` has a
-small tree of its own for the register unit near the south edge.
+described under SRAM clocks. In ``dgr_compact`` the spare flops of each region
+hang below a gate of their own, as described under Spare cells. The port
+registers at the west, north and south edges are clocked within 47 ps (5 % of
+the period) of their mean arrival, because the port budgets assume they share
+one clock time. ``cfg_clk`` has a small tree of its own for the register unit
+near the south edge.
 
 The ``clk`` sinks fall into four clock regions, which follow the floorplan's
 fields and the data flow.
@@ -1155,7 +1157,11 @@ metal as well. They take about 2 % of the standard-cell area, in small
 clusters on a regular grid that is denser over the lanes, the weight unit, the
 result unit and the register unit. Their inputs are tied and their outputs
 open. Logic spares are kept from optimization by every later stage. Spare flops
-hang on the ungated branch of their clock region, the region of the nearest
-register along their scan chain, and sit in the chains away from both ends, so
-that using one changes neither a clock tree nor a chain.
+sit in the scan chains away from both ends and take the clock region of the
+nearest register along their chain. In the bases they hang on the ungated
+branch of that region, so that using one changes neither a clock tree nor a
+chain. In ``dgr_compact`` they hang below one clock gate per region,
+``clk_spare_gate_REGION``, which ``scan_en`` and the core reset open, so they
+shift in scan and draw no clock power in mission mode; a metal-only change
+that uses one must first move its clock pin onto a branch of its region's tree.
 ``make spare-report`` counts the spares by type and place after each stage.
